@@ -1,0 +1,457 @@
+Interface
+=========
+
+Akeley-RSL takes remote stores from four link ports, checks each store against its port's segment table, merges the
+stores into 64-byte lines and writes the lines onto eight bank write channels. It counts the acknowledged line writes of
+each of 256 synchronization groups and sends a notification when an armed group reaches its target. Tables and targets
+are loaded over AHB-Lite. This chapter gives what is seen at the ports and in the registers. The plan chapter gives the
+internal structure.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Domain
+   * - ``core_clk``
+     - 1.475 GHz (677.97 ps)
+     - store processing, write channels, counters, notifications
+   * - ``fab_clk``
+     - 800 MHz, asynchronous
+     - AHB-Lite
+   * - ``lnk{p}_clk_full``
+     - 1.25 GHz, asynchronous to all others
+     - link port p at full rate
+   * - ``lnk{p}_clk_half``
+     - 625 MHz, from the same source as ``lnk{p}_clk_full``
+     - link port p at half rate
+   * - ``scan_clk``
+     - 100 MHz
+     - scan shift
+
+Both link clocks of a port run at all times. The port's receive logic runs on one of them, chosen by
+``lnk{p}_rate_half``. Every other input and output is sampled or launched on the rising edge of the clock named in the
+port tables below.
+
+``core_rst_n``, ``fab_rst_n`` and ``lnk{p}_rst_n`` are active low and asynchronous. Each is asserted at once and
+released inside the block in step with its own clock. A reset must last at least four cycles of the slowest clock that
+it resets.
+
+Ports
+-----
+
+Link port p (p = 0 to 3)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``lnk{p}_clk_full``, ``lnk{p}_clk_half``
+     - in
+     - 1
+     - \-
+     - receive clocks
+   * - ``lnk{p}_rst_n``
+     - in
+     - 1
+     - async
+     - receive reset of port p
+   * - ``lnk{p}_rate_half``
+     - in
+     - 1
+     - async
+     - 1 selects the half-rate clock
+   * - ``lnk{p}_flit_valid``
+     - in
+     - 1
+     - receive
+     - a flit is present
+   * - ``lnk{p}_flit_head``
+     - in
+     - 1
+     - receive
+     - the flit is a head flit
+   * - ``lnk{p}_flit_data``
+     - in
+     - 512
+     - receive
+     - flit data
+   * - ``lnk{p}_credit``
+     - out
+     - 1
+     - receive
+     - one credit returned in this cycle
+   * - ``lnk{p}_credit_ready``
+     - out
+     - 1
+     - receive
+     - the port can take flits
+   * - ``lnk{p}_credit_half``
+     - out
+     - 1
+     - receive
+     - the rate at which the port now receives (1 = half)
+
+"Receive" means the rising edge of the link clock that the port runs on, which ``lnk{p}_credit_half`` reports.
+
+Write channel c (c = 0 to 7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``wch{c}_valid``
+     - out
+     - 1
+     - a line is offered
+   * - ``wch{c}_addr``
+     - out
+     - 34
+     - line address (byte address bits 39 to 6); bits 2 to 0 always equal c
+   * - ``wch{c}_group``
+     - out
+     - 8
+     - synchronization group of the line
+   * - ``wch{c}_data``
+     - out
+     - 512
+     - line data, byte k in bits 8k+7 to 8k
+   * - ``wch{c}_be``
+     - out
+     - 64
+     - byte enables, bit k for byte k
+   * - ``wch{c}_ready``
+     - in
+     - 1
+     - the bank takes the line
+   * - ``wch{c}_ack``
+     - in
+     - 1
+     - one earlier line of this channel is written
+
+All write-channel ports are on ``core_clk``.
+
+Notifications
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``ntf_valid``
+     - out
+     - 1
+     - a notification is offered
+   * - ``ntf_group``
+     - out
+     - 8
+     - the group that reached its target
+   * - ``ntf_ready``
+     - in
+     - 1
+     - the notification is taken
+
+All notification ports are on ``core_clk``.
+
+AHB-Lite
+~~~~~~~~
+
+The block is a 32-bit AHB-Lite slave on ``fab_clk`` with the usual ports: ``ahb_hsel``, ``ahb_haddr[31:0]``,
+``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hready`` and
+``ahb_hwdata[31:0]`` in, and ``ahb_hrdata[31:0]``, ``ahb_hreadyout`` and ``ahb_hresp`` out.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - core clock and reset
+   * - ``fab_clk``, ``fab_rst_n``
+     - in
+     - 1
+     - fabric clock and reset
+   * - ``scan_clk``
+     - in
+     - 1
+     - shift clock
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 clocks every register from ``scan_clk``; 0 in operation
+   * - ``scan_en``
+     - in
+     - 1
+     - 1 shifts the scan chains; 0 in operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 128
+     - scan chain ends (32 of the top, 24 of each partition)
+
+In operation ``test_mode`` and ``scan_en`` are held at 0.
+
+Link protocol
+-------------
+
+Flits and stores
+~~~~~~~~~~~~~~~~
+
+A store is a head flit followed by its payload flits. The head flit carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - segment
+   * - 47:8
+     - byte offset in the segment
+   * - 60:48
+     - length in bytes, 1 to 4096
+   * - 68:61
+     - group
+   * - 511:69
+     - not used
+
+A store of length L has ceil(L / 64) payload flits. Byte i of the store is in byte i mod 64 of payload flit i / 64, and
+the bytes after the last in the final flit are not used. ``lnk{p}_flit_head`` is 1 on the head flit and 0 on every
+payload flit. A payload flit that arrives with no store in progress is discarded. A head flit that arrives while payload
+flits are still due is a protocol error: the outcome for that port is not specified until its next receive reset, and
+the other ports are not affected.
+
+Credits
+~~~~~~~
+
+The adapter may send a flit only while ``lnk{p}_credit_ready`` is 1 and it holds a credit, and every flit takes one
+credit. When ``lnk{p}_credit_ready`` rises, the adapter holds no credits, and the port then returns 64 credits, one in
+each cycle in which ``lnk{p}_credit`` is 1. From then on, each flit that leaves the 64-flit ingress buffer returns one
+credit. A flit sent while ``lnk{p}_credit_ready`` is 0 is ignored. When ``lnk{p}_credit_ready`` falls, the adapter
+drops its credits.
+
+Rate switch
+~~~~~~~~~~~
+
+The rate can be changed while the other ports carry traffic, without a reset:
+
+1. The adapter stops sending flits. It may change ``lnk{p}_rate_half`` in the cycle after its last flit.
+2. The port stops returning credits as soon as it sees ``lnk{p}_rate_half`` differ from ``lnk{p}_credit_half``, switches
+   its receive clock, and sets ``lnk{p}_credit_half`` to the new rate on the new clock. Then it resumes returning
+   credits.
+3. The adapter resumes sending when ``lnk{p}_credit_half`` equals ``lnk{p}_rate_half``.
+
+Credits held by the adapter stay valid across the switch, and no flit or store is lost or repeated. The receive clock
+has no high or low phase shorter than 400 ps during the switch. ``lnk{p}_rate_half`` must not change again until
+``lnk{p}_credit_half`` has followed. After a receive reset the port runs at the rate that ``lnk{p}_rate_half`` selects,
+and ``lnk{p}_credit_half`` reports it before ``lnk{p}_credit_ready`` rises.
+
+Store processing
+----------------
+
+Segment check
+~~~~~~~~~~~~~
+
+Each port has its own table of 256 segments. Entry s holds a base line address (34 bits), a size in bytes (28 bits), a
+write permission bit and a valid bit. A store to segment s with offset o and length L passes if the entry is valid, has
+write permission, o is below 2^28 (bits 39 to 28 of o are zero), and o + L, computed without overflow, is at most the
+size. A store that fails is dropped whole: none of its bytes are written, its group is not counted, and the port's drop
+counter rises by one. A length of 0 or above 4096 also drops the store, together with ceil(L / 64) payload flits.
+
+Byte i of a store that passes is written to line address base + ((o + i) >> 6) (modulo 2^34), at byte (o + i) mod 64 of
+that line.
+
+Pieces and counts
+~~~~~~~~~~~~~~~~~
+
+The part of a store that falls in one line is a piece. A store of length L at offset o has
+((o + L - 1) >> 6) - (o >> 6) + 1 pieces. When all the line writes that carry a store's pieces are acknowledged, its
+group's count has risen by its number of pieces. Software arms a group with the total number of pieces that it expects.
+
+Line writes
+~~~~~~~~~~~
+
+The pieces of one port may be merged before they are written. A line write carries one line address, one group, the
+union of the byte enables of its pieces and, for each enabled byte, the value of the latest store to that byte. Pieces
+are merged only if they come from the same port and have the same line address and the same group, and at most 127
+pieces make one line write.
+
+Order:
+
+* Line writes to one line address from one port leave in store order, on the channel of that address. A store's value
+  for a byte therefore reaches the bank after that of every earlier store of the same port to that byte.
+* Between ports the order is free. Two ports that write one byte leave either value.
+* Writes to different line addresses may leave in any order.
+
+A line write leaves once its line is complete (all 64 bytes enabled), once it holds 127 pieces, once 16 core cycles pass
+without a merge into it, or earlier when its buffer space is needed. A piece therefore reaches its channel within 40 core
+cycles after the last flit of its store is taken, when the channels are ready and the link is then idle. This also holds
+for the last line of a store that ends in the middle of a line.
+
+Write channels
+~~~~~~~~~~~~~~
+
+Channel c carries the lines whose address bits 2 to 0 equal c. A line is transferred at a rising edge of ``core_clk`` at
+which ``wch{c}_valid`` and ``wch{c}_ready`` are both 1. Once ``wch{c}_valid`` is 1, it stays 1 and the line stays the
+same until the transfer. ``wch{c}_ready`` may be 1 or 0 at any time.
+
+For each line transferred, the bank returns exactly one acknowledgment, a cycle in which ``wch{c}_ack`` is 1, in the
+order of transfer and at least one cycle after the transfer. Acknowledgments may come in consecutive cycles and in the
+cycle of another transfer. At most 32 lines of a channel may be unacknowledged: with 32 outstanding, ``wch{c}_valid``
+stays 0. An acknowledgment with no line outstanding is not allowed.
+
+Completion counters and notifications
+-------------------------------------
+
+Each group g has a 22-bit count, a 22-bit target and an armed bit. Each acknowledgment adds the line write's piece
+count to its group's count, modulo 2^22. When a group is armed and its count is at least its target, the block disarms
+the group and offers one notification for it. A notification is offered on ``ntf_valid`` with ``ntf_group`` and stays
+unchanged until a rising edge at which ``ntf_ready`` is 1. Notifications of different groups leave in any order.
+
+Without contention, ``ntf_valid`` rises at most 6 core cycles after the rising edge that samples the acknowledgment
+that brings the count to its target: no other acknowledgment of that bank of groups (same group bits 2 to 0) and no
+other notification in those cycles, and ``ntf_ready`` high. Acknowledgments of one group that arrive in one cycle on
+several channels are summed into one increment, so counts stay exact at any rate.
+
+Registers
+---------
+
+The block decodes ``ahb_haddr[13:0]``. Only 32-bit accesses (``ahb_hsize`` = 2) at word addresses are allowed.
+``ahb_hburst`` and ``ahb_hprot`` are ignored, and each transfer of a burst is handled as a single transfer. Every access
+to a register inserts wait states while it is carried to the core clock and back, at most 32 ``fab_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x0000 + 0x800 p + 8 s
+     - SEG_LO(p, s)
+     - RW
+     - base line address bits 31:0
+   * - 0x0004 + 0x800 p + 8 s
+     - SEG_HI(p, s)
+     - RW
+     - [1:0] base bits 33:32, [29:2] size in bytes, [30] write permission, [31] valid
+   * - 0x2000 + 8 g
+     - GROUP_COUNT(g)
+     - RW
+     - [21:0] count
+   * - 0x2004 + 8 g
+     - GROUP_TARGET(g)
+     - RW
+     - [21:0] target, [31] armed
+   * - 0x3000 + 4 p
+     - DROP_COUNT(p)
+     - RW
+     - [31:0] stores dropped by port p; any write clears it
+
+Here p is 0 to 3, s is 0 to 255 and g is 0 to 255. Unused bits read 0 and are ignored on a write.
+
+A write to SEG_LO of any entry is held in one staging register and does not change a table. A write to SEG_HI(p, s)
+writes the whole entry s of port p from the written word and the staging register. Software writes SEG_LO and then
+SEG_HI of the same entry. A read of SEG_LO or SEG_HI returns that half of the entry as stored.
+
+A write to GROUP_TARGET sets the target and the armed bit. If it arms a group whose count already reaches the target, the
+notification follows at once. A write to GROUP_COUNT sets the count. The drop counters stop at 2^32 - 1.
+
+An access ends with an ERROR response and has no effect if its address is not in the table, its size is not 32 bits,
+its address is not a word address, or the core is in reset or still clearing its tables (see below). ERROR takes the
+usual two cycles. IDLE and BUSY transfers get a zero-wait OKAY response.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A piece for a line address and group whose line write is already closed or on its way to a channel
+     - The piece starts a new line write, which leaves after the earlier one.
+   * - A piece for a line address whose latest line write has another group
+     - The piece starts a new line write, which leaves after every earlier one of that address.
+   * - An acknowledgment and an AHB write of GROUP_COUNT or GROUP_TARGET of the same group in one cycle
+     - The AHB write takes effect first, and the increment is added to the written count. A later increment is never
+       lost.
+   * - An AHB read of a group while its acknowledgments arrive
+     - The read returns the row as it stood at one core cycle during the access.
+   * - Acknowledgments of one group on several channels in one cycle
+     - Their pieces are added together. The count is exact.
+   * - An AHB access to a segment table and a lookup of the same port in one core cycle
+     - The lookup goes first and sees the entry as it was. The AHB access follows in the next cycle.
+   * - Lines of several ports for one channel in one cycle
+     - The channel takes one each core cycle, in round-robin order among the ports. The others are offered again.
+   * - Two ports writing the same byte
+     - Either value may reach the bank last.
+   * - Notifications of several groups in one cycle
+     - They leave one per cycle, in any order.
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Clears every line in the block and every outstanding count, holds ``wch{c}_valid`` and ``ntf_valid`` at 0, and
+       holds every receive port in reset (``lnk{p}_credit_ready`` 0). After the release, the block clears all four
+       segment tables (every entry invalid) and all group rows (count 0, target 0, disarmed) in at most 300 core cycles.
+       Until then ``lnk{p}_credit_ready`` stays 0 and AHB accesses end with ERROR. The drop counters are cleared. Lines
+       transferred before the reset are forgotten, so the banks' side of every channel must be reset with
+       ``core_rst_n`` and must not acknowledge them afterwards.
+   * - ``fab_rst_n``
+     - Resets the AHB-Lite slave. An access in progress is abandoned. A write whose transfer to the core clock had
+       started may or may not take effect. Nothing else changes. The first access after the release is handled
+       normally.
+   * - ``lnk{p}_rst_n``
+     - Holds port p in reset: ``lnk{p}_credit_ready`` is 0 and flits are ignored. The flits in the port's ingress buffer
+       and the rest of any store in progress are discarded. Lines that the port had already formed are written and
+       counted, so a store cut by the reset may be written in part, with correct data and a count that reaches only its
+       written pieces. The segment table and drop counter keep their contents. The other ports, the channels and the
+       counters are not affected. ``lnk{p}_credit_ready`` rises again within 64 receive cycles after the release.
+
+After any reset, the first flit in the first cycle in which ``lnk{p}_credit_ready`` is 1 and the adapter holds a credit,
+and the first AHB access after the release, are handled normally.
+
+Throughput
+----------
+
+With every channel ready, acknowledgments returned within 16 core cycles and ``ntf_ready`` high, every port takes one
+flit in every receive cycle at full rate, all four ports at once. This holds for stores of 4 KB, for unaligned
+scattered stores of 128 bytes, and for scattered stores of 8 bytes, whether the groups are spread or all stores are in
+one group.
+
+Test mode
+---------
+
+With ``test_mode`` at 1, every register is clocked from ``scan_clk``, and with ``scan_en`` at 1 the chains shift from
+``scan_in`` to ``scan_out``. Each chain lies in one level and in one clock domain of operation, and holds at most 700
+registers. The reset synchronizers and the receive clock multiplexers' control registers are not on the chains.
