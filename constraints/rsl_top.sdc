@@ -1,0 +1,165 @@
+# top rsl_top, times in ps and loads in fF
+# modes: full, half and shift for sign-off; the layout flow reads all, in which nothing is held
+
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(RSL_MODE)]} {
+  set mode $::env(RSL_MODE)
+} else {
+  set mode all
+}
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] rsl_port_clock_arrival.tcl]
+
+set core_period 677.97
+set fab_period 1250.0
+set full_period 800.0
+set half_period 1600.0
+set scan_period 10000.0
+
+# core clock
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 20.34 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# fabric clock
+create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
+set_clock_uncertainty -setup 37.5 [get_clocks fab_clk]
+set_clock_uncertainty -hold 8 [get_clocks fab_clk]
+
+# receive clocks of the four ports, and the clocks of their receive registers as seen from the link pins
+for {set port 0} {$port < 4} {incr port} {
+  create_clock -name lnk${port}_clk_full -period $full_period [get_ports lnk${port}_clk_full]
+  create_clock -name lnk${port}_clk_half -period $half_period [get_ports lnk${port}_clk_half]
+  create_clock -name lnk${port}_clk_full_io -period $full_period
+  create_clock -name lnk${port}_clk_half_io -period $half_period
+  set_clock_latency -source $rx_arrival(full) [get_clocks lnk${port}_clk_full_io]
+  set_clock_latency -source $rx_arrival(half) [get_clocks lnk${port}_clk_half_io]
+  set_clock_uncertainty -setup 24 [get_clocks [list lnk${port}_clk_full lnk${port}_clk_full_io]]
+  set_clock_uncertainty -hold 8 [get_clocks [list lnk${port}_clk_full lnk${port}_clk_full_io]]
+  set_clock_uncertainty -setup 48 [get_clocks [list lnk${port}_clk_half lnk${port}_clk_half_io]]
+  set_clock_uncertainty -hold 8 [get_clocks [list lnk${port}_clk_half lnk${port}_clk_half_io]]
+}
+
+# scan clock
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# mode selection
+switch $mode {
+  full -
+  half {
+    # test clocking off in operation
+    set_case_analysis 0 [get_ports test_mode]
+    # scan shift off in operation
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  shift {
+    # every register on the scan clock
+    set_case_analysis 1 [get_ports test_mode]
+    # chains shifting
+    set_case_analysis 1 [get_ports scan_en]
+  }
+  all {
+    # layout only: the scan clock and the functional clocks never clock the same registers together
+    set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk fab_clk}]
+  }
+}
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the counter macros have a typical view only, so they are derated by 10%
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_32x46]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# crossings between the core and fabric clocks
+# the register access handshake passes synchronizers, and its address, data and read data are held stable while
+# the synchronized request or acknowledgment is up; the bound keeps the skew between bits below the core period
+# asynchronous crossing, bounded to the faster period
+set_max_delay -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk] $core_period
+# asynchronous crossing, bounded to the faster period
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk] $core_period
+# asynchronous crossing, no hold relation between the clocks
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# asynchronous crossing, no hold relation between the clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+
+# asynchronous inputs
+set async_inputs [get_ports {core_rst_n fab_rst_n lnk*_rst_n lnk*_rate_half}]
+# resets and rate selects enter through synchronizers; the bound keeps them within a core period
+set_max_delay -ignore_clock_latency -from $async_inputs $core_period
+# asynchronous inputs have no hold relation to any clock
+set_false_path -hold -from $async_inputs
+
+# link ports, against the mean arrival at the partition's receive registers
+for {set port 0} {$port < 4} {incr port} {
+  set link_inputs [get_ports [list lnk${port}_flit_valid lnk${port}_flit_head lnk${port}_flit_data[*]]]
+  set link_outputs [get_ports [list lnk${port}_credit lnk${port}_credit_ready lnk${port}_credit_half]]
+  if {$mode in {full all}} {
+    set_input_delay -clock lnk${port}_clk_full_io -max 360 $link_inputs
+    set_input_delay -clock lnk${port}_clk_full_io -min 0 $link_inputs
+    set_output_delay -clock lnk${port}_clk_full_io -max 320 $link_outputs
+    set_output_delay -clock lnk${port}_clk_full_io -min 0 $link_outputs
+  }
+  if {$mode in {half all}} {
+    set_input_delay -clock lnk${port}_clk_half_io -max 720 -add_delay $link_inputs
+    set_input_delay -clock lnk${port}_clk_half_io -min 0 -add_delay $link_inputs
+    set_output_delay -clock lnk${port}_clk_half_io -max 640 -add_delay $link_outputs
+    set_output_delay -clock lnk${port}_clk_half_io -min 0 -add_delay $link_outputs
+  }
+}
+
+# write channels and notifications
+set channel_outputs [get_ports {wch*_valid wch*_addr[*] wch*_group[*] wch*_data[*] wch*_be[*]}]
+set channel_inputs [get_ports {wch*_ready wch*_ack ntf_ready}]
+set notify_outputs [get_ports {ntf_valid ntf_group[*]}]
+if {$mode in {full half all}} {
+  set outside [at_mean_arrival core_clk]
+  set_output_delay {*}$outside -max 340 $channel_outputs
+  set_output_delay {*}$outside -min 0 $channel_outputs
+  set_input_delay {*}$outside -max 305 $channel_inputs
+  set_input_delay {*}$outside -min 0 $channel_inputs
+  set_output_delay {*}$outside -max 270 $notify_outputs
+  set_output_delay {*}$outside -min 0 $notify_outputs
+}
+
+# ahb-lite
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hready ahb_hwdata[*]}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+if {$mode in {full half all}} {
+  set outside [at_mean_arrival fab_clk]
+  set_input_delay {*}$outside -max 680 $ahb_inputs
+  set_input_delay {*}$outside -min 0 $ahb_inputs
+  set_output_delay {*}$outside -max 625 $ahb_outputs
+  set_output_delay {*}$outside -min 0 $ahb_outputs
+}
+
+# scan
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+if {$mode in {full half}} {
+  set outside [at_mean_arrival core_clk]
+  set_input_delay {*}$outside -max 300 $scan_inputs
+  set_input_delay {*}$outside -min 0 $scan_inputs
+  set_output_delay {*}$outside -max 400 $scan_outputs
+  set_output_delay {*}$outside -min 0 $scan_outputs
+}
+if {$mode in {shift all}} {
+  set shift_inputs [concat $scan_inputs $channel_inputs $ahb_inputs [get_ports {lnk*_flit_*}]]
+  set shift_outputs [concat $scan_outputs $channel_outputs $notify_outputs $ahb_outputs [get_ports {lnk*_credit*}]]
+  set outside [at_mean_arrival scan_clk]
+  set_input_delay {*}$outside -max 3000 -add_delay $shift_inputs
+  set_input_delay {*}$outside -min 0 -add_delay $shift_inputs
+  set_output_delay {*}$outside -max 3000 -add_delay $shift_outputs
+  set_output_delay {*}$outside -min 0 -add_delay $shift_outputs
+}
+if {$mode eq "all"} {
+  set_input_delay -clock scan_clk -max 3000 [get_ports scan_en]
+  set_input_delay -clock scan_clk -min 0 [get_ports scan_en]
+}

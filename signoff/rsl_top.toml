@@ -1,0 +1,37 @@
+include = "signoff/rsl_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rsl_top/synth/rsl_top.v"
+def = "build/rsl_top/final/rsl_top.def"
+gds = "build/rsl_top/final/rsl_top.gds"
+
+[[mode]]
+name = "full"
+sdc = ["constraints/rsl_top.sdc"]
+
+[[mode]]
+name = "half"
+sdc = ["constraints/rsl_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsl_top.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "rsl_port"
+lef = "build/rsl_port/views/rsl_port.lef"
+gds = "build/rsl_port/final/rsl_port.gds"
+lib = { slow = "build/rsl_port/views/rsl_port_slow.lib", fast = "build/rsl_port/views/rsl_port_fast.lib", typical = "build/rsl_port/views/rsl_port_typical.lib" }
