@@ -277,7 +277,7 @@ Each port has its own table of 256 segments. Entry s holds a base line address (
 write permission bit and a valid bit. A store to segment s with offset o and length L passes if the entry is valid, has
 write permission, o is below 2^28 (bits 39 to 28 of o are zero), and o + L, computed without overflow, is at most the
 size. A store that fails is dropped whole: none of its bytes are written, its group is not counted, and the port's drop
-counter rises by one. A length of 0 or above 4096 also drops the store, together with ceil(L / 64) payload flits.
+counter rises by one. A length of 0 or above 4096 also drops the store, together with ceil(L / 64) payload flits, without a table lookup.
 
 Byte i of a store that passes is written to line address base + ((o + i) >> 6) (modulo 2^34), at byte (o + i) mod 64 of
 that line.
@@ -375,8 +375,8 @@ A write to SEG_LO of any entry is held in one staging register and does not chan
 writes the whole entry s of port p from the written word and the staging register. Software writes SEG_LO and then
 SEG_HI of the same entry. A read of SEG_LO or SEG_HI returns that half of the entry as stored.
 
-A write to GROUP_TARGET sets the target and the armed bit. If it arms a group whose count already reaches the target, the
-notification follows at once. A write to GROUP_COUNT sets the count. The drop counters stop at 2^32 - 1.
+A write to GROUP_TARGET sets the target and the armed bit, and a write to GROUP_COUNT sets the count. A write of either
+that leaves an armed group with its count at or above its target is followed at once by the group's notification. The drop counters stop at 2^32 - 1.
 
 An access ends with an ERROR response and has no effect if its address is not in the table, its size is not 32 bits,
 its address is not a word address, or the core is in reset or still clearing its tables (see below). ERROR takes the

@@ -1,0 +1,132 @@
+Design review
+=============
+
+Before any design work the plan was read against the requirements in three independent passes, each hunting one kind
+of failure: ordinary operation, limits and errors with mode changes, and the budgets. Each pass worked concrete cases
+through the plan, recomputed its budgets and kept only faults that it could show. The findings DR-1 to DR-12 came from
+that reading. A second reading of the corrected plan found R2-1 to R2-3, which also failed for the plan as written.
+Every fix below is part of the plan and the Interface chapter.
+
+The test names are the testbench's runs. The reference-model tests are the Python tests in ``model/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - All four ports stream 4 KB stores in one group. About 3.3 acknowledgments a cycle reach one counter bank,
+       which retires one read-modify-write a cycle, so the outstanding FIFOs fill within about 110 cycles and each
+       port drops to about 300 flits per 1,000 receive cycles. Groups 5 and 13, which share a bank, fail the same way.
+     - Each channel hands one acknowledgment a cycle to its bank. The bank sums the pieces of all acknowledgments of
+       one group in a cycle, keeps up to four pending (group, sum) entries and does one read-modify-write a cycle.
+     - workload (all ports in one group, and in groups 5 and 13, with exact final counts), counters, the completion
+       bank's Murphi model
+   * - DR-2
+     - serious
+     - An unaligned store (offset 0x20, length 100) is the last before an idle phase. Its tail line waited for the
+       next head flit, which never comes, so the group stays one piece short and is never notified.
+     - The tail line is emitted in the first cycle without a payload line, and the core root gate stays open while a
+       residue is held.
+     - idle_wake (three line writes and one notification within a fixed bound with the gates allowed to close)
+   * - DR-3
+     - serious
+     - Store X of group 3 fills line L and half of L+1. Store Y of group 4 writes the other half of L+1 and merges
+       into X's entry, which carries one group. Group 3 counts 3 of 2 and can be notified before L is written, and
+       group 4 is never notified.
+     - Pieces merge only on equal line address and group, and entries of one line address leave in allocation
+       order.
+     - merge, reference-model tests
+   * - DR-4
+     - serious
+     - 200 eight-byte stores to one word of one group, a hit every 2.4 core cycles. The entry never fills or idles
+       out, the 7-bit piece count wraps at 128 and the group counts 72 of 200.
+     - An entry closes at 127 pieces.
+     - merge (one notification, count 200), reference-model tests
+   * - DR-5
+     - serious
+     - After an idle phase the adapter holds 64 credits and sends a head flit at edge 1. The receive root gate's
+       enable is registered on the ungated clock, so the first gated edge is edge 2 and the head is lost. Holding the
+       gate open while the adapter holds credits would hold it open for ever.
+     - Valid, head and the credit logic are captured on the ungated receive clock, the data bits behind byte-group
+       gates enabled by ``lnk_flit_valid`` from the pin. The captured valid opens the ingress write gate a cycle before
+       the write.
+     - idle_wake (a head in the first cycle after the gate closes, the store lands and all 64 credits return), the
+       workload's idle window
+   * - DR-6
+     - serious
+     - The bounds check sums ``offset + length`` in 40 bits. Offset 0xFF_FFFF_FFF0 with length 32 wraps to 0x10 and
+       passes, the line below the segment is written and the drop counter stays.
+     - The sum keeps its carry (41 bits), and offset bits 39 to 28 must be zero.
+     - table (the store is dropped, the drop counter rises by one, nothing is written), reference-model tests
+   * - DR-7
+     - serious
+     - A line presented together with its request takes launch 150, wire 190 to 250, arbitration 120, select fan-out
+       150, 4:1 select 90, queue multiplexer 40 and setup 20 ps, 760 ps or more against 658 ps before OCV.
+     - The request goes a cycle ahead of its line and is registered at every channel. The arbiter works from that
+       register (530 ps) and the line path takes 550 ps, against 574 ps after OCV.
+     - placed timing of the top at SS with OCV through the partition's timing view, and flat timing, on the paths
+       from ``ln_req_*`` and ``ln_*`` to the channel queues
+   * - DR-8
+     - serious
+     - With the channel selects in the south row, each of about 2,500 broadcast wires drops to all eight channels,
+       20,000 wires or 47 a um against about 44 vertical tracks a um.
+     - Each channel's arbiter and select sit in the broadcast band above its pin slot, and only its own 626 bits drop
+       (12 a um).
+     - global route of the placed top (overflow count)
+   * - DR-9
+     - serious
+     - With RVT clock cells the receive chain takes glitch-free multiplexer 65, test multiplexer 65, root gate 75, two
+       buffer levels 165 and byte-group gate 71 ps, 441 to 467 ps against 380 ps. The partition's core branch takes
+       about 490 ps against 420 ps.
+     - Clock multiplexers, gates and tree buffers are LVT (327 to 352 ps receive, about 365 ps core), and the receive
+       budget is split 180 + 200 ps.
+     - partition clock-tree run at SS, insertion and skew of the core clock and both link clocks in full, half and
+       shift
+   * - DR-10
+     - serious
+     - Scattered unaligned 128-byte stores on all ports need 0.847 lines a core cycle a port. Presenting to uniformly
+       spread banks, the four ports take 3.31 of 8 channels a cycle, 0.83 a port, so each reaches about 97.6% of the
+       flit rate with a growing backlog.
+     - In cycle n partition p prefers the bank nearest (n + 2p) mod 8, oldest entry first within a bank.
+     - scatter (128-byte unaligned stores, ``rx_flits_per_kcycle`` 1000)
+   * - DR-11
+     - minor
+     - Scattered 8-byte stores hold an entry about 20 cycles, so about 8.5 entries are in use. Seven entries give 92%
+       of the rate and three give 59%. This is harmless at 12 and serious if sizing lands at 7 or fewer.
+     - ``WCB_ENTRIES`` is never set below 8.
+     - scatter (8-byte stores at the synthesized ``WCB_ENTRIES``)
+   * - DR-12
+     - minor
+     - A core reset with lines outstanding. Acknowledgments of lines written before the reset pop the FIFO entries of
+       new lines, so a group can be notified before its data are written.
+     - A core reset clears the outstanding FIFOs, and the banks' side of the channels must be reset with
+       ``core_rst_n``. The Interface and Integration chapters state it.
+     - reset_core (the bank model reset alongside, no early notification)
+   * - R2-1
+     - serious
+     - Speculative requests write two entries of one line address in the wrong order. Entry E1 loses arbitration,
+       entry E2 of the same line wins a cycle later, and E1 is written after E2.
+     - An entry is requested only when no older entry of its line address is still held.
+     - merge, the partition unit tests, reference-model tests
+   * - R2-2
+     - serious
+     - A store merges into an older entry and is then overwritten by an earlier store. Stores A of group 1, B of group
+       2 and C of group 1 write one byte, and C merges into A's entry, so B's value lands last. A merge into an entry
+       that lost arbitration fails the same way.
+     - A piece merges only into the youngest entry of its line address, and only if that entry has its group and is
+       open. A closed entry never reopens.
+     - merge, reference-model tests
+   * - R2-3
+     - serious
+     - Every mode held both enables of the glitch-free multiplexer by case analysis, so no mode timed them, and a late
+       enable could cut a clock pulse during a live switch.
+     - Each mode selects its clock by stopping the other clock's propagation through the multiplexer, so the paths
+       from the enables to the gating cells are timed in both modes. The enable registers sit on the raw input
+       clocks. A bound checker fails any receive-clock phase under 400 ps in the rate-switch simulation.
+     - placed timing in full and half, rate_switch
