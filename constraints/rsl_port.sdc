@@ -56,7 +56,7 @@ switch $mode {
   shift {
     # every register on the scan clock
     set_case_analysis 1 [get_ports test_mode]
-    # chains shifting
+    # scan chains shifting
     set_case_analysis 1 [get_ports scan_en]
   }
   all {

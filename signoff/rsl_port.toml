@@ -25,3 +25,59 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
+
+# port budgets of the partition, derived from the top's (see the plan, partition-top interface)
+[[timing.port]]
+name = ["lnk_flit_*"]
+modes = ["full"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["lnk_flit_*"]
+modes = ["half"]
+input_ns = [0.0, 0.76]
+
+[[timing.port]]
+name = ["lnk_credit*"]
+modes = ["full"]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = ["lnk_credit*"]
+modes = ["half"]
+output_ns = [0.0, 0.68]
+
+[[timing.port]]
+name = ["ln_req_*", "ln_valid", "ln_addr*", "ln_group*", "ln_data*", "ln_be*", "ln_pieces*"]
+modes = ["full", "half"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["ln_grant", "ln_slot*", "cfg_valid", "cfg_write", "cfg_drop", "cfg_index*", "cfg_wdata*"]
+modes = ["full", "half"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["cfg_done", "cfg_rdata*"]
+modes = ["full", "half"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["full", "half"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["full", "half"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["lnk_flit_*", "ln_grant", "ln_slot*", "cfg_valid", "cfg_write", "cfg_drop", "cfg_index*", "cfg_wdata*", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["lnk_credit*", "ln_req_*", "ln_valid", "ln_addr*", "ln_group*", "ln_data*", "ln_be*", "ln_pieces*", "cfg_done", "cfg_rdata*", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]
