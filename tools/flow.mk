@@ -1,0 +1,18 @@
+FLOW_THREADS := 4
+SYNTHESIS := gatesyn
+LAYOUT_EXE := /usr/local/bin/laypnr
+LAYOUT_SHELL := $(LAYOUT_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+# $(call synthesize,top,sources,constraints,macro libraries,netlist,report folder)
+synthesize = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) \
+	SYNTH_MACRO_LIBS="$(4)" SYNTH_NETLIST=$(5) SYNTH_REPORTS=$(6) SYNTH_THREADS=$(FLOW_THREADS) \
+	$(SYNTHESIS) tools/synth.tcl > $(6)/synth.log 2>&1
+
+# $(call orfs,level,work folder,netlist,targets,variables): the stock Makefile on the router, from the given netlist.
+# The -o options keep it from synthesizing again: the caller copies the netlist into its results folder.
+orfs_results = $(2)/results/asap7/$(1)/base
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	WORK_HOME=$(abspath $(2)) FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(3)) $(5) \
+	-o $(abspath $(call orfs_results,$(1),$(2)))/1_2_yosys.v -o $(abspath $(call orfs_results,$(1),$(2)))/1_2_yosys.sdc \
+	$(4)
