@@ -1,0 +1,20 @@
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails, M5 straps over the macros' M4 supply bars, M6 straps as the partition's supply pins
+define_pdn_grid -name partition -voltage_domains CORE -pins M6
+add_pdn_stripe -grid partition -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid partition -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid partition -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
+add_pdn_connect -grid partition -layers {M1 M2}
+add_pdn_connect -grid partition -layers {M2 M5}
+add_pdn_connect -grid partition -layers {M5 M6}
+
+# memories
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram_256x64} \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid memories -layers {M4 M5}
