@@ -263,7 +263,8 @@ The rate can be changed while the other ports carry traffic, without a reset:
 3. The adapter resumes sending when ``lnk{p}_credit_half`` equals ``lnk{p}_rate_half``.
 
 Credits held by the adapter stay valid across the switch, and no flit or store is lost or repeated. The receive clock
-has no high or low phase shorter than 400 ps during the switch. ``lnk{p}_rate_half`` must not change again until
+has no high or low phase shorter than 400 ps during the switch. The assertion of ``lnk{p}_rst_n`` returns the port
+to the full-rate clock at once, and the receive clock may then have one shorter phase while the port is in reset. ``lnk{p}_rate_half`` must not change again until
 ``lnk{p}_credit_half`` has followed. After a receive reset the port runs at the rate that ``lnk{p}_rate_half`` selects,
 and ``lnk{p}_credit_half`` reports it before ``lnk{p}_credit_ready`` rises.
 
