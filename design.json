@@ -20,6 +20,7 @@
     "rtl/rsl_port_cfg.sv",
     "rtl/rsl_port.sv",
     "rtl/rsl_wch.sv",
+    "rtl/rsl_cmpl_bank.sv",
     "rtl/rsl_cmpl.sv",
     "rtl/rsl_ahb.sv",
     "rtl/rsl_cfg_bus.sv",
@@ -118,16 +119,31 @@
   "bench": {
     "top": "rsl_tb",
     "files": [
+      "tb/rsl_tb_pkg.sv",
+      "tb/rsl_tb_link.sv",
+      "tb/rsl_tb_bank.sv",
+      "tb/rsl_tb_ahb.sv",
+      "tb/rsl_tb_ntf.sv",
+      "tb/rsl_tb_scoreboard.sv",
       "tb/rsl_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rate_switch",
+      "+test=core_reset",
+      "+test=fab_reset",
+      "+test=link_reset",
+      "+test=table",
+      "+test=merge",
+      "+test=counters",
+      "+test=gating",
+      "+test=scattered",
+      "+test=backpressure",
+      "+test=backpressure +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

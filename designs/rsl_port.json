@@ -58,40 +58,38 @@
   "bench": {
     "top": "rsl_tb",
     "files": [
-      "rtl/rsl_pkg.sv",
-      "rtl/rsl_sync2.sv",
-      "rtl/rsl_rst_sync.sv",
-      "rtl/rsl_clkgate.sv",
-      "rtl/rsl_clkmux_test.sv",
-      "rtl/rsl_clkmux_gf.sv",
-      "rtl/rsl_ram_64x64_2c.sv",
-      "rtl/rsl_ram_256x64.sv",
-      "rtl/rsl_ram_32x46_2p.sv",
-      "rtl/rsl_rx_clk.sv",
-      "rtl/rsl_rx_capture.sv",
-      "rtl/rsl_ingress.sv",
-      "rtl/rsl_parse.sv",
-      "rtl/rsl_rotate.sv",
-      "rtl/rsl_wcb.sv",
-      "rtl/rsl_alloc_port.sv",
-      "rtl/rsl_port_cfg.sv",
-      "rtl/rsl_port.sv",
       "rtl/rsl_wch.sv",
+      "rtl/rsl_cmpl_bank.sv",
       "rtl/rsl_cmpl.sv",
       "rtl/rsl_ahb.sv",
       "rtl/rsl_cfg_bus.sv",
       "rtl/rsl_top.sv",
+      "tb/rsl_tb_pkg.sv",
+      "tb/rsl_tb_link.sv",
+      "tb/rsl_tb_bank.sv",
+      "tb/rsl_tb_ahb.sv",
+      "tb/rsl_tb_ntf.sv",
+      "tb/rsl_tb_scoreboard.sv",
       "tb/rsl_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rate_switch",
+      "+test=core_reset",
+      "+test=fab_reset",
+      "+test=link_reset",
+      "+test=table",
+      "+test=merge",
+      "+test=counters",
+      "+test=gating",
+      "+test=scattered",
+      "+test=backpressure",
+      "+test=backpressure +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,1550 @@
+module rsl_tb;
+
+  import rsl_pkg::*;
+  import rsl_tb_pkg::*;
+
+  // clocks and resets
+  logic core_clk;
+  logic fab_clk;
+  logic scan_clk;
+  logic core_rst_n;
+  logic fab_rst_n;
+
+  // link ports
+  logic         lnk_clk_full [4];
+  logic         lnk_clk_half [4];
+  logic         lnk_rst_n [4];
+  logic         lnk_rate_half [4];
+  logic         lnk_flit_valid [4];
+  logic         lnk_flit_head [4];
+  logic [511:0] lnk_flit_data [4];
+  logic         lnk_credit [4];
+  logic         lnk_credit_ready [4];
+  logic         lnk_credit_half [4];
+
+  // write channels
+  logic         wch_valid [8];
+  logic [33:0]  wch_addr [8];
+  logic [7:0]   wch_group [8];
+  logic [511:0] wch_data [8];
+  logic [63:0]  wch_be [8];
+  logic         wch_ready [8];
+  logic         wch_ack [8];
+
+  // notifications
+  logic         ntf_valid;
+  logic [7:0]   ntf_group;
+  logic         ntf_ready;
+
+  // ahb-lite
+  logic         ahb_hsel;
+  logic [31:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hwdata;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+
+  // scan
+  logic                   scan_en;
+  logic                   test_mode;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  // run settings
+  string       test_name;
+  int unsigned seed;
+  real         core_period;
+  real         watchdog_ns;
+  traffic_t    traffic [4];
+  logic        rate_request [4];
+  bank_cfg_t   bank_cfg [8];
+  sink_cfg_t   sink_cfg;
+  event        image_check;
+  realtime     core_release;
+  int unsigned directed_tag;
+
+  // group arming in the background
+  bit  arming;
+  bit  arming_busy;
+  int  arm_groups [$];
+
+  // figures of the run
+  int  figure_rate;
+
+  assign ahb_hready = ahb_hreadyout;
+  assign scan_en = 1'b0;
+  assign test_mode = 1'b0;
+  assign scan_in = '0;
+
+  initial begin
+    core_rst_n = 0;
+    fab_rst_n = 0;
+    for (int p = 0; p < 4; p++) begin
+      lnk_rst_n[p] = 0;
+      rate_request[p] = 0;
+      traffic[p] = '0;
+    end
+    for (int c = 0; c < 8; c++) begin
+      bank_cfg[c] = '{mode: 2'(READY_ALWAYS), percent: 7'd100, stall_max: 8'd0, ack_min: 8'd1, ack_max: 8'd12};
+    end
+    sink_cfg = '{mode: 2'(READY_ALWAYS), percent: 7'd100, stall_max: 8'd0};
+    watchdog_ns = 0;
+    directed_tag = 0;
+    arming = 0;
+    arming_busy = 0;
+    figure_rate = -1;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 0.67797;
+    end
+  end
+
+  // clocks
+  initial begin
+    core_clk = 0;
+    #0.211;
+    forever begin
+      core_clk = 1;
+      #(core_period / 2.0);
+      core_clk = 0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    fab_clk = 0;
+    #0.097;
+    forever begin
+      fab_clk = 1;
+      #0.625;
+      fab_clk = 0;
+      #0.625;
+    end
+  end
+
+  initial begin
+    scan_clk = 0;
+    #1.3;
+    forever begin
+      scan_clk = 1;
+      #5.0;
+      scan_clk = 0;
+      #5.0;
+    end
+  end
+
+  // design
+  rsl_top dut (
+    .lnk0_clk_full     (lnk_clk_full[0]),
+    .lnk0_clk_half     (lnk_clk_half[0]),
+    .lnk0_rst_n        (lnk_rst_n[0]),
+    .lnk0_rate_half    (lnk_rate_half[0]),
+    .lnk0_flit_valid   (lnk_flit_valid[0]),
+    .lnk0_flit_head    (lnk_flit_head[0]),
+    .lnk0_flit_data    (lnk_flit_data[0]),
+    .lnk0_credit       (lnk_credit[0]),
+    .lnk0_credit_ready (lnk_credit_ready[0]),
+    .lnk0_credit_half  (lnk_credit_half[0]),
+
+    .lnk1_clk_full     (lnk_clk_full[1]),
+    .lnk1_clk_half     (lnk_clk_half[1]),
+    .lnk1_rst_n        (lnk_rst_n[1]),
+    .lnk1_rate_half    (lnk_rate_half[1]),
+    .lnk1_flit_valid   (lnk_flit_valid[1]),
+    .lnk1_flit_head    (lnk_flit_head[1]),
+    .lnk1_flit_data    (lnk_flit_data[1]),
+    .lnk1_credit       (lnk_credit[1]),
+    .lnk1_credit_ready (lnk_credit_ready[1]),
+    .lnk1_credit_half  (lnk_credit_half[1]),
+
+    .lnk2_clk_full     (lnk_clk_full[2]),
+    .lnk2_clk_half     (lnk_clk_half[2]),
+    .lnk2_rst_n        (lnk_rst_n[2]),
+    .lnk2_rate_half    (lnk_rate_half[2]),
+    .lnk2_flit_valid   (lnk_flit_valid[2]),
+    .lnk2_flit_head    (lnk_flit_head[2]),
+    .lnk2_flit_data    (lnk_flit_data[2]),
+    .lnk2_credit       (lnk_credit[2]),
+    .lnk2_credit_ready (lnk_credit_ready[2]),
+    .lnk2_credit_half  (lnk_credit_half[2]),
+
+    .lnk3_clk_full     (lnk_clk_full[3]),
+    .lnk3_clk_half     (lnk_clk_half[3]),
+    .lnk3_rst_n        (lnk_rst_n[3]),
+    .lnk3_rate_half    (lnk_rate_half[3]),
+    .lnk3_flit_valid   (lnk_flit_valid[3]),
+    .lnk3_flit_head    (lnk_flit_head[3]),
+    .lnk3_flit_data    (lnk_flit_data[3]),
+    .lnk3_credit       (lnk_credit[3]),
+    .lnk3_credit_ready (lnk_credit_ready[3]),
+    .lnk3_credit_half  (lnk_credit_half[3]),
+
+    .wch0_valid         (wch_valid[0]),
+    .wch0_addr          (wch_addr[0]),
+    .wch0_group         (wch_group[0]),
+    .wch0_data          (wch_data[0]),
+    .wch0_be            (wch_be[0]),
+    .wch0_ready         (wch_ready[0]),
+    .wch0_ack           (wch_ack[0]),
+
+    .wch1_valid         (wch_valid[1]),
+    .wch1_addr          (wch_addr[1]),
+    .wch1_group         (wch_group[1]),
+    .wch1_data          (wch_data[1]),
+    .wch1_be            (wch_be[1]),
+    .wch1_ready         (wch_ready[1]),
+    .wch1_ack           (wch_ack[1]),
+
+    .wch2_valid         (wch_valid[2]),
+    .wch2_addr          (wch_addr[2]),
+    .wch2_group         (wch_group[2]),
+    .wch2_data          (wch_data[2]),
+    .wch2_be            (wch_be[2]),
+    .wch2_ready         (wch_ready[2]),
+    .wch2_ack           (wch_ack[2]),
+
+    .wch3_valid         (wch_valid[3]),
+    .wch3_addr          (wch_addr[3]),
+    .wch3_group         (wch_group[3]),
+    .wch3_data          (wch_data[3]),
+    .wch3_be            (wch_be[3]),
+    .wch3_ready         (wch_ready[3]),
+    .wch3_ack           (wch_ack[3]),
+
+    .wch4_valid         (wch_valid[4]),
+    .wch4_addr          (wch_addr[4]),
+    .wch4_group         (wch_group[4]),
+    .wch4_data          (wch_data[4]),
+    .wch4_be            (wch_be[4]),
+    .wch4_ready         (wch_ready[4]),
+    .wch4_ack           (wch_ack[4]),
+
+    .wch5_valid         (wch_valid[5]),
+    .wch5_addr          (wch_addr[5]),
+    .wch5_group         (wch_group[5]),
+    .wch5_data          (wch_data[5]),
+    .wch5_be            (wch_be[5]),
+    .wch5_ready         (wch_ready[5]),
+    .wch5_ack           (wch_ack[5]),
+
+    .wch6_valid         (wch_valid[6]),
+    .wch6_addr          (wch_addr[6]),
+    .wch6_group         (wch_group[6]),
+    .wch6_data          (wch_data[6]),
+    .wch6_be            (wch_be[6]),
+    .wch6_ready         (wch_ready[6]),
+    .wch6_ack           (wch_ack[6]),
+
+    .wch7_valid         (wch_valid[7]),
+    .wch7_addr          (wch_addr[7]),
+    .wch7_group         (wch_group[7]),
+    .wch7_data          (wch_data[7]),
+    .wch7_be            (wch_be[7]),
+    .wch7_ready         (wch_ready[7]),
+    .wch7_ack           (wch_ack[7]),
+
+    .ntf_valid          (ntf_valid),
+    .ntf_group          (ntf_group),
+    .ntf_ready          (ntf_ready),
+
+    .ahb_hsel           (ahb_hsel),
+    .ahb_haddr          (ahb_haddr),
+    .ahb_htrans         (ahb_htrans),
+    .ahb_hwrite         (ahb_hwrite),
+    .ahb_hsize          (ahb_hsize),
+    .ahb_hburst         (ahb_hburst),
+    .ahb_hprot          (ahb_hprot),
+    .ahb_hready         (ahb_hready),
+    .ahb_hwdata         (ahb_hwdata),
+    .ahb_hrdata         (ahb_hrdata),
+    .ahb_hreadyout      (ahb_hreadyout),
+    .ahb_hresp          (ahb_hresp),
+
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .fab_clk            (fab_clk),
+    .fab_rst_n          (fab_rst_n),
+    .scan_clk           (scan_clk),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // link adapters, each port with its own clock phase
+  for (genvar p = 0; p < 4; p++) begin : g_port
+    initial begin
+      lnk_clk_full[p] = 0;
+      lnk_clk_half[p] = 0;
+      #0.001;
+      #(0.033 + 0.181 * p + 0.003 * (seed % 37));
+      forever begin
+        lnk_clk_full[p] = 1;
+        lnk_clk_half[p] = !lnk_clk_half[p];
+        #0.4;
+        lnk_clk_full[p] = 0;
+        #0.4;
+      end
+    end
+
+    rsl_tb_link #(
+      .PORT(p)
+    ) u_link (
+      .clk_full     (lnk_clk_full[p]),
+      .clk_half     (lnk_clk_half[p]),
+      .link_rst_n   (lnk_rst_n[p]),
+      .core_rst_n   (core_rst_n),
+      .rate_half    (lnk_rate_half[p]),
+      .flit_valid   (lnk_flit_valid[p]),
+      .flit_head    (lnk_flit_head[p]),
+      .flit_data    (lnk_flit_data[p]),
+      .credit       (lnk_credit[p]),
+      .credit_ready (lnk_credit_ready[p]),
+      .credit_half  (lnk_credit_half[p]),
+      .traffic      (traffic[p]),
+      .rate_request (rate_request[p]),
+      .seed         (seed)
+    );
+  end
+
+  // banks behind the write channels
+  for (genvar c = 0; c < 8; c++) begin : g_channel
+    rsl_tb_bank #(
+      .CHANNEL(c)
+    ) u_bank (
+      .clk   (core_clk),
+      .rst_n (core_rst_n),
+      .valid (wch_valid[c]),
+      .addr  (wch_addr[c]),
+      .group (wch_group[c]),
+      .data  (wch_data[c]),
+      .be    (wch_be[c]),
+      .ready (wch_ready[c]),
+      .ack   (wch_ack[c]),
+      .cfg   (bank_cfg[c]),
+      .seed  (seed)
+    );
+
+    always @(image_check) begin
+      u_bank.check_image();
+    end
+  end
+
+  rsl_tb_ntf u_ntf (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .valid (ntf_valid),
+    .group (ntf_group),
+    .ready (ntf_ready),
+    .cfg   (sink_cfg),
+    .seed  (seed)
+  );
+
+  rsl_tb_ahb u_ahb (
+    .clk       (fab_clk),
+    .rst_n     (fab_rst_n),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hburst    (ahb_hburst),
+    .hprot     (ahb_hprot),
+    .hwdata    (ahb_hwdata),
+    .hrdata    (ahb_hrdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp),
+    .seed      (seed)
+  );
+
+  rsl_tb_scoreboard u_scoreboard (
+    .core_clk (core_clk)
+  );
+
+  // access to the adapters and banks
+  function automatic longint link_status(int port, int item);
+    case (port)
+      0: return g_port[0].u_link.status(item);
+      1: return g_port[1].u_link.status(item);
+      2: return g_port[2].u_link.status(item);
+      default: return g_port[3].u_link.status(item);
+    endcase
+  endfunction
+
+  function automatic void push_store(int port, store_t store);
+    case (port)
+      0: g_port[0].u_link.push(store);
+      1: g_port[1].u_link.push(store);
+      2: g_port[2].u_link.push(store);
+      default: g_port[3].u_link.push(store);
+    endcase
+  endfunction
+
+  function automatic int bank_outstanding(int channel);
+    case (channel)
+      0: return g_channel[0].u_bank.outstanding();
+      1: return g_channel[1].u_bank.outstanding();
+      2: return g_channel[2].u_bank.outstanding();
+      3: return g_channel[3].u_bank.outstanding();
+      4: return g_channel[4].u_bank.outstanding();
+      5: return g_channel[5].u_bank.outstanding();
+      6: return g_channel[6].u_bank.outstanding();
+      default: return g_channel[7].u_bank.outstanding();
+    endcase
+  endfunction
+
+  function automatic void fail(string text);
+    u_scoreboard.fail(text);
+  endfunction
+
+  function automatic store_t store_of(int segment, bit [39:0] offset, int length, int group);
+    store_t store;
+    directed_tag++;
+    store.stray = 0;
+    store.segment = 8'(segment);
+    store.offset = offset;
+    store.length = 13'(length);
+    store.group = 8'(group);
+    store.tag = 32'hd0000000 ^ (seed * 32'h01000193) ^ directed_tag;
+    return store;
+  endfunction
+
+  function automatic store_t stray_flit();
+    store_t store;
+    store = store_of(0, 0, 0, 0);
+    store.stray = 1;
+    return store;
+  endfunction
+
+  function automatic traffic_t profile(int kind, int segment, int region, int length, int align, int group_base,
+                                       int group_count, int group_stride);
+    traffic_t setting;
+    setting = '0;
+    setting.enable = 1;
+    setting.profile = 2'(kind);
+    setting.segment = 8'(segment);
+    setting.region = 28'(region);
+    setting.length = 13'(length);
+    setting.align = 7'(align);
+    setting.group_base = 8'(group_base);
+    setting.group_count = 8'(group_count);
+    setting.group_stride = 8'(group_stride);
+    setting.junk = 1;
+    return setting;
+  endfunction
+
+  function automatic bank_cfg_t bank_setting(int mode, int percent, int stall_max, int ack_min, int ack_max);
+    return '{mode: 2'(mode), percent: 7'(percent), stall_max: 8'(stall_max), ack_min: 8'(ack_min),
+             ack_max: 8'(ack_max)};
+  endfunction
+
+  function automatic void set_banks(bank_cfg_t setting);
+    for (int c = 0; c < 8; c++) begin
+      bank_cfg[c] = setting;
+    end
+  endfunction
+
+  function automatic bit [33:0] private_base(int port);
+    return 34'h0100_0000 + 34'(port) * 34'h0010_0000;
+  endfunction
+
+  localparam bit [33:0] SHARED_BASE = 34'h0200_0000;
+
+  // register access
+  task automatic ahb_write(bit [31:0] address, bit [31:0] value);
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+    u_ahb.transfer(1, address, value, 3'd2, rdata, error, aborted);
+    if (error || aborted) begin
+      fail($sformatf("write of 0x%04h ended with %s", address, aborted ? "an abort" : "ERROR"));
+    end
+  endtask
+
+  task automatic ahb_read(bit [31:0] address, output bit [31:0] value);
+    bit error;
+    bit aborted;
+    u_ahb.transfer(0, address, 0, 3'd2, value, error, aborted);
+    if (error || aborted) begin
+      fail($sformatf("read of 0x%04h ended with %s", address, aborted ? "an abort" : "ERROR"));
+    end
+  endtask
+
+  task automatic ahb_expect_error(bit write, bit [31:0] address, bit [2:0] size, bit [31:0] value);
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+    u_ahb.transfer(write, address, value, size, rdata, error, aborted);
+    if (!error) begin
+      fail($sformatf("%s of 0x%08h size %0d did not end with ERROR", write ? "write" : "read", address, size));
+    end
+  endtask
+
+  task automatic program_segment(int port, int segment, bit [33:0] base, bit [27:0] size, bit writable, bit valid);
+    segment_t entry;
+    entry = '{base: base, size: size, writable: writable, valid: valid};
+    ahb_write(seg_lo_address(port, segment), base[31:0]);
+    ahb_write(seg_hi_address(port, segment), seg_hi_word(entry));
+    u_scoreboard.set_segment(port, segment, entry);
+  endtask
+
+  task automatic check_segment(int port, int segment);
+    bit [31:0] low;
+    bit [31:0] high;
+    segment_t entry;
+    entry = u_scoreboard.table_ref[port][segment];
+    ahb_read(seg_lo_address(port, segment), low);
+    ahb_read(seg_hi_address(port, segment), high);
+    if (low != entry.base[31:0] || high != seg_hi_word(entry)) begin
+      fail($sformatf("segment %0d of port %0d reads %08h %08h, expected %08h %08h", segment, port, high, low,
+                     seg_hi_word(entry), entry.base[31:0]));
+    end
+  endtask
+
+  // a notification may follow the write rather than the acknowledgment while the write is on its way
+  task automatic arm(int group, bit [21:0] value);
+    u_scoreboard.write_target(group, value, 1);
+    u_scoreboard.group_write[group] = 1;
+    u_scoreboard.counter_access++;
+    ahb_write(target_address(group), {1'b1, 9'b0, value});
+    u_scoreboard.counter_access--;
+    u_scoreboard.group_write[group] = 0;
+  endtask
+
+  task automatic set_count(int group, bit [21:0] value);
+    u_scoreboard.write_count(group, value);
+    u_scoreboard.group_write[group] = 1;
+    u_scoreboard.counter_access++;
+    ahb_write(count_address(group), {10'h3ff, value});
+    u_scoreboard.counter_access--;
+    u_scoreboard.group_write[group] = 0;
+  endtask
+
+  task automatic read_count(int group);
+    bit [31:0] value;
+    longint start;
+    start = u_scoreboard.cycle;
+    u_scoreboard.counter_access++;
+    ahb_read(count_address(group), value);
+    u_scoreboard.counter_access--;
+    u_scoreboard.check_count_read(group, value, start);
+  endtask
+
+  task automatic read_target(int group);
+    bit [31:0] value;
+    u_scoreboard.counter_access++;
+    ahb_read(target_address(group), value);
+    u_scoreboard.counter_access--;
+    u_scoreboard.check_target_read(group, value);
+  endtask
+
+  task automatic read_drops(int port);
+    bit [31:0] value;
+    ahb_read(drop_address(port), value);
+    u_scoreboard.check_drop_read(port, value);
+  endtask
+
+  // arm each group for the pieces already sent to it, whenever it is idle
+  task automatic arming_loop(real every_ns);
+    int group;
+    while (arming) begin
+      for (int k = 0; k < arm_groups.size() && arming; k++) begin
+        group = arm_groups[k];
+        if (!u_scoreboard.armed[group] && u_scoreboard.notify_due[group] == 0 &&
+            u_scoreboard.created[group] > longint'(u_scoreboard.count[group])) begin
+          arm(group, 22'(u_scoreboard.created[group]));
+        end
+      end
+      #(every_ns);
+    end
+    arming_busy = 0;
+  endtask
+
+  task automatic start_arming(int groups [$], real every_ns);
+    arm_groups = groups;
+    arming = 1;
+    arming_busy = 1;
+    fork
+      arming_loop(every_ns);
+    join_none
+  endtask
+
+  task automatic stop_arming();
+    arming = 0;
+    wait (!arming_busy);
+  endtask
+
+  function automatic void group_range(ref int groups [$], input int base, input int count, input int stride);
+    for (int k = 0; k < count; k++) begin
+      groups.push_back(base + k * stride);
+    end
+  endfunction
+
+  // resets
+  task automatic start_up();
+    #30;
+    @(posedge fab_clk);
+    #0.1;
+    fab_rst_n = 1;
+    for (int p = 0; p < 4; p++) begin
+      lnk_rst_n[p] = 1;
+    end
+
+    // release the core later, so that the first access after each reset is judged on its own
+    #20;
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1;
+    core_release = $realtime;
+    wait_clearing();
+    wait_links_ready();
+    for (int p = 0; p < 4; p++) begin
+      program_segment(p, 1, private_base(p), 28'h800_0000, 1, 1);
+      program_segment(p, 2, SHARED_BASE, 28'h10_0000, 1, 1);
+    end
+  endtask
+
+  // polls from the first fabric cycle after the release until every register region answers
+  task automatic wait_clearing();
+    bit [31:0] addresses [6];
+    bit [31:0] value;
+    bit error;
+    bit aborted;
+    bit all_okay;
+    bit reported;
+    realtime limit;
+    realtime first_okay;
+    bit [31:0] first_address;
+
+    addresses[0] = count_address(0);
+    for (int p = 0; p < 4; p++) begin
+      addresses[1 + p] = seg_hi_address(p, 0);
+    end
+    addresses[5] = drop_address(0);
+    limit = core_release + 300 * core_period + 40 * 1.25;
+    first_okay = 0;
+    reported = 0;
+    forever begin
+      all_okay = 1;
+      foreach (addresses[k]) begin
+        u_ahb.transfer(0, addresses[k], 0, 3'd2, value, error, aborted);
+        if (error || aborted) begin
+          all_okay = 0;
+          if (first_okay > 0 && !reported) begin
+            fail($sformatf("0x%04h answered ERROR %0.1f ns after the core reset, after 0x%04h had answered OKAY at %0.1f ns",
+                           addresses[k], $realtime - core_release, first_address, first_okay - core_release));
+            reported = 1;
+          end
+          if ($realtime > limit && !reported) begin
+            fail($sformatf("0x%04h still answers ERROR %0.1f ns after the core reset", addresses[k],
+                           $realtime - core_release));
+            reported = 1;
+          end
+        end else begin
+          if (first_okay == 0) begin
+            first_okay = $realtime;
+            first_address = addresses[k];
+          end
+          if ((k == 0 && value != 0) || (k >= 1 && k <= 4 && value[31])) begin
+            fail($sformatf("0x%04h reads 0x%08h after the core reset", addresses[k], value));
+          end
+        end
+      end
+      if (all_okay) begin
+        break;
+      end
+      if ($realtime > limit + 2000) begin
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_links_ready();
+    bit ready;
+    realtime limit;
+    limit = core_release + 300 * core_period + 64 * 1.6 + 20;
+    forever begin
+      ready = 1;
+      for (int p = 0; p < 4; p++) begin
+        if (link_status(p, LINK_READY) == 0) begin
+          ready = 0;
+        end
+      end
+      if (ready) begin
+        break;
+      end
+      if ($realtime > limit) begin
+        fail("credit_ready still low 300 core cycles after the core reset");
+        break;
+      end
+      #2;
+    end
+  endtask
+
+  task automatic core_reset_pulse(real hold_ns);
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 0;
+    u_scoreboard.core_reset();
+    #(hold_ns);
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1;
+    core_release = $realtime;
+  endtask
+
+  task automatic fab_reset_pulse(real hold_ns);
+    @(posedge fab_clk);
+    #0.1;
+    fab_rst_n = 0;
+    #(hold_ns);
+    @(posedge fab_clk);
+    #0.1;
+    fab_rst_n = 1;
+  endtask
+
+  task automatic link_edge(int port);
+    wait (lnk_clk_full[port] == 0);
+    wait (lnk_clk_full[port] == 1);
+  endtask
+
+  task automatic link_reset_pulse(int port, real hold_ns, bit new_rate);
+    link_edge(port);
+    #0.1;
+    lnk_rst_n[port] = 0;
+    u_scoreboard.link_reset(port);
+    rate_request[port] = new_rate;
+    #(hold_ns);
+    link_edge(port);
+    #0.1;
+    lnk_rst_n[port] = 1;
+  endtask
+
+  // traffic control
+  function automatic bit links_idle();
+    for (int p = 0; p < 4; p++) begin
+      if (link_status(p, LINK_IDLE) == 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic stop_traffic();
+    for (int p = 0; p < 4; p++) begin
+      traffic[p].enable = 0;
+    end
+  endtask
+
+  task automatic wait_links_idle(real limit_ns);
+    realtime start;
+    start = $realtime;
+    while (!links_idle()) begin
+      if ($realtime - start > limit_ns) begin
+        fail("link adapters still busy");
+        break;
+      end
+      #5;
+    end
+  endtask
+
+  task automatic wait_rate(int port, real limit_ns);
+    realtime start;
+    start = $realtime;
+    while (link_status(port, LINK_SWITCHING) != 0 || link_status(port, LINK_RATE) != longint'(rate_request[port])) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("port %0d rate switch to %0d not finished after %0.0f ns", port, rate_request[port],
+                       limit_ns));
+        break;
+      end
+      #2;
+    end
+  endtask
+
+  // pieces still pending after 200 quiet core cycles can only sit in a merge the matching could not see
+  task automatic drain(real limit_ns);
+    realtime start;
+    longint writes;
+    int quiet_cycles;
+    stop_traffic();
+    wait_links_idle(limit_ns);
+    start = $realtime;
+    writes = u_scoreboard.line_writes;
+    quiet_cycles = 0;
+    while (!u_scoreboard.quiet()) begin
+      if ($realtime - start > limit_ns) begin
+        u_scoreboard.report_outstanding();
+        break;
+      end
+      @(posedge core_clk);
+      #0.1;
+      quiet_cycles = u_scoreboard.line_writes == writes ? quiet_cycles + 1 : 0;
+      writes = u_scoreboard.line_writes;
+      if (quiet_cycles == 200) begin
+        u_scoreboard.settle(-1);
+      end
+    end
+  endtask
+
+  // lowest accepted flits per 1000 receive cycles over the ports that carry traffic
+  task automatic measure(string name, real window_ns, output int result);
+    longint cycles [4];
+    longint flits [4];
+    longint starved [4];
+    int rate [4];
+    for (int p = 0; p < 4; p++) begin
+      cycles[p] = link_status(p, LINK_RX_CYCLES);
+      flits[p] = link_status(p, LINK_ACCEPTED);
+      starved[p] = link_status(p, LINK_NO_CREDIT);
+    end
+    #(window_ns);
+    result = 1000;
+    for (int p = 0; p < 4; p++) begin
+      cycles[p] = link_status(p, LINK_RX_CYCLES) - cycles[p];
+      flits[p] = link_status(p, LINK_ACCEPTED) - flits[p];
+      rate[p] = cycles[p] == 0 ? 0 : int'(1000 * flits[p] / cycles[p]);
+      if (traffic[p].enable && rate[p] < result) begin
+        result = rate[p];
+      end
+    end
+    $display("[%0.3f ns] %s: flits per 1000 receive cycles %0d %0d %0d %0d over %0d cycles", $realtime, name,
+             rate[0], rate[1], rate[2], rate[3], cycles[0]);
+    if (result < 1000) begin
+      fail($sformatf("%s: a port took only %0d flits per 1000 receive cycles", name, result));
+      for (int p = 0; p < 4; p++) begin
+        $display("    port %0d: %0d receive cycles without a credit", p, link_status(p, LINK_NO_CREDIT) - starved[p]);
+      end
+    end
+  endtask
+
+  // end of every run
+  task automatic final_checks();
+    int groups [$];
+    int rearmed;
+
+    stop_arming();
+    stop_traffic();
+    for (int p = 0; p < 4; p++) begin
+      rate_request[p] = 0;
+    end
+    set_banks(bank_setting(READY_ALWAYS, 100, 0, 1, 8));
+    sink_cfg = '{mode: 2'(READY_ALWAYS), percent: 7'd100, stall_max: 8'd0};
+    for (int p = 0; p < 4; p++) begin
+      wait_rate(p, 2000);
+    end
+    drain(20000);
+    repeat (64) @(posedge core_clk);
+
+    // nothing left on the ports
+    for (int c = 0; c < 8; c++) begin
+      if (wch_valid[c]) begin
+        fail($sformatf("channel %0d still offers a line", c));
+      end
+      if (bank_outstanding(c) != 0) begin
+        fail($sformatf("channel %0d has %0d lines unacknowledged", c, bank_outstanding(c)));
+      end
+    end
+    if (ntf_valid) begin
+      fail("a notification is still offered");
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (link_status(p, LINK_CREDITS) != 64 || link_status(p, LINK_READY) == 0) begin
+        fail($sformatf("port %0d holds %0d credits at the end, expected 64", p, link_status(p, LINK_CREDITS)));
+      end
+    end
+
+    // memory image
+    ->image_check;
+    #1;
+    u_scoreboard.check_unvisited();
+
+    // counters and targets
+    for (int g = 0; g < 256; g++) begin
+      if (u_scoreboard.used[g]) begin
+        groups.push_back(g);
+      end
+    end
+    groups.push_back(255);
+    foreach (groups[k]) begin
+      read_count(groups[k]);
+      read_target(groups[k]);
+    end
+    for (int p = 0; p < 4; p++) begin
+      read_drops(p);
+    end
+
+    // arming a group whose count already reaches the target notifies at once
+    rearmed = 0;
+    foreach (groups[k]) begin
+      if (rearmed < 8 && !u_scoreboard.armed[groups[k]] && u_scoreboard.count[groups[k]] != 0) begin
+        arm(groups[k], u_scoreboard.count[groups[k]]);
+        rearmed++;
+      end
+    end
+    drain(2000);
+    u_scoreboard.forget_optional();
+    report();
+  endtask
+
+  task automatic report();
+    $display("stores passed %0d dropped %0d, pieces %0d, line writes %0d (%0d merged, %0d pieces), notifications %0d",
+             u_scoreboard.stores_passed, u_scoreboard.stores_dropped, u_scoreboard.pieces_made,
+             u_scoreboard.line_writes, u_scoreboard.merged_writes, u_scoreboard.pieces_written,
+             u_scoreboard.notifications);
+    if (u_scoreboard.dropped_optional != 0) begin
+      $display("pieces discarded by receive resets %0d", u_scoreboard.dropped_optional);
+    end
+    $display("notification latency checked %0d times, worst %0d core cycles; ahb accesses %0d, longest wait %0d",
+             u_scoreboard.latency_checked, u_scoreboard.latency_worst, u_ahb.accesses, u_ahb.longest_wait);
+    if (figure_rate >= 0) begin
+      $display("FIGURE rx_flits_per_kcycle %0d", figure_rate);
+    end
+    if (u_scoreboard.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", u_scoreboard.errors);
+    end
+    $finish;
+  endtask
+
+  // sustained load for throughput and power, then idle, then every store in one group
+  task automatic test_workload();
+    int groups [$];
+    int rate;
+    real window;
+    realtime full_start;
+    realtime full_end;
+
+    window = 1600.0;
+    set_banks(bank_setting(READY_ALWAYS, 100, 0, 2, 16));
+    for (int p = 0; p < 4; p++) begin
+      traffic[p] = profile(PROFILE_SEQUENTIAL, 1, 32'h40000, 4096, 64, 16 + p, 4, 4);
+      traffic[p].junk = 0;
+    end
+    group_range(groups, 16, 16, 1);
+    start_arming(groups, 300);
+    #600;
+
+    full_start = $realtime;
+    measure("four ports, 4 KB stores", window, rate);
+    figure_rate = rate;
+    full_end = $realtime;
+    stop_traffic();
+    arming = 0;
+    $display("FIGURE full_start_ns %0d", longint'(full_start));
+    $display("FIGURE full_end_ns %0d", longint'(full_end));
+    #(window);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    stop_arming();
+
+    // all ports in one group
+    for (int p = 0; p < 4; p++) begin
+      traffic[p] = profile(PROFILE_SEQUENTIAL, 1, 32'h40000, 4096, 64, 77, 1, 1);
+      traffic[p].junk = 0;
+    end
+    #400;
+    measure("four ports, 4 KB stores, one group", window / 2, rate);
+    stop_traffic();
+    wait_links_idle(2000);
+    arm(77, 22'(u_scoreboard.created[77]));
+  endtask
+
+  // each port switches rate both ways while the others carry traffic
+  task automatic test_rate_switch();
+    int groups [$];
+
+    set_banks(bank_setting(READY_RANDOM, 85, 0, 1, 20));
+    for (int p = 0; p < 4; p++) begin
+      traffic[p] = profile(PROFILE_RANDOM, 1, 32'h10000, 600, 1, 40 + p, 4, 4);
+    end
+    group_range(groups, 40, 16, 1);
+    start_arming(groups, 250);
+    #300;
+
+    for (int p = 0; p < 4; p++) begin
+      rate_request[p] = 1;
+      wait_rate(p, 1000);
+      #500;
+      rate_request[p] = 0;
+      wait_rate(p, 1000);
+      #200;
+    end
+
+    // two ports together, and back as soon as they follow
+    rate_request[1] = 1;
+    rate_request[3] = 1;
+    wait_rate(1, 1000);
+    wait_rate(3, 1000);
+    rate_request[1] = 0;
+    rate_request[3] = 0;
+    wait_rate(1, 1000);
+    wait_rate(3, 1000);
+    #200;
+
+    for (int p = 0; p < 4; p++) begin
+      $display("port %0d: %0d rate switches, longest %0d ps", p, link_status(p, LINK_SWITCHES),
+               link_status(p, LINK_SWITCH_PS));
+    end
+  endtask
+
+  // core reset in mid-traffic with lines outstanding at the banks
+  task automatic test_core_reset();
+    int groups [$];
+    bit [31:0] value;
+    realtime asserted;
+
+    set_banks(bank_setting(READY_RANDOM, 80, 0, 8, 40));
+    for (int p = 0; p < 4; p++) begin
+      traffic[p] = profile(PROFILE_RANDOM, 1, 32'h10000, 2048, 1, 48 + p, 4, 4);
+    end
+    group_range(groups, 48, 16, 1);
+    start_arming(groups, 200);
+    #1200;
+    stop_arming();
+
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 0;
+    asserted = $realtime;
+    u_scoreboard.core_reset();
+
+    // the first store after the reset meets the cleared table
+    stop_traffic();
+    for (int p = 0; p < 4; p++) begin
+      push_store(p, store_of(1, 40'h100 * p, 100, 50));
+    end
+
+    ahb_expect_error(0, count_address(48), 3'd2, 0);
+    ahb_expect_error(1, target_address(49), 3'd2, 32'h8000_0005);
+    for (int p = 0; p < 4; p++) begin
+      if (lnk_credit_ready[p]) begin
+        fail($sformatf("port %0d credit_ready high while the core is in reset", p));
+      end
+    end
+    #(12.0 - ($realtime - asserted));
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1;
+    core_release = $realtime;
+    wait_clearing();
+    wait_links_ready();
+    wait_links_idle(2000);
+    repeat (100) @(posedge core_clk);
+
+    read_count(48);
+    read_target(49);
+    for (int p = 0; p < 4; p++) begin
+      ahb_read(seg_hi_address(p, 1), value);
+      if (value[31]) begin
+        fail($sformatf("segment 1 of port %0d still valid after the core reset", p));
+      end
+      read_drops(p);
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      program_segment(p, 1, private_base(p), 28'h800_0000, 1, 1);
+      program_segment(p, 2, SHARED_BASE, 28'h10_0000, 1, 1);
+      traffic[p] = profile(PROFILE_RANDOM, 1, 32'h10000, 2048, 1, 48 + p, 4, 4);
+    end
+    start_arming(groups, 200);
+    #1000;
+  endtask
+
+  // fabric reset in mid-traffic and in the middle of accesses
+  task automatic test_fab_reset();
+    int groups [$];
+    bit [31:0] value;
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+
+    set_banks(bank_setting(READY_RANDOM, 90, 0, 1, 16));
+    for (int p = 0; p < 4; p++) begin
+      traffic[p] = profile(PROFILE_RANDOM, 1, 32'h10000, 1024, 1, 64 + p, 4, 4);
+    end
+    group_range(groups, 64, 16, 1);
+    start_arming(groups, 200);
+    #800;
+    stop_arming();
+
+    // a write cut by the reset may or may not take effect
+    fork
+      u_ahb.transfer(1, count_address(200), 32'h155, 3'd2, rdata, error, aborted);
+      begin
+        repeat (3) @(posedge fab_clk);
+        fab_reset_pulse(8);
+      end
+    join
+    if (!aborted) begin
+      $display("note: the write to GROUP_COUNT(200) ended before the fabric reset");
+    end
+    u_ahb.transfer(0, count_address(200), 0, 3'd2, value, error, aborted);
+    if (error || aborted) begin
+      fail("first access after the fabric reset did not end OKAY");
+    end
+    ahb_read(count_address(200), rdata);
+    if (rdata != 0 && rdata != 32'h155) begin
+      fail($sformatf("GROUP_COUNT(200) reads 0x%0h after a cut write of 0x155", rdata));
+    end else if (value != rdata) begin
+      fail($sformatf("first read after the fabric reset returned 0x%0h, the next one 0x%0h", value, rdata));
+    end
+    u_scoreboard.write_count(200, rdata[21:0]);
+
+    // a read cut by the reset, then a write first
+    fork
+      u_ahb.transfer(0, count_address(64), 0, 3'd2, rdata, error, aborted);
+      begin
+        repeat (2) @(posedge fab_clk);
+        fab_reset_pulse(8);
+      end
+    join
+    program_segment(0, 9, private_base(0) + 34'h8000, 28'h4000, 1, 1);
+    check_segment(0, 9);
+    program_segment(0, 9, private_base(0) + 34'h8000, 28'h4000, 1, 1);
+
+    start_arming(groups, 200);
+    #800;
+  endtask
+
+  // each port's receive reset in mid-traffic, with ports 2 and 3 back at half rate
+  task automatic test_link_reset();
+    int groups [$];
+    realtime start;
+
+    set_banks(bank_setting(READY_RANDOM, 85, 0, 1, 24));
+    for (int p = 0; p < 4; p++) begin
+      push_store(p, store_of(9, 0, 64, 90));
+      push_store(p, store_of(9, 64, 200, 90));
+      traffic[p] = profile(PROFILE_RANDOM, 1, 32'h10000, 4096, 1, 80 + p, 4, 4);
+    end
+    group_range(groups, 80, 16, 1);
+    start_arming(groups, 200);
+    #500;
+
+    rate_request[2] = 1;
+    wait_rate(2, 1000);
+    #200;
+
+    for (int p = 0; p < 4; p++) begin
+      link_reset_pulse(p, 10, p == 3 ? 1'b1 : rate_request[p]);
+      start = $realtime;
+      while (link_status(p, LINK_READY) == 0) begin
+        if ($realtime - start > 300) begin
+          fail($sformatf("port %0d credit_ready still low after its receive reset", p));
+          break;
+        end
+        #1;
+      end
+      #400;
+    end
+
+    rate_request[2] = 0;
+    rate_request[3] = 0;
+    wait_rate(2, 1000);
+    wait_rate(3, 1000);
+    #300;
+    for (int p = 0; p < 4; p++) begin
+      $display("port %0d: %0d stores cut by resets", p, link_status(p, LINK_CUT));
+    end
+  endtask
+
+  // segment checks, odd lengths, table writes during lookups, register errors
+  task automatic test_table();
+    bit [31:0] value;
+    segment_t entry;
+
+    for (int p = 0; p < 4; p++) begin
+      program_segment(p, 3, private_base(p) + 34'h1000, 28'h10000, 1, 0);
+      program_segment(p, 4, private_base(p) + 34'h2000, 28'h10000, 0, 1);
+      program_segment(p, 5, private_base(p) + 34'h3000, 28'd1000, 1, 1);
+      program_segment(p, 6, 34'h0400_0000 + 34'(p) * 34'h0040_0000, 28'hfff_ffff, 1, 1);
+      program_segment(p, 7, 34'h3_ffff_fffe, 28'h10_0000, 1, 1);
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      push_store(p, store_of(3, 0, 64, 100 + p));
+      push_store(p, store_of(4, 0, 64, 100 + p));
+      push_store(p, store_of(5, 900, 100, 100 + p));
+      push_store(p, store_of(5, 901, 100, 100 + p));
+      push_store(p, store_of(5, 0, 1000, 100 + p));
+      push_store(p, store_of(5, 999, 1, 100 + p));
+      push_store(p, store_of(5, 1000, 1, 100 + p));
+      push_store(p, store_of(6, 40'h1000_0000, 1, 100 + p));
+      push_store(p, store_of(6, 40'hff_ffff_fff0, 32, 100 + p));
+      push_store(p, store_of(6, 40'h0fff_ffc0, 63, 100 + p));
+      push_store(p, store_of(6, 40'h0fff_ffc0, 64, 100 + p));
+      push_store(p, store_of(7, 64 + 8 * p, 256, 100 + p));
+      push_store(p, store_of(1, 40'h100, 0, 100 + p));
+      push_store(p, store_of(1, 40'h200, 4097, 100 + p));
+      push_store(p, stray_flit());
+      push_store(p, store_of(1, 40'h300, 8191, 100 + p));
+      push_store(p, stray_flit());
+      push_store(p, store_of(1, 40'h400, 100, 100 + p));
+    end
+    wait_links_idle(4000);
+    repeat (200) @(posedge core_clk);
+    for (int p = 0; p < 4; p++) begin
+      read_drops(p);
+    end
+
+    // table writes while ports 0 and 1 look up the same tables
+    traffic[0] = profile(PROFILE_RANDOM, 1, 32'h8000, 64, 1, 104, 1, 1);
+    traffic[1] = profile(PROFILE_RANDOM, 1, 32'h8000, 64, 1, 105, 1, 1);
+    for (int k = 0; k < 8; k++) begin
+      program_segment(0, 1, private_base(0), 28'h800_0000, 1, 1);
+      program_segment(0, 20 + k, 34'h0_0123_4560 + 34'(k), 28'(k * 4096 + 7), k[0], 1);
+      check_segment(0, 20 + k);
+      program_segment(1, 30 + k, 34'h2_0000_0000 + 34'(k * 8), 28'(k * 64 + 1), 1, k[1]);
+      check_segment(1, 30 + k);
+      check_segment(1, 1);
+    end
+    stop_traffic();
+
+    // SEG_LO only stages a value until a SEG_HI write
+    program_segment(1, 40, 34'h0_0000_1111, 28'h100, 1, 1);
+    ahb_write(seg_lo_address(1, 40), 32'h2222_2222);
+    check_segment(1, 40);
+    entry = '{base: {2'b01, 32'h2222_2222}, size: 28'h200, writable: 0, valid: 1};
+    ahb_write(seg_hi_address(2, 41), seg_hi_word(entry));
+    u_scoreboard.set_segment(2, 41, entry);
+    check_segment(2, 41);
+
+    // accesses that must end with ERROR and change nothing
+    ahb_expect_error(0, 32'h3010, 3'd2, 0);
+    ahb_expect_error(1, 32'h2800, 3'd2, 5);
+    ahb_expect_error(1, 32'h2002, 3'd2, 7);
+    ahb_expect_error(1, count_address(1), 3'd1, 9);
+    ahb_expect_error(0, count_address(1), 3'd0, 0);
+    ahb_expect_error(1, 32'h3ffc, 3'd2, 3);
+    read_count(0);
+    read_count(1);
+    u_ahb.empty_transfer(2'b00, count_address(2));
+    u_ahb.empty_transfer(2'b01, count_address(3));
+
+    // only address bits 13 to 0 are decoded, and unused bits are ignored
+    ahb_read(32'habcd_3000, value);
+    u_scoreboard.check_drop_read(0, value);
+    u_scoreboard.write_target(110, 22'd5, 0);
+    ahb_write(target_address(110), 32'h7fc0_0005);
+    read_target(110);
+    set_count(111, 22'h2a);
+    read_count(111);
+
+    // any write clears a drop counter
+    ahb_write(drop_address(1), 32'h1234);
+    u_scoreboard.clear_drops(1);
+    read_drops(1);
+  endtask
+
+  // merges and their ordering hazards
+  task automatic test_merge();
+    set_banks(bank_setting(READY_ALWAYS, 100, 0, 2, 10));
+
+    // two groups sharing a line
+    arm(3, 2);
+    arm(4, 1);
+    push_store(0, store_of(1, 40'h1000, 96, 3));
+    push_store(0, store_of(1, 40'h1060, 32, 4));
+
+    // 200 rewrites of one word in one group
+    arm(9, 200);
+    for (int k = 0; k < 200; k++) begin
+      push_store(1, store_of(1, 40'h2008, 8, 9));
+    end
+
+    // A (group 1), B (group 2), C (group 1) to one byte, and a line filled by eight stores
+    arm(1, 2);
+    arm(2, 1);
+    arm(5, 8);
+    push_store(2, store_of(1, 40'h3005, 1, 1));
+    push_store(2, store_of(1, 40'h3005, 1, 2));
+    push_store(2, store_of(1, 40'h3005, 1, 1));
+    for (int k = 0; k < 8; k++) begin
+      push_store(2, store_of(1, 40'h5000 + 40'(8 * k), 8, 5));
+    end
+    drain(4000);
+
+    // group 11 then group 12 on the same bytes while the other ports crowd channel 0
+    bank_cfg[0] = bank_setting(READY_RANDOM, 40, 0, 1, 6);
+    for (int p = 0; p < 3; p++) begin
+      traffic[p] = profile(PROFILE_SCATTER, 1, 32'h40000, 16, 8, 30 + p, 1, 1);
+      traffic[p].lane_lock = 1;
+      traffic[p].lane = 0;
+    end
+    arm(11, 24);
+    arm(12, 24);
+    #200;
+    for (int k = 0; k < 24; k++) begin
+      push_store(3, store_of(1, 40'h4010 + 40'(512 * k), 8, 11));
+      push_store(3, store_of(1, 40'h4010 + 40'(512 * k), 8, 12));
+    end
+    #600;
+    stop_traffic();
+    drain(4000);
+
+    // two ports on the same bytes
+    for (int k = 0; k < 6; k++) begin
+      push_store(0, store_of(2, 40'h800 + 40'(16 * k), 200, 6));
+      push_store(1, store_of(2, 40'h810 + 40'(16 * k), 200, 7));
+    end
+  endtask
+
+  // increments meeting in the counters, target writes, latency, wrap
+  task automatic test_counters();
+    int rate;
+    int group;
+    realtime start;
+
+    set_banks(bank_setting(READY_ALWAYS, 100, 0, 1, 3));
+    for (int p = 0; p < 4; p++) begin
+      traffic[p] = profile(PROFILE_SCATTER, 1, 32'h10_0000, 8, 8, 100, 1, 1);
+      traffic[p].junk = 0;
+    end
+    #200;
+    fork
+      measure("four ports, 8-byte stores, one group", 1200, rate);
+      begin
+        #100;
+        arm(100, 22'(u_scoreboard.created[100] + 800));
+        read_count(100);
+        #100;
+        read_count(100);
+        #200;
+        read_count(100);
+        while (u_scoreboard.armed[100] || u_scoreboard.notify_due[100] != 0) begin
+          #5;
+        end
+        arm(100, 22'(u_scoreboard.created[100] + 500));
+      end
+    join
+    stop_traffic();
+    drain(4000);
+
+    // groups 5 and 13 share a bank
+    for (int p = 0; p < 4; p++) begin
+      traffic[p] = profile(PROFILE_SEQUENTIAL, 1, 32'h40000, 4096, 64, p < 2 ? 5 : 13, 1, 1);
+      traffic[p].junk = 0;
+    end
+    #300;
+    fork
+      measure("groups 5 and 13", 1200, rate);
+      begin
+        #200;
+        arm(5, 22'(u_scoreboard.created[5] + 300));
+        arm(13, 22'(u_scoreboard.created[13] + 300));
+      end
+    join
+    stop_traffic();
+    drain(4000);
+
+    // acknowledgment to notification without contention
+    for (int k = 0; k < 16; k++) begin
+      group = 120 + k;
+      set_banks(bank_setting(READY_ALWAYS, 100, 0, 1 + 5 * (k % 4), 1 + 5 * (k % 4)));
+      arm(group, u_scoreboard.count[group] + 22'd1);
+      push_store(k % 4, store_of(1, 40'h9000 + 40'(64 * k), 8, group));
+      start = $realtime;
+      while (u_scoreboard.armed[group] || u_scoreboard.notify_due[group] != 0) begin
+        if ($realtime - start > 500) begin
+          fail($sformatf("group %0d not notified", group));
+          break;
+        end
+        #2;
+      end
+      #20;
+    end
+    if (u_scoreboard.latency_checked < 12) begin
+      fail($sformatf("notification latency measured only %0d times", u_scoreboard.latency_checked));
+    end
+
+    // count writes, a target of zero, and the count wrapping
+    set_count(60, 22'd10);
+    arm(60, 22'd10);
+    arm(61, 22'd0);
+    set_count(62, 22'h3f_fffe);
+    for (int k = 0; k < 3; k++) begin
+      push_store(k, store_of(1, 40'hb000 + 40'(64 * k), 8, 62));
+    end
+
+    // eight groups reached together
+    for (int k = 0; k < 8; k++) begin
+      arm(130 + k, u_scoreboard.count[130 + k] + 22'd1);
+    end
+    for (int k = 0; k < 8; k++) begin
+      push_store(k % 4, store_of(1, 40'hc000 + 40'(64 * k), 8, 130 + k));
+    end
+    drain(4000);
+    read_count(62);
+  endtask
+
+  // tails and first flits after the clock gates have closed
+  task automatic test_gating();
+    longint writes;
+    longint flits;
+    longint taken_cycle;
+    longint delay;
+    realtime start;
+
+    set_banks(bank_setting(READY_ALWAYS, 100, 0, 4, 4));
+
+    // an unaligned store ending mid-line before an idle phase
+    arm(20, 3);
+    repeat (400) @(posedge core_clk);
+    writes = u_scoreboard.line_writes;
+    flits = link_status(0, LINK_ACCEPTED);
+    push_store(0, store_of(1, 40'h20, 100, 20));
+    while (link_status(0, LINK_ACCEPTED) != flits + 3) begin
+      @(negedge lnk_clk_full[0]);
+      #0.01;
+    end
+    taken_cycle = u_scoreboard.cycle;
+    start = $realtime;
+    while (u_scoreboard.line_writes < writes + 3) begin
+      if ($realtime - start > 200) begin
+        break;
+      end
+      @(posedge core_clk);
+      #0.1;
+    end
+    delay = u_scoreboard.cycle - taken_cycle;
+    $display("last line of the tail store written %0d core cycles after its last flit", delay);
+    if (u_scoreboard.line_writes != writes + 3 || delay > 42) begin
+      fail($sformatf("%0d of 3 line writes within 40 core cycles of the last flit",
+                     u_scoreboard.line_writes - writes));
+    end
+    while (u_scoreboard.notify_due[20] != 0 || u_scoreboard.armed[20]) begin
+      if ($realtime - start > 200) begin
+        break;
+      end
+      @(posedge core_clk);
+      #0.1;
+    end
+    delay = u_scoreboard.cycle - taken_cycle;
+    if (u_scoreboard.notify_due[20] != 0 || u_scoreboard.armed[20] || delay > 60) begin
+      fail($sformatf("group 20 not notified within 60 core cycles of the last flit (%0d)", delay));
+    end
+
+    // a head flit in the first cycle after idle, then all 64 credits back
+    for (int p = 0; p < 4; p++) begin
+      repeat (400) @(posedge core_clk);
+      if (link_status(p, LINK_CREDITS) != 64) begin
+        fail($sformatf("port %0d holds %0d credits when idle", p, link_status(p, LINK_CREDITS)));
+      end
+      push_store(p, store_of(1, 40'h10000 + 40'(p * 4096), 4032, 21 + p));
+      drain(2000);
+      if (link_status(p, LINK_CREDITS) != 64) begin
+        fail($sformatf("port %0d got %0d of 64 credits back", p, link_status(p, LINK_CREDITS)));
+      end
+    end
+
+    rate_request[1] = 1;
+    wait_rate(1, 1000);
+    repeat (400) @(posedge core_clk);
+    push_store(1, store_of(1, 40'h20000, 4032, 25));
+    drain(2000);
+    rate_request[1] = 0;
+    wait_rate(1, 1000);
+
+    repeat (400) @(posedge core_clk);
+    for (int p = 0; p < 4; p++) begin
+      push_store(p, store_of(1, 40'h30000 + 40'(p * 4096) + 40'(p * 3), 4032, 26));
+    end
+    drain(2000);
+  endtask
+
+  // scattered stores on all ports at full rate
+  task automatic test_scattered();
+    int groups [$];
+    int rate;
+
+    set_banks(bank_setting(READY_ALWAYS, 100, 0, 1, 16));
+    for (int p = 0; p < 4; p++) begin
+      traffic[p] = profile(PROFILE_SCATTER, 1, 32'h40_0000, 128, 1, 140 + p, 8, 4);
+      traffic[p].junk = 0;
+    end
+    group_range(groups, 140, 32, 1);
+    start_arming(groups, 300);
+    #400;
+    measure("unaligned 128-byte stores", 1600, rate);
+    figure_rate = rate;
+    for (int p = 0; p < 4; p++) begin
+      traffic[p] = profile(PROFILE_SCATTER, 1, 32'h40_0000, 8, 8, 140 + p, 8, 4);
+      traffic[p].junk = 0;
+    end
+    #300;
+    measure("8-byte stores", 1600, rate);
+    if (rate < figure_rate) begin
+      figure_rate = rate;
+    end
+  endtask
+
+  // random back-pressure and long stalls on every channel and on notifications
+  task automatic test_backpressure();
+    int groups [$];
+
+    set_banks(bank_setting(READY_STALLS, 60, 120, 1, 60));
+    sink_cfg = '{mode: 2'(READY_STALLS), percent: 7'd50, stall_max: 8'd100};
+    traffic[0] = profile(PROFILE_RANDOM, 2, 32'h4000, 700, 1, 160, 8, 1);
+    traffic[1] = profile(PROFILE_RANDOM, 2, 32'h4000, 300, 1, 160, 8, 1);
+    traffic[2] = profile(PROFILE_RANDOM, 1, 32'h10000, 700, 1, 160, 8, 1);
+    traffic[3] = profile(PROFILE_SCATTER, 1, 32'h10000, 8, 1, 160, 8, 1);
+    group_range(groups, 160, 8, 1);
+    start_arming(groups, 150);
+    #1500;
+    bank_cfg[seed % 8] = bank_setting(READY_RANDOM, 10, 0, 40, 80);
+    bank_cfg[(seed + 3) % 8] = bank_setting(READY_STALLS, 30, 250, 1, 4);
+    #1500;
+  endtask
+
+  // run selection
+  initial begin : main
+    #0.002;
+    case (test_name)
+      "workload", "scattered", "counters": watchdog_ns = 40000;
+      default: watchdog_ns = 30000;
+    endcase
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "rate_switch": test_rate_switch();
+      "core_reset": test_core_reset();
+      "fab_reset": test_fab_reset();
+      "link_reset": test_link_reset();
+      "table": test_table();
+      "merge": test_merge();
+      "counters": test_counters();
+      "gating": test_gating();
+      "scattered": test_scattered();
+      "backpressure": test_backpressure();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    final_checks();
+  end
+
+  // watchdog and error limit
+  initial begin
+    wait (watchdog_ns > 0);
+    #(watchdog_ns);
+    $display("[%0.3f ns] watchdog: run %s did not finish", $realtime, test_name);
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  initial begin
+    wait (u_scoreboard.errors >= 40);
+    $display("BENCH FAIL: stopped after %0d errors", u_scoreboard.errors);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,848 @@
+module rsl_tb_scoreboard
+  import rsl_tb_pkg::*;
+(
+  input logic core_clk
+);
+
+  longint cycle;
+  int errors;
+
+  // segment tables
+  segment_t table_ref [4][256];
+
+  // store in progress per port
+  bit         busy [4];
+  bit         dropping [4];
+  int         due [4];
+  int         flit_index [4];
+  bit [33:0]  first_line [4];
+  int         start_byte [4];
+  int         store_length [4];
+  bit [7:0]   store_group [4];
+  bit [511:0] carry_data [4];
+  bit [63:0]  carry_enables [4];
+  int         store_pieces [4];
+  int         expected_pieces [4];
+  longint     accepted [4];
+
+  // pieces not yet seen on a channel, by port and line
+  piece_t pending [bit [35:0]][$];
+  longint pending_definite;
+
+  // expected memory, last value of each port per byte
+  bit [511:0] image_value [bit [35:0]];
+  bit [63:0]  image_written [bit [35:0]];
+  bit [63:0]  image_loose [bit [35:0]];
+  bit         image_lines [bit [33:0]];
+  bit         image_visited [bit [33:0]];
+
+  // line writes waiting for their acknowledgment
+  line_write_t outstanding [8][$];
+  last_write_t last_write [bit [35:0]];
+  longint      next_write_id;
+
+  // completion counters
+  bit [21:0] count [256];
+  bit [21:0] target [256];
+  bit        armed [256];
+  int        notify_due [256];
+  longint    created [256];
+  longint    acked [256];
+  bit        used [256];
+  bit        group_write [256];
+  int        counter_access;
+  sample_t   history [256][$];
+
+  // drop counters
+  longint drop_min [4];
+  longint drop_max [4];
+  longint drop_flits [4][$];
+
+  // notification latency is judged only where the 6-cycle bound applies, so a watch is dropped when another
+  // acknowledgment of its bank, another notification, a low ntf_ready or a register access to the group rows
+  // falls inside its window
+  watch_t watches [$];
+  longint bank_ack_cycle [8];
+  longint latency_checked;
+  longint latency_worst;
+
+  // +trace_line=ADDR prints every piece and line write of one line address
+  bit [33:0] trace_line;
+  bit        tracing;
+
+  // statistics
+  longint stores_passed;
+  longint stores_dropped;
+  longint pieces_made;
+  longint line_writes;
+  longint pieces_written;
+  longint merged_writes;
+  longint notifications;
+  longint dropped_optional;
+
+  initial begin
+    cycle = 0;
+    errors = 0;
+    pending_definite = 0;
+    next_write_id = 0;
+    counter_access = 0;
+    latency_checked = 0;
+    latency_worst = 0;
+    stores_passed = 0;
+    stores_dropped = 0;
+    pieces_made = 0;
+    line_writes = 0;
+    pieces_written = 0;
+    merged_writes = 0;
+    notifications = 0;
+    dropped_optional = 0;
+    tracing = $value$plusargs("trace_line=%h", trace_line) != 0;
+    for (int p = 0; p < 4; p++) begin
+      accepted[p] = 0;
+      busy[p] = 0;
+      drop_min[p] = 0;
+      drop_max[p] = 0;
+      for (int s = 0; s < 256; s++) begin
+        table_ref[p][s] = '{base: 0, size: 0, writable: 0, valid: 0};
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      bank_ack_cycle[c] = -100;
+    end
+    for (int g = 0; g < 256; g++) begin
+      count[g] = 0;
+      target[g] = 0;
+      armed[g] = 0;
+      notify_due[g] = 0;
+      created[g] = 0;
+      acked[g] = 0;
+      used[g] = 0;
+      group_write[g] = 0;
+      history[g].push_back('{cycle: 0, value: 0});
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+  end
+
+  always @(posedge core_clk) begin
+    #0.2;
+    check_watches();
+  end
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) begin
+      $display("[%0.3f ns] ERROR %s", $realtime, text);
+    end
+  endfunction
+
+  // segment table and register effects
+  function automatic void set_segment(int port, int segment, segment_t entry);
+    table_ref[port][segment] = entry;
+  endfunction
+
+  function automatic void write_target(int group, bit [21:0] value, bit arm);
+    target[group] = value;
+    armed[group] = arm;
+    used[group] = 1;
+    if (arm && count[group] >= value) begin
+      reach(group, 0);
+    end
+  endfunction
+
+  function automatic void write_count(int group, bit [21:0] value);
+    count[group] = value;
+    used[group] = 1;
+    record(group);
+    if (armed[group] && count[group] >= target[group]) begin
+      reach(group, 0);
+    end
+  endfunction
+
+  function automatic void clear_drops(int port);
+    drop_min[port] = 0;
+    drop_max[port] = 0;
+    drop_flits[port].delete();
+  endfunction
+
+  // flits as the port took them
+  function automatic void accept_flit(int port, bit head, bit [511:0] data);
+    accepted[port]++;
+    if (head) begin
+      if (busy[port]) begin
+        fail($sformatf("bench: port %0d sent a head flit with %0d payload flits due", port, due[port]));
+      end
+      start_store(port, data);
+    end else if (busy[port]) begin
+      if (dropping[port]) begin
+        due[port]--;
+        busy[port] = due[port] > 0;
+      end else begin
+        take_payload(port, data);
+      end
+    end
+  endfunction
+
+  function automatic void start_store(int port, bit [511:0] data);
+    bit [7:0] segment;
+    bit [39:0] offset;
+    int length;
+    bit [40:0] end_byte;
+    segment_t entry;
+    bit pass;
+
+    segment = data[7:0];
+    offset = data[47:8];
+    length = int'(data[60:48]);
+    entry = table_ref[port][segment];
+    end_byte = {1'b0, offset} + 41'(length);
+    pass = length != 0 && length <= 4096 && entry.valid && entry.writable && offset[39:28] == 0 &&
+           end_byte <= 41'(entry.size);
+
+    due[port] = payload_flits(length);
+    busy[port] = due[port] > 0;
+    dropping[port] = !pass;
+    if (!pass) begin
+      stores_dropped++;
+      drop_min[port]++;
+      drop_max[port]++;
+      drop_flits[port].push_back(accepted[port]);
+      while (drop_flits[port].size() > 0 && drop_flits[port][0] < accepted[port] - longint'(UNFORMED_FLITS)) begin
+        void'(drop_flits[port].pop_front());
+      end
+      return;
+    end
+
+    stores_passed++;
+    first_line[port] = entry.base + 34'(offset[39:6]);
+    start_byte[port] = int'(offset[5:0]);
+    store_length[port] = length;
+    store_group[port] = data[68:61];
+    flit_index[port] = 0;
+    carry_data[port] = 0;
+    carry_enables[port] = 0;
+    store_pieces[port] = 0;
+    expected_pieces[port] = pieces_of(offset, length);
+  endfunction
+
+  // rotate one payload flit into line pieces
+  function automatic void take_payload(int port, bit [511:0] data);
+    int f;
+    int shift;
+    bit [63:0] flit_enables;
+    bit [511:0] masked;
+    bit [63:0] enables;
+    bit [511:0] line_data;
+
+    f = flit_index[port];
+    shift = start_byte[port];
+    flit_enables = low_bytes(store_length[port] - 64 * f);
+    masked = data & byte_mask(flit_enables);
+
+    enables = carry_enables[port] | (flit_enables << shift);
+    line_data = carry_data[port] | (masked << (8 * shift));
+    if (enables != 0) begin
+      make_piece(port, f, enables, line_data);
+    end
+    carry_enables[port] = 0;
+    carry_data[port] = 0;
+    if (shift != 0) begin
+      carry_enables[port] = flit_enables >> (64 - shift);
+      carry_data[port] = masked >> (8 * (64 - shift));
+    end
+
+    due[port]--;
+    flit_index[port]++;
+    if (due[port] == 0) begin
+      if (carry_enables[port] != 0) begin
+        make_piece(port, f + 1, carry_enables[port], carry_data[port]);
+      end
+      busy[port] = 0;
+      if (store_pieces[port] != expected_pieces[port]) begin
+        fail($sformatf("bench: port %0d store made %0d pieces, expected %0d", port, store_pieces[port],
+                       expected_pieces[port]));
+      end
+    end
+  endfunction
+
+  function automatic void make_piece(int port, int relative, bit [63:0] enables, bit [511:0] data);
+    bit [33:0] line;
+    bit [35:0] key;
+    piece_t piece;
+    bit [7:0] group;
+
+    line = first_line[port] + 34'(relative);
+    key = {2'(port), line};
+    group = store_group[port];
+    piece.mask = byte_mask(enables);
+    piece.data = data & piece.mask;
+    piece.enables = enables;
+    piece.group = group;
+    piece.optional = 0;
+    piece.flit_number = accepted[port];
+    pending[key].push_back(piece);
+    pending_definite++;
+    if (tracing && line == trace_line) begin
+      $display("[%0.3f ns] trace: port %0d piece group %0d enables %016h data %0h", $realtime, port, group, enables,
+               piece.data);
+    end
+
+    if (!image_value.exists(key)) begin
+      image_value[key] = 0;
+      image_written[key] = 0;
+      image_loose[key] = 0;
+    end
+    image_value[key] = (image_value[key] & ~piece.mask) | piece.data;
+    image_written[key] |= enables;
+    image_loose[key] &= ~enables;
+    image_lines[line] = 1;
+
+    created[group]++;
+    used[group] = 1;
+    store_pieces[port]++;
+    pieces_made++;
+  endfunction
+
+  // first run of pending pieces from start, after optional pieces the port dropped, that gives this line write
+  function automatic bit find_run(bit [35:0] key, int start, bit [7:0] group, bit [511:0] data, bit [63:0] enables,
+                                  bit [511:0] mask, output int skip, output int taken);
+    int size;
+    int optional_lead;
+    bit [63:0] union_enables;
+    bit [511:0] merged;
+
+    skip = 0;
+    taken = 0;
+    size = pending[key].size();
+    optional_lead = start;
+    while (optional_lead < size && pending[key][optional_lead].optional) begin
+      optional_lead++;
+    end
+    for (int first = start; first <= optional_lead && first < size; first++) begin
+      union_enables = 0;
+      merged = 0;
+      for (int k = first; k < size && k - first < 127; k++) begin
+        if (pending[key][k].group != group) begin
+          break;
+        end
+        union_enables |= pending[key][k].enables;
+        merged = (merged & ~pending[key][k].mask) | pending[key][k].data;
+        if ((union_enables & ~enables) != 0) begin
+          break;
+        end
+        if (union_enables == enables && ((merged ^ data) & mask) == 0) begin
+          skip = first - start;
+          taken = k - first + 1;
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // the pending piece at index would leave an earlier line write unchanged
+  function automatic bit fits(bit [35:0] key, int index, last_write_t write);
+    piece_t piece;
+    if (!pending.exists(key) || index >= pending[key].size()) begin
+      return 0;
+    end
+    piece = pending[key][index];
+    return piece.group == write.group && (piece.enables & ~write.enables) == 0 &&
+           ((piece.data ^ write.data) & piece.mask) == 0;
+  endfunction
+
+  function automatic void pop_pieces(bit [35:0] key, int count);
+    for (int n = 0; n < count; n++) begin
+      if (!pending[key][0].optional) begin
+        pending_definite--;
+      end
+      void'(pending[key].pop_front());
+    end
+    if (pending[key].size() == 0) begin
+      pending.delete(key);
+    end
+  endfunction
+
+  function automatic void take_run(int channel, bit [35:0] key, int skip, int taken, bit [7:0] group,
+                                   bit [511:0] data, bit [63:0] enables);
+    last_write_t write;
+    for (int n = 0; n < skip; n++) begin
+      void'(pending[key].pop_front());
+      dropped_optional++;
+    end
+    pop_pieces(key, taken);
+    next_write_id++;
+    outstanding[channel].push_back('{id: next_write_id, group: group, pieces: taken});
+    line_writes++;
+    pieces_written += longint'(taken);
+    if (taken > 1) begin
+      merged_writes++;
+    end
+    write = '{id: next_write_id, channel: channel, group: group, enables: enables, data: data & byte_mask(enables),
+              ambiguous: 0};
+    write.ambiguous = fits(key, 0, write);
+    last_write[key] = write;
+  endfunction
+
+  // the shortest run matched an earlier line write, and the design had merged more pieces into it
+  function automatic void grow(bit [35:0] key, int extra);
+    last_write_t write;
+    bit found;
+    write = last_write[key];
+    pop_pieces(key, extra);
+    pieces_written += longint'(extra);
+    found = 0;
+    foreach (outstanding[write.channel][k]) begin
+      if (outstanding[write.channel][k].id == write.id) begin
+        outstanding[write.channel][k].pieces += extra;
+        found = 1;
+      end
+    end
+    if (!found) begin
+      add_count(int'(write.group), extra, 0);
+    end
+    last_write[key].ambiguous = fits(key, 0, write);
+  endfunction
+
+  function automatic void settle(int group);
+    int extra;
+    foreach (last_write[key]) begin
+      if (last_write[key].ambiguous && (group < 0 || int'(last_write[key].group) == group)) begin
+        extra = 0;
+        while (fits(key, extra, last_write[key])) begin
+          extra++;
+        end
+        if (extra > 0) begin
+          grow(key, extra);
+        end
+      end
+    end
+  endfunction
+
+  // a line write taken by a bank must be the next run of pieces of one port for that line
+  function automatic int transfer(int channel, bit [33:0] line, bit [7:0] group, bit [511:0] data,
+                                  bit [63:0] enables);
+    bit [511:0] mask;
+    bit [35:0] key;
+    int skip;
+    int taken;
+
+    if (tracing && line == trace_line) begin
+      $display("[%0.3f ns] trace: channel %0d line write group %0d enables %016h data %0h", $realtime, channel,
+               group, enables, data & byte_mask(enables));
+    end
+    if (line[2:0] != 3'(channel)) begin
+      fail($sformatf("channel %0d carries line 0x%09h", channel, line));
+    end
+    if (enables == 0) begin
+      fail($sformatf("channel %0d line 0x%09h has no byte enabled", channel, line));
+    end
+    mask = byte_mask(enables);
+
+    for (int port = 0; port < 4; port++) begin
+      key = {2'(port), line};
+      if (pending.exists(key) && find_run(key, 0, group, data, enables, mask, skip, taken)) begin
+        take_run(channel, key, skip, taken, group, data, enables);
+        return taken;
+      end
+    end
+
+    // equal bytes can hide a merge from the shortest match of the write before
+    for (int port = 0; port < 4; port++) begin
+      key = {2'(port), line};
+      if (!pending.exists(key) || !last_write.exists(key) || !last_write[key].ambiguous) begin
+        continue;
+      end
+      for (int extra = 1; fits(key, extra - 1, last_write[key]); extra++) begin
+        if (find_run(key, extra, group, data, enables, mask, skip, taken)) begin
+          grow(key, extra);
+          void'(find_run(key, 0, group, data, enables, mask, skip, taken));
+          take_run(channel, key, skip, taken, group, data, enables);
+          return taken;
+        end
+      end
+    end
+
+    fail($sformatf("channel %0d line 0x%09h group %0d enables %016h is no run of pending pieces", channel, line,
+                   group, enables));
+    for (int port = 0; port < 4; port++) begin
+      key = {2'(port), line};
+      if (pending.exists(key)) begin
+        for (int k = 0; k < pending[key].size() && k < 4; k++) begin
+          $display("    port %0d pending piece %0d: group %0d enables %016h%s", port, k, pending[key][k].group,
+                   pending[key][k].enables, pending[key][k].optional ? " (optional)" : "");
+        end
+      end
+    end
+    outstanding[channel].push_back('{id: 0, group: group, pieces: 0});
+    return 0;
+  endfunction
+
+  // acknowledgments and counts
+  function automatic void ack(int channel, longint edge_cycle);
+    line_write_t write;
+    if (outstanding[channel].size() == 0) begin
+      fail($sformatf("bench: acknowledgment on channel %0d with no line outstanding", channel));
+      return;
+    end
+    write = outstanding[channel].pop_front();
+    add_count(int'(write.group), write.pieces, edge_cycle);
+  endfunction
+
+  function automatic void add_count(int group, int pieces, longint edge_cycle);
+    int bank;
+    bank = group % 8;
+    if (edge_cycle != 0) begin
+      foreach (watches[w]) begin
+        if (!watches[w].done && watches[w].group[2:0] == 3'(bank) && edge_cycle >= watches[w].start &&
+            edge_cycle <= watches[w].start + 6) begin
+          watches[w].contended = 1;
+        end
+      end
+    end
+
+    count[group] = count[group] + 22'(pieces);
+    acked[group] += longint'(pieces);
+    record(group);
+    if (armed[group] && count[group] >= target[group]) begin
+      reach(group, edge_cycle);
+      if (edge_cycle != 0 && bank_ack_cycle[bank] == edge_cycle) begin
+        watches[$].contended = 1;
+      end
+    end
+    if (edge_cycle != 0) begin
+      bank_ack_cycle[bank] = edge_cycle;
+    end
+  endfunction
+
+  function automatic void reach(int group, longint edge_cycle);
+    bit crowded;
+    armed[group] = 0;
+    notify_due[group]++;
+    if (edge_cycle == 0) begin
+      return;
+    end
+    crowded = notify_due[group] > 1 || group_write[group];
+    foreach (watches[w]) begin
+      if (!watches[w].done && watches[w].start >= edge_cycle - 6) begin
+        watches[w].contended = 1;
+        crowded = 1;
+      end
+    end
+    watches.push_back('{group: 8'(group), start: edge_cycle, previous: bank_ack_cycle[group % 8], contended: crowded,
+                        done: 0, late: 0});
+  endfunction
+
+  function automatic void record(int group);
+    history[group].push_back('{cycle: cycle, value: count[group]});
+    if (history[group].size() > 64) begin
+      void'(history[group].pop_front());
+    end
+  endfunction
+
+  // notifications
+  function automatic void notify_offer(int group, longint offer_cycle);
+    longint latency;
+    bit found;
+
+    if (notify_due[group] == 0) begin
+      settle(group);
+    end
+    if (notify_due[group] == 0) begin
+      fail($sformatf("notification of group %0d with no target reached (count %0d target %0d armed %0d)", group,
+                     count[group], target[group], armed[group]));
+    end
+    found = 0;
+    foreach (watches[w]) begin
+      if (watches[w].done) begin
+        continue;
+      end
+      if (!found && watches[w].group == 8'(group)) begin
+        found = 1;
+        watches[w].done = 1;
+        if (watches[w].late) begin
+          $display("    the notification of group %0d came %0d core cycles after its acknowledgment", group,
+                   offer_cycle - watches[w].start);
+        end else if (!watches[w].contended) begin
+          latency = offer_cycle - watches[w].start;
+          latency_checked++;
+          if (latency > latency_worst) begin
+            latency_worst = latency;
+          end
+          assert (latency <= 6)
+          else fail($sformatf("notification of group %0d came %0d core cycles after its acknowledgment", group,
+                              latency));
+        end
+      end else if (offer_cycle <= watches[w].start + 6) begin
+        watches[w].contended = 1;
+      end
+    end
+  endfunction
+
+  function automatic void notify_taken(int group);
+    notifications++;
+    if (notify_due[group] > 0) begin
+      notify_due[group]--;
+    end
+  endfunction
+
+  function automatic void sink_status(longint status_cycle, bit valid, bit [7:0] group, bit ready);
+    foreach (watches[w]) begin
+      if (!watches[w].done && status_cycle >= watches[w].start && status_cycle <= watches[w].start + 6 &&
+          (!ready || (valid && group != watches[w].group))) begin
+        watches[w].contended = 1;
+      end
+    end
+  endfunction
+
+  function automatic void check_watches();
+    foreach (watches[w]) begin
+      if (counter_access > 0 && !watches[w].done && cycle >= watches[w].start && cycle <= watches[w].start + 6) begin
+        watches[w].contended = 1;
+      end
+    end
+    foreach (watches[w]) begin
+      if (!watches[w].done && !watches[w].late && cycle >= watches[w].start + 7) begin
+        if (!watches[w].contended) begin
+          fail($sformatf("no notification of group %0d within 6 core cycles of its acknowledgment at cycle %0d (last acknowledgment of its bank before that at cycle %0d)",
+                         watches[w].group, watches[w].start, watches[w].previous));
+          watches[w].late = 1;
+        end else begin
+          watches[w].done = 1;
+        end
+      end
+      if (watches[w].late && cycle >= watches[w].start + 200) begin
+        watches[w].done = 1;
+      end
+    end
+    while (watches.size() > 0 && watches[0].done) begin
+      void'(watches.pop_front());
+    end
+  endfunction
+
+  // register reads
+  function automatic void check_count_read(int group, bit [31:0] value, longint start_cycle);
+    bit match;
+    if (value[31:22] != 0) begin
+      fail($sformatf("GROUP_COUNT(%0d) reads 0x%08h with unused bits set", group, value));
+    end
+    match = 0;
+    for (int k = history[group].size() - 1; k >= 0; k--) begin
+      if (history[group][k].value == value[21:0]) begin
+        match = 1;
+      end
+      if (history[group][k].cycle < start_cycle - 24) begin
+        break;
+      end
+    end
+    if (!match) begin
+      fail($sformatf("GROUP_COUNT(%0d) reads %0d, expected %0d", group, value[21:0], count[group]));
+    end
+  endfunction
+
+  function automatic void check_target_read(int group, bit [31:0] value);
+    if (value != {armed[group], 9'b0, target[group]}) begin
+      fail($sformatf("GROUP_TARGET(%0d) reads 0x%08h, expected 0x%08h", group, value,
+                     {armed[group], 9'b0, target[group]}));
+    end
+  endfunction
+
+  function automatic void check_drop_read(int port, bit [31:0] value);
+    if (longint'(value) < drop_min[port] || longint'(value) > drop_max[port]) begin
+      if (drop_min[port] == drop_max[port]) begin
+        fail($sformatf("DROP_COUNT(%0d) reads %0d, expected %0d", port, value, drop_min[port]));
+      end else begin
+        fail($sformatf("DROP_COUNT(%0d) reads %0d, expected %0d to %0d", port, value, drop_min[port],
+                       drop_max[port]));
+      end
+    end
+  endfunction
+
+  // resets
+  function automatic void core_reset();
+    piece_t pieces [$];
+    foreach (pending[key]) begin
+      pieces = pending[key];
+      foreach (pieces[k]) begin
+        image_loose[key] |= pieces[k].enables;
+      end
+    end
+    pending.delete();
+    pending_definite = 0;
+    last_write.delete();
+    for (int c = 0; c < 8; c++) begin
+      outstanding[c].delete();
+      bank_ack_cycle[c] = -100;
+    end
+    for (int p = 0; p < 4; p++) begin
+      busy[p] = 0;
+      clear_drops(p);
+      for (int s = 0; s < 256; s++) begin
+        table_ref[p][s].valid = 0;
+      end
+    end
+    for (int g = 0; g < 256; g++) begin
+      count[g] = 0;
+      target[g] = 0;
+      armed[g] = 0;
+      notify_due[g] = 0;
+      created[g] = 0;
+      acked[g] = 0;
+      record(g);
+    end
+    watches.delete();
+  endfunction
+
+  function automatic void link_reset(int port);
+    longint formed;
+    int uncertain;
+    piece_t pieces [$];
+
+    formed = accepted[port] - longint'(UNFORMED_FLITS);
+    foreach (pending[key]) begin
+      if (int'(key[35:34]) == port) begin
+        pieces = pending[key];
+        foreach (pieces[k]) begin
+          if (!pieces[k].optional && pieces[k].flit_number > formed) begin
+            pieces[k].optional = 1;
+            pending_definite--;
+            image_loose[key] |= pieces[k].enables;
+          end
+        end
+        pending[key] = pieces;
+      end
+    end
+    busy[port] = 0;
+
+    uncertain = 0;
+    foreach (drop_flits[port][k]) begin
+      if (drop_flits[port][k] > formed) begin
+        uncertain++;
+      end
+    end
+    drop_min[port] -= longint'(uncertain);
+    drop_flits[port].delete();
+  endfunction
+
+  // state at the end of a run
+  function automatic bit quiet();
+    if (pending_definite != 0) begin
+      return 0;
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (outstanding[c].size() != 0) begin
+        return 0;
+      end
+    end
+    for (int g = 0; g < 256; g++) begin
+      if (notify_due[g] != 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void report_outstanding();
+    int shown;
+    piece_t pieces [$];
+    shown = 0;
+    foreach (pending[key]) begin
+      pieces = pending[key];
+      foreach (pieces[k]) begin
+        if (!pieces[k].optional && shown < 8) begin
+          fail($sformatf("port %0d line 0x%09h group %0d piece never written", key[35:34], key[33:0],
+                         pieces[k].group));
+          shown++;
+        end
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (outstanding[c].size() != 0) begin
+        fail($sformatf("bench: channel %0d has %0d lines unacknowledged", c, outstanding[c].size()));
+      end
+    end
+    for (int g = 0; g < 256; g++) begin
+      if (notify_due[g] != 0) begin
+        fail($sformatf("group %0d reached its target (count %0d target %0d) but was not notified", g, count[g],
+                       target[g]));
+      end
+    end
+  endfunction
+
+  function automatic void forget_optional();
+    bit [35:0] keys [$];
+    foreach (pending[key]) begin
+      keys.push_back(key);
+    end
+    foreach (keys[k]) begin
+      dropped_optional += longint'(pending[keys[k]].size());
+      pending.delete(keys[k]);
+    end
+  endfunction
+
+  // final memory image, one line of a bank
+  function automatic void check_line(bit [33:0] line, bit [511:0] data, bit [63:0] written);
+    bit [35:0] key;
+    bit loose;
+    bit any;
+    bit match;
+    bit [7:0] value;
+    int reported;
+
+    image_visited[line] = 1;
+    reported = 0;
+    for (int k = 0; k < 64; k++) begin
+      loose = 0;
+      any = 0;
+      match = 0;
+      value = data[8*k +: 8];
+      for (int p = 0; p < 4; p++) begin
+        key = {2'(p), line};
+        if (!image_value.exists(key)) begin
+          continue;
+        end
+        if (image_loose[key][k]) begin
+          loose = 1;
+        end else if (image_written[key][k]) begin
+          any = 1;
+          if (image_value[key][8*k +: 8] == value) begin
+            match = 1;
+          end
+        end
+      end
+      if (loose || reported > 0) begin
+        continue;
+      end
+      if (!any && written[k]) begin
+        fail($sformatf("memory line 0x%09h byte %0d written by no store", line, k));
+        reported++;
+      end else if (any && !written[k]) begin
+        fail($sformatf("memory line 0x%09h byte %0d never written", line, k));
+        reported++;
+      end else if (any && !match) begin
+        fail($sformatf("memory line 0x%09h byte %0d holds 0x%02h, the last store of no port", line, k, value));
+        reported++;
+      end
+    end
+  endfunction
+
+  function automatic void check_unvisited();
+    bit [35:0] key;
+    int shown;
+    shown = 0;
+    foreach (image_lines[line]) begin
+      if (!image_visited.exists(line)) begin
+        for (int p = 0; p < 4; p++) begin
+          key = {2'(p), line};
+          if (image_value.exists(key) && (image_written[key] & ~image_loose[key]) != 0 && shown < 8) begin
+            fail($sformatf("memory line 0x%09h never written (port %0d)", line, p));
+            shown++;
+          end
+        end
+      end
+    end
+  endfunction
+
+endmodule
