@@ -248,7 +248,9 @@ Credits
 The adapter may send a flit only while ``lnk{p}_credit_ready`` is 1 and it holds a credit, and every flit takes one
 credit. When ``lnk{p}_credit_ready`` rises, the adapter holds no credits, and the port then returns 64 credits, one in
 each cycle in which ``lnk{p}_credit`` is 1. From then on, each flit that leaves the 64-flit ingress buffer returns one
-credit. A flit sent while ``lnk{p}_credit_ready`` is 0 is ignored. When ``lnk{p}_credit_ready`` falls, the adapter
+credit. A flit is taken at a receive edge at which ``lnk{p}_flit_valid`` and ``lnk{p}_credit_ready`` are both 1, and a
+flit sent while ``lnk{p}_credit_ready`` is 0 is ignored. A credit is returned in a receive cycle in which
+``lnk{p}_credit`` is 1, counted on the clock that ``lnk{p}_credit_half`` reports in that cycle. When ``lnk{p}_credit_ready`` falls, the adapter
 drops its credits.
 
 Rate switch
@@ -318,7 +320,8 @@ which ``wch{c}_valid`` and ``wch{c}_ready`` are both 1. Once ``wch{c}_valid`` is
 same until the transfer. ``wch{c}_ready`` may be 1 or 0 at any time.
 
 For each line transferred, the bank returns exactly one acknowledgment, a cycle in which ``wch{c}_ack`` is 1, in the
-order of transfer and at least one cycle after the transfer. Acknowledgments may come in consecutive cycles and in the
+order of transfer and at least one cycle after the transfer, so the earliest acknowledgment of a line is sampled at the
+edge after the edge that transferred it. Acknowledgments may come in consecutive cycles and in the
 cycle of another transfer. At most 32 lines of a channel may be unacknowledged: with 32 outstanding, ``wch{c}_valid``
 stays 0. An acknowledgment with no line outstanding is not allowed.
 
@@ -332,7 +335,7 @@ unchanged until a rising edge at which ``ntf_ready`` is 1. Notifications of diff
 
 Without contention, ``ntf_valid`` rises at most 6 core cycles after the rising edge that samples the acknowledgment
 that brings the count to its target: no other acknowledgment of that bank of groups (same group bits 2 to 0) and no
-other notification in those cycles, and ``ntf_ready`` high. Acknowledgments of one group that arrive in one cycle on
+other notification and no AHB access to the group rows in those cycles, and ``ntf_ready`` high. Acknowledgments of one group that arrive in one cycle on
 several channels are summed into one increment, so counts stay exact at any rate.
 
 Registers
@@ -424,8 +427,9 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``core_rst_n``
      - Clears every line in the block and every outstanding count, holds ``wch{c}_valid`` and ``ntf_valid`` at 0, and
        holds every receive port in reset (``lnk{p}_credit_ready`` 0). After the release, the block clears all four
-       segment tables (every entry invalid) and all group rows (count 0, target 0, disarmed) in at most 300 core cycles.
-       Until then ``lnk{p}_credit_ready`` stays 0 and AHB accesses end with ERROR. The drop counters are cleared. Lines
+       segment tables (every field of every entry 0) and all group rows (count 0, target 0, disarmed) in at most 300
+       core cycles. Until then AHB accesses end with ERROR, and ``lnk{p}_credit_ready`` stays 0 until at most 64
+       receive cycles after that. The drop counters are cleared. Lines
        transferred before the reset are forgotten, so the banks' side of every channel must be reset with
        ``core_rst_n`` and must not acknowledge them afterwards.
    * - ``fab_rst_n``
@@ -436,8 +440,10 @@ No port accepts a transfer while the logic behind it is in reset.
      - Holds port p in reset: ``lnk{p}_credit_ready`` is 0 and flits are ignored. The flits in the port's ingress buffer
        and the rest of any store in progress are discarded. Lines that the port had already formed are written and
        counted, so a store cut by the reset may be written in part, with correct data and a count that reaches only its
-       written pieces. The segment table and drop counter keep their contents. The other ports, the channels and the
+       written pieces. Only the pieces of the last 96 flits taken before the reset can be discarded, and a head among
+       them that would have been dropped may go uncounted. The segment table and drop counter keep their contents. The other ports, the channels and the
        counters are not affected. ``lnk{p}_credit_ready`` rises again within 64 receive cycles after the release.
+       A flit in the cycle in which the reset is asserted is lost.
 
 After any reset, the first flit in the first cycle in which ``lnk{p}_credit_ready`` is 1 and the adapter holds a credit,
 and the first AHB access after the release, are handled normally.
