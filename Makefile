@@ -1,0 +1,40 @@
+BUILD := build
+SIGNOFF := signoff
+LEVELS := rsl_port rsl_top
+
+include flow/flow.mk
+
+.PHONY: test pytest unit function early check-floorplan model model-broken
+
+# the checks that run on every landing
+test: pytest unit function flow-ci early check-floorplan
+
+pytest:
+	python3 -m pytest -q -p no:cacheprovider model
+
+unit:
+	$(MAKE) -C tests/unit/rx all
+	$(MAKE) -C tests/unit/parse all
+	$(MAKE) -C tests/unit/wcb all
+	$(MAKE) -C tests/unit/top all
+
+# sources, testbench and lock at each level; the partition is tested where it stands, by the top's testbench
+function: $(addprefix function-,$(LEVELS))
+
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.function
+
+# constraints and taps on each level's placed design
+early: $(addprefix early-,$(LEVELS))
+
+early-%: placed-def-%
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/placed.def --out $(BUILD)/signoff/$*.early
+
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-faults
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi model BUILD=$(abspath $(BUILD))
+
+model-broken:
+	$(MAKE) -C model/murphi model-broken BUILD=$(abspath $(BUILD))
