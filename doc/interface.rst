@@ -343,7 +343,9 @@ Registers
 
 The block decodes ``ahb_haddr[13:0]``. Only 32-bit accesses (``ahb_hsize`` = 2) at word addresses are allowed.
 ``ahb_hburst`` and ``ahb_hprot`` are ignored, and each transfer of a burst is handled as a single transfer. Every access
-to a register inserts wait states while it is carried to the core clock and back, at most 32 ``fab_clk`` cycles.
+to a register inserts wait states while it is carried to the core clock and back, at most 32 ``fab_clk`` cycles. A
+write of GROUP_COUNT or GROUP_TARGET also waits while a notification is held at ``ntf_valid`` with ``ntf_ready`` 0, so
+its wait is unbounded while the notification sink stalls.
 
 .. list-table::
    :header-rows: 1

@@ -154,4 +154,583 @@ module rsl_top
   output logic [SCAN_CHAINS-1:0]    scan_out
 );
 
+  // clocks and resets
+  logic core_clk_free;
+  logic core_clk_line;
+  logic core_rst_sync_n;
+  logic fab_clk_free;
+  logic fab_rst_sync_n;
+  logic line_enable;
+
+  rsl_clkmux_test u_core_clk_mux (
+    .clk       (core_clk),
+    .scan_clk  (scan_clk),
+    .test_mode (test_mode),
+    .clk_out   (core_clk_free)
+  );
+
+  rsl_rst_sync u_core_rst_sync (
+    .clk       (core_clk_free),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (core_rst_sync_n)
+  );
+
+  rsl_clkgate u_line_gate (
+    .clk         (core_clk_free),
+    .enable      (line_enable),
+    .test_enable (scan_en),
+    .gated_clk   (core_clk_line)
+  );
+
+  rsl_clkmux_test u_fab_clk_mux (
+    .clk       (fab_clk),
+    .scan_clk  (scan_clk),
+    .test_mode (test_mode),
+    .clk_out   (fab_clk_free)
+  );
+
+  rsl_rst_sync u_fab_rst_sync (
+    .clk       (fab_clk_free),
+    .rst_in_n  (fab_rst_n),
+    .rst_out_n (fab_rst_sync_n)
+  );
+
+  // partition lines and configuration
+  logic [PORTS-1:0]                     port_req_valid;
+  logic [PORTS-1:0][2:0]                port_req_bank;
+  // the channels act on the registered request, which the line follows by one cycle, so the line's own valid
+  // is left unread
+  logic [PORTS-1:0]                     port_line_valid;
+  logic [PORTS-1:0][LINE_ADDR_BITS-1:0] port_line_addr;
+  logic [PORTS-1:0][GROUP_BITS-1:0]     port_line_group;
+  logic [PORTS-1:0][FLIT_BITS-1:0]      port_line_data;
+  logic [PORTS-1:0][LINE_BYTES-1:0]     port_line_be;
+  logic [PORTS-1:0][PIECE_BITS-1:0]     port_line_pieces;
+  logic [PORTS-1:0]                     port_grant;
+  logic [PORTS-1:0][2:0]                port_slot;
+  logic [PORTS-1:0]                     cfg_valid;
+  logic                                 cfg_write;
+  logic                                 cfg_drop;
+  logic [7:0]                           cfg_index;
+  logic [63:0]                          cfg_wdata;
+  logic [PORTS-1:0]                     cfg_done;
+  logic [PORTS-1:0][63:0]               cfg_rdata;
+
+  rsl_port u_port0 (
+    .lnk_clk_full     (lnk0_clk_full),
+    .lnk_clk_half     (lnk0_clk_half),
+    .lnk_rst_n        (lnk0_rst_n),
+    .lnk_rate_half    (lnk0_rate_half),
+    .lnk_flit_valid   (lnk0_flit_valid),
+    .lnk_flit_head    (lnk0_flit_head),
+    .lnk_flit_data    (lnk0_flit_data),
+    .lnk_credit       (lnk0_credit),
+    .lnk_credit_ready (lnk0_credit_ready),
+    .lnk_credit_half  (lnk0_credit_half),
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .ln_slot          (port_slot[0]),
+    .ln_req_valid     (port_req_valid[0]),
+    .ln_req_bank      (port_req_bank[0]),
+    .ln_valid         (port_line_valid[0]),
+    .ln_addr          (port_line_addr[0]),
+    .ln_group         (port_line_group[0]),
+    .ln_data          (port_line_data[0]),
+    .ln_be            (port_line_be[0]),
+    .ln_pieces        (port_line_pieces[0]),
+    .ln_grant         (port_grant[0]),
+    .cfg_valid        (cfg_valid[0]),
+    .cfg_write        (cfg_write),
+    .cfg_drop         (cfg_drop),
+    .cfg_index        (cfg_index),
+    .cfg_wdata        (cfg_wdata),
+    .cfg_done         (cfg_done[0]),
+    .cfg_rdata        (cfg_rdata[0]),
+    .scan_clk         (scan_clk),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in[55:32]),
+    .scan_out         (scan_out[55:32])
+  );
+
+  rsl_port u_port1 (
+    .lnk_clk_full     (lnk1_clk_full),
+    .lnk_clk_half     (lnk1_clk_half),
+    .lnk_rst_n        (lnk1_rst_n),
+    .lnk_rate_half    (lnk1_rate_half),
+    .lnk_flit_valid   (lnk1_flit_valid),
+    .lnk_flit_head    (lnk1_flit_head),
+    .lnk_flit_data    (lnk1_flit_data),
+    .lnk_credit       (lnk1_credit),
+    .lnk_credit_ready (lnk1_credit_ready),
+    .lnk_credit_half  (lnk1_credit_half),
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .ln_slot          (port_slot[1]),
+    .ln_req_valid     (port_req_valid[1]),
+    .ln_req_bank      (port_req_bank[1]),
+    .ln_valid         (port_line_valid[1]),
+    .ln_addr          (port_line_addr[1]),
+    .ln_group         (port_line_group[1]),
+    .ln_data          (port_line_data[1]),
+    .ln_be            (port_line_be[1]),
+    .ln_pieces        (port_line_pieces[1]),
+    .ln_grant         (port_grant[1]),
+    .cfg_valid        (cfg_valid[1]),
+    .cfg_write        (cfg_write),
+    .cfg_drop         (cfg_drop),
+    .cfg_index        (cfg_index),
+    .cfg_wdata        (cfg_wdata),
+    .cfg_done         (cfg_done[1]),
+    .cfg_rdata        (cfg_rdata[1]),
+    .scan_clk         (scan_clk),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in[79:56]),
+    .scan_out         (scan_out[79:56])
+  );
+
+  rsl_port u_port2 (
+    .lnk_clk_full     (lnk2_clk_full),
+    .lnk_clk_half     (lnk2_clk_half),
+    .lnk_rst_n        (lnk2_rst_n),
+    .lnk_rate_half    (lnk2_rate_half),
+    .lnk_flit_valid   (lnk2_flit_valid),
+    .lnk_flit_head    (lnk2_flit_head),
+    .lnk_flit_data    (lnk2_flit_data),
+    .lnk_credit       (lnk2_credit),
+    .lnk_credit_ready (lnk2_credit_ready),
+    .lnk_credit_half  (lnk2_credit_half),
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .ln_slot          (port_slot[2]),
+    .ln_req_valid     (port_req_valid[2]),
+    .ln_req_bank      (port_req_bank[2]),
+    .ln_valid         (port_line_valid[2]),
+    .ln_addr          (port_line_addr[2]),
+    .ln_group         (port_line_group[2]),
+    .ln_data          (port_line_data[2]),
+    .ln_be            (port_line_be[2]),
+    .ln_pieces        (port_line_pieces[2]),
+    .ln_grant         (port_grant[2]),
+    .cfg_valid        (cfg_valid[2]),
+    .cfg_write        (cfg_write),
+    .cfg_drop         (cfg_drop),
+    .cfg_index        (cfg_index),
+    .cfg_wdata        (cfg_wdata),
+    .cfg_done         (cfg_done[2]),
+    .cfg_rdata        (cfg_rdata[2]),
+    .scan_clk         (scan_clk),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in[103:80]),
+    .scan_out         (scan_out[103:80])
+  );
+
+  rsl_port u_port3 (
+    .lnk_clk_full     (lnk3_clk_full),
+    .lnk_clk_half     (lnk3_clk_half),
+    .lnk_rst_n        (lnk3_rst_n),
+    .lnk_rate_half    (lnk3_rate_half),
+    .lnk_flit_valid   (lnk3_flit_valid),
+    .lnk_flit_head    (lnk3_flit_head),
+    .lnk_flit_data    (lnk3_flit_data),
+    .lnk_credit       (lnk3_credit),
+    .lnk_credit_ready (lnk3_credit_ready),
+    .lnk_credit_half  (lnk3_credit_half),
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .ln_slot          (port_slot[3]),
+    .ln_req_valid     (port_req_valid[3]),
+    .ln_req_bank      (port_req_bank[3]),
+    .ln_valid         (port_line_valid[3]),
+    .ln_addr          (port_line_addr[3]),
+    .ln_group         (port_line_group[3]),
+    .ln_data          (port_line_data[3]),
+    .ln_be            (port_line_be[3]),
+    .ln_pieces        (port_line_pieces[3]),
+    .ln_grant         (port_grant[3]),
+    .cfg_valid        (cfg_valid[3]),
+    .cfg_write        (cfg_write),
+    .cfg_drop         (cfg_drop),
+    .cfg_index        (cfg_index),
+    .cfg_wdata        (cfg_wdata),
+    .cfg_done         (cfg_done[3]),
+    .cfg_rdata        (cfg_rdata[3]),
+    .scan_clk         (scan_clk),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in[127:104]),
+    .scan_out         (scan_out[127:104])
+  );
+
+  // top chains are stitched in layout
+  assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
+
+  // slot of each partition, (cycle + 2 p) mod 8
+  always_ff @(posedge core_clk_free) begin
+    if (!core_rst_sync_n) begin
+      for (int port = 0; port < PORTS; port++) begin
+        port_slot[port] <= 3'(2 * port);
+      end
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        port_slot[port] <= port_slot[port] + 1'b1;
+      end
+    end
+  end
+
+  // write channels
+  logic [CHANNELS-1:0][PORTS-1:0]       channel_grant;
+  logic [CHANNELS-1:0]                  channel_busy;
+  logic [CHANNELS-1:0]                  ack_valid;
+  logic [CHANNELS-1:0][GROUP_BITS-1:0]  ack_group;
+  logic [CHANNELS-1:0][PIECE_BITS-1:0]  ack_pieces;
+  logic [CHANNELS-1:0]                  ack_taken;
+
+  // the line datapath runs while a request comes in or any channel holds one, and through reset
+  assign line_enable = |port_req_valid || |channel_busy || !core_rst_sync_n;
+
+  rsl_wch #(
+    .CHANNEL (0)
+  ) u_wch0 (
+    .clk         (core_clk_free),
+    .line_clk    (core_clk_line),
+    .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
+    .req_valid   (port_req_valid),
+    .req_bank    (port_req_bank),
+    .line_addr   (port_line_addr),
+    .line_group  (port_line_group),
+    .line_data   (port_line_data),
+    .line_be     (port_line_be),
+    .line_pieces (port_line_pieces),
+    .grant       (channel_grant[0]),
+    .busy        (channel_busy[0]),
+    .wch_valid   (wch0_valid),
+    .wch_addr    (wch0_addr),
+    .wch_group   (wch0_group),
+    .wch_data    (wch0_data),
+    .wch_be      (wch0_be),
+    .wch_ready   (wch0_ready),
+    .wch_ack     (wch0_ack),
+    .ack_valid   (ack_valid[0]),
+    .ack_group   (ack_group[0]),
+    .ack_pieces  (ack_pieces[0]),
+    .ack_taken   (ack_taken[0])
+  );
+
+  rsl_wch #(
+    .CHANNEL (1)
+  ) u_wch1 (
+    .clk         (core_clk_free),
+    .line_clk    (core_clk_line),
+    .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
+    .req_valid   (port_req_valid),
+    .req_bank    (port_req_bank),
+    .line_addr   (port_line_addr),
+    .line_group  (port_line_group),
+    .line_data   (port_line_data),
+    .line_be     (port_line_be),
+    .line_pieces (port_line_pieces),
+    .grant       (channel_grant[1]),
+    .busy        (channel_busy[1]),
+    .wch_valid   (wch1_valid),
+    .wch_addr    (wch1_addr),
+    .wch_group   (wch1_group),
+    .wch_data    (wch1_data),
+    .wch_be      (wch1_be),
+    .wch_ready   (wch1_ready),
+    .wch_ack     (wch1_ack),
+    .ack_valid   (ack_valid[1]),
+    .ack_group   (ack_group[1]),
+    .ack_pieces  (ack_pieces[1]),
+    .ack_taken   (ack_taken[1])
+  );
+
+  rsl_wch #(
+    .CHANNEL (2)
+  ) u_wch2 (
+    .clk         (core_clk_free),
+    .line_clk    (core_clk_line),
+    .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
+    .req_valid   (port_req_valid),
+    .req_bank    (port_req_bank),
+    .line_addr   (port_line_addr),
+    .line_group  (port_line_group),
+    .line_data   (port_line_data),
+    .line_be     (port_line_be),
+    .line_pieces (port_line_pieces),
+    .grant       (channel_grant[2]),
+    .busy        (channel_busy[2]),
+    .wch_valid   (wch2_valid),
+    .wch_addr    (wch2_addr),
+    .wch_group   (wch2_group),
+    .wch_data    (wch2_data),
+    .wch_be      (wch2_be),
+    .wch_ready   (wch2_ready),
+    .wch_ack     (wch2_ack),
+    .ack_valid   (ack_valid[2]),
+    .ack_group   (ack_group[2]),
+    .ack_pieces  (ack_pieces[2]),
+    .ack_taken   (ack_taken[2])
+  );
+
+  rsl_wch #(
+    .CHANNEL (3)
+  ) u_wch3 (
+    .clk         (core_clk_free),
+    .line_clk    (core_clk_line),
+    .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
+    .req_valid   (port_req_valid),
+    .req_bank    (port_req_bank),
+    .line_addr   (port_line_addr),
+    .line_group  (port_line_group),
+    .line_data   (port_line_data),
+    .line_be     (port_line_be),
+    .line_pieces (port_line_pieces),
+    .grant       (channel_grant[3]),
+    .busy        (channel_busy[3]),
+    .wch_valid   (wch3_valid),
+    .wch_addr    (wch3_addr),
+    .wch_group   (wch3_group),
+    .wch_data    (wch3_data),
+    .wch_be      (wch3_be),
+    .wch_ready   (wch3_ready),
+    .wch_ack     (wch3_ack),
+    .ack_valid   (ack_valid[3]),
+    .ack_group   (ack_group[3]),
+    .ack_pieces  (ack_pieces[3]),
+    .ack_taken   (ack_taken[3])
+  );
+
+  rsl_wch #(
+    .CHANNEL (4)
+  ) u_wch4 (
+    .clk         (core_clk_free),
+    .line_clk    (core_clk_line),
+    .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
+    .req_valid   (port_req_valid),
+    .req_bank    (port_req_bank),
+    .line_addr   (port_line_addr),
+    .line_group  (port_line_group),
+    .line_data   (port_line_data),
+    .line_be     (port_line_be),
+    .line_pieces (port_line_pieces),
+    .grant       (channel_grant[4]),
+    .busy        (channel_busy[4]),
+    .wch_valid   (wch4_valid),
+    .wch_addr    (wch4_addr),
+    .wch_group   (wch4_group),
+    .wch_data    (wch4_data),
+    .wch_be      (wch4_be),
+    .wch_ready   (wch4_ready),
+    .wch_ack     (wch4_ack),
+    .ack_valid   (ack_valid[4]),
+    .ack_group   (ack_group[4]),
+    .ack_pieces  (ack_pieces[4]),
+    .ack_taken   (ack_taken[4])
+  );
+
+  rsl_wch #(
+    .CHANNEL (5)
+  ) u_wch5 (
+    .clk         (core_clk_free),
+    .line_clk    (core_clk_line),
+    .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
+    .req_valid   (port_req_valid),
+    .req_bank    (port_req_bank),
+    .line_addr   (port_line_addr),
+    .line_group  (port_line_group),
+    .line_data   (port_line_data),
+    .line_be     (port_line_be),
+    .line_pieces (port_line_pieces),
+    .grant       (channel_grant[5]),
+    .busy        (channel_busy[5]),
+    .wch_valid   (wch5_valid),
+    .wch_addr    (wch5_addr),
+    .wch_group   (wch5_group),
+    .wch_data    (wch5_data),
+    .wch_be      (wch5_be),
+    .wch_ready   (wch5_ready),
+    .wch_ack     (wch5_ack),
+    .ack_valid   (ack_valid[5]),
+    .ack_group   (ack_group[5]),
+    .ack_pieces  (ack_pieces[5]),
+    .ack_taken   (ack_taken[5])
+  );
+
+  rsl_wch #(
+    .CHANNEL (6)
+  ) u_wch6 (
+    .clk         (core_clk_free),
+    .line_clk    (core_clk_line),
+    .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
+    .req_valid   (port_req_valid),
+    .req_bank    (port_req_bank),
+    .line_addr   (port_line_addr),
+    .line_group  (port_line_group),
+    .line_data   (port_line_data),
+    .line_be     (port_line_be),
+    .line_pieces (port_line_pieces),
+    .grant       (channel_grant[6]),
+    .busy        (channel_busy[6]),
+    .wch_valid   (wch6_valid),
+    .wch_addr    (wch6_addr),
+    .wch_group   (wch6_group),
+    .wch_data    (wch6_data),
+    .wch_be      (wch6_be),
+    .wch_ready   (wch6_ready),
+    .wch_ack     (wch6_ack),
+    .ack_valid   (ack_valid[6]),
+    .ack_group   (ack_group[6]),
+    .ack_pieces  (ack_pieces[6]),
+    .ack_taken   (ack_taken[6])
+  );
+
+  rsl_wch #(
+    .CHANNEL (7)
+  ) u_wch7 (
+    .clk         (core_clk_free),
+    .line_clk    (core_clk_line),
+    .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
+    .req_valid   (port_req_valid),
+    .req_bank    (port_req_bank),
+    .line_addr   (port_line_addr),
+    .line_group  (port_line_group),
+    .line_data   (port_line_data),
+    .line_be     (port_line_be),
+    .line_pieces (port_line_pieces),
+    .grant       (channel_grant[7]),
+    .busy        (channel_busy[7]),
+    .wch_valid   (wch7_valid),
+    .wch_addr    (wch7_addr),
+    .wch_group   (wch7_group),
+    .wch_data    (wch7_data),
+    .wch_be      (wch7_be),
+    .wch_ready   (wch7_ready),
+    .wch_ack     (wch7_ack),
+    .ack_valid   (ack_valid[7]),
+    .ack_group   (ack_group[7]),
+    .ack_pieces  (ack_pieces[7]),
+    .ack_taken   (ack_taken[7])
+  );
+
+  // grants of all channels, registered for the partitions
+  always_ff @(posedge core_clk_free) begin
+    if (!core_rst_sync_n) begin
+      port_grant <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        port_grant[port] <= 1'b0;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          if (channel_grant[channel][port]) begin
+            port_grant[port] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // completion counters
+  logic                  access_valid;
+  logic                  access_write;
+  logic                  access_target;
+  logic [GROUP_BITS-1:0] access_group;
+  logic [COUNT_BITS-1:0] access_wdata;
+  logic                  access_arm;
+  logic                  access_done;
+  logic [31:0]           access_rdata;
+  logic                  clearing;
+
+  rsl_cmpl u_cmpl (
+    .clk           (core_clk_free),
+    .rst_n         (core_rst_sync_n),
+    .ack_valid     (ack_valid),
+    .ack_group     (ack_group),
+    .ack_pieces    (ack_pieces),
+    .ack_taken     (ack_taken),
+    .access_valid  (access_valid),
+    .access_write  (access_write),
+    .access_target (access_target),
+    .access_group  (access_group),
+    .access_wdata  (access_wdata),
+    .access_arm    (access_arm),
+    .access_done   (access_done),
+    .access_rdata  (access_rdata),
+    .ntf_valid     (ntf_valid),
+    .ntf_group     (ntf_group),
+    .ntf_ready     (ntf_ready),
+    .clearing      (clearing)
+  );
+
+  // register access
+  logic        req;
+  logic [13:2] req_addr;
+  logic        req_write;
+  logic [31:0] req_wdata;
+  logic        ack;
+  logic [31:0] ack_rdata;
+  logic        ack_error;
+  logic        core_ready;
+
+  rsl_ahb u_ahb (
+    .clk        (fab_clk_free),
+    .rst_n      (fab_rst_sync_n),
+    .hsel       (ahb_hsel),
+    .haddr      (ahb_haddr[13:0]),
+    .htrans     (ahb_htrans),
+    .hwrite     (ahb_hwrite),
+    .hsize      (ahb_hsize),
+    .hready     (ahb_hready),
+    .hwdata     (ahb_hwdata),
+    .hrdata     (ahb_hrdata),
+    .hreadyout  (ahb_hreadyout),
+    .hresp      (ahb_hresp),
+    .req        (req),
+    .req_addr   (req_addr),
+    .req_write  (req_write),
+    .req_wdata  (req_wdata),
+    .ack        (ack),
+    .ack_rdata  (ack_rdata),
+    .ack_error  (ack_error),
+    .core_ready (core_ready)
+  );
+
+  rsl_cfg_bus u_cfg_bus (
+    .clk           (core_clk_free),
+    .rst_n         (core_rst_sync_n),
+    .req           (req),
+    .req_addr      (req_addr),
+    .req_write     (req_write),
+    .req_wdata     (req_wdata),
+    .ack           (ack),
+    .ack_rdata     (ack_rdata),
+    .ack_error     (ack_error),
+    .core_ready    (core_ready),
+    .cfg_valid     (cfg_valid),
+    .cfg_write     (cfg_write),
+    .cfg_drop      (cfg_drop),
+    .cfg_index     (cfg_index),
+    .cfg_wdata     (cfg_wdata),
+    .cfg_done      (cfg_done),
+    .cfg_rdata     (cfg_rdata),
+    .access_valid  (access_valid),
+    .access_write  (access_write),
+    .access_target (access_target),
+    .access_group  (access_group),
+    .access_wdata  (access_wdata),
+    .access_arm    (access_arm),
+    .access_done   (access_done),
+    .access_rdata  (access_rdata),
+    .clearing      (clearing)
+  );
+
 endmodule

@@ -1,0 +1,359 @@
+`timescale 1ps / 1ps
+
+module wch_tb;
+  import rsl_pkg::*;
+
+  localparam int CHANNEL = 5;
+  localparam int PERIOD = 678;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic line_clk;
+
+  logic [PORTS-1:0] req_valid = '0;
+  logic [PORTS-1:0][2:0] req_bank = '0;
+  logic [PORTS-1:0] line_valid = '0;
+  logic [PORTS-1:0][LINE_ADDR_BITS-1:0] line_addr = '0;
+  logic [PORTS-1:0][GROUP_BITS-1:0] line_group = '0;
+  logic [PORTS-1:0][FLIT_BITS-1:0] line_data = '0;
+  logic [PORTS-1:0][LINE_BYTES-1:0] line_be = '0;
+  logic [PORTS-1:0][PIECE_BITS-1:0] line_pieces = '0;
+  logic [PORTS-1:0] grant;
+  logic busy;
+  logic wch_valid;
+  logic [LINE_ADDR_BITS-1:0] wch_addr;
+  logic [GROUP_BITS-1:0] wch_group;
+  logic [FLIT_BITS-1:0] wch_data;
+  logic [LINE_BYTES-1:0] wch_be;
+  logic wch_ready = 1'b0;
+  logic wch_ack = 1'b0;
+  logic ack_valid;
+  logic [GROUP_BITS-1:0] ack_group;
+  logic [PIECE_BITS-1:0] ack_pieces;
+  logic ack_taken = 1'b0;
+
+  always #(PERIOD / 2) clk = !clk;
+
+  initial begin
+    #(longint'(PERIOD) * 100000);
+    $fatal(1, "wch_tb timed out");
+  end
+
+  rsl_clkgate u_gate (
+    .clk         (clk),
+    .enable      (|req_valid || busy || !rst_n),
+    .test_enable (1'b0),
+    .gated_clk   (line_clk)
+  );
+
+  rsl_wch #(
+    .CHANNEL (CHANNEL)
+  ) u_dut (
+    .clk         (clk),
+    .line_clk    (line_clk),
+    .rst_n       (rst_n),
+    .scan_en     (1'b0),
+    .req_valid   (req_valid),
+    .req_bank    (req_bank),
+    .line_addr   (line_addr),
+    .line_group  (line_group),
+    .line_data   (line_data),
+    .line_be     (line_be),
+    .line_pieces (line_pieces),
+    .grant       (grant),
+    .busy        (busy),
+    .wch_valid   (wch_valid),
+    .wch_addr    (wch_addr),
+    .wch_group   (wch_group),
+    .wch_data    (wch_data),
+    .wch_be      (wch_be),
+    .wch_ready   (wch_ready),
+    .wch_ack     (wch_ack),
+    .ack_valid   (ack_valid),
+    .ack_group   (ack_group),
+    .ack_pieces  (ack_pieces),
+    .ack_taken   (ack_taken)
+  );
+
+  // line contents follow from the port and a serial number
+  typedef struct packed {
+    logic [LINE_ADDR_BITS-1:0] addr;
+    logic [GROUP_BITS-1:0] group;
+    logic [FLIT_BITS-1:0] data;
+    logic [LINE_BYTES-1:0] be;
+    logic [PIECE_BITS-1:0] pieces;
+  } line_t;
+
+  function automatic line_t make_line(int port, int serial, int bank);
+    line_t line;
+    line.addr = {2'(port), 29'(serial), 3'(bank)};
+    line.group = 8'(serial * 7 + port);
+    line.pieces = 7'((serial + port) % 127 + 1);
+    line.be = {2{32'(serial * 2654435761 + port)}};
+    for (int word = 0; word < 16; word++) begin
+      line.data[32*word +: 32] = 32'(serial * 40503 + word * 977 + port * 31);
+    end
+    return line;
+  endfunction
+
+  int errors = 0;
+  int checks = 0;
+
+  task automatic fail(string text);
+    errors++;
+    $display("ERROR %0t: %s", $time, text);
+  endtask
+
+  // stimulus controls
+  int request_percent = 100;
+  int other_bank_percent = 0;
+  int ready_percent = 100;
+  int taken_percent = 100;
+  bit acks_on = 1'b1;
+  int ack_delay_max = 4;
+
+  // ports: request in one cycle, line in the next
+  int serial_next[PORTS];
+  line_t requested[PORTS];
+  bit requested_here[PORTS];
+  bit requested_valid[PORTS];
+  line_t offered[PORTS];
+  bit offered_here[PORTS];
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      for (int port = 0; port < PORTS; port++) begin
+        int bank;
+        offered[port] = requested[port];
+        offered_here[port] = requested_here[port];
+        line_valid[port] = requested_valid[port];
+        line_addr[port] = requested[port].addr;
+        line_group[port] = requested[port].group;
+        line_data[port] = requested[port].data;
+        line_be[port] = requested[port].be;
+        line_pieces[port] = requested[port].pieces;
+        requested_here[port] = 1'b0;
+        requested_valid[port] = 1'b0;
+        req_valid[port] = 1'b0;
+        if ($urandom_range(99) < request_percent) begin
+          bank = ($urandom_range(99) < other_bank_percent) ? (CHANNEL + 1 + $urandom_range(6)) % 8 : CHANNEL;
+          requested[port] = make_line(port, serial_next[port], bank);
+          serial_next[port]++;
+          requested_here[port] = bank == CHANNEL;
+          requested_valid[port] = 1'b1;
+          req_valid[port] = 1'b1;
+          req_bank[port] = 3'(bank);
+        end
+      end
+      wch_ready = $urandom_range(99) < ready_percent;
+      ack_taken = $urandom_range(99) < taken_percent;
+    end
+  end
+
+  // scoreboard: granted lines leave in grant order, acks present them in transfer order
+  line_t granted[$];
+  line_t sent[$];
+  line_t acked[$];
+  int unsigned ack_due[$];
+  int grants_of[PORTS];
+  int last_granted = -1;
+  int cycle = 0;
+  int outstanding = 0;
+  int max_outstanding = 0;
+  bit was_stalled = 1'b0;
+  line_t stalled_line;
+  int present_due = -1;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_n) begin
+      // one line a cycle, and only lines offered to this channel
+      checks++;
+      if ($countones(grant) > 1) begin
+        fail($sformatf("%0d grants in one cycle", $countones(grant)));
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        if (grant[port]) begin
+          if (!offered_here[port]) begin
+            fail($sformatf("grant to port %0d without a request for this channel", port));
+          end else begin
+            granted.push_back(offered[port]);
+            grants_of[port]++;
+          end
+          // when every port requests, grants rotate
+          if (request_percent == 100 && other_bank_percent == 0 && last_granted >= 0
+              && port != (last_granted + 1) % PORTS) begin
+            fail($sformatf("grant to port %0d after port %0d with all ports requesting", port, last_granted));
+          end
+          last_granted = port;
+        end
+      end
+
+      // held line while not ready
+      if (was_stalled) begin
+        checks++;
+        if (!wch_valid) begin
+          fail("valid fell before the transfer");
+        end else if ({wch_addr, wch_group, wch_data, wch_be} !=
+                     {stalled_line.addr, stalled_line.group, stalled_line.data, stalled_line.be}) begin
+          fail("line changed before the transfer");
+        end
+      end
+      was_stalled = wch_valid && !wch_ready;
+      stalled_line.addr = wch_addr;
+      stalled_line.group = wch_group;
+      stalled_line.data = wch_data;
+      stalled_line.be = wch_be;
+
+      // transfer
+      if (wch_valid && wch_ready) begin
+        line_t expected;
+        checks++;
+        if (granted.size() == 0) begin
+          fail("transfer of a line never granted");
+        end else begin
+          expected = granted.pop_front();
+          if ({wch_addr, wch_group, wch_data, wch_be} !=
+              {expected.addr, expected.group, expected.data, expected.be}) begin
+            fail($sformatf("transfer %h, expected %h", wch_addr, expected.addr));
+          end
+          if (wch_addr[2:0] != 3'(CHANNEL)) begin
+            fail("line of another channel");
+          end
+          sent.push_back(expected);
+          ack_due.push_back(cycle + $urandom_range(ack_delay_max));
+        end
+        outstanding++;
+        if (outstanding > OUTSTANDING_DEPTH) begin
+          fail($sformatf("%0d lines outstanding", outstanding));
+        end
+        if (outstanding > max_outstanding) begin
+          max_outstanding = outstanding;
+        end
+      end
+
+      // presented acknowledgment, taken in order
+      if (ack_valid && ack_taken) begin
+        line_t expected;
+        checks++;
+        if (acked.size() == 0) begin
+          fail("acknowledgment presented before the bank acknowledged");
+        end else begin
+          expected = acked.pop_front();
+          if (ack_group != expected.group || ack_pieces != expected.pieces) begin
+            fail($sformatf("presented group %0d pieces %0d, expected %0d %0d",
+                           ack_group, ack_pieces, expected.group, expected.pieces));
+          end
+        end
+      end
+
+      // an acknowledgment sampled with nothing waiting is presented after the next edge
+      if (present_due == cycle) begin
+        checks++;
+        if (!ack_valid) begin
+          fail("presentation later than one cycle after the sampled acknowledgment");
+        end
+      end
+      if (wch_ack && !ack_valid && acked.size() == 1) begin
+        present_due = cycle + 2;
+      end
+    end
+  end
+
+  // acknowledgments, in order, one cycle or more after the transfer
+  always @(negedge clk) begin
+    wch_ack = 1'b0;
+    if (rst_n && acks_on && ack_due.size() != 0 && ack_due[0] <= cycle) begin
+      void'(ack_due.pop_front());
+      acked.push_back(sent.pop_front());
+      outstanding--;
+      wch_ack = 1'b1;
+    end
+  end
+
+  // valid low exactly while 32 lines are outstanding and the queue holds one
+  always @(posedge clk) begin
+    if (rst_n && outstanding == OUTSTANDING_DEPTH && wch_valid) begin
+      fail("valid with 32 lines outstanding");
+    end
+  end
+
+  task automatic run(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  initial begin
+    int fill_start;
+    for (int port = 0; port < PORTS; port++) begin
+      serial_next[port] = 0;
+      requested_here[port] = 1'b0;
+      requested_valid[port] = 1'b0;
+      grants_of[port] = 0;
+    end
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    // fairness with every port requesting every cycle
+    run(400);
+    for (int port = 0; port < PORTS; port++) begin
+      $display("port %0d granted %0d", port, grants_of[port]);
+      if (grants_of[port] < 95 || grants_of[port] > 105) begin
+        fail($sformatf("port %0d granted %0d of 400", port, grants_of[port]));
+      end
+    end
+
+    // queue full: not ready, so two lines are held and grants stop
+    ready_percent = 0;
+    run(20);
+    begin
+      automatic int queued = granted.size();
+      run(10);
+      checks++;
+      if (granted.size() != queued || queued > 2) begin
+        fail($sformatf("%0d lines queued while not ready", granted.size()));
+      end
+    end
+    ready_percent = 100;
+    run(20);
+
+    // outstanding fifo full
+    acks_on = 1'b0;
+    fill_start = cycle;
+    run(80);
+    checks++;
+    if (outstanding != OUTSTANDING_DEPTH) begin
+      fail($sformatf("%0d outstanding after 80 cycles without acknowledgments", outstanding));
+    end
+    acks_on = 1'b1;
+    run(100);
+
+    // random traffic
+    request_percent = 60;
+    other_bank_percent = 30;
+    ready_percent = 70;
+    taken_percent = 60;
+    ack_delay_max = 40;
+    last_granted = -1;
+    run(3000);
+
+    // drain
+    request_percent = 0;
+    ready_percent = 100;
+    taken_percent = 100;
+    run(200);
+    checks++;
+    if (granted.size() != 0 || sent.size() != 0 || acked.size() != 0 || ack_valid || busy) begin
+      fail($sformatf("not drained: %0d queued, %0d unacknowledged, %0d undelivered", granted.size(), sent.size(),
+                     acked.size()));
+    end
+    $display("most outstanding %0d", max_outstanding);
+
+    if (errors != 0) begin
+      $fatal(1, "wch_tb FAILED with %0d errors in %0d checks", errors, checks);
+    end
+    $display("wch_tb PASSED %0d checks", checks);
+    $finish;
+  end
+
+endmodule
