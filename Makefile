@@ -3,11 +3,12 @@ SIGNOFF := signoff
 LEVELS := rsl_port rsl_top
 
 include flow/flow.mk
+include scripts/checks.mk
 
-.PHONY: test pytest unit function early check-floorplan model model-broken
+.PHONY: test pytest unit function early check-floorplan own-checks model model-broken
 
 # the checks that run on every landing
-test: pytest unit function flow-ci early check-floorplan
+test: pytest unit function xcheck-rtl flow-ci early check-floorplan own-checks
 
 pytest:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -31,6 +32,9 @@ early-%: placed-def-%
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/placed.def --out $(BUILD)/signoff/$*.early
 
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-faults
+
+# targets that the sign-off command does not measure, on each level's placed design
+own-checks: $(addprefix check-vt-,$(LEVELS)) $(addprefix check-channels-,$(LEVELS)) check-faults
 
 # protocol models, outside CI
 model:
