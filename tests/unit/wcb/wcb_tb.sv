@@ -1,0 +1,609 @@
+`timescale 1ns/1ps
+
+module wcb_tb;
+  import rsl_pkg::*;
+
+  parameter int ENTRIES = 12;
+
+  localparam real PERIOD_NS = 0.678;
+  localparam int WATCHDOG_CYCLES = 400000;
+  localparam int IDLE_LATENCY = 21;
+  localparam logic [LINE_BYTES-1:0] FULL = '1;
+
+  typedef struct {
+    logic [LINE_ADDR_BITS-1:0] line;
+    logic [GROUP_BITS-1:0]     group;
+    logic [LINE_BYTES-1:0]     be;
+    logic [FLIT_BITS-1:0]      data;
+    int                        gap;
+  } piece_t;
+
+  typedef enum int {GRANT_ALWAYS, GRANT_RANDOM, GRANT_DENY_FIRST} grant_mode_t;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  // rotator side
+  logic                      rot_valid = 1'b0;
+  logic                      rot_ready;
+  logic [LINE_ADDR_BITS-1:0] rot_line = '0;
+  logic [GROUP_BITS-1:0]     rot_group = '0;
+  logic [FLIT_BITS-1:0]      rot_data = '0;
+  logic [LINE_BYTES-1:0]     rot_be = '0;
+
+  // entries between the two units
+  logic [ENTRIES-1:0]                     entry_ready;
+  logic [ENTRIES-1:0][ENTRIES-1:0]        entry_ahead;
+  logic [ENTRIES-1:0][LINE_ADDR_BITS-1:0] entry_line;
+  logic [ENTRIES-1:0][GROUP_BITS-1:0]     entry_group;
+  logic [ENTRIES-1:0][FLIT_BITS-1:0]      entry_data;
+  logic [ENTRIES-1:0][LINE_BYTES-1:0]     entry_be;
+  logic [ENTRIES-1:0][PIECE_BITS-1:0]     entry_pieces;
+  logic [ENTRIES-1:0]                     entry_free;
+  logic                                   busy;
+
+  // channel side
+  logic [2:0]                ln_slot = '0;
+  logic                      ln_req_valid;
+  logic [2:0]                ln_req_bank;
+  logic                      ln_valid;
+  logic [LINE_ADDR_BITS-1:0] ln_addr;
+  logic [GROUP_BITS-1:0]     ln_group;
+  logic [FLIT_BITS-1:0]      ln_data;
+  logic [LINE_BYTES-1:0]     ln_be;
+  logic [PIECE_BITS-1:0]     ln_pieces;
+  logic                      ln_grant = 1'b0;
+
+  always #(PERIOD_NS / 2) clk = ~clk;
+
+  rsl_wcb #(
+    .WCB_ENTRIES (ENTRIES)
+  ) u_wcb (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (1'b0),
+    .rot_valid  (rot_valid),
+    .rot_ready  (rot_ready),
+    .rot_line   (rot_line),
+    .rot_group  (rot_group),
+    .rot_data   (rot_data),
+    .rot_be     (rot_be),
+    .entry_ready  (entry_ready),
+    .entry_ahead  (entry_ahead),
+    .entry_line   (entry_line),
+    .entry_group  (entry_group),
+    .entry_data   (entry_data),
+    .entry_be     (entry_be),
+    .entry_pieces (entry_pieces),
+    .entry_free   (entry_free),
+    .busy       (busy)
+  );
+
+  rsl_alloc_port #(
+    .WCB_ENTRIES (ENTRIES)
+  ) u_alloc (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (1'b0),
+    .entry_ready    (entry_ready),
+    .entry_ahead    (entry_ahead),
+    .entry_line     (entry_line),
+    .entry_group    (entry_group),
+    .entry_data     (entry_data),
+    .entry_be       (entry_be),
+    .entry_pieces   (entry_pieces),
+    .entry_free     (entry_free),
+    .ln_slot      (ln_slot),
+    .ln_req_valid (ln_req_valid),
+    .ln_req_bank  (ln_req_bank),
+    .ln_valid     (ln_valid),
+    .ln_addr      (ln_addr),
+    .ln_group     (ln_group),
+    .ln_data      (ln_data),
+    .ln_be        (ln_be),
+    .ln_pieces    (ln_pieces),
+    .ln_grant     (ln_grant)
+  );
+
+  // bench state
+  int          errors = 0;
+  longint      cycle = 0;
+  string       test;
+  int          seed = 1;
+  piece_t      feed[$];
+  int          idle_left = -1;
+  bit          presenting = 1'b0;
+  int          seq = 0;
+  longint      last_accept = -1;
+  int          accepted = 0;
+  longint      accept_cycle[int];
+  int          stalls = 0;
+  grant_mode_t grant_mode = GRANT_ALWAYS;
+  int          grant_percent = 100;
+  longint      blackout_until = 0;
+  bit          denied[longint];
+
+  // the k-th store to a byte carries k mod 256, so the order at the bank can be checked byte by byte
+  int          writes_of[longint];
+  int          bank_seen[longint];
+  int          writer_seq[longint];
+  int          writer_group[longint];
+  longint      line_last_seq[longint];
+  int          pieces_in[int];
+  int          pieces_out[int];
+  int          lines_out = 0;
+  int          max_pieces = 0;
+  int          total_in = 0;
+  int          total_out = 0;
+
+  // channel model
+  logic        req_seen = 1'b0;
+  logic [2:0]  req_bank_seen = '0;
+  longint      first_request = -1;
+  longint      capture_cycle[$];
+  logic [LINE_ADDR_BITS-1:0] capture_line[$];
+  longint      window_start = -1;
+  longint      window_end = -1;
+  int          window_lines = 0;
+
+  function automatic longint byte_addr(logic [LINE_ADDR_BITS-1:0] line, int b);
+    return (longint'(line) << 6) + longint'(b);
+  endfunction
+
+  function automatic longint writer_key(longint addr, int k);
+    return (addr << 16) + longint'(k);
+  endfunction
+
+  function automatic void fail(string what);
+    errors++;
+    if (errors <= 10) begin
+      $display("BENCH FAIL cycle %0d: %s", cycle, what);
+    end
+  endfunction
+
+  // queue a piece and record which store writes each of its bytes
+  function automatic void add_piece(logic [LINE_ADDR_BITS-1:0] line, int group, logic [LINE_BYTES-1:0] be, int gap);
+    piece_t p;
+    int k;
+    longint addr;
+    p.line = line;
+    p.group = GROUP_BITS'(group);
+    p.be = be;
+    p.gap = gap;
+    for (int b = 0; b < LINE_BYTES; b++) begin
+      p.data[8*b +: 8] = 8'($urandom);
+      if (be[b]) begin
+        addr = byte_addr(line, b);
+        k = writes_of.exists(addr) ? writes_of[addr] + 1 : 1;
+        writes_of[addr] = k;
+        writer_seq[writer_key(addr, k)] = seq;
+        writer_group[writer_key(addr, k)] = group;
+        p.data[8*b +: 8] = 8'(k);
+      end
+    end
+    if (!pieces_in.exists(group)) begin
+      pieces_in[group] = 0;
+    end
+    pieces_in[group]++;
+    total_in++;
+    seq++;
+    feed.push_back(p);
+  endfunction
+
+  function automatic logic [LINE_BYTES-1:0] byte_range(int first, int count);
+    logic [LINE_BYTES-1:0] be;
+    be = '0;
+    for (int b = first; b < first + count && b < LINE_BYTES; b++) begin
+      be[b] = 1'b1;
+    end
+    return be;
+  endfunction
+
+  // every byte of a line must move forward and come from the line's group
+  function automatic void bank_write(logic [LINE_ADDR_BITS-1:0] line, logic [GROUP_BITS-1:0] group,
+                                     logic [FLIT_BITS-1:0] data, logic [LINE_BYTES-1:0] be,
+                                     logic [PIECE_BITS-1:0] pieces);
+    longint lowest;
+    longint highest;
+    longint addr;
+    int k;
+    int last;
+    lowest = 64'h7fff_ffff_ffff_ffff;
+    highest = -1;
+    if (pieces == 0) begin
+      fail($sformatf("line %h with no pieces", line));
+    end
+    if (be == 0) begin
+      fail($sformatf("line %h with no bytes", line));
+    end
+    for (int b = 0; b < LINE_BYTES; b++) begin
+      if (be[b]) begin
+        addr = byte_addr(line, b);
+        if (!writes_of.exists(addr)) begin
+          fail($sformatf("byte %h written but never stored", addr));
+          continue;
+        end
+        last = bank_seen.exists(addr) ? bank_seen[addr] : 0;
+        k = last + 1;
+        while (k <= writes_of[addr] && 8'(k) != data[8*b +: 8]) begin
+          k++;
+        end
+        if (k > writes_of[addr]) begin
+          fail($sformatf("byte %h value %0d after store %0d: out of order", addr, data[8*b +: 8], last));
+          continue;
+        end
+        if (writer_group[writer_key(addr, k)] != int'(group)) begin
+          fail($sformatf("byte %h of group %0d in a line of group %0d", addr,
+                         writer_group[writer_key(addr, k)], group));
+        end
+        bank_seen[addr] = k;
+        if (writer_seq[writer_key(addr, k)] < lowest) begin
+          lowest = writer_seq[writer_key(addr, k)];
+        end
+        if (writer_seq[writer_key(addr, k)] > highest) begin
+          highest = writer_seq[writer_key(addr, k)];
+        end
+      end
+    end
+    if (line_last_seq.exists(longint'(line)) && lowest <= line_last_seq[longint'(line)]) begin
+      fail($sformatf("line %h: store %0d arrives after store %0d", line, lowest, line_last_seq[longint'(line)]));
+    end
+    if (!line_last_seq.exists(longint'(line)) || highest > line_last_seq[longint'(line)]) begin
+      line_last_seq[longint'(line)] = highest;
+    end
+    if (!pieces_out.exists(int'(group))) begin
+      pieces_out[int'(group)] = 0;
+    end
+    pieces_out[int'(group)] += int'(pieces);
+    total_out += int'(pieces);
+    lines_out++;
+    if (int'(pieces) > max_pieces) begin
+      max_pieces = int'(pieces);
+    end
+  endfunction
+
+  function automatic bit decide(logic [LINE_ADDR_BITS-1:0] line);
+    case (grant_mode)
+      GRANT_ALWAYS: begin
+        return 1'b1;
+      end
+      GRANT_DENY_FIRST: begin
+        if (!denied.exists(longint'(line))) begin
+          denied[longint'(line)] = 1'b1;
+          return 1'b0;
+        end
+        return 1'b1;
+      end
+      default: begin
+        if (cycle < blackout_until) begin
+          return 1'b0;
+        end
+        if ($urandom_range(999) == 0) begin
+          blackout_until = cycle + longint'($urandom_range(40, 10));
+        end
+        return $urandom_range(99) < grant_percent;
+      end
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // slot counter of the top for partition 0
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ln_slot <= '0;
+    end else begin
+      ln_slot <= ln_slot + 3'd1;
+    end
+  end
+
+  // piece driver
+  always @(posedge clk) begin
+    piece_t p;
+    if (rst_n) begin
+      if (rot_valid && !rot_ready) begin
+        stalls++;
+      end
+      if (rot_valid && rot_ready) begin
+        presenting = 1'b0;
+        last_accept = cycle;
+        accept_cycle[accepted] = cycle;
+        accepted++;
+      end
+      if (!presenting && feed.size() > 0) begin
+        if (idle_left < 0) begin
+          idle_left = feed[0].gap;
+        end
+        if (idle_left == 0) begin
+          p = feed.pop_front();
+          rot_line <= p.line;
+          rot_group <= p.group;
+          rot_be <= p.be;
+          rot_data <= p.data;
+          presenting = 1'b1;
+          idle_left = -1;
+        end else begin
+          idle_left--;
+        end
+      end
+      rot_valid <= presenting;
+    end
+  end
+
+  // the channel registers a request in n, takes the line in n+1 and registers the grant for n+2
+  always @(posedge clk) begin
+    bit grant_now;
+    if (!rst_n) begin
+      req_seen <= 1'b0;
+      ln_grant <= 1'b0;
+    end else begin
+      grant_now = 1'b0;
+      if (ln_valid !== req_seen) begin
+        fail("line valid does not follow its request");
+      end
+      if (req_seen) begin
+        if (ln_addr[2:0] != req_bank_seen) begin
+          fail($sformatf("line %h offered to bank %0d", ln_addr, req_bank_seen));
+        end
+        grant_now = decide(ln_addr);
+        if (grant_now) begin
+          bank_write(ln_addr, ln_group, ln_data, ln_be, ln_pieces);
+          capture_cycle.push_back(cycle);
+          capture_line.push_back(ln_addr);
+          if (cycle >= window_start && cycle < window_end) begin
+            window_lines++;
+          end
+        end
+      end
+      if (ln_req_valid && first_request < 0) begin
+        first_request = cycle;
+      end
+      ln_grant <= grant_now;
+      req_seen <= ln_req_valid;
+      req_bank_seen <= ln_req_bank;
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_fed();
+    while (feed.size() > 0 || presenting) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // run until every line has been granted, then compare the bank with the stores
+  task automatic drain();
+    int quiet;
+    wait_fed();
+    quiet = 0;
+    while (quiet < 40) begin
+      @(posedge clk);
+      quiet = (busy || ln_req_valid || req_seen || ln_grant) ? 0 : quiet + 1;
+    end
+    foreach (writes_of[addr]) begin
+      if (!bank_seen.exists(addr) || bank_seen[addr] != writes_of[addr]) begin
+        fail($sformatf("byte %h holds store %0d of %0d", addr,
+                       bank_seen.exists(addr) ? bank_seen[addr] : 0, writes_of[addr]));
+      end
+    end
+    foreach (pieces_in[group]) begin
+      if (!pieces_out.exists(group) || pieces_out[group] != pieces_in[group]) begin
+        fail($sformatf("group %0d: %0d pieces in, %0d counted out", group, pieces_in[group],
+                       pieces_out.exists(group) ? pieces_out[group] : 0));
+      end
+    end
+    if (total_out != total_in) begin
+      fail($sformatf("%0d pieces in, %0d counted out", total_in, total_out));
+    end
+  endtask
+
+  task automatic reset_dut();
+    rst_n = 1'b0;
+    wait_cycles(5);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(2);
+  endtask
+
+  // the two orderings that the merge and request rules exist for, and a merge against a pending line
+  task automatic run_order();
+    logic [LINE_ADDR_BITS-1:0] line;
+    grant_mode = GRANT_DENY_FIRST;
+    line = 34'h0_1234_5670;
+    add_piece(line, 1, FULL, 0);
+    add_piece(line, 2, FULL, 0);
+    drain();
+    line = 34'h0_1234_5671;
+    add_piece(line, 1, byte_range(0, 1), 0);
+    add_piece(line, 2, byte_range(0, 1), 0);
+    drain();
+    line = 34'h0_1234_5672;
+    add_piece(line, 1, byte_range(0, 1), 0);
+    add_piece(line, 2, byte_range(0, 1), 0);
+    add_piece(line, 1, byte_range(0, 1), 0);
+    drain();
+    line = 34'h0_1234_5673;
+    add_piece(line, 1, byte_range(0, 1), 3);
+    add_piece(line, 2, byte_range(1, 1), 3);
+    add_piece(line, 1, byte_range(2, 1), 3);
+    drain();
+    line = 34'h0_1234_5674;
+    add_piece(line, 1, FULL, 0);
+    add_piece(line, 1, byte_range(0, 8), 5);
+    add_piece(line, 1, byte_range(8, 8), 0);
+    drain();
+    if (lines_out != 12) begin
+      fail($sformatf("%0d line writes for the order cases, 12 expected", lines_out));
+    end
+  endtask
+
+  // two groups sharing a line
+  task automatic run_shared_line();
+    logic [LINE_ADDR_BITS-1:0] line;
+    line = 34'h0_0000_0100;
+    add_piece(line, 3, FULL, 0);
+    add_piece(line + 1, 3, byte_range(0, 32), 0);
+    add_piece(line + 1, 4, byte_range(32, 32), 0);
+    drain();
+    if (pieces_out[3] != 2 || pieces_out[4] != 1) begin
+      fail("shared line: counts of groups 3 and 4 are not 2 and 1");
+    end
+    for (int n = 0; n < 300; n++) begin
+      add_piece(line + 34'($urandom_range(3)), 5 + $urandom_range(1), byte_range($urandom_range(63), 1 + $urandom_range(15)),
+                $urandom_range(3));
+    end
+    drain();
+  endtask
+
+  // one word rewritten 200 times, less than 16 cycles apart
+  task automatic run_rewrites();
+    logic [LINE_ADDR_BITS-1:0] line;
+    line = 34'h2_0000_0008;
+    for (int n = 0; n < 200; n++) begin
+      add_piece(line, 9, byte_range(8, 8), $urandom_range(14));
+    end
+    drain();
+    if (max_pieces > 127) begin
+      fail($sformatf("line with %0d pieces", max_pieces));
+    end
+    if (lines_out != 2 || max_pieces != 127) begin
+      fail($sformatf("%0d rewrites gave %0d lines of at most %0d pieces, 127 and 73 expected", 200, lines_out,
+                     max_pieces));
+    end
+  endtask
+
+  // an entry closes after 16 cycles without a merge, and not before
+  task automatic run_idle();
+    logic [LINE_ADDR_BITS-1:0] line;
+    int mark;
+    int refreshed;
+    line = 34'h0_0000_0040;
+    for (int n = 0; n < 5; n++) begin
+      add_piece(line, 2, byte_range(4 * n, 4), n == 0 ? 0 : 15);
+    end
+    wait_fed();
+    first_request = -1;
+    wait_cycles(IDLE_LATENCY + 4);
+    if (first_request != last_accept + IDLE_LATENCY) begin
+      fail($sformatf("line requested %0d cycles after its last piece, %0d expected", first_request - last_accept,
+                     IDLE_LATENCY));
+    end
+    drain();
+    if (lines_out != 1 || max_pieces != 5) begin
+      fail($sformatf("pieces 16 cycles apart gave %0d lines, one of 5 pieces expected", lines_out));
+    end
+    for (int n = 0; n < 4; n++) begin
+      add_piece(line + 1, 2, byte_range(4 * n, 4), n == 0 ? 0 : 16);
+    end
+    drain();
+    if (lines_out != 5) begin
+      fail($sformatf("pieces 17 cycles apart gave %0d lines, 4 more expected", lines_out - 1));
+    end
+
+    // with every entry open, a piece for another line closes the oldest at once
+    line = 34'h0_0000_0200;
+    mark = capture_line.size();
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 0; n < ENTRIES; n++) begin
+        add_piece(line + 34'(n), 2, byte_range(round, 1), 0);
+      end
+    end
+    refreshed = seq - ENTRIES;
+    add_piece(line + 34'(ENTRIES), 2, byte_range(0, 1), 0);
+    drain();
+    if (capture_line.size() <= mark || capture_line[mark] != line) begin
+      fail("a piece waiting for an entry did not close the oldest one first");
+    end else if (capture_cycle[mark] >= accept_cycle[refreshed] + IDLE_LATENCY) begin
+      fail($sformatf("oldest entry written %0d cycles after its last piece, by the idle rule",
+                     capture_cycle[mark] - accept_cycle[refreshed]));
+    end
+  endtask
+
+  // full lines one a cycle, over all banks and then over one bank
+  task automatic run_throughput();
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int n = 0; n < 400; n++) begin
+        add_piece(34'h1_0000_0000 + 34'(phase == 0 ? n : 8 * n) + 34'(1024 * phase), 6, FULL, 0);
+      end
+      stalls = 0;
+      window_start = cycle + 50;
+      window_end = window_start + 300;
+      window_lines = 0;
+      drain();
+      if (stalls != 0) begin
+        fail($sformatf("phase %0d: pieces waited %0d cycles", phase, stalls));
+      end
+      if (window_lines != 300) begin
+        fail($sformatf("phase %0d: %0d lines in 300 cycles", phase, window_lines));
+      end
+      $display("FIGURE lines_per_kcycle_%0d %0d", phase, window_lines * 1000 / 300);
+    end
+  endtask
+
+  // random pieces over few lines, banks and groups, grants at random
+  task automatic run_random();
+    logic [LINE_ADDR_BITS-1:0] lines[10];
+    logic [LINE_BYTES-1:0] be;
+    int first;
+    grant_mode = GRANT_RANDOM;
+    for (int n = 0; n < 10; n++) begin
+      lines[n] = 34'h0_0abc_0000 + 34'($urandom_range(3)) + 34'(8 * n);
+    end
+    for (int round = 0; round < 3; round++) begin
+      grant_percent = round == 0 ? 50 : round == 1 ? 85 : 20;
+      for (int n = 0; n < 1500; n++) begin
+        first = $urandom_range(63);
+        case ($urandom_range(4))
+          0: be = FULL;
+          1: be = byte_range(first, 1);
+          2: be = byte_range(first, 1 + $urandom_range(63));
+          3: be = {$urandom, $urandom};
+          default: be = byte_range(first, 8);
+        endcase
+        if (be == 0) begin
+          be = byte_range(first, 1);
+        end
+        add_piece(lines[$urandom_range(9)], 1 + $urandom_range(2), be,
+                  $urandom_range(3) == 0 ? $urandom_range(20) : 0);
+      end
+      drain();
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "random";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    reset_dut();
+    case (test)
+      "order": run_order();
+      "shared": run_shared_line();
+      "rewrites": run_rewrites();
+      "idle": run_idle();
+      "throughput": run_throughput();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    $display("pieces %0d lines %0d largest %0d", total_in, lines_out, max_pieces);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
