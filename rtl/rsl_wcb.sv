@@ -32,6 +32,9 @@ module rsl_wcb
   localparam int IDLE_BITS = 4;
   localparam logic [IDLE_BITS-1:0] IDLE_LAST = '1;
   localparam logic [PIECE_BITS-1:0] PIECES_LAST = '1;
+  // entries kept free ahead of need: a closed entry takes about six cycles to be granted and freed, and scattered
+  // stores allocate almost one entry a cycle, so waiting for a stall to close one loses rate
+  localparam int ROOM_RESERVE = 3;
 
   // entry state
   logic [WCB_ENTRIES-1:0]                     held;
@@ -80,6 +83,8 @@ module rsl_wcb
   logic [WCB_ENTRIES-1:0]                     releasable;
   logic [WCB_ENTRIES-1:0]                     oldest_open;
   logic [WCB_ENTRIES-1:0]                     make_room;
+  logic [$clog2(WCB_ENTRIES+1)-1:0]           free_count;
+  logic                                       short_of_room;
   logic [WCB_ENTRIES-1:0]                     closing;
   logic [WCB_ENTRIES-1:0][LINE_BYTES-1:0]     be_merged;
   logic [WCB_ENTRIES-1:0]                     merge_completes;
@@ -158,7 +163,30 @@ module rsl_wcb
     end
   end
 
-  assign make_room = (stall && !(|releasable)) ? oldest_open : '0;
+  // keep a reserve of free entries by closing the oldest open entry early, one a cycle
+  always_comb begin
+    free_count = '0;
+    for (int i = 0; i < WCB_ENTRIES; i++) begin
+      free_count = free_count + {{($clog2(WCB_ENTRIES+1)-1){1'b0}}, !held[i]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      short_of_room <= 1'b0;
+    end else begin
+      short_of_room <= free_count < ($clog2(WCB_ENTRIES+1))'(ROOM_RESERVE);
+    end
+  end
+
+  always_comb begin
+    make_room = '0;
+    if (stall && !(|releasable)) begin
+      make_room = oldest_open;
+    end else if (short_of_room) begin
+      make_room = oldest_open & ~merge;
+    end
+  end
 
   // closing rules, worked out for a merge before the merge is known
   always_comb begin
