@@ -13,11 +13,37 @@ MACRO_GAP = 1.08
 TAP_DISTANCE = 25.0
 EDGE_KEEP = 2.0
 
+# Synthesis may move the cell area by a few percent without a new outline. Outside this band the outline no
+# longer stands for the netlist: below it the partition wastes area against its 63%, and above it placement
+# (about 2 points of buffers and repair) would leave the 60 to 70% band of the placed check.
+OUTLINE_BAND = (0.60, 0.66)
+
 INGRESS_RAM = "fakeregfile_64x64"
 TABLE_RAM = "fakeram_256x64"
+COUNTER_RAM = "fakeregfile_32x46"
+PARTITION = "rsl_port"
 
 # the line goes out from a register bank along the south edge
 FENCES = [("line_out", "south", "ln_*")]
+
+# top: partitions in a row along the north edge above the line broadcast band
+PARTITION_GAP = 5.0
+PARTITION_MARGIN = 5.0
+BROADCAST_HEIGHT = 130.0
+PORTS = 4
+CHANNELS = 8
+COUNTER_ROWS = 4
+REGISTER_ACCESS_HEIGHT = 12.0
+# rows left free of unit regions, for the port buffers, the top's own registers and repair buffers
+SOUTH_FREE = 6.48
+NORTH_FREE = 8.1
+WEST_FREE = 4.32
+CHANNEL_GAP = 2.16
+# between each channel's queue and its select, for the queue control and the outstanding lines
+MIDDLE_FREE = 12.15
+# units held in a region are placed at about this density, and a region fails at more than REGION_LIMIT
+UNIT_DENSITY = 0.45
+REGION_LIMIT = 0.60
 
 # registers that are swapped for scan flops after the floorplan, with their scan twin
 SCAN_TWIN = re.compile(r"^DFFHQNx(\d)_ASAP7_75t_(\w+)$")
@@ -84,7 +110,43 @@ def read_netlist(path, top):
                 for bit in range(int(lsb), int(msb) + 1):
                     ports.append((f"{port}[{bit}]", direction, port))
     masters = collections.Counter(re.findall(r"^\s+([A-Za-z_][\w$]*)\s+\\?\S+\s*\(", body, re.M))
-    return ports, masters
+    instances = collections.defaultdict(list)
+    for master, name in re.findall(r"^\s+([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", body, re.M):
+        instances[master].append(name.lstrip("\\"))
+    return ports, masters, instances
+
+
+def read_outline(path):
+    text = Path(path).read_text()
+    die = [float(value) for value in re.search(r"DIE_AREA\s*=\s*(.*)", text).group(1).split()]
+    core = [float(value) for value in re.search(r"CORE_AREA\s*=\s*(.*)", text).group(1).split()]
+    settled = {name: tuple(float(value) for value in values.split())
+               for name, values in re.findall(r"^([A-Z_]+)\s*=\s*(.*)$", text, re.M)}
+    return (die[2], die[3]), tuple(core), settled
+
+
+def write_outline(path, die, core, settled=()):
+    # the die and core for the flow, then the figures that the rest of the floorplan was settled with
+    lines = [f"export DIE_AREA = 0 0 {die[0]:.3f} {die[1]:.3f}",
+             f"export CORE_AREA = {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}"]
+    for name, values in settled:
+        lines.append(f"{name} = {' '.join(f'{value:.3f}' for value in values)}")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def read_pin_order(path):
+    pins = []
+    for line in Path(path).read_text().splitlines()[1:]:
+        edge, layer, x, y, name = line.split()
+        pins.append((name, edge, layer, float(x), float(y)))
+    return pins
+
+
+def write_pin_order(path, pins):
+    order = [f"{'edge':<6} {'layer':<5} {'x_um':>9} {'y_um':>9}  port"]
+    for name, edge, layer, x, y in pins:
+        order.append(f"{edge:<6} {layer:<5} {x:9.3f} {y:9.3f}  {name}")
+    Path(path).write_text("\n".join(order) + "\n")
 
 
 def snap_down(value, step):
@@ -93,6 +155,14 @@ def snap_down(value, step):
 
 def snap_up(value, step):
     return math.ceil(value / step - 1e-9) * step
+
+
+def common_pitch(pitches):
+    # the least length that is a whole number of each pitch, on a 1 nm grid
+    result = 1
+    for pitch in pitches:
+        result = math.lcm(result, round(pitch * 1000))
+    return result / 1000
 
 
 def pin_edge(master):
@@ -128,18 +198,129 @@ def cell_areas(masters, lefs):
     return standard, scan_extra, macros
 
 
-def outline(area_without_taps, site, tap):
+def unit_area(instances, lefs, prefix):
+    # cell area of the instances under a prefix, as scan flops
+    area = 0.0
+    for master, names in instances.items():
+        if master not in lefs or lefs[master]["class"].startswith("BLOCK"):
+            continue
+        count = sum(1 for name in names if name.startswith(prefix))
+        match = SCAN_TWIN.match(master)
+        size = lefs[f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}" if match else master]["size"]
+        area += count * size[0] * size[1]
+    return area
+
+
+def tap_area(width, height, site, tap):
     # taps follow the rows: an endcap at each end and one every TAP_DISTANCE
+    return height / site[1] * (2 + width / TAP_DISTANCE) * tap
+
+
+def outline(area_without_taps, site, tap):
     site_width, row_height = site
     core_area = area_without_taps / UTILIZATION
     for _ in range(4):
         width = math.sqrt(core_area / ASPECT)
-        rows = ASPECT * width / row_height
-        taps = rows * (2 + width / TAP_DISTANCE) * tap
+        taps = tap_area(width, ASPECT * width, site, tap)
         core_area = (area_without_taps + taps) / UTILIZATION
     width = snap_up(math.sqrt(core_area / ASPECT), site_width)
     height = snap_up(core_area / width, row_height)
-    return width, height, taps
+    return width, height
+
+
+def on_track(value, offset, pitch):
+    return offset + round((value - offset) / pitch) * pitch
+
+
+def spread(count, start, end):
+    step = (end - start) / count
+    return [start + (index + 0.5) * step for index in range(count)]
+
+
+def gapped(order, wide):
+    # two tracks between pins, four beside a clock
+    return [4 if name in wide or (index and order[index - 1] in wide) else 2 for index, name in enumerate(order)]
+
+
+def bit_groups(ports):
+    names = [name for name, _, _ in ports]
+    base = {name: group for name, _, group in ports}
+    return lambda group: [name for name in names if base[name] == group]
+
+
+def place_macro_lines(slots):
+    lines = []
+    masters = sorted({master for master, *_ in slots})
+    for master in masters:
+        places = [slot[1:] for slot in slots if slot[0] == master]
+        lines += [
+            f"set places {{{' '.join('{%s %s %s}' % place for place in places)}}}",
+            f"set instances {{}}",
+            "foreach inst [$block getInsts] {",
+            f"  if {{[[$inst getMaster] getName] eq \"{master}\"}} {{",
+            "    lappend instances [$inst getName]",
+            "  }",
+            "}",
+            "if {[llength $instances] != [llength $places]} {",
+            f"  error \"[llength $instances] instances of {master} for [llength $places] places\"",
+            "}",
+            "foreach name [lsort -dictionary $instances] place $places {",
+            "  lassign $place x y orientation",
+            "  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact",
+            "}",
+            "",
+        ]
+    return lines
+
+
+def write_pins_tcl(path, pins):
+    lines = []
+    for name, _, layer, x, y in pins:
+        lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x} {y}}} -force_to_die_boundary")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def check_ports(ports, pins, pin_order):
+    named = {name for name, *_ in ports}
+    ordered = {name for name, *_ in pins}
+    if named != ordered:
+        missing = sorted(named - ordered)[:5]
+        extra = sorted(ordered - named)[:5]
+        sys.exit(f"floorplan: the ports differ from {pin_order} (not ordered: {' '.join(missing) or 'none'}; "
+                 f"not in the netlist: {' '.join(extra) or 'none'}); settle the outline again")
+
+
+# partition
+
+
+def partition_outline(lefs, site, masters):
+    standard, scan_extra, macros = cell_areas(masters, lefs)
+    macro_area = sum(count * lefs[name]["size"][0] * lefs[name]["size"][1] for name, count in macros.items())
+    tap = lefs["TAPCELL_ASAP7_75t_R"]["size"]
+    width, height = outline(standard + scan_extra + macro_area, site, tap[0] * tap[1])
+    margin_x = snap_up(DIE_MARGIN, site[0])
+    margin_y = snap_up(DIE_MARGIN, site[1])
+    core = (margin_x, margin_y, margin_x + width, margin_y + height)
+    die = (round(width + 2 * margin_x, 3), round(height + 2 * margin_y, 3))
+    return die, core
+
+
+def partition_figures(lefs, site, masters, core):
+    standard, scan_extra, macros = cell_areas(masters, lefs)
+    macro_area = sum(count * lefs[name]["size"][0] * lefs[name]["size"][1] for name, count in macros.items())
+    tap = lefs["TAPCELL_ASAP7_75t_R"]["size"]
+    width, height = core[2] - core[0], core[3] - core[1]
+    taps = tap_area(width, height, site, tap[0] * tap[1])
+    return collections.OrderedDict([
+        ("standard_cells", sum(count for name, count in masters.items()
+                               if name in lefs and not lefs[name]["class"].startswith("BLOCK"))),
+        ("standard_area_um2", round(standard, 1)),
+        ("scan_extra_area_um2", round(scan_extra, 1)),
+        ("macro_area_um2", round(macro_area, 1)),
+        ("tap_area_um2", round(taps, 1)),
+        ("core_um", f"{width:.3f} x {height:.3f}"),
+        ("utilization", round((standard + scan_extra + macro_area + taps) / (width * height), 3)),
+    ])
 
 
 def partition_macros(core, lefs, macros, site):
@@ -171,23 +352,10 @@ def partition_macros(core, lefs, macros, site):
     return slots
 
 
-def on_track(value, offset, pitch):
-    return offset + round((value - offset) / pitch) * pitch
-
-
-def spread(count, start, end):
-    step = (end - start) / count
-    return [start + (index + 0.5) * step for index in range(count)]
-
-
 def partition_pins(ports, die, tracks, slots):
     width, height = die
-    names = [name for name, _, _ in ports]
-    base = {name: group for name, _, group in ports}
+    bits = bit_groups(ports)
     placed = []
-
-    def bits(group):
-        return [name for name in names if base[name] == group]
 
     # north: the link, receive clocks in the middle, data bits 0 to 255 west of them
     data = bits("lnk_flit_data")
@@ -196,8 +364,7 @@ def partition_pins(ports, die, tracks, slots):
               "lnk_credit", "lnk_credit_ready", "lnk_credit_half"]
     order = data[:len(data) // 2] + middle + data[len(data) // 2:]
     offset, pitch = tracks["M5"][0], tracks["M5"][1]
-    gaps = [4 if name.startswith("lnk_clk") or (index and order[index - 1].startswith("lnk_clk")) else 2
-            for index, name in enumerate(order)]
+    gaps = gapped(order, ("lnk_clk_full", "lnk_clk_half"))
     span = sum(gaps[1:]) * pitch
     x = on_track(width / 2 - span / 2, offset, pitch)
     for index, name in enumerate(order):
@@ -226,8 +393,7 @@ def partition_pins(ports, die, tracks, slots):
              + ["cfg_valid", "cfg_write", "cfg_drop", "cfg_done"] + bits("cfg_index") + bits("cfg_wdata")
              + bits("cfg_rdata"))
     offset, pitch = tracks["M4"][2], tracks["M4"][3]
-    gaps = [4 if name in ("core_clk", "scan_clk") or (index and order[index - 1] in ("core_clk", "scan_clk")) else 2
-            for index, name in enumerate(order)]
+    gaps = gapped(order, ("core_clk", "scan_clk"))
     span = sum(gaps[1:]) * pitch
     top = table_bottom - EDGE_KEEP
     y = on_track((top + EDGE_KEEP) / 2 + span / 2, offset, pitch)
@@ -238,59 +404,285 @@ def partition_pins(ports, die, tracks, slots):
             y -= gaps[index] * pitch
         placed.append((name, "west", "M4", 0.0, round(y, 3)))
 
-    missing = sorted(set(names) - {name for name, *_ in placed})
+    missing = sorted({name for name, *_ in ports} - {name for name, *_ in placed})
     if missing:
         sys.exit("floorplan: ports with no place: " + " ".join(missing[:10]))
     return placed
 
 
-def write_outputs(args, die, core, slots, pins, figures):
-    out = Path(args.out)
-    out.mkdir(parents=True, exist_ok=True)
-    llx, lly, urx, ury = core
-    (out / "outline.mk").write_text(
-        f"export DIE_AREA = 0 0 {die[0]:.3f} {die[1]:.3f}\n"
-        f"export CORE_AREA = {llx:.3f} {lly:.3f} {urx:.3f} {ury:.3f}\n")
+def partition_level(args, lefs, site, tracks, ports, masters):
+    if args.write_outline:
+        die, core = partition_outline(lefs, site, masters)
+        slots = partition_macros(core, lefs, cell_areas(masters, lefs)[2], site)
+        write_outline(args.outline, die, core)
+        write_pin_order(args.pin_order, partition_pins(ports, die, tracks, slots))
+    die, core, _ = read_outline(args.outline)
+    figures = partition_figures(lefs, site, masters, core)
+    figures["die_um"] = f"{die[0]:.3f} x {die[1]:.3f}"
+    low, high = OUTLINE_BAND
+    if not low <= figures["utilization"] <= high:
+        sys.exit(f"floorplan: the netlist fills {figures['utilization']:.3f} of the outline in {args.outline}, "
+                 f"outside {low} to {high}; settle the outline again")
+    slots = partition_macros(core, lefs, cell_areas(masters, lefs)[2], site)
+    pins = read_pin_order(args.pin_order)
+    check_ports(ports, pins, args.pin_order)
 
     lines = ["set block [ord::get_db_block]", ""]
     for name, edge, pattern in FENCES:
         lines.append(f"fence_port_registers {name} {edge} {{{pattern}}}")
     lines.append("")
-    masters = sorted({master for master, *_ in slots})
-    for master in masters:
-        places = [slot[1:] for slot in slots if slot[0] == master]
-        lines += [
-            f"set places {{{' '.join('{%s %s %s}' % place for place in places)}}}",
-            f"set instances {{}}",
-            "foreach inst [$block getInsts] {",
-            f"  if {{[[$inst getMaster] getName] eq \"{master}\"}} {{",
-            "    lappend instances [$inst getName]",
-            "  }",
-            "}",
-            "if {[llength $instances] != [llength $places]} {",
-            f"  error \"[llength $instances] instances of {master} for [llength $places] places\"",
-            "}",
-            "foreach name [lsort -dictionary $instances] place $places {",
-            "  lassign $place x y orientation",
-            "  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact",
-            "}",
-            "",
-        ]
-    (out / "floorplan.tcl").write_text("\n".join(lines))
+    lines += place_macro_lines(slots)
+    return lines, pins, figures
 
-    lines = []
-    for name, _, layer, x, y in pins:
-        lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x} {y}}} -force_to_die_boundary")
-    (out / "pins.tcl").write_text("\n".join(lines) + "\n")
 
-    order = [f"{'edge':<6} {'layer':<5} {'x_um':>9} {'y_um':>9}  port"]
-    for name, edge, layer, x, y in pins:
-        order.append(f"{edge:<6} {layer:<5} {x:9.3f} {y:9.3f}  {name}")
-    Path(args.pin_order).write_text("\n".join(order) + "\n")
+# top
 
-    report = [f"{key:<24} {value}" for key, value in figures.items()]
-    (out / "floorplan.txt").write_text("\n".join(report) + "\n")
-    print("\n".join(report))
+
+def top_outline(lefs, site, tracks):
+    site_width, row_height = site
+    width, height = lefs[PARTITION]["size"]
+    across = common_pitch([tracks[layer][1] for layer in ("M3", "M5", "M7")])
+    upward = common_pitch([tracks[layer][3] for layer in ("M4", "M6")])
+    margin_x = snap_up(PARTITION_MARGIN, across)
+    pitch = snap_up(width + PARTITION_GAP, across)
+    die_width = snap_up(2 * margin_x + (PORTS - 1) * pitch + width, site_width)
+    core_lly = snap_up(DIE_MARGIN, row_height)
+    partition_y = snap_up(core_lly + BROADCAST_HEIGHT + MACRO_GAP, upward)
+    core_ury = core_lly + snap_up(partition_y + height - core_lly, row_height)
+    die_height = snap_up(core_ury + DIE_MARGIN, upward)
+    core_llx = snap_up(DIE_MARGIN, site_width)
+    core_urx = core_llx + snap_down(die_width - DIE_MARGIN - core_llx, site_width)
+    return (round(die_width, 3), round(die_height, 3)), (core_llx, core_lly, round(core_urx, 3), round(core_ury, 3))
+
+
+def counter_width(lefs, core, band_top, counter_area):
+    ram_width, ram_height = lefs[COUNTER_RAM]["size"]
+    counter_top = band_top - REGISTER_ACCESS_HEIGHT
+    ram_area = 2 * COUNTER_ROWS * (ram_width + 2 * MACRO_GAP) * (ram_height + 2 * MACRO_GAP)
+    width = (counter_area / UNIT_DENSITY + ram_area) / (counter_top - core[1])
+    return max(width, 2 * (ram_width + 2 * MACRO_GAP) + 5.0)
+
+
+def band_top_of(die, core, lefs, site, tracks):
+    upward = common_pitch([tracks[layer][3] for layer in ("M4", "M6")])
+    partition_y = snap_down(core[3] - lefs[PARTITION]["size"][1], upward)
+    return partition_y, round(snap_down(partition_y - MACRO_GAP - core[1], site[1]) + core[1], 3)
+
+
+def top_layout(die, core, lefs, site, tracks, counter_width):
+    site_width, row_height = site
+    width, height = lefs[PARTITION]["size"]
+    across = common_pitch([tracks[layer][1] for layer in ("M3", "M5", "M7")])
+    margin_x = snap_up(PARTITION_MARGIN, across)
+    pitch = snap_up(width + PARTITION_GAP, across)
+    partition_y, band_top = band_top_of(die, core, lefs, site, tracks)
+    partitions = [(PARTITION, round(margin_x + port * pitch, 3), round(partition_y, 3), "R0") for port in range(PORTS)]
+
+    # counter banks in the south-west: two columns of memories, pins facing the bank logic between them
+    ram_width, ram_height = lefs[COUNTER_RAM]["size"]
+    facing = pin_edge(lefs[COUNTER_RAM])
+    ram_pitch_y = snap_up(ram_height + MACRO_GAP, common_pitch([row_height, tracks["M4"][3]]))
+    counter_top = snap_down(band_top - REGISTER_ACCESS_HEIGHT - core[1], row_height) + core[1]
+    grid_x = common_pitch([site_width, tracks["M3"][1]])
+    west_x = core[0]
+    east_x = snap_up(core[0] + counter_width - ram_width, grid_x)
+    rams = []
+    for index in range(2 * COUNTER_ROWS):
+        column, row = divmod(index, COUNTER_ROWS)
+        y = core[1] + row * ram_pitch_y
+        if column == 0:
+            rams.append((COUNTER_RAM, round(west_x, 3), round(y, 3), "MY" if facing == "west" else "R0"))
+        else:
+            rams.append((COUNTER_RAM, round(east_x, 3), round(y, 3), "R0" if facing == "west" else "MY"))
+    counter_box = (core[0], core[1], round(east_x + ram_width, 3), round(counter_top, 3))
+    ram_top = round(core[1] + COUNTER_ROWS * ram_pitch_y, 3)
+
+    # channel slots along the south edge, east of the counter banks
+    slot_start = snap_up(counter_box[2] + MACRO_GAP, site_width)
+    slot_width = snap_down((core[2] - slot_start) / CHANNELS, site_width)
+    slots = [(round(slot_start + channel * slot_width, 3), round(slot_start + (channel + 1) * slot_width, 3))
+             for channel in range(CHANNELS)]
+    return partitions, rams, counter_box, ram_top, band_top, slots
+
+
+def top_pins(ports, die, tracks, partitions, partition_pins, ram_top, band_top, slots):
+    width, height = die
+    bits = bit_groups(ports)
+    names = {name for name, *_ in ports}
+    placed = []
+
+    # north: each link over its partition's own pins, on the same track
+    for port, (_, x0, _, _) in enumerate(partitions):
+        for name, edge, layer, x, _ in partition_pins:
+            if edge != "north":
+                continue
+            top_name = name.replace("lnk_", f"lnk{port}_", 1)
+            if top_name not in names:
+                sys.exit(f"floorplan: {top_name} of partition {port} is no port of the top")
+            placed.append((top_name, "north", layer, round(x0 + x, 3), round(height, 3)))
+
+    # south: each channel in its slot, bytes with their enables, valid, handshake and header in the middle
+    layers = ("M3", "M5", "M7")
+    for channel, (start, end) in enumerate(slots):
+        prefix = f"wch{channel}_"
+        line_data = bits(prefix + "data")
+        enables = bits(prefix + "be")
+        header = [prefix + "valid", prefix + "ready", prefix + "ack"] + bits(prefix + "addr") + bits(prefix + "group")
+        lanes = []
+        for byte in range(len(enables)):
+            lanes += line_data[byte * 8:byte * 8 + 8] + [enables[byte]]
+        order = lanes[:len(lanes) // 2] + header + lanes[len(lanes) // 2:]
+        for index, (name, x) in enumerate(zip(order, spread(len(order), start + EDGE_KEEP / 2, end - EDGE_KEEP / 2))):
+            layer = layers[index % len(layers)]
+            offset, pitch = tracks[layer][0], tracks[layer][1]
+            placed.append((name, "south", layer, round(on_track(x, offset, pitch), 3), 0.0))
+
+    # west, above the counter banks: notifications, ahb-lite, fabric clock, scan and test, core clock on top
+    order = ([name for name in ["ntf_valid"] + bits("ntf_group") + ["ntf_ready"]]
+             + bits("ahb_hsel") + bits("ahb_htrans") + bits("ahb_hwrite") + bits("ahb_hsize") + bits("ahb_hburst")
+             + bits("ahb_hprot") + bits("ahb_hready") + bits("ahb_haddr") + bits("ahb_hwdata")
+             + bits("ahb_hrdata") + bits("ahb_hreadyout") + bits("ahb_hresp")
+             + ["fab_rst_n", "fab_clk"]
+             + bits("scan_in") + bits("scan_out") + ["scan_en", "test_mode", "scan_clk"]
+             + ["core_rst_n", "core_clk"])
+    clocks = ("fab_clk", "scan_clk", "core_clk")
+    bottom = ram_top + EDGE_KEEP
+    top = band_top - EDGE_KEEP
+    rows = spread(len(order) + 2 * len(clocks), bottom, top)
+    step = rows[1] - rows[0]
+    y = bottom
+    west = ("M4", "M6")
+    for index, name in enumerate(order):
+        y += step * (2 if name in clocks or (index and order[index - 1] in clocks) else 1)
+        layer = west[index % 2]
+        offset, pitch = tracks[layer][2], tracks[layer][3]
+        placed.append((name, "west", layer, 0.0, round(on_track(y, offset, pitch), 3)))
+    if y > top:
+        sys.exit("floorplan: the west pins do not fit between the counter banks and the partitions")
+
+    missing = sorted(names - {name for name, *_ in placed})
+    if missing:
+        sys.exit("floorplan: ports with no place: " + " ".join(missing[:10]))
+    return placed
+
+
+def top_level(args, lefs, site, tracks, ports, masters, instances):
+    # The counters' width sets the channel slots, and with them the pins, so it is settled with the outline.
+    partition_size = lefs[PARTITION]["size"]
+    if args.write_outline:
+        die, core = top_outline(lefs, site, tracks)
+        width = round(counter_width(lefs, core, band_top_of(die, core, lefs, site, tracks)[1],
+                                    unit_area(instances, lefs, "u_cmpl.")), 3)
+        partitions, _, _, ram_top, band_top, slots = top_layout(die, core, lefs, site, tracks, width)
+        pins = top_pins(ports, die, tracks, partitions, read_pin_order(args.partition_pins), ram_top, band_top, slots)
+        write_outline(args.outline, die, core, [("PARTITION_SIZE", partition_size), ("COUNTER_WIDTH", (width,))])
+        write_pin_order(args.pin_order, pins)
+    die, core, settled = read_outline(args.outline)
+    recorded = settled.get("PARTITION_SIZE")
+    if recorded is None or any(abs(a - b) > 1e-3 for a, b in zip(recorded, partition_size)):
+        sys.exit(f"floorplan: the partition is {partition_size[0]:.3f} x {partition_size[1]:.3f} um, "
+                 f"and {args.outline} was settled for {recorded}; settle the outline again")
+    partitions, rams, counter_box, ram_top, band_top, slots = top_layout(die, core, lefs, site, tracks,
+                                                                         settled["COUNTER_WIDTH"][0])
+    pins = read_pin_order(args.pin_order)
+    check_ports(ports, pins, args.pin_order)
+
+    # the partitions go to u_port0 .. u_port3 from west to east, by name
+    names = sorted(instances[PARTITION])
+    if names != [f"u_port{port}" for port in range(PORTS)]:
+        sys.exit(f"floorplan: partitions {' '.join(names)}, not u_port0 to u_port{PORTS - 1}")
+
+    # unit regions: counters with their memories, register access above them, a column over each channel's slot
+    row_height = site[1]
+    south = round(core[1] + snap_up(SOUTH_FREE, row_height), 3)
+    north = round(band_top - snap_up(NORTH_FREE, row_height), 3)
+    west = round(core[0] + snap_up(WEST_FREE, site[0]), 3)
+    ram_area = len(rams) * lefs[COUNTER_RAM]["size"][0] * lefs[COUNTER_RAM]["size"][1]
+    regions = [("counters", "u_cmpl.", [(core[0], core[1], counter_box[2], ram_top),
+                                        (west, ram_top, counter_box[2], counter_box[3])], ram_area),
+               ("register_access", "u_ahb.", [(west, counter_box[3], counter_box[2], north)], 0.0)]
+    half_gap = snap_up(CHANNEL_GAP / 2, site[0])
+    channels = []
+    for channel, (start, end) in enumerate(slots):
+        x0, x1 = round(start + half_gap, 3), round(end - half_gap, 3)
+        queue_area = unit_area(instances, lefs, f"u_wch{channel}.g_slice")
+        queue_top = round(south + snap_up(queue_area / UNIT_DENSITY / (x1 - x0), row_height), 3)
+        select_bottom = round(queue_top + snap_up(MIDDLE_FREE, row_height), 3)
+        channels.append((f"channel{channel}", f"u_wch{channel}.", (x0, select_bottom, x1, north), (x0, south, x1, queue_top)))
+    figures = collections.OrderedDict()
+    for name, prefix, boxes, blocked in regions:
+        free = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes) - blocked
+        density = unit_area(instances, lefs, prefix) / free
+        figures[f"{name}_density"] = round(density, 3)
+        if density > REGION_LIMIT:
+            sys.exit(f"floorplan: {prefix}* fills {density:.2f} of its region {boxes}, over {REGION_LIMIT}")
+    figures["channel_queue_um"] = f"{channels[0][3][1]} to {channels[0][3][3]}"
+    figures["channel_select_um"] = f"{channels[0][2][1]} to {channels[0][2][3]}"
+
+    lines = ["set block [ord::get_db_block]", ""]
+    lines += place_macro_lines(partitions + rams)
+    lines += [
+        "# the line broadcast stays off M2 and M3, whose resistance would set the pace of its long wires",
+        "set broadcast {}",
+        "foreach inst [$block getInsts] {",
+        f"  if {{[[$inst getMaster] getName] ne \"{PARTITION}\"}} {{",
+        "    continue",
+        "  }",
+        "  foreach iterm [$inst getITerms] {",
+        "    if {[$iterm isOutputSignal] && [string match ln_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne \"NULL\"} {",
+        "      lappend broadcast [[$iterm getNet] getName]",
+        "    }",
+        "  }",
+        "}",
+        "set_net_routing -layers M4-M7 [get_nets $broadcast]",
+        "puts \"broadcast: [llength $broadcast] nets on M4 to M7\"",
+        "",
+        "# Each link pin stands right over its partition's pin, past the end of the rows, so its net gets no buffer.",
+        "set links 0",
+        "foreach bterm [$block getBTerms] {",
+        "  if {[string match lnk* [$bterm getName]] && [$bterm getNet] ne \"NULL\"} {",
+        "    [$bterm getNet] setDoNotTouch 1",
+        "    incr links",
+        "  }",
+        "}",
+        "puts \"links: $links nets left unbuffered\"",
+        "",
+    ]
+    lines += [
+        "# no rows beside the partitions: the gaps between them carry wires only, and are too narrow for taps",
+        f"set band_top [expr {{round({band_top} * [$block getDbUnitsPerMicron])}}]",
+        "foreach row [$block getRows] {",
+        "  if {[[$row getBBox] yMax] > $band_top} {",
+        "    odb::dbRow_destroy $row",
+        "  }",
+        "}",
+        "",
+    ]
+    def box_words(box):
+        return "{%s}" % " ".join(str(round(value, 3)) for value in box)
+    for name, prefix, boxes, _ in regions:
+        lines.append(f"fence_unit {name} {prefix} {{{' '.join(box_words(box) for box in boxes)}}}")
+    for name, prefix, select_box, queue_box in channels:
+        lines.append(f"fence_channel {name} {prefix} {box_words(select_box)} {box_words(queue_box)}")
+    lines.append("")
+
+    standard, scan_extra, _ = cell_areas(masters, lefs)
+    region = (core[2] - core[0]) * (band_top - core[1])
+    figures = collections.OrderedDict([
+        ("standard_cells", sum(count for name, count in masters.items()
+                               if name in lefs and not lefs[name]["class"].startswith("BLOCK"))),
+        ("standard_area_um2", round(standard, 1)),
+        ("scan_extra_area_um2", round(scan_extra, 1)),
+        ("partition_um", f"{partition_size[0]:.3f} x {partition_size[1]:.3f}"),
+        ("partition_x_um", " ".join(str(x) for _, x, _, _ in partitions)),
+        ("partition_y_um", partitions[0][2]),
+        ("broadcast_band_um", f"{core[1]} to {band_top}"),
+        ("counter_region_um", " ".join(str(value) for value in counter_box)),
+        ("channel_slot_um", round(slots[0][1] - slots[0][0], 3)),
+        ("die_um", f"{die[0]:.3f} x {die[1]:.3f}"),
+        ("band_utilization", round((standard + scan_extra) / region, 3)),
+    ] + list(figures.items()))
+    return lines, pins, figures
 
 
 def main():
@@ -299,37 +691,29 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--tracks", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out")
+    parser.add_argument("--outline", required=True)
     parser.add_argument("--pin-order", required=True)
+    parser.add_argument("--partition-pins")
+    parser.add_argument("--write-outline", action="store_true")
     args = parser.parse_args()
 
     lefs, site = read_lefs(args.lef)
     tracks = read_tracks(args.tracks)
-    ports, masters = read_netlist(args.netlist, args.top)
-    standard, scan_extra, macros = cell_areas(masters, lefs)
-    macro_area = sum(count * lefs[name]["size"][0] * lefs[name]["size"][1] for name, count in macros.items())
-    tap = lefs["TAPCELL_ASAP7_75t_R"]["size"]
-    width, height, taps = outline(standard + scan_extra + macro_area, site, tap[0] * tap[1])
+    ports, masters, instances = read_netlist(args.netlist, args.top)
+    if PARTITION in masters:
+        lines, pins, figures = top_level(args, lefs, site, tracks, ports, masters, instances)
+    else:
+        lines, pins, figures = partition_level(args, lefs, site, tracks, ports, masters)
 
-    margin_x = snap_up(DIE_MARGIN, site[0])
-    margin_y = snap_up(DIE_MARGIN, site[1])
-    core = (margin_x, margin_y, margin_x + width, margin_y + height)
-    die = (round(width + 2 * margin_x, 3), round(height + 2 * margin_y, 3))
-    slots = partition_macros(core, lefs, macros, site)
-    pins = partition_pins(ports, die, tracks, slots)
-
-    figures = collections.OrderedDict([
-        ("standard_cells", sum(count for name, count in masters.items()
-                               if name in lefs and not lefs[name]["class"].startswith("BLOCK"))),
-        ("standard_area_um2", round(standard, 1)),
-        ("scan_extra_area_um2", round(scan_extra, 1)),
-        ("macro_area_um2", round(macro_area, 1)),
-        ("tap_area_um2", round(taps, 1)),
-        ("core_um", f"{width:.3f} x {height:.3f}"),
-        ("die_um", f"{die[0]:.3f} x {die[1]:.3f}"),
-        ("utilization", round((standard + scan_extra + macro_area + taps) / (width * height), 3)),
-    ])
-    write_outputs(args, die, core, slots, pins, figures)
+    report = "\n".join(f"{key:<24} {value}" for key, value in figures.items()) + "\n"
+    print(report, end="")
+    if args.out:
+        out = Path(args.out)
+        out.mkdir(parents=True, exist_ok=True)
+        (out / "floorplan.tcl").write_text("\n".join(lines))
+        write_pins_tcl(out / "pins.tcl", pins)
+        (out / "floorplan.txt").write_text(report)
 
 
 if __name__ == "__main__":

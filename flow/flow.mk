@@ -5,21 +5,49 @@ BUILD := build
 include tools/flow.mk
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-
-rsl_port_RTL := $(call design_files,designs/rsl_port.json)
-rsl_port_SDC := constraints/rsl_port.sdc
-rsl_port_MACROS := fakeregfile_64x64 fakeram_256x64
+macro_lefs = $(foreach macro,$(1),$(PLATFORM_DIR)/lef/$(macro).lef)
+macro_libs = $(foreach macro,$(1),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)
+TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# partition
+rsl_port_RTL := $(call design_files,designs/rsl_port.json)
+rsl_port_SDC := constraints/rsl_port.sdc
+rsl_port_MEMORIES := fakeregfile_64x64 fakeram_256x64
+rsl_port_MACRO_LEFS := $(call macro_lefs,$(rsl_port_MEMORIES))
+rsl_port_MACRO_LIBS := $(call macro_libs,$(rsl_port_MEMORIES))
+rsl_port_IMAGE_WIDTH := 600
+
+# The partition's abstract for the top: its LEF and a timing view a corner, each written in a session of its
+# own from the placed database, with ideal clocks. The views' constraints drop the input drivers, which the
+# timing model would otherwise count into every arc.
+VIEWS := $(BUILD)/rsl_port/views
+VIEW_CORNERS := slow:SS fast:FF typical:TT
+corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
+
+# top
+rsl_top_RTL := $(call design_files,design.json)
+rsl_top_SDC := constraints/rsl_top.sdc constraints/rsl_port_clock_arrival.tcl
+rsl_top_MEMORIES := fakeregfile_32x46
+rsl_top_MACRO_LEFS := $(call macro_lefs,$(rsl_top_MEMORIES)) $(VIEWS)/rsl_port.lef
+rsl_top_MACRO_LIBS := $(call macro_libs,$(rsl_top_MEMORIES)) $(VIEWS)/rsl_port_slow.lib
+rsl_top_BLACKBOXES := rsl_port
+rsl_top_IMAGE_WIDTH := 1200
+rsl_top_KEEP := rsl_wch* rsl_cmpl rsl_ahb
+rsl_top_OUTLINE_INPUTS := flow/rsl_port/pin_order.txt
+rsl_top_OUTLINE_ARGS := --partition-pins flow/rsl_port/pin_order.txt
+rsl_top_CHECK_ARGS := --partition rsl_port --partition-pins flow/rsl_port/pin_order.txt
 
 # the hook scripts that a level's configuration names
 config_hooks = $(shell sed -n 's|.*$$(FLOW_DIR)/\([^ ]*\).*|flow/\1|p' flow/$(1)/config.mk)
 
 # $(call check_floorplan,level,def)
 check_floorplan = python3 scripts/check_floorplan.py --def $(2) --config flow/$(1)/config.mk \
-	--limits signoff/$(1).limits.toml --pin-order flow/$(1)/pin_order.txt \
-	$(foreach lef,$(CELL_LEFS) $(foreach macro,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef),--lef $(lef))
+	--limits signoff/$(1).limits.toml --pin-order flow/$(1)/pin_order.txt $($(1)_CHECK_ARGS) \
+	$(foreach lef,$(CELL_LEFS) $($(1)_MACRO_LEFS),--lef $(lef))
 
 # Stamps hold the hashes of a stage's inputs and are rewritten only when these change, so a stage runs again
 # after an edit of its inputs and never for a file's date alone.
@@ -35,33 +63,41 @@ $(1)_NETLIST := $$($(1)_BUILD)/synth/$(1).v
 $(1)_ORFS := $$($(1)_BUILD)/orfs
 $(1)_RESULTS := $$(call orfs_results,$(1),$$($(1)_ORFS))
 $(1)_ORFS_VARIABLES := LEVEL_BUILD=$$(abspath $$($(1)_BUILD)) FLOW_DIR=$$(abspath flow) \
-	LEVEL_SDC=$$(abspath $$($(1)_SDC)) RTL_FILES="$$(abspath $$($(1)_RTL))"
+	LEVEL_SDC=$$(abspath $$(firstword $$($(1)_SDC))) RTL_FILES="$$(abspath $$($(1)_RTL))" \
+	BLOCK_VIEWS=$$(abspath $$(VIEWS))
 $(1)_CONFIG := flow/$(1)/config.mk $$(call config_hooks,$(1))
+$(1)_VIEWS := $$(filter $$(BUILD)/%,$$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS))
+$(1)_FLOORPLAN_ARGS = --top $(1) --netlist $$($(1)_NETLIST) $$(foreach lef,$$(LEFS) $$($(1)_MACRO_LEFS),--lef $$(lef)) \
+	--tracks $$(TRACKS) --outline flow/$(1)/outline.mk --pin-order flow/$(1)/pin_order.txt $$($(1)_OUTLINE_ARGS)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) placed-def-$(1) check-floorplan-$(1) report-place-$(1) image-$(1)
+.PHONY: synth-$(1) outline-$(1) floorplan-$(1) place-$(1) placed-def-$(1) check-floorplan-$(1) report-place-$(1) image-$(1)
 synth-$(1): $$($(1)_NETLIST)
 floorplan-$(1): $$($(1)_BUILD)/floorplan.done
 place-$(1): $$($(1)_BUILD)/place.done
 placed-def-$(1): $$($(1)_BUILD)/placed.def
 
-$$($(1)_BUILD)/synth.inputs: FORCE
-	$$(call stamp,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl,$(1) $$($(1)_MACROS))
+$$($(1)_BUILD)/synth.inputs: FORCE $$($(1)_VIEWS)
+	$$(call stamp,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $$($(1)_VIEWS),$$($(1)_MEMORIES) $$($(1)_BLACKBOXES) $$($(1)_KEEP))
 
 $$($(1)_NETLIST): $$($(1)_BUILD)/synth.inputs
 	@mkdir -p $$(@D)
-	$$(call synthesize,$(1),$$($(1)_RTL),$$($(1)_SDC),$$(foreach macro,$$($(1)_MACROS),$$(PLATFORM_DIR)/lib/NLDM/$$(macro).lib),$$@,$$(@D))
+	$$(call synthesize,$(1),$$($(1)_RTL),$$(firstword $$($(1)_SDC)),$$($(1)_MACRO_LIBS),$$@,$$(@D),$$($(1)_MACRO_LEFS),$$($(1)_BLACKBOXES),$$($(1)_KEEP))
 	@grep -E '^(cells|registers|area|worst slack) ' $$(@D)/synth.log
 
-$$($(1)_BUILD)/floorplan.inputs: FORCE
-	$$(call stamp,$$($(1)_NETLIST) $$($(1)_SDC) flow/floorplan.py $$($(1)_CONFIG),)
+# The outline is settled once, from the synthesis at the chosen size, and committed with the pin order that
+# follows from it. Later runs keep both, and stop when the netlist no longer fits them.
+outline-$(1): $$($(1)_NETLIST) $$($(1)_OUTLINE_INPUTS)
+	python3 flow/floorplan.py $$($(1)_FLOORPLAN_ARGS) --write-outline
+
+$$($(1)_BUILD)/floorplan.inputs: FORCE $$($(1)_VIEWS)
+	$$(call stamp,$$($(1)_NETLIST) $$($(1)_SDC) flow/floorplan.py flow/$(1)/pin_order.txt $$($(1)_CONFIG) $$($(1)_VIEWS),)
 
 $$($(1)_BUILD)/floorplan.done: $$($(1)_NETLIST) $$($(1)_BUILD)/floorplan.inputs
-	python3 flow/floorplan.py --top $(1) --netlist $$($(1)_NETLIST) $$(foreach lef,$$(LEFS),--lef $$(lef)) \
-		$$(foreach macro,$$($(1)_MACROS),--lef $$(PLATFORM_DIR)/lef/$$(macro).lef) \
-		--tracks $$(PLATFORM_DIR)/openRoad/make_tracks.tcl --out $$($(1)_BUILD)/floorplan --pin-order flow/$(1)/pin_order.txt
+	python3 flow/floorplan.py $$($(1)_FLOORPLAN_ARGS) --out $$($(1)_BUILD)/floorplan
 	mkdir -p $$($(1)_RESULTS)
 	cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v
-	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	cp $$(firstword $$($(1)_SDC)) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$(if $$(word 2,$$($(1)_SDC)),cp $$(wordlist 2,9,$$($(1)_SDC)) $$($(1)_RESULTS))
 	$$(call orfs,$(1),$$($(1)_ORFS),$$($(1)_NETLIST),do-1_synth do-floorplan,$$($(1)_ORFS_VARIABLES))
 	touch $$@
 
@@ -78,26 +114,66 @@ $$($(1)_BUILD)/placed.def: $$($(1)_BUILD)/place.done
 check-floorplan-$(1): $$($(1)_BUILD)/placed.def
 	$$(call check_floorplan,$(1),$$<)
 
-report-place-$(1): $$($(1)_BUILD)/place.done
-	$$(call orfs,$(1),$$($(1)_ORFS),$$($(1)_NETLIST),run,$$($(1)_ORFS_VARIABLES) \
-		RUN_SCRIPT=$$(abspath flow/common/report_timing.tcl) REPORT_STAGE=3_place) > $$($(1)_BUILD)/place_timing.txt
-	@grep -E '^(wns|tns|R |L |SL ) ' $$($(1)_BUILD)/place_timing.txt
+report-place-$(1): $$($(1)_BUILD)/place_timing.txt
+	@grep -E '^(wns|tns|worst|R |L |SL ) ' $$<
 
+$$($(1)_BUILD)/place_timing.txt: $$($(1)_BUILD)/place.done flow/common/report_timing.tcl
+	$$(call orfs,$(1),$$($(1)_ORFS),$$($(1)_NETLIST),run,$$($(1)_ORFS_VARIABLES) \
+		RUN_SCRIPT=$$(abspath flow/common/report_timing.tcl) REPORT_STAGE=3_place) > $$@.new
+	mv $$@.new $$@
+
+# the gate's report on the level's last stage, for scripts/flow_gate.py
+$$($(1)_BUILD)/gate.log: $$($(1)_BUILD)/place.done flow/common/gate_report.tcl
+	$$(call orfs,$(1),$$($(1)_ORFS),$$($(1)_NETLIST),run,$$($(1)_ORFS_VARIABLES) \
+		RUN_SCRIPT=$$(abspath flow/common/gate_report.tcl) REPORT_STAGE=3_place) > $$@.new
+	mv $$@.new $$@
+
+# a picture of the placed level, cut to 32 colours to stay small
 image-$(1): $$($(1)_BUILD)/placed.def
-	IMAGE_LEFS="$$(LEFS) $$(foreach macro,$$($(1)_MACROS),$$(PLATFORM_DIR)/lef/$$(macro).lef)" \
-		IMAGE_DEF=$$< IMAGE_FILE=runs/$(1)_placed.png QT_QPA_PLATFORM=offscreen openroad -exit flow/common/layout_image.tcl
+	IMAGE_LEFS="$$(LEFS) $$($(1)_MACRO_LEFS)" IMAGE_DEF=$$< IMAGE_FILE=$$(abspath $$($(1)_BUILD))/placed.png \
+		IMAGE_WIDTH=$$($(1)_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -exit flow/common/layout_image.tcl
+	convert $$($(1)_BUILD)/placed.png -colors 32 PNG8:runs/$(1)_placed.png
 endef
 
 $(eval $(call level_rules,rsl_port))
+$(eval $(call level_rules,rsl_top))
 
-# The checker must catch a misplaced macro, a pin on the wrong side or layer, a cell in a keep-out and a plain
-# register in this layout.
-FLOORPLAN_FAULTS := macro edge|macro pins|keep-out cells|pin sides|layers|scan flops
+# Both levels as far as the flow goes, each level's placed DEF for the early sign-off, and the gate over them.
+FLOW_LEVELS := rsl_port rsl_top
+.PHONY: flow-ci
+flow-ci: $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/placed.def $(BUILD)/$(level)/gate.log)
+	python3 scripts/flow_gate.py --pending signoff/pending $(foreach level,$(FLOW_LEVELS),$(level)=$(BUILD)/$(level)/gate.log)
+
+.PHONY: views-rsl_port
+views-rsl_port: $(VIEWS)/views.done
+
+$(VIEWS)/views.inputs: FORCE
+	$(call stamp,$(rsl_port_SDC) flow/common/abstract.tcl,$(VIEW_CORNERS))
+
+$(VIEWS)/views.done: $(rsl_port_BUILD)/place.done $(VIEWS)/views.inputs
+	grep -v set_driving_cell $(rsl_port_SDC) > $(VIEWS)/rsl_port.sdc
+	$(foreach corner,$(VIEW_CORNERS),\
+		VIEW_LIBS="$(call corner_libs,$(lastword $(subst :, ,$(corner)))) $(rsl_port_MACRO_LIBS)" \
+		DATABASE=$(abspath $(rsl_port_RESULTS)/3_place.odb) VIEW_SDC=$(abspath $(VIEWS)/rsl_port.sdc) \
+		VIEW_CELL=rsl_port VIEW_LIB=$(abspath $(VIEWS))/rsl_port_$(firstword $(subst :, ,$(corner))).lib \
+		VIEW_LEF=$(if $(filter slow:%,$(corner)),$(abspath $(VIEWS))/rsl_port.lef) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(LAYOUT_SHELL) flow/common/abstract.tcl > $(VIEWS)/$(firstword $(subst :, ,$(corner))).log 2>&1 &&) true
+	touch $@
+
+$(VIEWS)/rsl_port.lef $(VIEWS)/rsl_port_slow.lib $(VIEWS)/rsl_port_fast.lib: $(VIEWS)/views.done
+
+# The checker must catch, at the partition, a misplaced macro, a pin on the wrong side or layer, a cell in a
+# keep-out and a plain register, and at the top a partition out of its row or turned, a row beside the partitions,
+# a memory facing away from its logic, a link pin off its partition's pin and two channels' pins interleaved.
+FLOORPLAN_FAULTS_rsl_port := macro edge|macro pins|keep-out cells|pin sides|layers|scan flops
+FLOORPLAN_FAULTS_rsl_top := partition row|partition R0|partition band|macro pins|link pins|channel slots
 .PHONY: check-floorplan-faults
-check-floorplan-faults:
+check-floorplan-faults: $(rsl_top_VIEWS)
 	@mkdir -p $(BUILD)
-	@! $(call check_floorplan,rsl_port,tests/cases/floorplan_bad/placed.def) > $(BUILD)/floorplan_faults.txt
-	@test $$(grep -cE '^FAIL  ($(FLOORPLAN_FAULTS)) ' $(BUILD)/floorplan_faults.txt) -eq 6
+	@$(foreach level,rsl_port rsl_top,\
+		! $(call check_floorplan,$(level),tests/cases/floorplan_$(if $(filter rsl_top,$(level)),top_)bad/placed.def) \
+			> $(BUILD)/floorplan_faults_$(level).txt && \
+		test $$(grep -cE '^FAIL  ($(FLOORPLAN_FAULTS_$(level))) ' $(BUILD)/floorplan_faults_$(level).txt) -eq 6 &&) true
 	@echo "each planted floorplan fault was found"
 
 .PHONY: FORCE

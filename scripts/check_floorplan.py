@@ -19,6 +19,11 @@ ROTATE = {
 }
 SIDES = {"west": (-1, 0), "east": (1, 0), "south": (0, -1), "north": (0, 1)}
 
+# top: partitions' north edges near the die's, and their gaps, in um; memories within this share of the core width
+PARTITION_EDGE = 2.0
+PARTITION_GAP = (5.0, 6.0)
+SOUTH_WEST = (0.15,)
+
 
 def read_lefs(paths):
     masters = {}
@@ -138,6 +143,80 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def check_top_macros(check, args, lefs, die, core, rows, row_height, components, placed):
+    # partitions: R0, in a row along the north edge in the order of their names, about 5 um apart
+    partitions = sorted(((name, box, orientation) for name, (master, box, orientation) in placed.items()
+                         if master == args.partition), key=lambda item: item[1][0])
+    names = [name for name, *_ in partitions]
+    wanted = sorted(names, key=lambda name: [int(part) if part.isdigit() else part
+                                             for part in re.split(r"(\d+)", name)])
+    check("partition row", names == wanted and len({round(box[1], 3) for _, box, _ in partitions}) == 1,
+          f"{' '.join(names)} west to east, at y {' '.join(f'{box[1]:.3f}' for _, box, _ in partitions)}")
+    turned = [name for name, _, orientation in partitions if orientation != "N"]
+    check("partition R0", not turned, f"{len(partitions) - len(turned)} of {len(partitions)} {' '.join(turned)}")
+    top_gap = die[3] - max(box[3] for _, box, _ in partitions) if partitions else 0.0
+    check("partition edge", 0.0 <= top_gap <= PARTITION_EDGE, f"{top_gap:.3f} um below the north edge")
+    gaps = [b[0] - a[2] for (_, a, _), (_, b, _) in zip(partitions, partitions[1:])]
+    check("partition gaps", all(PARTITION_GAP[0] <= gap <= PARTITION_GAP[1] for gap in gaps),
+          f"{' '.join(f'{gap:.3f}' for gap in gaps)} um, band {PARTITION_GAP[0]} to {PARTITION_GAP[1]}")
+
+    # nothing beside the partitions: their gaps carry wires only
+    bottom = min(box[1] for _, box, _ in partitions)
+    high_rows = [row for row in rows if row[1] + row_height > bottom]
+    high_cells = [name for name, master, x, y, _ in components
+                  if y is not None and not lefs.get(master, {}).get("class", "").startswith("BLOCK")
+                  and y + lefs.get(master, {"size": (0, 0)})["size"][1] > bottom]
+    check("partition band", not high_rows and not high_cells,
+          f"{len(high_rows)} rows and {len(high_cells)} cells beside the partitions {' '.join(high_cells[:3])}")
+
+    # memories of the top in its south-west, pins facing the logic between their columns
+    memories = [(name, master, box, orientation) for name, (master, box, orientation) in placed.items()
+                if master != args.partition]
+    if memories:
+        middle = (min(box[0] for _, _, box, _ in memories) + max(box[2] for _, _, box, _ in memories)) / 2
+    for name, master, box, orientation in memories:
+        corner = box[2] <= core[0] + SOUTH_WEST[0] * (core[2] - core[0]) and box[3] <= bottom
+        check("macro corner", corner, f"{name} at {box[0]:.2f} {box[1]:.2f}, in the south-west below the partitions")
+        facing = pin_side(lefs[master], orientation)
+        inward = "east" if (box[0] + box[2]) / 2 < middle else "west"
+        check("macro pins", facing == inward, f"{name} {orientation}, pins face {facing}, its bank logic is {inward}")
+
+
+def check_top_pins(check, args, pins, placed):
+    # each link pin right over its partition's own pin, on the same layer
+    partition_pins = {}
+    for line in Path(args.partition_pins).read_text().splitlines()[1:]:
+        edge, layer, x, _, port = line.split()
+        if edge == "north":
+            partition_pins[port] = (layer, float(x))
+    off = []
+    link = 0
+    for name, layer, point in pins:
+        match = re.match(r"^lnk(\d+)_(.*)$", name)
+        if not match or point is None:
+            continue
+        link += 1
+        instance = f"u_port{match.group(1)}"
+        own = partition_pins.get("lnk_" + match.group(2))
+        if instance not in placed or own is None:
+            off.append(f"{name} has no partition pin")
+        elif layer != own[0] or abs(point[0] - (placed[instance][1][0] + own[1])) > 0.001:
+            off.append(f"{name} {layer} at {point[0]:.3f}, not over {instance} at {placed[instance][1][0] + own[1]:.3f}")
+    check("link pins", link and not off, f"{link - len(off)} of {link} over their partition's pins; " + "; ".join(off[:3]))
+
+    # each channel's pins together in its own slot, channels west to east
+    spans = {}
+    for name, layer, point in pins:
+        match = re.match(r"^wch(\d+)_", name)
+        if match and point is not None:
+            low, high = spans.get(int(match.group(1)), (point[0], point[0]))
+            spans[int(match.group(1))] = (min(low, point[0]), max(high, point[0]))
+    order = [spans[channel] for channel in sorted(spans)]
+    apart = all(a[1] < b[0] for a, b in zip(order, order[1:]))
+    check("channel slots", spans and apart,
+          "; ".join(f"wch{channel} {low:.1f} to {high:.1f}" for channel, (low, high) in sorted(spans.items())[:3]) + " ...")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -145,6 +224,8 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--partition", help="master of the hardened partitions, at a top")
+    parser.add_argument("--partition-pins", help="the partition's pin order, at a top")
     args = parser.parse_args()
 
     lefs = read_lefs(args.lef)
@@ -168,20 +249,22 @@ def main():
     unknown = sorted({master for _, master, *_ in components if master not in lefs})
     check("masters", not unknown, f"{len(unknown)} cells without a LEF view {' '.join(unknown[:5])}")
 
-    # utilization
+    # utilization, a target of the partition alone
     area = sum(lefs[master]["size"][0] * lefs[master]["size"][1] for _, master, *_ in components if master in lefs)
     utilization = area / core_area
     low, high = UTILIZATION_BAND
-    check("utilization", low <= utilization <= high,
-          f"{utilization:.3f} of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core, band {low} to {high}")
+    if not args.partition:
+        check("utilization", low <= utilization <= high,
+              f"{utilization:.3f} of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core, band {low} to {high}")
 
-    # macros: near an edge, pins facing the centre, nothing placed in their halo
+    # macros: placed, apart, nothing placed in their halo
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", 0))
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", 0))
     macros = [component for component in components if lefs.get(component[1], {}).get("class", "").startswith("BLOCK")]
     unplaced = [name for name, _, x, *_ in macros if x is None]
     check("macros placed", not unplaced, f"{len(macros) - len(unplaced)} of {len(macros)} {' '.join(unplaced[:5])}")
     boxes = []
+    placed = {}
     for name, master, x, y, orientation in macros:
         if x is None:
             continue
@@ -190,14 +273,21 @@ def main():
             width, height = height, width
         box = (x, y, x + width, y + height)
         boxes.append(box)
-        gaps = {"west": box[0] - core[0], "east": core[2] - box[2], "south": box[1] - core[1], "north": core[3] - box[3]}
-        edge = min(gaps, key=gaps.get)
-        check("macro edge", gaps[edge] <= MACRO_EDGE_DISTANCE, f"{name} {gaps[edge]:.2f} um from the {edge} edge")
-        facing = pin_side(lefs[master], orientation)
-        wanted = {"west": "east", "east": "west", "south": "north", "north": "south"}[edge]
-        check("macro pins", facing == wanted, f"{name} {orientation}, pins face {facing}, the centre is {wanted}")
+        placed[name] = (master, box, orientation)
     clashes = [(a, b) for index, a in enumerate(boxes) for b in boxes[index + 1:] if overlaps(a, b)]
     check("macro overlap", not clashes, f"{len(clashes)} overlapping pairs {' '.join(map(str, clashes[:2]))}")
+
+    if args.partition:
+        check_top_macros(check, args, lefs, die, core, rows, row_height, components, placed)
+    else:
+        # memories near an edge, pins facing the centre
+        for name, (master, box, orientation) in placed.items():
+            gaps = {"west": box[0] - core[0], "east": core[2] - box[2], "south": box[1] - core[1], "north": core[3] - box[3]}
+            edge = min(gaps, key=gaps.get)
+            check("macro edge", gaps[edge] <= MACRO_EDGE_DISTANCE, f"{name} {gaps[edge]:.2f} um from the {edge} edge")
+            facing = pin_side(lefs[master], orientation)
+            wanted = {"west": "east", "east": "west", "south": "north", "north": "south"}[edge]
+            check("macro pins", facing == wanted, f"{name} {orientation}, pins face {facing}, the centre is {wanted}")
 
     halos = [(box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y) for box in boxes]
     row_hits = [row for row in rows if any(overlaps((row[0], row[1], row[2], row[3] + row_height), halo)
@@ -212,14 +302,15 @@ def main():
             cell_hits.append(name)
     check("keep-out cells", not cell_hits, f"{len(cell_hits)} cells in a macro halo {' '.join(cell_hits[:5])}")
 
-    # port register banks: every member inside its fence
+    # port register banks and units: every member stands in its region
     where = {name: (master, x, y) for name, master, x, y, _ in components}
     for fence, (boxes, members) in fences.items():
         outside = []
         for member in members:
             master, x, y = where.get(member.replace("\\", ""), where.get(member, (None, None, None)))
             width, height = lefs.get(master, {"size": (0.0, 0.0)})["size"]
-            if x is None or not any(box[0] <= x and x + width <= box[2] and box[1] <= y and y + height <= box[3]
+            # the legalizer lets a cell overhang the far edge of its region by part of its width
+            if x is None or not any(box[0] <= x + width / 2 <= box[2] and box[1] <= y + height / 2 <= box[3]
                                     for box in boxes):
                 outside.append(member)
         check("fence", boxes and not outside, f"{fence}: {len(members) - len(outside)} of {len(members)} cells "
@@ -237,6 +328,9 @@ def main():
     placed_well = len(pins) - len(wrong)
     wrong += [f"{name} missing" for name in sorted(set(order) - {name for name, *_ in pins})]
     check("pin sides", not wrong, f"{placed_well} of {len(order)} ordered pins in place; " + "; ".join(wrong[:4]))
+
+    if args.partition:
+        check_top_pins(check, args, pins, placed)
 
     # routing layers
     limit = LAYERS.index(top_layer)

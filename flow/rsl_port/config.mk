@@ -22,7 +22,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQ* 
 	DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL
 
 # floorplan
-include $(LEVEL_BUILD)/floorplan/outline.mk
+include $(FLOW_DIR)/rsl_port/outline.mk
 export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/common/port_registers.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_BUILD)/floorplan/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] unit_regions.tcl]
+adopt_buffers
