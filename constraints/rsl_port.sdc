@@ -60,6 +60,8 @@ switch $mode {
     set_case_analysis 1 [get_ports scan_en]
   }
   all {
+    # layout only: test clocking off, so the shift paths are repaired on the functional clocks' own trees
+    set_case_analysis 0 [get_ports test_mode]
     # layout only: one of the two receive clocks, or the scan clock, is live behind the multiplexers at a time
     set_clock_groups -physically_exclusive -group [get_clocks lnk_clk_full] -group [get_clocks lnk_clk_half] -group [get_clocks scan_clk]
     # layout only: the scan clock and the core clock never clock the core registers together
@@ -97,8 +99,9 @@ foreach launch $clock_names {
 
 # asynchronous inputs
 set async_inputs [get_ports {lnk_rst_n core_rst_n lnk_rate_half}]
-# resets and the rate select enter through synchronizers; the bound keeps them within a core period
-set_max_delay -ignore_clock_latency -from $async_inputs $core_period
+# resets and rate selects enter through synchronizers, which need only a bounded skew between their
+# destinations: two core periods
+set_max_delay -ignore_clock_latency -from $async_inputs [expr {2 * $core_period}]
 # asynchronous inputs have no hold relation to any clock
 set_false_path -hold -from $async_inputs
 

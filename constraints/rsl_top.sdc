@@ -62,8 +62,14 @@ switch $mode {
     set_case_analysis 1 [get_ports scan_en]
   }
   all {
+    # layout only: test clocking off, so the shift paths are repaired on the functional clocks' own trees
+    set_case_analysis 0 [get_ports test_mode]
     # layout only: the scan clock and the functional clocks never clock the same registers together
-    set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk fab_clk}]
+    set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk fab_clk lnk*}]
+    for {set port 0} {$port < 4} {incr port} {
+      # layout only: one rate of each port is live behind its multiplexer at a time
+      set_clock_groups -physically_exclusive -group [get_clocks lnk${port}_clk_full*] -group [get_clocks lnk${port}_clk_half*]
+    }
   }
 }
 
@@ -92,8 +98,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 
 # asynchronous inputs
 set async_inputs [get_ports {core_rst_n fab_rst_n lnk*_rst_n lnk*_rate_half}]
-# resets and rate selects enter through synchronizers; the bound keeps them within a core period
-set_max_delay -ignore_clock_latency -from $async_inputs $core_period
+# resets and rate selects enter through synchronizers, which need only a bounded skew between their
+# destinations: two core periods
+set_max_delay -ignore_clock_latency -from $async_inputs [expr {2 * $core_period}]
 # asynchronous inputs have no hold relation to any clock
 set_false_path -hold -from $async_inputs
 

@@ -35,3 +35,14 @@ name = "rsl_port"
 lef = "build/rsl_port/views/rsl_port.lef"
 gds = "build/rsl_port/final/rsl_port.gds"
 lib = { slow = "build/rsl_port/views/rsl_port_slow.lib", fast = "build/rsl_port/views/rsl_port_fast.lib", typical = "build/rsl_port/views/rsl_port_typical.lib" }
+
+# scan ports in operation, the top's own budget (the locked limits bind them only in shift)
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["full", "half"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["full", "half"]
+output_ns = [0.0, 0.40]
