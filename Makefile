@@ -5,7 +5,7 @@ LEVELS := rsl_port rsl_top
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: test pytest unit function early check-floorplan own-checks model model-broken
+.PHONY: test pytest unit function early check-floorplan own-checks check-mux-enables model model-broken
 
 # the checks that run on every landing
 test: pytest unit function xcheck-rtl flow-ci early check-floorplan own-checks
@@ -36,7 +36,18 @@ early-%: placed-def-%
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-faults
 
 # targets that the sign-off command does not measure, on each level's placed design
-own-checks: $(addprefix check-vt-,$(LEVELS)) $(addprefix check-channels-,$(LEVELS)) check-faults
+own-checks: $(addprefix check-vt-,$(LEVELS)) $(addprefix check-channels-,$(LEVELS)) check-faults check-mux-enables
+
+# both modes time the enables of the receive clock multiplexer's gates; the held-enable constraints must fail
+MUX_CHECK = DEF=$(BUILD)/rsl_port/placed.def SDC=$(1) MODE=$(2) openroad -no_init -exit scripts/check_mux_enables.tcl
+
+check-mux-enables: placed-def-rsl_port
+	$(call MUX_CHECK,constraints/rsl_port.sdc,full) > $(BUILD)/mux_enables_full.log 2>&1
+	grep -E '^(FIGURE|CHECK)' $(BUILD)/mux_enables_full.log
+	$(call MUX_CHECK,constraints/rsl_port.sdc,half) > $(BUILD)/mux_enables_half.log 2>&1
+	grep -E '^(FIGURE|CHECK)' $(BUILD)/mux_enables_half.log
+	! $(call MUX_CHECK,tests/cases/mux_enables/held_enables.sdc,full) > $(BUILD)/mux_enables_fault.log 2>&1
+	grep -q 'CHECK FAIL mux_enables full: the full gate' $(BUILD)/mux_enables_fault.log
 
 # protocol models, outside CI
 model:
