@@ -96,7 +96,8 @@
   "model": "model/rsl_ref.py",
   "macros": [
     "fakeregfile_64x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeregfile_32x46"
   ],
   "platform": "asap7",
   "flow": {

@@ -81,3 +81,8 @@ input_ns = [0.0, 3.0]
 name = ["lnk_credit*", "ln_req_*", "ln_valid", "ln_addr*", "ln_group*", "ln_data*", "ln_be*", "ln_pieces*", "cfg_done", "cfg_rdata*", "scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 3.0]
+
+# the top's counter memory, which the testbench runs around the partition
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.sv"]
