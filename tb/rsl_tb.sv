@@ -77,6 +77,12 @@ module rsl_tb;
   // figures of the run
   int  figure_rate;
 
+  // counter writes made while their group's acknowledgments arrive
+  int  race_writes;
+  int  race_cycles;
+  int  race_busy;
+  int  staged_lines;
+
   assign ahb_hready = ahb_hreadyout;
   assign scan_en = 1'b0;
   assign test_mode = 1'b0;
@@ -91,7 +97,8 @@ module rsl_tb;
       traffic[p] = '0;
     end
     for (int c = 0; c < 8; c++) begin
-      bank_cfg[c] = '{mode: 2'(READY_ALWAYS), percent: 7'd100, stall_max: 8'd0, ack_min: 8'd1, ack_max: 8'd12};
+      bank_cfg[c] = '{mode: 2'(READY_ALWAYS), percent: 7'd100, stall_max: 8'd0, ack_min: 8'd1, ack_max: 8'd12,
+                      hold: 1'b0};
     end
     sink_cfg = '{mode: 2'(READY_ALWAYS), percent: 7'd100, stall_max: 8'd0};
     watchdog_ns = 0;
@@ -99,6 +106,10 @@ module rsl_tb;
     arming = 0;
     arming_busy = 0;
     figure_rate = -1;
+    race_writes = 0;
+    race_cycles = 0;
+    race_busy = 0;
+    staged_lines = 0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -404,6 +415,28 @@ module rsl_tb;
     endcase
   endfunction
 
+  function automatic void bank_permit(int channel, int count);
+    case (channel)
+      0: g_channel[0].u_bank.permit(count);
+      1: g_channel[1].u_bank.permit(count);
+      2: g_channel[2].u_bank.permit(count);
+      3: g_channel[3].u_bank.permit(count);
+      4: g_channel[4].u_bank.permit(count);
+      5: g_channel[5].u_bank.permit(count);
+      6: g_channel[6].u_bank.permit(count);
+      default: g_channel[7].u_bank.permit(count);
+    endcase
+  endfunction
+
+  function automatic void link_watch_ready(int port);
+    case (port)
+      0: g_port[0].u_link.watch_ready();
+      1: g_port[1].u_link.watch_ready();
+      2: g_port[2].u_link.watch_ready();
+      default: g_port[3].u_link.watch_ready();
+    endcase
+  endfunction
+
   function automatic void fail(string text);
     u_scoreboard.fail(text);
   endfunction
@@ -446,7 +479,7 @@ module rsl_tb;
 
   function automatic bank_cfg_t bank_setting(int mode, int percent, int stall_max, int ack_min, int ack_max);
     return '{mode: 2'(mode), percent: 7'(percent), stall_max: 8'(stall_max), ack_min: 8'(ack_min),
-             ack_max: 8'(ack_max)};
+             ack_max: 8'(ack_max), hold: 1'b0};
   endfunction
 
   function automatic void set_banks(bank_cfg_t setting);
@@ -513,13 +546,17 @@ module rsl_tb;
   endtask
 
   // a notification may follow the write rather than the acknowledgment while the write is on its way
-  task automatic arm(int group, bit [21:0] value);
-    u_scoreboard.write_target(group, value, 1);
+  task automatic set_target(int group, bit [21:0] value, bit armed);
+    u_scoreboard.write_target(group, value, armed);
     u_scoreboard.group_write[group] = 1;
     u_scoreboard.counter_access++;
-    ahb_write(target_address(group), {1'b1, 9'b0, value});
+    ahb_write(target_address(group), {armed, 9'b0, value});
     u_scoreboard.counter_access--;
     u_scoreboard.group_write[group] = 0;
+  endtask
+
+  task automatic arm(int group, bit [21:0] value);
+    set_target(group, value, 1);
   endtask
 
   task automatic set_count(int group, bit [21:0] value);
@@ -529,6 +566,23 @@ module rsl_tb;
     ahb_write(count_address(group), {10'h3ff, value});
     u_scoreboard.counter_access--;
     u_scoreboard.group_write[group] = 0;
+  endtask
+
+  // a count write to a disarmed group while its acknowledgments arrive, judged later by resolve_count
+  task automatic race_count(int group, bit [21:0] value);
+    u_scoreboard.begin_count_write(group, value);
+    u_scoreboard.counter_access++;
+    ahb_write(count_address(group), {10'h3ff, value});
+    u_scoreboard.counter_access--;
+    u_scoreboard.end_count_write(group);
+  endtask
+
+  task automatic resolve_count(int group);
+    bit [31:0] value;
+    u_scoreboard.counter_access++;
+    ahb_read(count_address(group), value);
+    u_scoreboard.counter_access--;
+    u_scoreboard.resolve_count(group, value);
   endtask
 
   task automatic read_count(int group);
@@ -652,11 +706,15 @@ module rsl_tb;
             reported = 1;
           end
         end else begin
+          // the tables are cleared by now, and credit_ready must follow within 64 receive cycles
           if (first_okay == 0) begin
             first_okay = $realtime;
             first_address = addresses[k];
+            for (int p = 0; p < 4; p++) begin
+              link_watch_ready(p);
+            end
           end
-          if ((k == 0 && value != 0) || (k >= 1 && k <= 4 && value[31])) begin
+          if (k < 5 ? value != 0 : longint'(value) > u_scoreboard.drop_max[0]) begin
             fail($sformatf("0x%04h reads 0x%08h after the core reset", addresses[k], value));
           end
         end
@@ -1001,7 +1059,6 @@ module rsl_tb;
   // core reset in mid-traffic with lines outstanding at the banks
   task automatic test_core_reset();
     int groups [$];
-    bit [31:0] value;
     realtime asserted;
 
     set_banks(bank_setting(READY_RANDOM, 80, 0, 8, 40));
@@ -1042,13 +1099,11 @@ module rsl_tb;
     wait_links_idle(2000);
     repeat (100) @(posedge core_clk);
 
+    // every field of every entry is cleared
     read_count(48);
     read_target(49);
     for (int p = 0; p < 4; p++) begin
-      ahb_read(seg_hi_address(p, 1), value);
-      if (value[31]) begin
-        fail($sformatf("segment 1 of port %0d still valid after the core reset", p));
-      end
+      check_segment(p, 1);
       read_drops(p);
     end
 
@@ -1136,8 +1191,16 @@ module rsl_tb;
     wait_rate(2, 1000);
     #200;
 
+    // the port's table and drop counter answer during its reset and in the first access after the release
     for (int p = 0; p < 4; p++) begin
-      link_reset_pulse(p, 10, p == 3 ? 1'b1 : rate_request[p]);
+      fork
+        link_reset_pulse(p, 10, p == 3 ? 1'b1 : rate_request[p]);
+        begin
+          #2;
+          check_segment(p, 1);
+          read_drops(p);
+        end
+      join
       start = $realtime;
       while (link_status(p, LINK_READY) == 0) begin
         if ($realtime - start > 300) begin
@@ -1163,6 +1226,7 @@ module rsl_tb;
   task automatic test_table();
     bit [31:0] value;
     segment_t entry;
+    segment_t entries [2];
 
     for (int p = 0; p < 4; p++) begin
       program_segment(p, 3, private_base(p) + 34'h1000, 28'h10000, 1, 0);
@@ -1210,6 +1274,25 @@ module rsl_tb;
       check_segment(1, 1);
     end
     stop_traffic();
+    wait_links_idle(2000);
+
+    // port 0 looks up an entry that is rewritten with another base, and each store lands whole on one of two lines
+    entries[0] = '{base: 34'h0300_0000, size: 28'h10000, writable: 1, valid: 1};
+    entries[1] = '{base: 34'h0310_0000, size: 28'h10000, writable: 1, valid: 1};
+    program_segment(0, 60, entries[0].base, entries[0].size, 1, 1);
+    u_scoreboard.set_either(0, 60, entries[1]);
+    traffic[0] = profile(PROFILE_SEQUENTIAL, 60, 32'h10000, 64, 64, 106, 1, 1);
+    for (int k = 1; k <= 8; k++) begin
+      u_scoreboard.set_either(0, 60, entries[(k + 1) % 2]);
+      u_scoreboard.set_segment(0, 60, entries[k % 2]);
+      program_segment(0, 60, entries[k % 2].base, entries[k % 2].size, 1, 1);
+    end
+    stop_traffic();
+    wait_links_idle(2000);
+    repeat (100) @(posedge core_clk);
+    u_scoreboard.clear_either(0, 60);
+    push_store(0, store_of(60, 40'hff00, 64, 106));
+    wait_links_idle(2000);
 
     // SEG_LO only stages a value until a SEG_HI write
     program_segment(1, 40, 34'h0_0000_1111, 28'h100, 1, 1);
@@ -1241,7 +1324,7 @@ module rsl_tb;
     set_count(111, 22'h2a);
     read_count(111);
 
-    // any write clears a drop counter
+    // any write clears a drop counter, and saturation at 2^32 - 1 would take 2^32 dropped stores, so it is not run
     ahb_write(drop_address(1), 32'h1234);
     u_scoreboard.clear_drops(1);
     read_drops(1);
@@ -1300,6 +1383,258 @@ module rsl_tb;
     end
   endtask
 
+  // a target write that leaves the group disarmed or out of reach, so that its count stays exact
+  task automatic racing_target(int group, bit [21:0] value, bit armed);
+    longint first;
+    u_scoreboard.ack_logging[group] = 1;
+    first = u_scoreboard.cycle;
+    set_target(group, value, armed);
+    race_writes++;
+    race_cycles += int'(u_scoreboard.cycle - first);
+    race_busy += u_scoreboard.ack_cycles(group, first + 1, u_scoreboard.cycle);
+  endtask
+
+  task automatic racing_count(int group, bit [21:0] value);
+    longint first;
+    u_scoreboard.ack_logging[group] = 1;
+    first = u_scoreboard.cycle;
+    race_count(group, value);
+    race_writes++;
+    race_cycles += int'(u_scoreboard.cycle - first);
+    race_busy += u_scoreboard.ack_cycles(group, first + 1, u_scoreboard.cycle);
+  endtask
+
+  // the pending entry of the counterexample needs an acknowledgment of the group in most cycles of each write
+  task automatic report_races(string name);
+    $display("%s: %0d counter writes, acknowledgments of their group in %0d of their %0d core cycles", name,
+             race_writes, race_busy, race_cycles);
+    if (race_writes == 0 || 2 * race_busy < race_cycles) begin
+      fail($sformatf("bench: %s saw too few acknowledgments during its writes", name));
+    end
+    race_writes = 0;
+    race_cycles = 0;
+    race_busy = 0;
+  endtask
+
+  // one-piece line writes from port 0, each on the given channel, taken by the banks and held unacknowledged
+  task automatic stage_lines(int groups [$], int channels [$]);
+    int expected [8];
+    realtime start;
+    bit done;
+    for (int c = 0; c < 8; c++) begin
+      bank_cfg[c].hold = 1;
+      expected[c] = bank_outstanding(c);
+    end
+    foreach (groups[k]) begin
+      push_store(0, store_of(1, 40'h4_0000 + 40'(512 * staged_lines + 64 * channels[k]), 8, groups[k]));
+      expected[channels[k]]++;
+      staged_lines++;
+    end
+    start = $realtime;
+    done = 0;
+    while (!done) begin
+      done = 1;
+      for (int c = 0; c < 8; c++) begin
+        if (bank_outstanding(c) != expected[c]) begin
+          done = 0;
+        end
+      end
+      if ($realtime - start > 2000) begin
+        fail("bench: staged lines not all taken by the banks");
+        break;
+      end
+      @(posedge core_clk);
+      #0.1;
+    end
+  endtask
+
+  // each permit is given after an edge, so the acknowledgment is sampled two edges later
+  task automatic permit_at_edge(int channel);
+    @(posedge core_clk);
+    #0.1;
+    bank_permit(channel, 1);
+  endtask
+
+  task automatic hold_sink(bit held);
+    if (held) begin
+      sink_cfg = '{mode: 2'(READY_RANDOM), percent: 7'd0, stall_max: 8'd0};
+    end else begin
+      sink_cfg = '{mode: 2'(READY_ALWAYS), percent: 7'd100, stall_max: 8'd0};
+    end
+    repeat (2) @(posedge core_clk);
+    #0.1;
+  endtask
+
+  task automatic expect_notified(int groups [$], int cycles, string when);
+    bit done;
+    for (int n = 0; n <= cycles; n++) begin
+      done = 1;
+      foreach (groups[k]) begin
+        if (u_scoreboard.armed[groups[k]] || u_scoreboard.notify_due[groups[k]] != 0) begin
+          done = 0;
+        end
+      end
+      if (done) begin
+        return;
+      end
+      @(posedge core_clk);
+      #0.1;
+    end
+    foreach (groups[k]) begin
+      if (u_scoreboard.armed[groups[k]] || u_scoreboard.notify_due[groups[k]] != 0) begin
+        fail($sformatf("group %0d not notified within %0d core cycles %s", groups[k], cycles, when));
+      end
+    end
+  endtask
+
+  task automatic wait_notification(int limit, output int cycles);
+    longint first;
+    first = u_scoreboard.cycle;
+    while (!ntf_valid && u_scoreboard.cycle - first < longint'(limit)) begin
+      @(posedge core_clk);
+      #0.1;
+    end
+    cycles = int'(u_scoreboard.cycle - first);
+  endtask
+
+  // CMPL-2: with ntf_ready low, groups of bank 0 reach their targets in consecutive core cycles
+  task automatic notify_in_a_row();
+    int groups [$];
+    int channels [$];
+
+    groups = '{8, 16, 24, 32, 40, 40, 1, 48, 56};
+    channels = '{0, 1, 0, 1, 3, 3, 2, 0, 1};
+    stage_lines(groups, channels);
+
+    // two groups, with ntf_valid free
+    arm(8, u_scoreboard.count[8] + 22'd1);
+    arm(16, u_scoreboard.count[16] + 22'd1);
+    hold_sink(1);
+    permit_at_edge(0);
+    permit_at_edge(1);
+    repeat (30) @(posedge core_clk);
+    hold_sink(0);
+    expect_notified('{8, 16}, 100, "after ntf_ready rose");
+
+    // three more behind a notification of bank 1 that waits at ntf_valid, and a fourth increment in between
+    arm(1, u_scoreboard.count[1] + 22'd1);
+    arm(24, u_scoreboard.count[24] + 22'd1);
+    arm(32, u_scoreboard.count[32] + 22'd1);
+    arm(40, u_scoreboard.count[40] + 22'd2);
+    hold_sink(1);
+    permit_at_edge(2);
+    repeat (20) @(posedge core_clk);
+    if (!ntf_valid) begin
+      fail("group 1 not offered within 20 core cycles");
+    end
+    permit_at_edge(0);
+    permit_at_edge(1);
+    permit_at_edge(3);
+    permit_at_edge(3);
+
+    // only group writes wait for the sink
+    read_target(8);
+    check_segment(0, 1);
+    hold_sink(0);
+    expect_notified('{1, 24, 32, 40}, 100, "after ntf_ready rose");
+
+    // two groups of one bank in the same cycle
+    arm(48, u_scoreboard.count[48] + 22'd1);
+    arm(56, u_scoreboard.count[56] + 22'd1);
+    hold_sink(1);
+    @(posedge core_clk);
+    #0.1;
+    bank_permit(0, 1);
+    bank_permit(1, 1);
+    repeat (30) @(posedge core_clk);
+    hold_sink(0);
+    expect_notified('{48, 56}, 100, "after ntf_ready rose");
+  endtask
+
+  // CMPL-2: an increment that notifies and a count or target write that notifies, in consecutive core cycles with
+  // ntf_ready low. The sweep is centred on the offset at which both would reach the counters in one cycle.
+  task automatic notify_behind_write();
+    int groups [$];
+    int channels [$];
+    int increment_latency;
+    int write_latency;
+    int offset;
+
+    for (int k = 0; k < 11; k++) begin
+      groups.push_back(64);
+      channels.push_back(4);
+    end
+    stage_lines(groups, channels);
+
+    // latencies to ntf_valid with nothing in the way
+    arm(64, u_scoreboard.count[64] + 22'd1);
+    permit_at_edge(4);
+    wait_notification(100, increment_latency);
+    expect_notified('{64}, 100, "of its acknowledgment");
+    arm(72, u_scoreboard.count[72] + 22'd1);
+    @(posedge core_clk);
+    #0.1;
+    fork
+      set_count(72, u_scoreboard.count[72] + 22'd1);
+      wait_notification(200, write_latency);
+    join
+    expect_notified('{72}, 100, "of its count write");
+    $display("to ntf_valid: %0d core cycles from a permitted acknowledgment, %0d from the start of a count write",
+             increment_latency, write_latency);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int j = -2; j <= 2; j++) begin
+        offset = write_latency - increment_latency + j;
+        arm(64, u_scoreboard.count[64] + 22'd1);
+        if (kind == 0) begin
+          arm(72, u_scoreboard.count[72] + 22'd1);
+        end
+        hold_sink(1);
+        fork
+          begin
+            repeat ((offset < 0 ? -offset : 0) + 1) @(posedge core_clk);
+            #0.1;
+            if (kind == 0) begin
+              set_count(72, u_scoreboard.count[72] + 22'd1);
+            end else begin
+              arm(72, u_scoreboard.count[72]);
+            end
+          end
+          begin
+            repeat ((offset > 0 ? offset : 0) + 1) @(posedge core_clk);
+            #0.1;
+            bank_permit(4, 1);
+          end
+          begin
+            repeat (40) @(posedge core_clk);
+            #0.1;
+            sink_cfg = '{mode: 2'(READY_ALWAYS), percent: 7'd100, stall_max: 8'd0};
+          end
+        join
+        expect_notified('{64, 72}, 100, "after ntf_ready rose");
+      end
+    end
+  endtask
+
+  // a channel with 32 lines unacknowledged offers no further line until an acknowledgment
+  task automatic full_channel();
+    realtime start;
+    bank_cfg[6].hold = 1;
+    for (int k = 0; k < 40; k++) begin
+      push_store(0, store_of(1, 40'h8_0000 + 40'(512 * k + 64 * 6), 8, 66));
+    end
+    start = $realtime;
+    while (bank_outstanding(6) < 32 && $realtime - start < 2000) begin
+      #5;
+    end
+    repeat (100) @(posedge core_clk);
+    if (bank_outstanding(6) != 32) begin
+      fail($sformatf("channel 6 holds %0d lines unacknowledged, expected 32", bank_outstanding(6)));
+    end
+    bank_cfg[6].hold = 0;
+    drain(2000);
+  endtask
+
   // increments meeting in the counters, target writes, latency, wrap
   task automatic test_counters();
     int rate;
@@ -1328,8 +1663,20 @@ module rsl_tb;
         arm(100, 22'(u_scoreboard.created[100] + 500));
       end
     join
+
+    // CMPL-1: each target write holds a (group, sum) of group 100 behind it, and the next acknowledgment of the group
+    // arrives as that entry issues
+    while (u_scoreboard.armed[100] || u_scoreboard.notify_due[100] != 0) begin
+      #5;
+    end
+    for (int k = 0; k < 9; k++) begin
+      racing_target(100, k[0] ? 22'h3f_ffff : 22'(k), k[0]);
+    end
     stop_traffic();
     drain(4000);
+    report_races("CMPL-1, target writes of group 100");
+    repeat (32) @(posedge core_clk);
+    read_count(100);
 
     // groups 5 and 13 share a bank
     for (int p = 0; p < 4; p++) begin
@@ -1345,8 +1692,23 @@ module rsl_tb;
         arm(13, 22'(u_scoreboard.created[13] + 300));
       end
     join
+
+    // CMPL-1 with both groups of the bank pending: count writes of group 5 across the wrap race its
+    // acknowledgments, and target writes of group 13 leave its count exact
+    while (u_scoreboard.armed[5] || u_scoreboard.armed[13] || u_scoreboard.notify_due[5] != 0 ||
+           u_scoreboard.notify_due[13] != 0) begin
+      #5;
+    end
+    for (int k = 0; k < 4; k++) begin
+      racing_count(5, 22'h3f_ff00 + 22'(64 * k));
+      racing_target(13, k[0] ? 22'h3f_ffff : 22'(k), k[0]);
+    end
     stop_traffic();
     drain(4000);
+    report_races("CMPL-1, writes of groups 5 and 13");
+    repeat (32) @(posedge core_clk);
+    resolve_count(5);
+    read_count(13);
 
     // acknowledgment to notification without contention
     for (int k = 0; k < 16; k++) begin
@@ -1386,6 +1748,23 @@ module rsl_tb;
     end
     drain(4000);
     read_count(62);
+
+    // count writes that notify, and a disarmed group that passes its target
+    arm(58, 22'd20);
+    set_count(58, 22'd19);
+    set_count(58, 22'd25);
+    read_target(58);
+    arm(59, 22'd3);
+    set_target(59, 22'd3, 0);
+    set_count(59, 22'd10);
+    push_store(0, store_of(1, 40'hd000, 8, 59));
+    drain(2000);
+
+    set_banks(bank_setting(READY_ALWAYS, 100, 0, 1, 1));
+    notify_in_a_row();
+    notify_behind_write();
+    set_banks(bank_setting(READY_ALWAYS, 100, 0, 1, 3));
+    full_channel();
   endtask
 
   // tails and first flits after the clock gates have closed

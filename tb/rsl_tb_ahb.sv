@@ -60,6 +60,16 @@ module rsl_tb_ahb
     rsl_tb.u_scoreboard.fail($sformatf("ahb: %s", text));
   endfunction
 
+  // a group write may also wait while the sink holds back a notification, so that time is added to its bound
+  function automatic int wait_limit(bit group_write, longint stall_start);
+    real held_ns;
+    if (!group_write) begin
+      return 32;
+    end
+    held_ns = real'(rsl_tb.u_ntf.stalled - stall_start) * rsl_tb.core_period;
+    return 32 + int'($ceil(held_ns / 1.25)) + 1;
+  endfunction
+
   task automatic release_bus();
     hsel = 0;
     htrans = IDLE;
@@ -72,6 +82,8 @@ module rsl_tb_ahb
                           output bit [31:0] rdata, output bit error, output bit aborted);
     int waits;
     bit error_first;
+    bit group_write;
+    longint stall_start;
 
     rdata = 0;
     error = 0;
@@ -85,6 +97,8 @@ module rsl_tb_ahb
     @(posedge clk);
     #0.05;
     reset_hit = 0;
+    group_write = write && address[13:11] == 3'b100;
+    stall_start = rsl_tb.u_ntf.stalled;
     if (!rst_n) begin
       aborted = 1;
       release_bus();
@@ -146,7 +160,7 @@ module rsl_tb_ahb
         fail($sformatf("ERROR response of 0x%04h dropped HRESP before HREADYOUT", address));
       end
       waits++;
-      if (waits > 40) begin
+      if (waits > wait_limit(group_write, stall_start) + 8) begin
         fail($sformatf("access to 0x%04h still waiting after %0d cycles", address, waits));
         release_bus();
         aborted = 1;
@@ -170,7 +184,7 @@ module rsl_tb_ahb
     if (!error && waits > longest_wait) begin
       longest_wait = waits;
     end
-    if (waits > 32) begin
+    if (waits > wait_limit(group_write, stall_start)) begin
       fail($sformatf("access to 0x%04h took %0d wait states", address, waits));
     end
     busy = 0;

@@ -21,6 +21,7 @@ module rsl_tb_bank
 
   longint ack_due [$];
   longint last_due;
+  int permits;
   int stall_left;
   bit [63:0] random_state;
 
@@ -42,6 +43,7 @@ module rsl_tb_bank
     ready = 0;
     ack = 0;
     last_due = 0;
+    permits = 0;
     stall_left = 0;
     seen_valid = 0;
     seen_ready = 0;
@@ -81,6 +83,11 @@ module rsl_tb_bank
     return ack_due.size();
   endfunction
 
+  // with cfg.hold set, each acknowledgment waits for a permit, given by the bench in the cycle before it is driven
+  function automatic void permit(int count);
+    permits += count;
+  endfunction
+
   function automatic bit next_ready();
     case (int'(cfg.mode))
       READY_ALWAYS: begin
@@ -113,6 +120,7 @@ module rsl_tb_bank
       reset_hit = 0;
       seen_valid = 0;
       ack = 0;
+      permits = 0;
       ready = next_ready();
       last_due = cycle;
       return;
@@ -139,7 +147,10 @@ module rsl_tb_bank
       ack_due.push_back(due);
     end
 
-    if (ack_due.size() > 0 && ack_due[0] <= cycle) begin
+    if (ack_due.size() > 0 && ack_due[0] <= cycle && (!cfg.hold || permits > 0)) begin
+      if (cfg.hold) begin
+        permits--;
+      end
       void'(ack_due.pop_front());
       ack = 1;
       acks++;

@@ -107,6 +107,14 @@ module rsl_tb_link
     rsl_tb.u_scoreboard.fail($sformatf("link %0d: %s", PORT, text));
   endfunction
 
+  // counts receive cycles from the end of the table clearing after a core reset
+  function automatic void watch_ready();
+    if (!ready_seen) begin
+      release_watch = 1;
+      release_cycles = 0;
+    end
+  endfunction
+
   // stores
   function automatic void push(store_t store);
     queue.push_back(store);
@@ -304,7 +312,7 @@ module rsl_tb_link
           fail($sformatf("credit_ready rose with credit_half %0d while rate_half is %0d", credit_half, rate_half));
         end
         if (release_watch && release_cycles > 64) begin
-          fail($sformatf("credit_ready rose %0d receive cycles after the receive reset", release_cycles));
+          fail($sformatf("credit_ready rose %0d receive cycles after the reset or the table clearing", release_cycles));
         end
         release_watch = 0;
         ready_seen = 1;

@@ -18,6 +18,7 @@ module rsl_tb_ntf
   int stall_left;
   bit [63:0] random_state;
   longint taken;
+  longint stalled;
 
   initial begin
     ready = 0;
@@ -28,6 +29,7 @@ module rsl_tb_ntf
     reset_edges = 0;
     stall_left = 0;
     taken = 0;
+    stalled = 0;
     random_state = 1;
     #0.001;
     random_state = seed_state(seed, 200);
@@ -118,6 +120,9 @@ module rsl_tb_ntf
       rsl_tb.u_scoreboard.notify_offer(int'(group), cycle);
     end
     rsl_tb.u_scoreboard.sink_status(cycle, valid, group, ready);
+    if (valid && !ready) begin
+      stalled++;
+    end
 
     seen_valid = valid;
     seen_ready = ready;

@@ -50,6 +50,7 @@ package rsl_tb_pkg;
     logic [7:0] stall_max;
     logic [7:0] ack_min;
     logic [7:0] ack_max;
+    logic       hold;
   } bank_cfg_t;
 
   typedef struct packed {

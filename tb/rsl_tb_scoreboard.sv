@@ -10,6 +10,13 @@ module rsl_tb_scoreboard
   // segment tables
   segment_t table_ref [4][256];
 
+  // while a table write races lookups, a store may see the other entry, and its pieces then land on the other line
+  segment_t   either_entry [4][256];
+  bit         either_on [4][256];
+  bit         alternative [4];
+  bit [33:0]  alternative_shift [4];
+  bit [35:0]  alternate [bit [35:0]];
+
   // store in progress per port
   bit         busy [4];
   bit         dropping [4];
@@ -52,6 +59,13 @@ module rsl_tb_scoreboard
   bit        group_write [256];
   int        counter_access;
   sample_t   history [256][$];
+
+  // a count write racing acknowledgments leaves one of several counts, one for each cycle in which it can land
+  bit        ack_logging [256];
+  sample_t   ack_log [256][$];
+  longint    race_start [256];
+  bit [21:0] race_value [256];
+  bit [21:0] count_options [256][$];
 
   // drop counters
   longint drop_min [4];
@@ -104,6 +118,7 @@ module rsl_tb_scoreboard
       drop_max[p] = 0;
       for (int s = 0; s < 256; s++) begin
         table_ref[p][s] = '{base: 0, size: 0, writable: 0, valid: 0};
+        either_on[p][s] = 0;
       end
     end
     for (int c = 0; c < 8; c++) begin
@@ -118,6 +133,7 @@ module rsl_tb_scoreboard
       acked[g] = 0;
       used[g] = 0;
       group_write[g] = 0;
+      ack_logging[g] = 0;
       history[g].push_back('{cycle: 0, value: 0});
     end
   end
@@ -141,6 +157,22 @@ module rsl_tb_scoreboard
   // segment table and register effects
   function automatic void set_segment(int port, int segment, segment_t entry);
     table_ref[port][segment] = entry;
+  endfunction
+
+  function automatic void set_either(int port, int segment, segment_t entry);
+    either_entry[port][segment] = entry;
+    either_on[port][segment] = 1;
+  endfunction
+
+  function automatic void clear_either(int port, int segment);
+    either_on[port][segment] = 0;
+  endfunction
+
+  function automatic bit passes(segment_t entry, bit [39:0] offset, int length);
+    bit [40:0] end_byte;
+    end_byte = {1'b0, offset} + 41'(length);
+    return length != 0 && length <= 4096 && entry.valid && entry.writable && offset[39:28] == 0 &&
+           end_byte <= 41'(entry.size);
   endfunction
 
   function automatic void write_target(int group, bit [21:0] value, bit arm);
@@ -189,17 +221,26 @@ module rsl_tb_scoreboard
     bit [7:0] segment;
     bit [39:0] offset;
     int length;
-    bit [40:0] end_byte;
     segment_t entry;
+    segment_t other;
     bit pass;
 
     segment = data[7:0];
     offset = data[47:8];
     length = int'(data[60:48]);
     entry = table_ref[port][segment];
-    end_byte = {1'b0, offset} + 41'(length);
-    pass = length != 0 && length <= 4096 && entry.valid && entry.writable && offset[39:28] == 0 &&
-           end_byte <= 41'(entry.size);
+    pass = passes(entry, offset, length);
+
+    // both entries of a racing table write must pass, so that only the line differs
+    alternative[port] = 0;
+    if (pass && either_on[port][segment]) begin
+      other = either_entry[port][segment];
+      if (!passes(other, offset, length)) begin
+        fail($sformatf("bench: port %0d segment %0d races an entry that drops the store", port, segment));
+      end
+      alternative[port] = other.base != entry.base;
+      alternative_shift[port] = other.base - entry.base;
+    end
 
     due[port] = payload_flits(length);
     busy[port] = due[port] > 0;
@@ -298,11 +339,35 @@ module rsl_tb_scoreboard
     image_written[key] |= enables;
     image_loose[key] &= ~enables;
     image_lines[line] = 1;
+    if (alternative[port]) begin
+      add_alternate(key, {2'(port), line + alternative_shift[port]}, enables);
+    end
 
     created[group]++;
     used[group] = 1;
     store_pieces[port]++;
     pieces_made++;
+  endfunction
+
+  // bytes that may land on either line are judged at the transfer, not in the final image
+  function automatic void add_alternate(bit [35:0] key, bit [35:0] other, bit [63:0] enables);
+    if (!image_value.exists(other)) begin
+      image_value[other] = 0;
+      image_written[other] = 0;
+      image_loose[other] = 0;
+    end
+    image_loose[key] |= enables;
+    image_loose[other] |= enables;
+    image_lines[other[33:0]] = 1;
+    alternate[key] = other;
+    alternate[other] = key;
+  endfunction
+
+  function automatic void drop_alternate(bit [35:0] key);
+    if (alternate.exists(key)) begin
+      alternate.delete(alternate[key]);
+      alternate.delete(key);
+    end
   endfunction
 
   // first run of pending pieces from start, after optional pieces the port dropped, that gives this line write
@@ -325,6 +390,11 @@ module rsl_tb_scoreboard
       merged = 0;
       for (int k = first; k < size && k - first < 127; k++) begin
         if (pending[key][k].group != group) begin
+          break;
+        end
+        // a line write never holds pieces from both sides of a receive reset, because its entry closes after 16
+        // cycles without a merge, so a run that starts on pieces the reset may have discarded ends before the next one
+        if (first < optional_lead && k == optional_lead) begin
           break;
         end
         union_enables |= pending[key][k].enables;
@@ -444,6 +514,21 @@ module rsl_tb_scoreboard
     for (int port = 0; port < 4; port++) begin
       key = {2'(port), line};
       if (pending.exists(key) && find_run(key, 0, group, data, enables, mask, skip, taken)) begin
+        drop_alternate(key);
+        take_run(channel, key, skip, taken, group, data, enables);
+        return taken;
+      end
+    end
+
+    // a store that saw the other entry of a racing table write
+    for (int port = 0; port < 4; port++) begin
+      key = {2'(port), line};
+      if (!alternate.exists(key)) begin
+        continue;
+      end
+      key = alternate[key];
+      if (pending.exists(key) && find_run(key, 0, group, data, enables, mask, skip, taken)) begin
+        drop_alternate(key);
         take_run(channel, key, skip, taken, group, data, enables);
         return taken;
       end
@@ -505,6 +590,15 @@ module rsl_tb_scoreboard
 
     count[group] = count[group] + 22'(pieces);
     acked[group] += longint'(pieces);
+    foreach (count_options[group][k]) begin
+      count_options[group][k] += 22'(pieces);
+    end
+    if (ack_logging[group] && edge_cycle != 0) begin
+      ack_log[group].push_back('{cycle: edge_cycle, value: 22'(pieces)});
+      if (ack_log[group].size() > 512) begin
+        void'(ack_log[group].pop_front());
+      end
+    end
     record(group);
     if (armed[group] && count[group] >= target[group]) begin
       reach(group, edge_cycle);
@@ -622,6 +716,73 @@ module rsl_tb_scoreboard
     end
   endfunction
 
+  // count writes racing acknowledgments of a disarmed group
+  function automatic void begin_count_write(int group, bit [21:0] value);
+    race_start[group] = cycle;
+    race_value[group] = value;
+    used[group] = 1;
+  endfunction
+
+  // an acknowledgment sampled up to 16 core cycles before the write started is taken to land on either side of it
+  function automatic void end_count_write(int group);
+    bit [21:0] option;
+    bit known;
+    count_options[group].delete();
+    option = race_value[group];
+    count_options[group].push_back(option);
+    for (int k = ack_log[group].size() - 1; k >= 0; k--) begin
+      if (ack_log[group][k].cycle < race_start[group] - 16) begin
+        break;
+      end
+      option += ack_log[group][k].value;
+      known = 0;
+      foreach (count_options[group][j]) begin
+        if (count_options[group][j] == option) begin
+          known = 1;
+        end
+      end
+      if (!known) begin
+        count_options[group].push_back(option);
+      end
+    end
+    count[group] = count_options[group][0];
+    record(group);
+  endfunction
+
+  function automatic void resolve_count(int group, bit [31:0] value);
+    bit match;
+    match = 0;
+    foreach (count_options[group][k]) begin
+      if (count_options[group][k] == value[21:0]) begin
+        match = 1;
+      end
+    end
+    if (!match || value[31:22] != 0) begin
+      fail($sformatf("GROUP_COUNT(%0d) reads %0d after a racing count write of %0d, %0d counts allowed",
+                     group, value, race_value[group], count_options[group].size()));
+    end
+    count_options[group].delete();
+    count[group] = value[21:0];
+    record(group);
+  endfunction
+
+  // core cycles in a window with an acknowledgment of the group
+  function automatic int ack_cycles(int group, longint first, longint last);
+    int found;
+    longint seen;
+    found = 0;
+    seen = -1;
+    foreach (ack_log[group][k]) begin
+      if (ack_log[group][k].cycle >= first && ack_log[group][k].cycle <= last) begin
+        if (ack_log[group][k].cycle != seen) begin
+          found++;
+        end
+        seen = ack_log[group][k].cycle;
+      end
+    end
+    return found;
+  endfunction
+
   // register reads
   function automatic void check_count_read(int group, bit [31:0] value, longint start_cycle);
     bit match;
@@ -672,6 +833,7 @@ module rsl_tb_scoreboard
     pending.delete();
     pending_definite = 0;
     last_write.delete();
+    alternate.delete();
     for (int c = 0; c < 8; c++) begin
       outstanding[c].delete();
       bank_ack_cycle[c] = -100;
@@ -680,7 +842,8 @@ module rsl_tb_scoreboard
       busy[p] = 0;
       clear_drops(p);
       for (int s = 0; s < 256; s++) begin
-        table_ref[p][s].valid = 0;
+        table_ref[p][s] = '{base: 0, size: 0, writable: 0, valid: 0};
+        either_on[p][s] = 0;
       end
     end
     for (int g = 0; g < 256; g++) begin
@@ -690,6 +853,7 @@ module rsl_tb_scoreboard
       notify_due[g] = 0;
       created[g] = 0;
       acked[g] = 0;
+      count_options[g].delete();
       record(g);
     end
     watches.delete();
