@@ -308,7 +308,9 @@ Order:
 * Writes to different line addresses may leave in any order.
 
 A line write leaves once its line is complete (all 64 bytes enabled), once it holds 127 pieces, once 16 core cycles pass
-without a merge into it, or earlier when its buffer space is needed. A piece therefore reaches its channel within 40 core
+without a merge into it, or earlier when its buffer space is needed, which is when fewer than three of the port's 14
+write-combining entries are free. A piece also never merges into a line write of its line address that an older store
+of another group has already followed. A piece therefore reaches its channel within 40 core
 cycles after the last flit of its store is taken, when the channels are ready and the link is then idle. This also holds
 for the last line of a store that ends in the middle of a line.
 
