@@ -83,11 +83,41 @@ module rsl_cfg_bus
   assign port = drop ? addr[3:2] : addr[12:11];
   assign upper = addr[2];
 
+  // The partitions answer from across the die, so their done pulses and the selected half of their read data
+  // are registered on this side before use.
+  logic [PORTS-1:0] port_select;
+  logic high_half;
+  logic [PORTS-1:0] port_done;
+  logic [PORTS-1:0][31:0] port_rdata;
+  logic [31:0] port_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_done <= '0;
+    end else begin
+      port_done <= cfg_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < PORTS; index++) begin
+      port_rdata[index] <= high_half ? cfg_rdata[index][63:32] : cfg_rdata[index][31:0];
+    end
+  end
+
+  always_comb begin
+    port_word = '0;
+    for (int index = 0; index < PORTS; index++) begin
+      if (port_select[index]) begin
+        port_word = port_word | port_rdata[index];
+      end
+    end
+  end
+
   // the request must be seen low once after reset, and again if it falls during an access
   state_t state;
   logic seen_low;
   logic [31:0] staging;
-  logic [PORTS-1:0] port_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -98,6 +128,7 @@ module rsl_cfg_bus
       ack_error <= 1'b0;
       staging <= '0;
       port_select <= '0;
+      high_half <= 1'b0;
       cfg_valid <= '0;
       cfg_write <= 1'b0;
       cfg_drop <= 1'b0;
@@ -149,6 +180,7 @@ module rsl_cfg_bus
             state <= WAIT;
           end else begin
             port_select <= PORTS'(1) << port;
+            high_half <= upper && !drop;
             cfg_valid <= PORTS'(1) << port;
             cfg_write <= write;
             cfg_drop <= drop;
@@ -161,12 +193,8 @@ module rsl_cfg_bus
           if (access_done) begin
             ack_rdata <= access_rdata;
             state <= HOLD;
-          end else if (|(cfg_done & port_select)) begin
-            for (int index = 0; index < PORTS; index++) begin
-              if (port_select[index]) begin
-                ack_rdata <= (upper && !drop) ? cfg_rdata[index][63:32] : cfg_rdata[index][31:0];
-              end
-            end
+          end else if (|(port_done & port_select)) begin
+            ack_rdata <= port_word;
             state <= HOLD;
           end
         end

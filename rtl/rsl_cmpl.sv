@@ -1,14 +1,16 @@
 module rsl_cmpl
   import rsl_pkg::*;
-(
+#(
+  parameter int ACK_SLOTS = 4
+) (
   input  logic                                 clk,
   input  logic                                 rst_n,
 
-  // acknowledged lines of the channels
+  // acknowledged lines of the channels, one a cycle against credits
   input  logic [CHANNELS-1:0]                  ack_valid,
   input  logic [CHANNELS-1:0][GROUP_BITS-1:0]  ack_group,
   input  logic [CHANNELS-1:0][PIECE_BITS-1:0]  ack_pieces,
-  output logic [CHANNELS-1:0]                  ack_taken,
+  output logic [CHANNELS-1:0]                  ack_credit,
 
   // register access
   input  logic                                 access_valid,
@@ -29,6 +31,7 @@ module rsl_cmpl
 );
 
   localparam int BANKS = 8;
+  localparam int ENTRY_BITS = GROUP_BITS + PIECE_BITS;
 
   function automatic logic [BANKS-1:0] first_one(input logic [BANKS-1:0] request);
     logic [BANKS-1:0] below;
@@ -50,29 +53,87 @@ module rsl_cmpl
     return index;
   endfunction
 
-  // candidates per bank and equal groups between channels
+  // Each channel's acknowledgments wait here, so that the counters take them from registers of their own. A
+  // taken head leaves at the next edge, and until then the entry behind it is offered, so that the take decision
+  // ends at one register per channel. Each taken entry returns one credit to its channel, registered.
+  logic [CHANNELS-1:0] taken;
+  logic [CHANNELS-1:0] taken_before;
   logic [BANKS-1:0][CHANNELS-1:0] candidate;
-  logic [CHANNELS-1:0][CHANNELS-1:0] same_group;
-  logic [CHANNELS-1:0][4:0] ack_row;
+  logic [CHANNELS-1:0][4:0] head_row;
+  logic [CHANNELS-1:0][PIECE_BITS-1:0] taken_pieces;
 
-  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
-    assign ack_row[channel] = ack_group[channel][GROUP_BITS-1:3];
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_candidate
-      assign candidate[bank][channel] = ack_valid[channel] && ack_group[channel][2:0] == 3'(bank);
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_buffer
+    logic [ACK_SLOTS-1:0] slot_valid;
+    logic [ACK_SLOTS-1:0][ENTRY_BITS-1:0] slot;
+    logic [ACK_SLOTS-1:0] kept_valid;
+    logic [ACK_SLOTS-1:0][ENTRY_BITS-1:0] kept;
+    logic [1:0][BANKS-1:0] offer;
+
+    // shift out the head taken before, then fill the first free slot
+    for (genvar index = 0; index < ACK_SLOTS; index++) begin : g_slot
+      if (index < ACK_SLOTS - 1) begin : g_inner
+        assign kept_valid[index] = taken_before[channel] ? slot_valid[index+1] : slot_valid[index];
+        assign kept[index] = taken_before[channel] ? slot[index+1] : slot[index];
+      end else begin : g_last
+        assign kept_valid[index] = !taken_before[channel] && slot_valid[index];
+        assign kept[index] = slot[index];
+      end
     end
-    for (genvar other = 0; other < CHANNELS; other++) begin : g_same
-      assign same_group[other][channel] = ack_row[other] == ack_row[channel];
+
+    always_ff @(posedge clk) begin
+      for (int index = 0; index < ACK_SLOTS; index++) begin
+        slot[index] <= kept_valid[index] ? kept[index] : {ack_pieces[channel], ack_group[channel]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_valid <= '0;
+      end else begin
+        for (int index = 0; index < ACK_SLOTS; index++) begin
+          if (index == 0) begin
+            slot_valid[index] <= kept_valid[index] || ack_valid[channel];
+          end else begin
+            slot_valid[index] <= kept_valid[index] || (kept_valid[index-1] && ack_valid[channel]);
+          end
+        end
+      end
+    end
+
+    // the offered entry and its bank, decoded for both slots beside the choice
+    for (genvar index = 0; index < 2; index++) begin : g_offer
+      for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+        assign offer[index][bank] = slot_valid[index] && slot[index][2:0] == 3'(bank);
+      end
+    end
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_candidate
+      assign candidate[bank][channel] = taken_before[channel] ? offer[1][bank] : offer[0][bank];
+    end
+
+    assign head_row[channel] = taken_before[channel] ? slot[1][GROUP_BITS-1:3] : slot[0][GROUP_BITS-1:3];
+
+    // a head taken in the last cycle is still in slot 0, where the banks read its pieces
+    assign taken_pieces[channel] = slot[0][ENTRY_BITS-1:GROUP_BITS];
+  end
+
+  // the credit is a copy of its own, so that its wire to the channel loads no register of the take loop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_before <= '0;
+      ack_credit <= '0;
+    end else begin
+      taken_before <= taken;
+      ack_credit <= taken;
     end
   end
 
-  // pieces of this cycle, summed by the banks in the next
-  logic [CHANNELS-1:0][PIECE_BITS-1:0] pieces_taken;
+  // equal groups between the offered entries
+  logic [CHANNELS-1:0][CHANNELS-1:0] same_group;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pieces_taken <= '0;
-    end else begin
-      pieces_taken <= ack_pieces;
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
+    for (genvar other = 0; other < CHANNELS; other++) begin : g_same
+      assign same_group[other][channel] = head_row[other] == head_row[channel];
     end
   end
 
@@ -119,9 +180,9 @@ module rsl_cmpl
       .clk           (clk),
       .rst_n         (rst_n),
       .candidate     (candidate[bank]),
-      .row           (ack_row),
+      .row           (head_row),
       .same_group    (same_group),
-      .pieces_taken  (pieces_taken),
+      .pieces_taken  (taken_pieces),
       .take          (take[bank]),
       .access_valid  (access_pending[bank]),
       .access_write  (access_held_write),
@@ -139,14 +200,26 @@ module rsl_cmpl
     );
   end
 
+  // one access at a time, so the banks share the result register
   always_comb begin
-    ack_taken = '0;
-    access_done = 1'b0;
-    access_rdata = '0;
+    taken = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      ack_taken = ack_taken | take[bank];
-      access_done = access_done | bank_done[bank];
-      access_rdata = access_rdata | bank_rdata[bank];
+      taken = taken | take[bank];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_done <= 1'b0;
+      access_rdata <= '0;
+    end else begin
+      access_done <= |bank_done;
+      access_rdata <= '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (bank_done[bank]) begin
+          access_rdata <= bank_rdata[bank];
+        end
+      end
     end
   end
 

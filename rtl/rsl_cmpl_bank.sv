@@ -4,7 +4,7 @@ module rsl_cmpl_bank
   input  logic                                  clk,
   input  logic                                  rst_n,
 
-  // acknowledgments presented by the channels
+  // acknowledgments at the heads of the channels' buffers
   input  logic [CHANNELS-1:0]                   candidate,
   input  logic [CHANNELS-1:0][4:0]              row,
   input  logic [CHANNELS-1:0][CHANNELS-1:0]     same_group,
@@ -31,9 +31,13 @@ module rsl_cmpl_bank
 );
 
   localparam int PENDING = 4;
+  localparam int QUEUE = 3;
   localparam int SUM_BITS = COUNT_BITS;
-  localparam int ROW_BITS = 2 * COUNT_BITS + 2;
+  localparam int PIECES_SUM_BITS = PIECE_BITS + 3;
+  localparam int FIELD_BITS = 2 * COUNT_BITS + 1;
+  localparam int ROW_BITS = FIELD_BITS + 1;
   localparam int ARMED_BIT = 2 * COUNT_BITS;
+  localparam int SELECT_COPIES = 2;
 
   function automatic logic [CHANNELS-1:0] first_one(input logic [CHANNELS-1:0] request);
     logic [CHANNELS-1:0] below;
@@ -53,6 +57,15 @@ module rsl_cmpl_bank
       end
     end
     return index;
+  endfunction
+
+  function automatic logic [1:0][PIECE_BITS+2:0] compress(input logic [PIECE_BITS+2:0] first,
+                                                          input logic [PIECE_BITS+2:0] second,
+                                                          input logic [PIECE_BITS+2:0] third);
+    logic [1:0][PIECE_BITS+2:0] result;
+    result[0] = first ^ second ^ third;
+    result[1] = ((first & second) | (first & third) | (second & third)) << 1;
+    return result;
   endfunction
 
   // row clear after reset
@@ -77,17 +90,6 @@ module rsl_cmpl_bank
   logic [CHANNELS-1:0] leader;
   logic [CHANNELS-1:0] leader_group;
   logic [4:0] leader_row;
-  logic accept;
-
-  // pending table, entry 0 is the oldest
-  logic [PENDING-1:0] entry_valid;
-  logic [PENDING-1:0][4:0] entry_row;
-  logic [PENDING-1:0][SUM_BITS-1:0] entry_sum;
-
-  // taken acknowledgments of the last cycle
-  logic record_valid;
-  logic [4:0] record_row;
-  logic [CHANNELS-1:0] record_mask;
 
   assign after_last = {CHANNELS{1'b1}} << ({1'b0, last_leader} + 4'd1);
 
@@ -105,52 +107,71 @@ module rsl_cmpl_bank
     end
   end
 
-  // take only while the table keeps a slot for the record now held, so no record ever waits; the table is packed
-  assign accept = !clearing && !entry_valid[PENDING-1] && !(entry_valid[PENDING-2] && record_valid);
-  assign take = candidate & leader_group & {CHANNELS{accept}};
+  // pending table, entry 0 the oldest
+  logic [PENDING-1:0] entry_valid;
+  logic [PENDING-1:0][4:0] entry_row;
+  logic [PENDING-1:0][SUM_BITS-1:0] entry_sum;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_leader <= '0;
-      record_valid <= 1'b0;
-      record_row <= '0;
-      record_mask <= '0;
-    end else begin
-      record_valid <= |take;
-      record_mask <= take;
-      record_row <= leader_row;
-      if (|take) begin
-        last_leader <= encode(leader);
-      end
-    end
-  end
+  // taken acknowledgments of the last cycle, then their sum on its way into the table
+  logic record_valid;
+  logic record_direct;
+  logic [4:0] record_row;
+  logic [CHANNELS-1:0] record_mask;
+  logic table_valid;
+  logic [4:0] table_row;
+  logic [1:0][PIECES_SUM_BITS-1:0] table_sum;
 
-  // issue: register access first, then the oldest entry, then the record itself
-  logic operation_valid;
-  logic operation_access;
-  logic operation_write;
-  logic operation_target;
-  logic [4:0] operation_row;
-  logic [SUM_BITS-1:0] operation_value;
-  logic operation_arm;
-  logic operation_forward;
-  logic operation_writes;
-  logic [1:0] queue_valid;
+  // operations in stage b read the memory, in stage c they add, compare and write back
+  logic b_valid;
+  logic b_access;
+  logic b_write;
+  logic b_target;
+  logic b_arm;
+  logic b_direct;
+  logic [4:0] b_row;
+  logic [SUM_BITS-1:0] b_value;
+  logic c_valid;
+  logic c_access;
+  logic c_write;
+  logic c_target;
+  logic c_arm;
+  logic [4:0] c_row;
+  logic [SUM_BITS-1:0] c_value;
+  logic [PIECES_SUM_BITS-1:0] c_extra;
+
+  // notification queue, slot 0 the oldest
+  logic [QUEUE-1:0] queue_valid;
+  logic [QUEUE-1:0][4:0] queue_row;
+
+  // A write may notify, so one is issued only while the queue keeps a slot for it and for each write ahead of it
+  // in the pipeline. Reads never notify and pass.
+  logic [1:0] writes_ahead;
   logic room;
+  logic [1:0] table_ahead;
+  logic table_room;
+  logic direct_ok;
+  logic accept;
   logic issue_access;
   logic issue_entry;
-  logic issue_record;
+  logic issue_direct;
   logic issue;
   logic [4:0] issue_row;
 
-  // A write may notify, so one is issued only while the queue keeps a slot for it and for the write ahead of it.
-  // Reads never notify and pass.
-  assign operation_writes = operation_valid && operation_write;
-  assign room = !queue_valid[0] || (!queue_valid[1] && !operation_writes);
+  assign writes_ahead = 2'(b_valid && b_write) + 2'(c_valid && c_write);
+  assign room = !queue_valid[2'(QUEUE - 1) - writes_ahead];
+
+  // Sums still on their way into the table count as entries, so a taken acknowledgment always finds a place.
+  assign table_ahead = 2'(record_valid && !record_direct) + 2'(table_valid);
+  assign table_room = !entry_valid[2'(PENDING - 1) - table_ahead];
+
+  assign direct_ok = !clearing && !access_valid && room && !entry_valid[0];
+  assign accept = !clearing && (direct_ok || table_room);
+  assign take = candidate & leader_group & {CHANNELS{accept}};
+
   assign issue_access = !clearing && access_valid && (room || !access_write);
   assign issue_entry = !clearing && !access_valid && room && entry_valid[0];
-  assign issue_record = !clearing && !access_valid && room && !entry_valid[0] && record_valid;
-  assign issue = issue_access || issue_entry || issue_record;
+  assign issue_direct = direct_ok && |candidate;
+  assign issue = issue_access || issue_entry || issue_direct;
   assign access_issue = issue_access;
 
   always_comb begin
@@ -159,28 +180,97 @@ module rsl_cmpl_bank
     end else if (issue_entry) begin
       issue_row = entry_row[0];
     end else begin
-      issue_row = record_row;
+      issue_row = leader_row;
     end
   end
 
-  // table update: shift out the issued entry, then merge the record or append it. The record is matched
-  // against the table as it stands, so the issue only removes entry 0 from the match and the sum starts early.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_leader <= '0;
+      record_valid <= 1'b0;
+      record_direct <= 1'b0;
+      record_row <= '0;
+      record_mask <= '0;
+    end else begin
+      record_valid <= |take;
+      record_direct <= issue_direct;
+      record_mask <= take;
+      record_row <= leader_row;
+      if (|take) begin
+        last_leader <= encode(leader);
+      end
+    end
+  end
+
+  // The record's pieces are reduced to two operands in carry-save form, and the adder that takes them also adds
+  // the count or the table entry, so that no carry chain runs in this cycle.
+  logic [CHANNELS-1:0][PIECES_SUM_BITS-1:0] masked_pieces;
+  logic [1:0][PIECES_SUM_BITS-1:0] first_left;
+  logic [1:0][PIECES_SUM_BITS-1:0] first_right;
+  logic [1:0][PIECES_SUM_BITS-1:0] second_left;
+  logic [1:0][PIECES_SUM_BITS-1:0] second_right;
+  logic [1:0][PIECES_SUM_BITS-1:0] third;
+  logic [1:0][PIECES_SUM_BITS-1:0] pieces_sum;
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_mask
+    assign masked_pieces[channel] = PIECES_SUM_BITS'(pieces_taken[channel] & {PIECE_BITS{record_mask[channel]}});
+  end
+
+  assign first_left = compress(masked_pieces[0], masked_pieces[1], masked_pieces[2]);
+  assign first_right = compress(masked_pieces[3], masked_pieces[4], masked_pieces[5]);
+  assign second_left = compress(first_left[0], first_left[1], first_right[0]);
+  assign second_right = compress(first_right[1], masked_pieces[6], masked_pieces[7]);
+  assign third = compress(second_left[0], second_left[1], second_right[0]);
+  assign pieces_sum = compress(third[0], third[1], second_right[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_valid <= 1'b0;
+      table_row <= '0;
+      table_sum <= '0;
+    end else begin
+      table_valid <= record_valid && !record_direct;
+      table_row <= record_row;
+      table_sum <= pieces_sum;
+    end
+  end
+
+  // Table update: shift out the issued entry, then merge the sum or append it. The sums are formed from the row
+  // match alone, and the issue, which comes later, only chooses where they go. A sum that meets the entry issued
+  // in this cycle starts a new entry.
+  logic [PENDING-1:0] row_match;
+  logic [PENDING-1:0] match;
+  logic [SUM_BITS-1:0] matched_sum;
+  logic [SUM_BITS-1:0] merged_sum;
+  logic [SUM_BITS-1:0] fresh_sum;
   logic [PENDING-1:0] shifted_valid;
   logic [PENDING-1:0][4:0] shifted_row;
   logic [PENDING-1:0][SUM_BITS-1:0] shifted_sum;
-  logic [PENDING-1:0] match;
   logic [PENDING-1:0] merge_here;
   logic [PENDING-1:0] append_here;
-  logic [SUM_BITS-1:0] matched_sum;
-  logic [SUM_BITS-1:0] record_sum;
-  logic place;
+
+  for (genvar entry = 0; entry < PENDING; entry++) begin : g_match
+    assign row_match[entry] = entry_valid[entry] && entry_row[entry] == table_row;
+    if (entry == 0) begin : g_first
+      assign match[entry] = table_valid && row_match[entry] && !issue_entry;
+    end else begin : g_other
+      assign match[entry] = table_valid && row_match[entry];
+    end
+  end
+
+  always_comb begin
+    matched_sum = '0;
+    for (int entry = 0; entry < PENDING; entry++) begin
+      if (row_match[entry]) begin
+        matched_sum = matched_sum | entry_sum[entry];
+      end
+    end
+  end
+
+  assign merged_sum = matched_sum + SUM_BITS'(table_sum[0]) + SUM_BITS'(table_sum[1]);
+  assign fresh_sum = SUM_BITS'(table_sum[0]) + SUM_BITS'(table_sum[1]);
 
   for (genvar entry = 0; entry < PENDING; entry++) begin : g_shift
-    if (entry == 0) begin : g_first
-      assign match[entry] = entry_valid[entry] && entry_row[entry] == record_row && !issue_entry;
-    end else begin : g_other
-      assign match[entry] = entry_valid[entry] && entry_row[entry] == record_row;
-    end
     if (entry < PENDING - 1) begin : g_inner
       assign shifted_valid[entry] = issue_entry ? entry_valid[entry+1] : entry_valid[entry];
       assign shifted_row[entry] = issue_entry ? entry_row[entry+1] : entry_row[entry];
@@ -193,39 +283,11 @@ module rsl_cmpl_bank
       assign merge_here[entry] = !issue_entry && match[entry];
     end
     if (entry == 0) begin : g_append_first
-      assign append_here[entry] = !shifted_valid[entry];
+      assign append_here[entry] = table_valid && !(|match) && !shifted_valid[entry];
     end else begin : g_append_next
-      assign append_here[entry] = !shifted_valid[entry] && shifted_valid[entry-1];
+      assign append_here[entry] = table_valid && !(|match) && !shifted_valid[entry] && shifted_valid[entry-1];
     end
   end
-
-  always_comb begin
-    matched_sum = '0;
-    for (int entry = 0; entry < PENDING; entry++) begin
-      if (match[entry]) begin
-        matched_sum = matched_sum | entry_sum[entry];
-      end
-    end
-  end
-
-  // pieces alone for a direct issue, one multi-operand sum with the matched entry for a merge
-  logic [CHANNELS-1:0][PIECE_BITS-1:0] masked_pieces;
-  logic [PIECE_BITS+2:0] pieces_sum;
-
-  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_mask
-    assign masked_pieces[channel] = pieces_taken[channel] & {PIECE_BITS{record_mask[channel]}};
-  end
-
-  always_comb begin
-    pieces_sum = '0;
-    record_sum = matched_sum;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      pieces_sum = pieces_sum + (PIECE_BITS+3)'(masked_pieces[channel]);
-      record_sum = record_sum + SUM_BITS'(masked_pieces[channel]);
-    end
-  end
-
-  assign place = record_valid && !issue_record;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -234,16 +296,14 @@ module rsl_cmpl_bank
       entry_sum <= '0;
     end else begin
       for (int entry = 0; entry < PENDING; entry++) begin
-        entry_valid[entry] <= shifted_valid[entry];
-        entry_row[entry] <= shifted_row[entry];
-        entry_sum[entry] <= shifted_sum[entry];
-        if (place && merge_here[entry]) begin
-          entry_sum[entry] <= record_sum;
-        end
-        if (place && !(|match) && append_here[entry]) begin
-          entry_valid[entry] <= 1'b1;
-          entry_row[entry] <= record_row;
-          entry_sum[entry] <= record_sum;
+        entry_valid[entry] <= shifted_valid[entry] || append_here[entry];
+        entry_row[entry] <= append_here[entry] ? table_row : shifted_row[entry];
+        if (merge_here[entry]) begin
+          entry_sum[entry] <= merged_sum;
+        end else if (append_here[entry]) begin
+          entry_sum[entry] <= fresh_sum;
+        end else begin
+          entry_sum[entry] <= shifted_sum[entry];
         end
       end
     end
@@ -254,7 +314,6 @@ module rsl_cmpl_bank
   logic [4:0] write_row;
   logic [ROW_BITS-1:0] write_data;
   logic [ROW_BITS-1:0] read_data;
-  logic [ROW_BITS-1:0] updated;
 
   rsl_ram_32x46_2p u_ram (
     .clk     (clk),
@@ -266,122 +325,192 @@ module rsl_cmpl_bank
     .rd_data (read_data)
   );
 
-  // operation register
+  // stage b
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      operation_valid <= 1'b0;
-      operation_access <= 1'b0;
-      operation_write <= 1'b0;
-      operation_target <= 1'b0;
-      operation_row <= '0;
-      operation_value <= '0;
-      operation_arm <= 1'b0;
-      operation_forward <= 1'b0;
+      b_valid <= 1'b0;
+      b_access <= 1'b0;
+      b_write <= 1'b0;
+      b_target <= 1'b0;
+      b_arm <= 1'b0;
+      b_direct <= 1'b0;
+      b_row <= '0;
+      b_value <= '0;
     end else begin
-      operation_valid <= issue;
-      operation_access <= issue_access;
-      operation_write <= !issue_access || access_write;
-      operation_target <= issue_access && access_target;
-      operation_row <= issue_row;
-      operation_forward <= operation_writes && operation_row == issue_row;
-      operation_arm <= access_arm;
-      if (issue_access) begin
-        operation_value <= access_value;
-      end else if (issue_entry) begin
-        operation_value <= entry_sum[0];
-      end else begin
-        operation_value <= SUM_BITS'(pieces_sum);
-      end
+      b_valid <= issue;
+      b_access <= issue_access;
+      b_write <= !issue_access || access_write;
+      b_target <= issue_access && access_target;
+      b_arm <= access_arm;
+      b_direct <= !issue_access && !issue_entry;
+      b_row <= issue_row;
+      b_value <= issue_access ? access_value : entry_sum[0];
     end
   end
 
-  // read-modify-write, built from the memory and from the last write side by side so that the forward choice
-  // comes after the adders and off the memory's read path
-  function automatic logic [ROW_BITS:0] modify(input logic [ROW_BITS-1:0] old, input logic access,
-                                               input logic target_write, input logic [SUM_BITS-1:0] value,
-                                               input logic arm);
-    logic [COUNT_BITS-1:0] base;
-    logic [COUNT_BITS-1:0] addend;
-    logic [COUNT_BITS-1:0] target;
-    logic armed;
-    logic [COUNT_BITS:0] total;
-    logic [COUNT_BITS+1:0] margin;
-    logic reached;
-    base = (access && !target_write) ? '0 : old[COUNT_BITS-1:0];
-    addend = (access && target_write) ? '0 : value;
-    target = (access && target_write) ? value : old[2*COUNT_BITS-1:COUNT_BITS];
-    armed = (access && target_write) ? arm : old[ARMED_BIT];
-    total = {1'b0, base} + {1'b0, addend};
-    // compared in parallel with the add: margin is total plus 2^22 minus target, read at bit 22 or 23 by the carry
-    margin = {2'b00, base} + {2'b00, addend} + {2'b00, ~target} + (COUNT_BITS+2)'(1);
-    reached = total[COUNT_BITS] ? margin[COUNT_BITS+1] : margin[COUNT_BITS];
-    return {armed && reached, 1'b0, armed && !reached, target, total[COUNT_BITS-1:0]};
-  endfunction
+  // The memory's read data is registered before any arithmetic. A row written at the edge that read it is taken
+  // from the last write here, and a row that the operation in stage c is still computing is taken in stage c.
+  logic [FIELD_BITS-1:0] last_write;
+  logic [4:0] last_row;
+  logic last_wrote;
+  logic far;
+  logic near;
+  logic [FIELD_BITS-1:0] memory;
 
-  logic [ROW_BITS-1:0] last_write;
-  logic [ROW_BITS-1:0] current;
-  logic [ROW_BITS:0] from_memory;
-  logic [ROW_BITS:0] from_last;
-  logic row_reached;
-  logic notify;
+  assign far = last_wrote && last_row == b_row;
+  assign near = c_valid && c_write && c_row == b_row;
 
-  assign current = operation_forward ? last_write : read_data;
-  assign from_memory = modify(read_data, operation_access, operation_target, operation_value, operation_arm);
-  assign from_last = modify(last_write, operation_access, operation_target, operation_value, operation_arm);
-  assign {row_reached, updated} = operation_forward ? from_last : from_memory;
-  assign notify = operation_writes && row_reached;
+  // While the rows are cleared, stage c holds zeros, so that what it writes back is zero and its data needs no
+  // gate of its own.
+  always_ff @(posedge clk) begin
+    if (clearing) begin
+      memory <= '0;
+    end else begin
+      memory <= far ? last_write : read_data[FIELD_BITS-1:0];
+    end
+  end
 
-  assign write_enable = clearing || operation_writes;
-  assign write_row = clearing ? clear_row : operation_row;
-  assign write_data = clearing ? '0 : updated;
+  // stage c, each field's source chosen one-hot and copied for fan-out
+  logic [SELECT_COPIES-1:0] count_last;
+  logic [SELECT_COPIES-1:0] count_memory;
+  logic [SELECT_COPIES-1:0] target_value;
+  logic [SELECT_COPIES-1:0] target_last;
+  logic [SELECT_COPIES-1:0] target_memory;
+  logic count_kept;
+  logic target_set;
+
+  // a count write starts from zero, a target write sets target and arm
+  assign count_kept = !(b_access && b_write && !b_target);
+  assign target_set = b_access && b_write && b_target;
 
   always_ff @(posedge clk) begin
-    if (operation_writes) begin
+    if (!rst_n || clearing) begin
+      c_valid <= 1'b0;
+      c_access <= 1'b0;
+      c_write <= 1'b0;
+      c_target <= 1'b0;
+      c_arm <= 1'b0;
+      c_row <= '0;
+      c_value <= '0;
+      c_extra <= '0;
+      count_last <= '0;
+      count_memory <= '1;
+      target_value <= '0;
+      target_last <= '0;
+      target_memory <= '1;
+    end else begin
+      c_valid <= b_valid;
+      c_access <= b_access;
+      c_write <= b_write;
+      c_target <= b_target;
+      c_arm <= b_arm;
+      c_row <= b_row;
+      c_value <= b_direct ? SUM_BITS'(pieces_sum[0]) : b_value;
+      c_extra <= b_direct ? pieces_sum[1] : '0;
+      count_last <= {SELECT_COPIES{near && count_kept}};
+      count_memory <= {SELECT_COPIES{!near && count_kept}};
+      target_value <= {SELECT_COPIES{target_set}};
+      target_last <= {SELECT_COPIES{near && !target_set}};
+      target_memory <= {SELECT_COPIES{!near && !target_set}};
+    end
+  end
+
+  // read-modify-write
+  logic [COUNT_BITS-1:0] base;
+  logic [COUNT_BITS-1:0] addend;
+  logic [COUNT_BITS-1:0] target;
+  logic armed;
+  logic [COUNT_BITS:0] total;
+  logic [COUNT_BITS+1:0] margin;
+  logic reached;
+  logic [FIELD_BITS-1:0] updated;
+  logic writes;
+  logic notify;
+
+  for (genvar bit_index = 0; bit_index < COUNT_BITS; bit_index++) begin : g_field
+    localparam int COPY = bit_index * SELECT_COPIES / COUNT_BITS;
+
+    assign base[bit_index] = (count_last[COPY] && last_write[bit_index])
+                             || (count_memory[COPY] && memory[bit_index]);
+    assign target[bit_index] = (target_value[COPY] && c_value[bit_index])
+                               || (target_last[COPY] && last_write[COUNT_BITS+bit_index])
+                               || (target_memory[COPY] && memory[COUNT_BITS+bit_index]);
+    assign addend[bit_index] = !target_value[COPY] && c_value[bit_index];
+  end
+
+  assign armed = (target_value[0] && c_arm) || (target_last[0] && last_write[ARMED_BIT])
+                 || (target_memory[0] && memory[ARMED_BIT]);
+  assign total = {1'b0, base} + {1'b0, addend} + (COUNT_BITS+1)'(c_extra);
+
+  // compared beside the add: margin is total plus 2^22 minus target, read at bit 22 or 23 by the carry
+  assign margin = {2'b00, base} + {2'b00, addend} + (COUNT_BITS+2)'(c_extra) + {2'b00, ~target} + (COUNT_BITS+2)'(1);
+  assign reached = total[COUNT_BITS] ? margin[COUNT_BITS+1] : margin[COUNT_BITS];
+
+  assign updated = {armed && !reached, target, total[COUNT_BITS-1:0]};
+  assign writes = c_valid && c_write;
+  assign notify = writes && armed && reached;
+
+  assign write_enable = clearing || writes;
+  assign write_row = clearing ? clear_row : c_row;
+  assign write_data = {1'b0, updated};
+
+  always_ff @(posedge clk) begin
+    if (writes) begin
       last_write <= updated;
     end
   end
 
-  // access result
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      access_done <= 1'b0;
-      access_rdata <= '0;
+      last_row <= '0;
+      last_wrote <= 1'b0;
     end else begin
-      access_done <= operation_valid && operation_access;
-      access_rdata <= '0;
-      if (operation_valid && operation_access && !operation_write) begin
-        if (operation_target) begin
-          access_rdata <= {current[ARMED_BIT], 9'd0, current[2*COUNT_BITS-1:COUNT_BITS]};
-        end else begin
-          access_rdata <= {10'd0, current[COUNT_BITS-1:0]};
-        end
+      last_row <= c_row;
+      last_wrote <= writes;
+    end
+  end
+
+  // access result, registered by the caller
+  assign access_done = c_valid && c_access;
+
+  always_comb begin
+    access_rdata = '0;
+    if (c_valid && c_access && !c_write) begin
+      if (c_target) begin
+        access_rdata = {armed, 9'd0, target};
+      end else begin
+        access_rdata = {10'd0, base};
       end
     end
   end
 
-  // notification queue of two rows, packed from slot 0; a row goes into the first free slot every cycle and the
-  // late notify only sets that slot's valid bit
-  logic [1:0][4:0] queue_row;
-  logic [1:0] kept_valid;
+  // notification queue, packed from slot 0: a row goes into the first free slot every cycle and the late notify
+  // only sets that slot's valid bit
+  logic [QUEUE-1:0] kept_valid;
+  logic [QUEUE-1:0][4:0] kept_row;
 
-  assign kept_valid = notify_pop ? {1'b0, queue_valid[1]} : queue_valid;
+  assign kept_valid = notify_pop ? {1'b0, queue_valid[QUEUE-1:1]} : queue_valid;
+  assign kept_row = notify_pop ? {5'd0, queue_row[QUEUE-1:1]} : queue_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_valid <= '0;
       queue_row <= '0;
     end else begin
-      if (notify_pop) begin
-        queue_row[0] <= queue_row[1];
+      for (int slot = 0; slot < QUEUE; slot++) begin
+        queue_row[slot] <= kept_row[slot];
+        if (slot == 0) begin
+          if (!kept_valid[slot]) begin
+            queue_row[slot] <= c_row;
+          end
+          queue_valid[slot] <= kept_valid[slot] || notify;
+        end else begin
+          if (kept_valid[slot-1] && !kept_valid[slot]) begin
+            queue_row[slot] <= c_row;
+          end
+          queue_valid[slot] <= kept_valid[slot] || (kept_valid[slot-1] && notify);
+        end
       end
-      if (!kept_valid[0]) begin
-        queue_row[0] <= operation_row;
-      end
-      if (kept_valid[0] && !kept_valid[1]) begin
-        queue_row[1] <= operation_row;
-      end
-      queue_valid[0] <= kept_valid[0] || notify;
-      queue_valid[1] <= kept_valid[1] || (kept_valid[0] && notify);
     end
   end
 

@@ -381,18 +381,21 @@ module rsl_top
   end
 
   // write channels
+  localparam int ACK_SLOTS = 4;
+
   logic [CHANNELS-1:0][PORTS-1:0]       channel_grant;
   logic [CHANNELS-1:0]                  channel_busy;
   logic [CHANNELS-1:0]                  ack_valid;
   logic [CHANNELS-1:0][GROUP_BITS-1:0]  ack_group;
   logic [CHANNELS-1:0][PIECE_BITS-1:0]  ack_pieces;
-  logic [CHANNELS-1:0]                  ack_taken;
+  logic [CHANNELS-1:0]                  ack_credit;
 
   // the line datapath runs while a request comes in or any channel holds one, and through reset
   assign line_enable = |port_req_valid || |channel_busy || !core_rst_sync_n;
 
   rsl_wch #(
-    .CHANNEL (0)
+    .CHANNEL   (0),
+    .ACK_SLOTS (ACK_SLOTS)
   ) u_wch0 (
     .clk         (core_clk_free),
     .line_clk    (core_clk_line),
@@ -417,11 +420,12 @@ module rsl_top
     .ack_valid   (ack_valid[0]),
     .ack_group   (ack_group[0]),
     .ack_pieces  (ack_pieces[0]),
-    .ack_taken   (ack_taken[0])
+    .ack_credit  (ack_credit[0])
   );
 
   rsl_wch #(
-    .CHANNEL (1)
+    .CHANNEL   (1),
+    .ACK_SLOTS (ACK_SLOTS)
   ) u_wch1 (
     .clk         (core_clk_free),
     .line_clk    (core_clk_line),
@@ -446,11 +450,12 @@ module rsl_top
     .ack_valid   (ack_valid[1]),
     .ack_group   (ack_group[1]),
     .ack_pieces  (ack_pieces[1]),
-    .ack_taken   (ack_taken[1])
+    .ack_credit  (ack_credit[1])
   );
 
   rsl_wch #(
-    .CHANNEL (2)
+    .CHANNEL   (2),
+    .ACK_SLOTS (ACK_SLOTS)
   ) u_wch2 (
     .clk         (core_clk_free),
     .line_clk    (core_clk_line),
@@ -475,11 +480,12 @@ module rsl_top
     .ack_valid   (ack_valid[2]),
     .ack_group   (ack_group[2]),
     .ack_pieces  (ack_pieces[2]),
-    .ack_taken   (ack_taken[2])
+    .ack_credit  (ack_credit[2])
   );
 
   rsl_wch #(
-    .CHANNEL (3)
+    .CHANNEL   (3),
+    .ACK_SLOTS (ACK_SLOTS)
   ) u_wch3 (
     .clk         (core_clk_free),
     .line_clk    (core_clk_line),
@@ -504,11 +510,12 @@ module rsl_top
     .ack_valid   (ack_valid[3]),
     .ack_group   (ack_group[3]),
     .ack_pieces  (ack_pieces[3]),
-    .ack_taken   (ack_taken[3])
+    .ack_credit  (ack_credit[3])
   );
 
   rsl_wch #(
-    .CHANNEL (4)
+    .CHANNEL   (4),
+    .ACK_SLOTS (ACK_SLOTS)
   ) u_wch4 (
     .clk         (core_clk_free),
     .line_clk    (core_clk_line),
@@ -533,11 +540,12 @@ module rsl_top
     .ack_valid   (ack_valid[4]),
     .ack_group   (ack_group[4]),
     .ack_pieces  (ack_pieces[4]),
-    .ack_taken   (ack_taken[4])
+    .ack_credit  (ack_credit[4])
   );
 
   rsl_wch #(
-    .CHANNEL (5)
+    .CHANNEL   (5),
+    .ACK_SLOTS (ACK_SLOTS)
   ) u_wch5 (
     .clk         (core_clk_free),
     .line_clk    (core_clk_line),
@@ -562,11 +570,12 @@ module rsl_top
     .ack_valid   (ack_valid[5]),
     .ack_group   (ack_group[5]),
     .ack_pieces  (ack_pieces[5]),
-    .ack_taken   (ack_taken[5])
+    .ack_credit  (ack_credit[5])
   );
 
   rsl_wch #(
-    .CHANNEL (6)
+    .CHANNEL   (6),
+    .ACK_SLOTS (ACK_SLOTS)
   ) u_wch6 (
     .clk         (core_clk_free),
     .line_clk    (core_clk_line),
@@ -591,11 +600,12 @@ module rsl_top
     .ack_valid   (ack_valid[6]),
     .ack_group   (ack_group[6]),
     .ack_pieces  (ack_pieces[6]),
-    .ack_taken   (ack_taken[6])
+    .ack_credit  (ack_credit[6])
   );
 
   rsl_wch #(
-    .CHANNEL (7)
+    .CHANNEL   (7),
+    .ACK_SLOTS (ACK_SLOTS)
   ) u_wch7 (
     .clk         (core_clk_free),
     .line_clk    (core_clk_line),
@@ -620,22 +630,15 @@ module rsl_top
     .ack_valid   (ack_valid[7]),
     .ack_group   (ack_group[7]),
     .ack_pieces  (ack_pieces[7]),
-    .ack_taken   (ack_taken[7])
+    .ack_credit  (ack_credit[7])
   );
 
-  // grants of all channels, registered for the partitions
-  always_ff @(posedge core_clk_free) begin
-    if (!core_rst_sync_n) begin
-      port_grant <= '0;
-    end else begin
-      for (int port = 0; port < PORTS; port++) begin
-        port_grant[port] <= 1'b0;
-        for (int channel = 0; channel < CHANNELS; channel++) begin
-          if (channel_grant[channel][port]) begin
-            port_grant[port] <= 1'b1;
-          end
-        end
-      end
+  // The channels register their own grants, and only the OR of those registers runs to the partitions, which
+  // register it again.
+  always_comb begin
+    port_grant = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      port_grant = port_grant | channel_grant[channel];
     end
   end
 
@@ -650,13 +653,15 @@ module rsl_top
   logic [31:0]           access_rdata;
   logic                  clearing;
 
-  rsl_cmpl u_cmpl (
+  rsl_cmpl #(
+    .ACK_SLOTS (ACK_SLOTS)
+  ) u_cmpl (
     .clk           (core_clk_free),
     .rst_n         (core_rst_sync_n),
     .ack_valid     (ack_valid),
     .ack_group     (ack_group),
     .ack_pieces    (ack_pieces),
-    .ack_taken     (ack_taken),
+    .ack_credit    (ack_credit),
     .access_valid  (access_valid),
     .access_write  (access_write),
     .access_target (access_target),

@@ -1,7 +1,8 @@
 module rsl_wch
   import rsl_pkg::*;
 #(
-  parameter int CHANNEL = 0
+  parameter int CHANNEL = 0,
+  parameter int ACK_SLOTS = 4
 ) (
   input  logic                                 clk,
   input  logic                                 line_clk,
@@ -28,11 +29,11 @@ module rsl_wch
   input  logic                                 wch_ready,
   input  logic                                 wch_ack,
 
-  // acknowledged lines to the counters
+  // acknowledged lines to the counters, one a cycle against credits
   output logic                                 ack_valid,
   output logic [GROUP_BITS-1:0]                ack_group,
   output logic [PIECE_BITS-1:0]                ack_pieces,
-  input  logic                                 ack_taken
+  input  logic                                 ack_credit
 );
 
   localparam int WORD_BITS = FLIT_BITS + LINE_BYTES + LINE_ADDR_BITS + GROUP_BITS + PIECE_BITS;
@@ -42,6 +43,7 @@ module rsl_wch
   localparam int CONTROL = SLICES;
   localparam int FIFO_PTR_BITS = $clog2(OUTSTANDING_DEPTH);
   localparam int FIFO_COUNT_BITS = FIFO_PTR_BITS + 1;
+  localparam int CREDIT_BITS = $clog2(ACK_SLOTS + 1);
   localparam int ENTRY_BITS = GROUP_BITS + PIECE_BITS;
   localparam logic [2:0] BANK = 3'(CHANNEL);
 
@@ -106,46 +108,92 @@ module rsl_wch
     end
   end
 
-  // queue state
-  logic head_valid;
-  logic tail_valid;
+  // Two line slots written and read by pointer, so that a captured line goes straight from the select into its
+  // slot and the far partitions' lines pass no queue multiplexer.
+  logic [1:0] slot_valid;
+  logic write_slot;
+  logic read_slot;
+  logic [2*SLICES-1:0] read_select;
   logic valid_out;
   logic transfer;
-  logic load_head;
-  logic load_tail;
-  logic head_valid_next;
-  logic tail_valid_next;
+  logic [1:0] load;
+  logic [1:0] unload;
+  logic [1:0] slot_valid_kept;
+  logic [1:0] slot_valid_moved;
+  logic [PORTS-1:0] grant_now;
 
   // the line follows its request by one cycle, so the registered request alone decides the grant
-  assign grant = pick[CONTROL] & {PORTS{!tail_valid}};
-  assign capture = |grant;
+  assign grant_now = pick[CONTROL] & {PORTS{!(&slot_valid)}};
+  assign capture = |grant_now;
   assign transfer = valid_out && wch_ready;
-  assign load_head = (capture && (!head_valid || (transfer && !tail_valid))) || (transfer && tail_valid);
-  assign load_tail = capture && head_valid && !transfer;
-  assign head_valid_next = (head_valid && !transfer) || tail_valid || capture;
-  assign tail_valid_next = (tail_valid && !transfer) || load_tail;
-  assign busy = |request[CONTROL] || head_valid || tail_valid;
+  assign load[0] = capture && !write_slot;
+  assign load[1] = capture && write_slot;
+  assign unload[0] = !read_slot;
+  assign unload[1] = read_slot;
+  assign busy = |request[CONTROL] || |slot_valid;
 
-  // outstanding lines
-  logic [FIFO_COUNT_BITS-1:0] outstanding;
-  logic full_next;
+  // wch_ready comes late, so every state that a transfer changes is computed both ways and chosen by it last
+  assign slot_valid_kept = slot_valid | load;
+  assign slot_valid_moved = (slot_valid & ~unload) | load;
 
-  assign full_next = outstanding == FIFO_COUNT_BITS'(OUTSTANDING_DEPTH)
-                     || (outstanding == FIFO_COUNT_BITS'(OUTSTANDING_DEPTH - 1) && transfer);
-
-  always_ff @(posedge line_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      tail_valid <= 1'b0;
-      valid_out <= 1'b0;
+      grant <= '0;
     end else begin
-      head_valid <= head_valid_next;
-      tail_valid <= tail_valid_next;
-      valid_out <= head_valid_next && !full_next;
+      grant <= grant_now;
     end
   end
 
-  // two-slot queue, each slice behind its own clock gates
+  // lines transferred and not yet sent to the counters, which the fifo must hold
+  logic [FIFO_COUNT_BITS-1:0] occupancy;
+  logic [FIFO_COUNT_BITS-1:0] occupancy_kept;
+  logic [FIFO_COUNT_BITS-1:0] occupancy_moved;
+  logic valid_kept;
+  logic valid_moved;
+  logic send;
+
+  assign occupancy_kept = send ? occupancy - 1'b1 : occupancy;
+  assign occupancy_moved = send ? occupancy : occupancy + 1'b1;
+  assign valid_kept = |slot_valid_kept && occupancy_kept != FIFO_COUNT_BITS'(OUTSTANDING_DEPTH);
+  assign valid_moved = |slot_valid_moved && occupancy_moved != FIFO_COUNT_BITS'(OUTSTANDING_DEPTH);
+
+  always_ff @(posedge line_clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+    end else begin
+      slot_valid <= transfer ? slot_valid_moved : slot_valid_kept;
+      if (capture) begin
+        write_slot <= !write_slot;
+      end
+      if (transfer) begin
+        read_slot <= !read_slot;
+      end
+    end
+  end
+
+  // copies of the read pointer for the output multiplexer, half a slice each, on the free clock so that the
+  // gated clock's delay stays off the output paths
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_select <= '0;
+    end else if (transfer) begin
+      read_select <= ~read_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_out <= 1'b0;
+      occupancy <= '0;
+    end else begin
+      valid_out <= transfer ? valid_moved : valid_kept;
+      occupancy <= transfer ? occupancy_moved : occupancy_kept;
+    end
+  end
+
+  // slots, each slice behind its own clock gates
   logic [WORD_BITS-1:0] head_word;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
@@ -153,10 +201,7 @@ module rsl_wch
     localparam int HIGH = (LOW + SLICE_BITS < WORD_BITS) ? LOW + SLICE_BITS - 1 : WORD_BITS - 1;
 
     logic [HIGH-LOW:0] selected;
-    logic [HIGH-LOW:0] head_slice;
-    logic [HIGH-LOW:0] tail_slice;
-    logic head_clk;
-    logic tail_clk;
+    logic [1:0][HIGH-LOW:0] slot;
 
     always_comb begin
       selected = '0;
@@ -167,47 +212,37 @@ module rsl_wch
       end
     end
 
-    rsl_clkgate u_head_gate (
-      .clk         (line_clk),
-      .enable      (load_head),
-      .test_enable (scan_en),
-      .gated_clk   (head_clk)
-    );
+    for (genvar index = 0; index < 2; index++) begin : g_slot
+      logic slot_clk;
+      logic [HIGH-LOW:0] data;
 
-    rsl_clkgate u_tail_gate (
-      .clk         (line_clk),
-      .enable      (load_tail),
-      .test_enable (scan_en),
-      .gated_clk   (tail_clk)
-    );
+      rsl_clkgate u_gate (
+        .clk         (line_clk),
+        .enable      (load[index]),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
 
-    always_ff @(posedge head_clk) begin
-      head_slice <= tail_valid ? tail_slice : selected;
+      always_ff @(posedge slot_clk) begin
+        data <= selected;
+      end
+
+      assign slot[index] = data;
     end
 
-    always_ff @(posedge tail_clk) begin
-      tail_slice <= selected;
-    end
+    localparam int MIDDLE = (LOW + HIGH + 1) / 2;
 
-    assign head_word[HIGH:LOW] = head_slice;
+    assign head_word[MIDDLE-1:LOW] = read_select[2*slice] ? slot[1][MIDDLE-LOW-1:0] : slot[0][MIDDLE-LOW-1:0];
+    assign head_word[HIGH:MIDDLE] = read_select[2*slice+1] ? slot[1][HIGH-LOW:MIDDLE-LOW] : slot[0][HIGH-LOW:MIDDLE-LOW];
   end
 
   assign wch_valid = valid_out;
   assign {wch_group, wch_addr, wch_be, wch_data} = head_word[WORD_BITS-PIECE_BITS-1:0];
 
-  // The fifo and the presentation register sit beside the counters, far from the pins, so only registers
-  // cross that distance: the transfer record and the sampled ack go out, the delivery count comes back.
+  // transfer record and sampled acknowledgment, at the pins
   logic record_valid;
   logic [ENTRY_BITS-1:0] record;
   logic ack_sampled;
-  logic delivered;
-
-  // pin side: records, sampled acks and the outstanding count, which sees a delivery a cycle late
-  logic [FIFO_COUNT_BITS-1:0] outstanding_kept;
-  logic [FIFO_COUNT_BITS-1:0] outstanding_more;
-
-  assign outstanding_kept = delivered ? outstanding - 1'b1 : outstanding;
-  assign outstanding_more = delivered ? outstanding : outstanding + 1'b1;
 
   always_ff @(posedge clk) begin
     record <= head_word[WORD_BITS-1:WORD_BITS-ENTRY_BITS];
@@ -217,28 +252,22 @@ module rsl_wch
     if (!rst_n) begin
       record_valid <= 1'b0;
       ack_sampled <= 1'b0;
-      outstanding <= '0;
     end else begin
       record_valid <= transfer;
       ack_sampled <= wch_ack;
-      outstanding <= transfer ? outstanding_more : outstanding_kept;
     end
   end
 
-  // counter side: fifo of group and pieces, and the acknowledged entry held until taken
+  // Fifo of group and pieces per transferred line. Its head goes to the counters once acknowledged and while a
+  // slot is free there. The counters sit across the die, so the returned credit is registered here before use.
   logic [OUTSTANDING_DEPTH-1:0][ENTRY_BITS-1:0] fifo;
   logic [FIFO_PTR_BITS-1:0] write_pointer;
   logic [FIFO_PTR_BITS-1:0] read_pointer;
   logic [FIFO_COUNT_BITS-1:0] acknowledged;
-  logic [FIFO_COUNT_BITS-1:0] acknowledged_more;
-  logic [FIFO_COUNT_BITS-1:0] acknowledged_less;
-  logic present;
+  logic [CREDIT_BITS-1:0] credits;
+  logic credit_seen;
 
-  assign present = (!ack_valid || ack_taken) && (acknowledged != '0 || ack_sampled);
-
-  // both outcomes ready before the late take from the counters
-  assign acknowledged_more = acknowledged + FIFO_COUNT_BITS'(ack_sampled);
-  assign acknowledged_less = acknowledged_more - 1'b1;
+  assign send = (acknowledged != '0 || ack_sampled) && (credits != '0 || credit_seen);
 
   always_ff @(posedge clk) begin
     if (record_valid) begin
@@ -251,21 +280,31 @@ module rsl_wch
       write_pointer <= '0;
       read_pointer <= '0;
       acknowledged <= '0;
-      delivered <= 1'b0;
+      credits <= CREDIT_BITS'(ACK_SLOTS);
+      credit_seen <= 1'b0;
       ack_valid <= 1'b0;
       ack_group <= '0;
       ack_pieces <= '0;
     end else begin
+      credit_seen <= ack_credit;
       if (record_valid) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      acknowledged <= present ? acknowledged_less : acknowledged_more;
-      delivered <= ack_valid && ack_taken;
-      if (present) begin
+      if (ack_sampled && !send) begin
+        acknowledged <= acknowledged + 1'b1;
+      end else if (send && !ack_sampled) begin
+        acknowledged <= acknowledged - 1'b1;
+      end
+      if (credit_seen && !send) begin
+        credits <= credits + 1'b1;
+      end else if (send && !credit_seen) begin
+        credits <= credits - 1'b1;
+      end
+      ack_valid <= send;
+      if (send) begin
         read_pointer <= read_pointer + 1'b1;
         {ack_pieces, ack_group} <= fifo[read_pointer];
       end
-      ack_valid <= present || (ack_valid && !ack_taken);
     end
   end
 

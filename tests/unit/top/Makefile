@@ -9,8 +9,9 @@ counter_files := $(common) $(RTL)/models/fakeregfile_32x46.sv $(RTL)/rsl_ram_32x
 	$(RTL)/rsl_cmpl.sv
 cmpl_files := $(counter_files) cmpl_tb.sv
 ahb_files := $(counter_files) $(RTL)/rsl_rst_sync.sv $(RTL)/rsl_ahb.sv $(RTL)/rsl_cfg_bus.sv ahb_tb.sv
+ack_files := $(counter_files) $(RTL)/rsl_wch.sv ack_tb.sv
 
-benches := wch cmpl ahb
+benches := wch cmpl ahb ack
 
 .PHONY: all $(benches)
 

@@ -132,7 +132,7 @@ module ahb_tb;
     .ack_valid     ('0),
     .ack_group     ('0),
     .ack_pieces    ('0),
-    .ack_taken     (),
+    .ack_credit    (),
     .access_valid  (access_valid),
     .access_write  (access_write),
     .access_target (access_target),

@@ -8,10 +8,12 @@ module cmpl_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
+  localparam int ACK_SLOTS = 4;
+
   logic [CHANNELS-1:0] ack_valid = '0;
   logic [CHANNELS-1:0][GROUP_BITS-1:0] ack_group = '0;
   logic [CHANNELS-1:0][PIECE_BITS-1:0] ack_pieces = '0;
-  logic [CHANNELS-1:0] ack_taken;
+  logic [CHANNELS-1:0] ack_credit;
   logic access_valid = 1'b0;
   logic access_write = 1'b0;
   logic access_target = 1'b0;
@@ -32,13 +34,15 @@ module cmpl_tb;
     $fatal(1, "cmpl_tb timed out");
   end
 
-  rsl_cmpl u_dut (
+  rsl_cmpl #(
+    .ACK_SLOTS (ACK_SLOTS)
+  ) u_dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .ack_valid     (ack_valid),
     .ack_group     (ack_group),
     .ack_pieces    (ack_pieces),
-    .ack_taken     (ack_taken),
+    .ack_credit    (ack_credit),
     .access_valid  (access_valid),
     .access_write  (access_write),
     .access_target (access_target),
@@ -69,42 +73,52 @@ module cmpl_tb;
   int ready_percent = 100;
   bit access_seen[GROUPS];
   int rise_cycle = -1;
+  int access_edge = -1;
   logic ntf_valid_before = 1'b0;
 
-  // channels present one acknowledgment each until it is taken
+  // Channels send one acknowledgment a cycle while they hold a credit, and each returned credit stands for the
+  // oldest entry taken. The real channel adds two edges ahead of this interface, from the edge that samples
+  // wch_ack to the edge at which the counters take its entry in.
   typedef struct packed {
     logic [GROUP_BITS-1:0] group;
     logic [PIECE_BITS-1:0] pieces;
   } ack_t;
 
   ack_t pending[CHANNELS][$];
-  bit advance[CHANNELS];
-  int present_cycle[CHANNELS];
+  ack_t inflight[CHANNELS][$];
+  int credits[CHANNELS];
+  int sent_edge[CHANNELS];
   int gap_percent = 0;
 
   always @(negedge clk) begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (!ack_valid[channel] || advance[channel]) begin
-        ack_valid[channel] = 1'b0;
-        if (pending[channel].size() != 0 && $urandom_range(99) >= gap_percent) begin
-          automatic ack_t next = pending[channel].pop_front();
-          ack_valid[channel] = 1'b1;
-          ack_group[channel] = next.group;
-          ack_pieces[channel] = next.pieces;
-          present_cycle[channel] = cycle;
-        end
+      ack_valid[channel] = 1'b0;
+      if (rst_n && pending[channel].size() != 0 && credits[channel] > 0 && $urandom_range(99) >= gap_percent) begin
+        automatic ack_t next = pending[channel].pop_front();
+        ack_valid[channel] = 1'b1;
+        ack_group[channel] = next.group;
+        ack_pieces[channel] = next.pieces;
+        inflight[channel].push_back(next);
+        credits[channel]--;
+        sent_edge[channel] = cycle + 1;
       end
-      advance[channel] = 1'b0;
     end
   end
 
   always @(posedge clk) begin
     cycle++;
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (ack_valid[channel] && ack_taken[channel]) begin
-        taken_sum[ack_group[channel]] += longint'(ack_pieces[channel]);
-        advance[channel] = 1'b1;
-      end else if (ack_valid[channel]) begin
+      if (rst_n && ack_credit[channel]) begin
+        automatic ack_t entry;
+        if (inflight[channel].size() == 0) begin
+          fail($sformatf("credit on channel %0d with nothing sent", channel));
+        end else begin
+          entry = inflight[channel].pop_front();
+          taken_sum[entry.group] += longint'(entry.pieces);
+          credits[channel]++;
+        end
+      end
+      if (rst_n && pending[channel].size() != 0 && credits[channel] == 0) begin
         stalls++;
       end
     end
@@ -115,6 +129,34 @@ module cmpl_tb;
       rise_cycle = cycle - 1;
     end
     ntf_valid_before = ntf_valid;
+  end
+
+  // use of the pending tables and of forwarding
+  int merges = 0;
+  int appends = 0;
+  int entry_issues = 0;
+  int forwards = 0;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_use
+    always @(posedge clk) begin
+      if (rst_n) begin
+        merges += int'(|u_dut.g_bank[bank].u_bank.merge_here);
+        appends += int'(|u_dut.g_bank[bank].u_bank.append_here);
+        entry_issues += int'(u_dut.g_bank[bank].u_bank.issue_entry);
+        forwards += int'(u_dut.g_bank[bank].u_bank.b_valid && (u_dut.g_bank[bank].u_bank.near
+                                                               || u_dut.g_bank[bank].u_bank.far));
+      end
+    end
+  end
+
+  // the buffer of a channel never overflows
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_overflow
+    always @(posedge clk) begin
+      if (rst_n && ack_valid[channel] && &u_dut.g_buffer[channel].slot_valid
+          && !u_dut.taken_before[channel]) begin
+        fail($sformatf("channel %0d sent into a full buffer", channel));
+      end
+    end
   end
 
   // a notification stays until taken
@@ -138,6 +180,7 @@ module cmpl_tb;
                         output logic [31:0] rdata);
     @(negedge clk);
     access_valid = 1'b1;
+    access_edge = cycle + 1;
     access_write = write;
     access_target = target;
     access_group = 8'(group);
@@ -196,9 +239,17 @@ module cmpl_tb;
     do begin
       @(posedge clk);
       busy_cycles++;
-    end while ((|ack_valid || pending_total() != 0) && busy_cycles < 100000);
+    end while ((pending_total() != 0 || inflight_total() != 0) && busy_cycles < 100000);
     idle(12);
   endtask
+
+  function automatic int inflight_total();
+    int total = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      total += inflight[channel].size();
+    end
+    return total;
+  endfunction
 
   function automatic int pending_total();
     int total = 0;
@@ -226,8 +277,9 @@ module cmpl_tb;
     rst_n = 1'b0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       pending[channel].delete();
+      inflight[channel].delete();
+      credits[channel] = ACK_SLOTS;
     end
-    ack_valid = '0;
     idle(4);
     @(negedge clk);
     rst_n = 1'b1;
@@ -240,7 +292,7 @@ module cmpl_tb;
     end while (clearing);
   endtask
 
-  // acknowledgment to notification without contention, from the presentation
+  // acknowledgment to notification without contention, counted from the edge that samples wch_ack
   task automatic latency_case(int channel, int group, int pieces);
     int base;
     int latency;
@@ -253,14 +305,14 @@ module cmpl_tb;
     do begin
       @(posedge clk);
     end while (rise_cycle < 0);
-    latency = rise_cycle - present_cycle[channel];
+    latency = rise_cycle - sent_edge[channel] + 2;
     checks++;
-    assert (latency <= 5)
-    else fail($sformatf("notification %0d cycles after the presentation", latency));
+    assert (latency <= 6)
+    else fail($sformatf("notification %0d cycles after the acknowledgment", latency));
     if (ntf_group != 8'(group)) begin
       fail($sformatf("notification for group %0d, expected %0d", ntf_group, group));
     end
-    $display("presentation to notification: %0d cycles", latency);
+    $display("acknowledgment to notification: %0d cycles", latency);
     idle(4);
   endtask
 
@@ -268,6 +320,8 @@ module cmpl_tb;
     longint expected;
     int value;
     bit armed;
+    int write_edge;
+    int outcomes[2] = '{0, 0};
 
     for (int group = 0; group < GROUPS; group++) begin
       taken_sum[group] = 0;
@@ -296,10 +350,10 @@ module cmpl_tb;
       end
     end
     wait_quiet();
-    $display("one group on all channels: %0d stalls, %0d pieces", stalls, taken_sum[5]);
+    $display("one group on all channels: %0d cycles without a credit, %0d pieces", stalls, taken_sum[5]);
     checks++;
     if (stalls != 0) begin
-      fail($sformatf("%0d stalled presentations with one group on all channels", stalls));
+      fail($sformatf("%0d cycles without a credit with one group on all channels", stalls));
     end
     expect_count(5, taken_sum[5], "one group on all channels");
     expect_notified(5, 1, "one group on all channels");
@@ -316,7 +370,7 @@ module cmpl_tb;
     expect_count(13, taken_sum[13], "back to back");
     expect_count(21, taken_sum[21], "back to back");
 
-    // register write meeting an increment: an access sampled with the presentation or before it comes first
+    // register write meeting an increment, applied in the order in which the counters take them in
     for (int offset = -3; offset <= 3; offset++) begin
       automatic int group = 42;
       write_count(group, 1000);
@@ -329,14 +383,22 @@ module cmpl_tb;
         begin
           repeat (3) @(negedge clk);
           write_count(group, 500);
+          write_edge = access_edge;
         end
       join
       idle(10);
       read_count(group, value);
       checks++;
-      if (value != (offset >= 0 ? 509 : 500)) begin
-        fail($sformatf("write meeting an increment, ack %0d cycles after the access: count %0d", offset, value));
+      if (value != (sent_edge[2] >= write_edge ? 509 : 500)) begin
+        fail($sformatf("write meeting an increment, ack %0d cycles after the access: count %0d",
+                       sent_edge[2] - write_edge, value));
       end
+      outcomes[value == 509]++;
+    end
+
+    checks++;
+    if (outcomes[0] == 0 || outcomes[1] == 0) begin
+      fail($sformatf("write meeting an increment: %0d writes first, %0d increments first", outcomes[1], outcomes[0]));
     end
 
     // a target write meeting the increment that reaches it notifies once
@@ -409,6 +471,33 @@ module cmpl_tb;
       end
     end
 
+    // four notifications fill the output and the queue of bank 4, which then issues no write, so acknowledgments
+    // of two more of its groups gather and merge in its table
+    begin
+      for (int row = 0; row < 4; row++) begin
+        write_count(8 * row + 4, 0);
+        write_target(8 * row + 4, 1, 1'b1);
+      end
+      clear_notified();
+      ready_percent = 0;
+      idle(2);
+      for (int row = 0; row < 4; row++) begin
+        pending[row].push_back('{group: 8'(8 * row + 4), pieces: 7'd1});
+      end
+      idle(20);
+      for (int index = 0; index < 160; index++) begin
+        pending[index % CHANNELS].push_back('{group: 8'(index % 3 == 0 ? 36 : 44), pieces: 7'(index % 100 + 1)});
+      end
+      idle(100);
+      ready_percent = 100;
+      wait_quiet();
+      for (int row = 0; row < 4; row++) begin
+        expect_notified(8 * row + 4, 1, "queue behind a stopped sink");
+      end
+      expect_count(36, taken_sum[36], "table behind a stopped sink");
+      expect_count(44, taken_sum[44], "table behind a stopped sink");
+    end
+
     // latency without contention
     for (int channel = 0; channel < CHANNELS; channel++) begin
       latency_case(channel, 8 * channel + channel, 3 + channel);
@@ -461,7 +550,14 @@ module cmpl_tb;
         expect_count(group, taken_sum[group], "random traffic");
         expect_notified(group, taken_sum[group] >= target_of[group] ? 1 : 0, "random traffic");
       end
-      $display("random traffic: %0d stalled presentation cycles", stalls);
+      $display("random traffic: %0d cycles without a credit", stalls);
+    end
+
+    $display("pending tables: %0d merges, %0d appends, %0d issues; %0d forwarded rows", merges, appends,
+             entry_issues, forwards);
+    checks++;
+    if (merges == 0 || appends == 0 || entry_issues == 0 || forwards == 0) begin
+      fail("pending tables or forwarding left unused");
     end
 
     if (errors != 0) begin

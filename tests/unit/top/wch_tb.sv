@@ -30,7 +30,7 @@ module wch_tb;
   logic ack_valid;
   logic [GROUP_BITS-1:0] ack_group;
   logic [PIECE_BITS-1:0] ack_pieces;
-  logic ack_taken = 1'b0;
+  logic ack_credit = 1'b0;
 
   always #(PERIOD / 2) clk = !clk;
 
@@ -72,7 +72,7 @@ module wch_tb;
     .ack_valid   (ack_valid),
     .ack_group   (ack_group),
     .ack_pieces  (ack_pieces),
-    .ack_taken   (ack_taken)
+    .ack_credit  (ack_credit)
   );
 
   // line contents follow from the port and a serial number
@@ -109,6 +109,7 @@ module wch_tb;
   int other_bank_percent = 0;
   int ready_percent = 100;
   int taken_percent = 100;
+  localparam int ACK_SLOTS = 4;
   bit acks_on = 1'b1;
   int ack_delay_max = 4;
 
@@ -146,11 +147,10 @@ module wch_tb;
         end
       end
       wch_ready = $urandom_range(99) < ready_percent;
-      ack_taken = $urandom_range(99) < taken_percent;
     end
   end
 
-  // scoreboard: granted lines leave in grant order, acks present them in transfer order
+  // scoreboard: granted lines leave in grant order, acknowledged entries go to the counters in transfer order
   line_t granted[$];
   line_t sent[$];
   line_t acked[$];
@@ -163,21 +163,32 @@ module wch_tb;
   bit was_stalled = 1'b0;
   line_t stalled_line;
   int present_due = -1;
+  int prompt_sends = 0;
+  line_t offered_before[PORTS];
+  bit offered_here_before[PORTS];
+
+  // the counters' side, a buffer of ACK_SLOTS entries taken one a cycle at random, each credit returned at the
+  // edge after its take
+  line_t buffered[$];
+  int credit_due[$];
+  int most_buffered = 0;
+  int send_cycles[$];
 
   always @(posedge clk) begin
     cycle++;
     if (rst_n) begin
-      // one line a cycle, and only lines offered to this channel
+      // One line a cycle, and only lines offered to this channel. Grants are registered, so they name the lines
+      // offered in the cycle before.
       checks++;
       if ($countones(grant) > 1) begin
         fail($sformatf("%0d grants in one cycle", $countones(grant)));
       end
       for (int port = 0; port < PORTS; port++) begin
         if (grant[port]) begin
-          if (!offered_here[port]) begin
+          if (!offered_here_before[port]) begin
             fail($sformatf("grant to port %0d without a request for this channel", port));
           end else begin
-            granted.push_back(offered[port]);
+            granted.push_back(offered_before[port]);
             grants_of[port]++;
           end
           // when every port requests, grants rotate
@@ -187,6 +198,10 @@ module wch_tb;
           end
           last_granted = port;
         end
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        offered_before[port] = offered[port];
+        offered_here_before[port] = offered_here[port];
       end
 
       // held line while not ready
@@ -232,30 +247,51 @@ module wch_tb;
         end
       end
 
-      // presented acknowledgment, taken in order
-      if (ack_valid && ack_taken) begin
+      // entries sent to the counters in order, and only into a free slot
+      if (ack_valid) begin
         line_t expected;
         checks++;
         if (acked.size() == 0) begin
-          fail("acknowledgment presented before the bank acknowledged");
+          fail("entry sent before the bank acknowledged");
         end else begin
           expected = acked.pop_front();
           if (ack_group != expected.group || ack_pieces != expected.pieces) begin
-            fail($sformatf("presented group %0d pieces %0d, expected %0d %0d",
+            fail($sformatf("sent group %0d pieces %0d, expected %0d %0d",
                            ack_group, ack_pieces, expected.group, expected.pieces));
           end
         end
-      end
-
-      // an acknowledgment sampled with nothing waiting is presented after the next edge
-      if (present_due == cycle) begin
-        checks++;
-        if (!ack_valid) begin
-          fail("presentation later than one cycle after the sampled acknowledgment");
+        if (buffered.size() >= ACK_SLOTS) begin
+          fail("entry sent with no free slot");
+        end
+        buffered.push_back(expected);
+        send_cycles.push_back(cycle);
+        if (buffered.size() > most_buffered) begin
+          most_buffered = buffered.size();
         end
       end
-      if (wch_ack && !ack_valid && acked.size() == 1) begin
-        present_due = cycle + 2;
+
+      // an acknowledgment sampled with nothing waiting and a slot free is sent after the next edge
+      if (present_due == cycle) begin
+        checks++;
+        prompt_sends++;
+        if (!ack_valid) begin
+          fail("entry sent later than one cycle after the sampled acknowledgment");
+        end
+      end
+    end
+  end
+
+  // the counters' buffer: a take at random, the credit at the next edge
+  always @(negedge clk) begin
+    ack_credit = 1'b0;
+    if (rst_n) begin
+      if (credit_due.size() != 0 && credit_due[0] <= cycle) begin
+        void'(credit_due.pop_front());
+        ack_credit = 1'b1;
+      end
+      if (buffered.size() != 0 && $urandom_range(99) < taken_percent) begin
+        void'(buffered.pop_front());
+        credit_due.push_back(cycle + 1);
       end
     end
   end
@@ -265,6 +301,10 @@ module wch_tb;
     wch_ack = 1'b0;
     if (rst_n && acks_on && ack_due.size() != 0 && ack_due[0] <= cycle) begin
       void'(ack_due.pop_front());
+      // with nothing waiting and every slot free, the entry leaves after the edge that follows its sampling
+      if (acked.size() == 0 && buffered.size() == 0 && credit_due.size() == 0 && !ack_credit) begin
+        present_due = cycle + 3;
+      end
       acked.push_back(sent.pop_front());
       outstanding--;
       wch_ack = 1'b1;
@@ -325,8 +365,17 @@ module wch_tb;
     if (outstanding != OUTSTANDING_DEPTH) begin
       fail($sformatf("%0d outstanding after 80 cycles without acknowledgments", outstanding));
     end
+    // the backlog of acknowledgments goes to the counters one a cycle
     acks_on = 1'b1;
+    send_cycles.delete();
     run(100);
+    checks++;
+    if (send_cycles.size() < OUTSTANDING_DEPTH) begin
+      fail($sformatf("%0d entries sent after the backlog", send_cycles.size()));
+    end else if (send_cycles[OUTSTANDING_DEPTH-1] - send_cycles[0] != OUTSTANDING_DEPTH - 1) begin
+      fail($sformatf("backlog of %0d sent in %0d cycles", OUTSTANDING_DEPTH,
+                     send_cycles[OUTSTANDING_DEPTH-1] - send_cycles[0] + 1));
+    end
 
     // random traffic
     request_percent = 60;
@@ -337,17 +386,31 @@ module wch_tb;
     last_granted = -1;
     run(3000);
 
+    // isolated lines, each acknowledgment sent at once
+    request_percent = 3;
+    other_bank_percent = 0;
+    ready_percent = 100;
+    taken_percent = 100;
+    ack_delay_max = 8;
+    run(1500);
+
     // drain
     request_percent = 0;
     ready_percent = 100;
     taken_percent = 100;
     run(200);
     checks++;
-    if (granted.size() != 0 || sent.size() != 0 || acked.size() != 0 || ack_valid || busy) begin
-      fail($sformatf("not drained: %0d queued, %0d unacknowledged, %0d undelivered", granted.size(), sent.size(),
-                     acked.size()));
+    if (granted.size() != 0 || sent.size() != 0 || acked.size() != 0 || buffered.size() != 0 || ack_valid || busy)
+    begin
+      fail($sformatf("not drained: %0d queued, %0d unacknowledged, %0d unsent, %0d untaken", granted.size(),
+                     sent.size(), acked.size(), buffered.size()));
     end
-    $display("most outstanding %0d", max_outstanding);
+    $display("most outstanding %0d, most buffered %0d, %0d prompt sends checked", max_outstanding, most_buffered,
+             prompt_sends);
+    checks++;
+    if (prompt_sends < 50) begin
+      fail($sformatf("only %0d prompt sends checked", prompt_sends));
+    end
 
     if (errors != 0) begin
       $fatal(1, "wch_tb FAILED with %0d errors in %0d checks", errors, checks);
