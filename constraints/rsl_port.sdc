@@ -129,7 +129,7 @@ set line_outputs [get_ports {ln_req_valid ln_req_bank[*] ln_valid ln_addr[*] ln_
 set cfg_outputs [get_ports {cfg_done cfg_rdata[*]}]
 if {$mode in {full half all}} {
   set outside [at_mean_arrival core_clk]
-  set_input_delay {*}$outside -max 300 $core_inputs
+  set_input_delay {*}$outside -max 480 $core_inputs
   set_input_delay {*}$outside -min 0 $core_inputs
   set_output_delay {*}$outside -max 500 $line_outputs
   set_output_delay {*}$outside -min 0 $line_outputs

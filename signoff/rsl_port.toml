@@ -55,7 +55,7 @@ output_ns = [0.0, 0.50]
 [[timing.port]]
 name = ["ln_grant", "ln_slot*", "cfg_valid", "cfg_write", "cfg_drop", "cfg_index*", "cfg_wdata*"]
 modes = ["full", "half"]
-input_ns = [0.0, 0.30]
+input_ns = [0.0, 0.48]
 
 [[timing.port]]
 name = ["cfg_done", "cfg_rdata*"]
