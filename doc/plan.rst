@@ -17,17 +17,17 @@ Levels and memories
    * - Level
      - Module
      - Copies
-     - Own cells (estimate)
+     - Own cells (first synthesis)
      - Macros
    * - top
      - ``rsl_top``
      - 1
-     - 35,000
+     - 65,394 (planned 35,000)
      - 8 ``fakeregfile_32x46``, two-port (counter banks)
    * - partition
      - ``rsl_port`` (``u_port0`` to ``u_port3``)
      - 4
-     - 70,000
+     - 52,964 (planned 70,000)
      - 8 ``fakeregfile_64x64``, two-clock (ingress), and 1 ``fakeram_256x64`` (segment table)
 
 The block holds 44 macros and about 315,000 placed cells. The partition is hardened once and placed four times. Macros
@@ -37,8 +37,13 @@ multiplexers and synchronizers only through ``rsl_clkgate``, ``rsl_clkmux_gf``, 
 segment table's clock-to-output is 218 ps, an estimate from a typical-only model.
 
 The partition parameter ``WCB_ENTRIES`` sets the number of write-combining entries and with them most of the
-partition's size. It accepts 3 to 14 and is 12 until the first synthesis, which sets it to the value whose cell count
-comes nearest 70,000, but never below 8 (see Throughput). The top never overrides it.
+partition's size. It accepts 3 to 14, never below 8 (see Throughput), and the top never overrides it. The first
+synthesis at 12 entries gave 48,240 cells, well under the planned 70,000, so it is set to 14, the largest accepted
+value, which gives 52,964 cells. The top's own logic came to 65,394 cells against a plan of 35,000: each channel's two
+625-bit line slots with their gates, its 4:1 select and its 32-entry outstanding FIFO, which is built from flip-flops
+because memories come only from the three wrappers, take about 5,700 cells a channel, and about 9,700 cells of the
+top are inverters beside the only scan flip-flop, whose output is inverted. These figures replace the planned sizes;
+nothing was added or removed to reach a size.
 
 Clocks
 ------
@@ -264,15 +269,19 @@ Top
      - decodes the register map, holds the SEG_LO staging register, drives the partitions' ``cfg_*`` and the
        counters' access port
 
-A bank of ``rsl_cmpl`` takes at most one acknowledgment a cycle from each channel. Among the channels presenting one
-for the bank it picks a leader round robin, takes every presented acknowledgment of the leader's group and sums their
-pieces. The sum joins a pending table of up to four (group, sum) entries or adds to the entry of its group. Each cycle
-the bank starts one read of its RAM, for an AHB access first and otherwise for the oldest pending entry. The next cycle
-adds the sum, writes the row back and compares it with the target. A result is forwarded to a read of the same row in
-the following cycle. An armed group whose count reaches its target is disarmed in the written row and queued for
-notification in a one-entry queue a bank. An output register picks among the banks round robin. From the
-acknowledgment to ``ntf_valid`` the path is the input register, the FIFO pop, arbitration with the RAM read, the add
-and compare, the notification queue and the output register, six core cycles without contention.
+Each channel sends its acknowledged (group, pieces) entries to ``rsl_cmpl`` one a cycle from a register, against
+credits for a four-entry buffer that the counters keep for each channel; the credits come back registered. No
+combinational path spans the 370 um between the channels and the counters. A bank of ``rsl_cmpl`` picks a leader round
+robin among the channel buffers that hold an entry for it, takes every buffered entry of the leader's group and sums
+their pieces in carry-save form. The sum joins a pending table of up to four (group, sum) entries or adds to the entry
+of its group. Each cycle the bank starts one read of its RAM, for an AHB access first and otherwise for the oldest
+pending entry, or for the leader's row straight away when the table is empty. The RAM output is registered through one
+multiplexer before the add, and results are forwarded to reads up to two operations behind. An armed group whose count
+reaches its target is disarmed in the written row and queued for notification in a three-entry queue a bank, one slot
+for each write in flight. An output register picks among the banks round robin. From the acknowledgment pin to
+``ntf_valid`` the path is the input register, the FIFO pop, the counters' buffer, arbitration with the RAM read, the
+read register with the pieces sum, the add and compare into the notification queue, and the output register: six core
+cycles without contention, with none to spare.
 
 The partition-top interface
 ---------------------------
@@ -314,14 +323,20 @@ Every output comes from a register bank at the partition's south edge, and ``ln_
 registers at the top.
 
 Each channel registers the four requests for its bank at the end of cycle n, arbitrates in n+1 from that local
-register and captures the winner's line at the end of n+1 if its queue has a free slot. The top registers the OR of
-the eight channels' grants for each partition, and the partition registers it again, so the outcome of request n is
-known at the start of n+3. The partition goes on requesting other entries meanwhile. It never requests an entry whose
+register and captures the winner's line at the end of n+1 if its queue has a free slot. Each channel registers its
+own grant bits at the end of n+1, the top ORs the eight channels' registered bits on the way to each partition, and the
+partition registers the result again, so the outcome of request n is known at the start of n+3. The partition goes on requesting other entries meanwhile. It never requests an entry whose
 outcome is pending, frees an entry only on its grant, and requests it again after a lost arbitration. An entry may be
 requested only when no older entry of the same line address is still held.
 
 Timing budget
 ~~~~~~~~~~~~~
+
+The partition's own port budgets follow from the top's. The link inputs and credit outputs get the top's budgets plus
+40 ps for the top's wiring (400 and 360 ps at full rate, 760 and 680 ps at half rate). The line outputs leave 500 ps
+outside the partition, for the top's wire, select and queue. The grant, slot and configuration inputs arrive up to
+480 ps after the clock, since the grant's OR and the configuration registers sit across the top, and each is
+registered at once inside the partition. The configuration outputs leave 400 ps outside.
 
 The launch and capture clock paths of a path between the levels are each 640 ps long and share only the port and the
 first trunk stage, about 90 ps, so about 1,100 ps of clock path are not common. The time left to a path's nominal
@@ -388,6 +403,10 @@ With scattered 8-byte stores, each a head and one payload flit, a port opens 0.6
 cycle. An entry is held about 20 cycles, 16 without a merge before it closes and then its request and grant, so about
 8.5 entries are in use. With 7 or fewer the port loses rate (Design review, DR-11), so ``WCB_ENTRIES`` is never set
 below 8.
+
+Unaligned scattered 128-byte stores open almost one entry a core cycle and never fill a line. If an entry closed only
+when a piece already waited for room, each would then spend about six cycles in its request and grant while the port
+stalled. The buffer therefore closes its oldest open entry, one a cycle, whenever fewer than three entries are free.
 
 Floorplan
 ---------
