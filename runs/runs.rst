@@ -58,6 +58,16 @@ overflow and router DRC counts do not exist for any run.
      - not routed
      - not routed
      - 58,981.3
+   * - T2
+     - a83d4c1
+     - rsl_top
+     - placement
+     - +4.8
+     - 0
+     - +2.2
+     - not routed
+     - not routed
+     - not read
 
 Testbench and mutant runs:
 
@@ -84,6 +94,22 @@ Testbench and mutant runs:
      - b505bad
      - mutants, 50 drawn
      - both bars met, 9 survivors (see mutants-first)
+   * - M2
+     - 8f52e4b
+     - mutants at the partition level
+     - 23 of 30 over all modules (bar 26), control bar met; 12 survivors
+   * - B4
+     - a83d4c1
+     - twelve bench runs with the counterexample cases
+     - 11 pass; counters 928 in the groups 5 and 13 phase (see counters-two-groups)
+   * - C1
+     - 41bc3a9
+     - the CI target in a fresh clone
+     - counters 999 at both levels, so mutants cannot run (they need every run passing unmutated); flow gate fails
+       on the top's -162.6 ps (before a83d4c1); the rest passes
 
 Records: ``port-line-fence.rst`` (P1, P2), ``synthesis-crossings.rst``, ``bench-throughput.rst`` (B1 to B3),
-``top-first-placement.rst`` (T1), ``mutants-first.rst`` (M1).
+``top-first-placement.rst`` (T1), ``mutants-first.rst`` (M1), ``counters-two-groups.rst`` (B4), and
+``mux-enable-timing.rst``. Run T2 is recorded in the commit that made it (a83d4c1): the acknowledgment loop became a
+registered credit interface, the grant is registered at each channel, the counter RAM output is registered before the
+add, and each channel's line slots are written by pointer.
