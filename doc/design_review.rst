@@ -25,15 +25,15 @@ The test names are the testbench's runs. The reference-model tests are the Pytho
        port drops to about 300 flits per 1,000 receive cycles. Groups 5 and 13, which share a bank, fail the same way.
      - Each channel hands one acknowledgment a cycle to its bank. The bank sums the pieces of all acknowledgments of
        one group in a cycle, keeps up to four pending (group, sum) entries and does one read-modify-write a cycle.
-     - workload (all ports in one group, and in groups 5 and 13, with exact final counts), counters, the completion
-       bank's Murphi model
+     - workload (all ports in one group, exact final counts), counters (groups 5 and 13: fails at 928 flits per
+       1,000 receive cycles on one port, open, see the runs' records), the completion bank's Murphi model
    * - DR-2
      - serious
      - An unaligned store (offset 0x20, length 100) is the last before an idle phase. Its tail line waited for the
        next head flit, which never comes, so the group stays one piece short and is never notified.
      - The tail line is emitted in the first cycle without a payload line, and the core root gate stays open while a
        residue is held.
-     - idle_wake (three line writes and one notification within a fixed bound with the gates allowed to close)
+     - gating (three line writes and one notification within a fixed bound with the gates allowed to close)
    * - DR-3
      - serious
      - Store X of group 3 fills line L and half of L+1. Store Y of group 4 writes the other half of L+1 and merges
@@ -56,7 +56,7 @@ The test names are the testbench's runs. The reference-model tests are the Pytho
      - Valid, head and the credit logic are captured on the ungated receive clock, the data bits behind byte-group
        gates enabled by ``lnk_flit_valid`` from the pin. The captured valid opens the ingress write gate a cycle before
        the write.
-     - idle_wake (a head in the first cycle after the gate closes, the store lands and all 64 credits return), the
+     - gating (a head in the first cycle after the gate closes, the store lands and all 64 credits return), the
        workload's idle window
    * - DR-6
      - serious
@@ -94,20 +94,20 @@ The test names are the testbench's runs. The reference-model tests are the Pytho
        spread banks, the four ports take 3.31 of 8 channels a cycle, 0.83 a port, so each reaches about 97.6% of the
        flit rate with a growing backlog.
      - In cycle n partition p prefers the bank nearest (n + 2p) mod 8, oldest entry first within a bank.
-     - scatter (128-byte unaligned stores, ``rx_flits_per_kcycle`` 1000)
+     - scattered (128-byte unaligned stores, ``rx_flits_per_kcycle`` 1000)
    * - DR-11
      - minor
      - Scattered 8-byte stores hold an entry about 20 cycles, so about 8.5 entries are in use. Seven entries give 92%
        of the rate and three give 59%. This is harmless at 12 and serious if sizing lands at 7 or fewer.
      - ``WCB_ENTRIES`` is never set below 8.
-     - scatter (8-byte stores at the synthesized ``WCB_ENTRIES``)
+     - scattered (8-byte stores at the synthesized ``WCB_ENTRIES``)
    * - DR-12
      - minor
      - A core reset with lines outstanding. Acknowledgments of lines written before the reset pop the FIFO entries of
        new lines, so a group can be notified before its data are written.
      - A core reset clears the outstanding FIFOs, and the banks' side of the channels must be reset with
        ``core_rst_n``. The Interface and Integration chapters state it.
-     - reset_core (the bank model reset alongside, no early notification)
+     - core_reset (the bank model reset alongside, no early notification)
    * - R2-1
      - serious
      - Speculative requests write two entries of one line address in the wrong order. Entry E1 loses arbitration,
@@ -129,4 +129,6 @@ The test names are the testbench's runs. The reference-model tests are the Pytho
      - Each mode selects its clock by stopping the other clock's propagation through the multiplexer, so the paths
        from the enables to the gating cells are timed in both modes. The enable registers sit on the raw input
        clocks. A bound checker fails any receive-clock phase under 400 ps in the rate-switch simulation.
-     - placed timing in full and half, rate_switch
+     - ``make check-mux-enables`` (both modes time all four enable paths on the placed partition, and the check
+       fails with the held enables), rate_switch with the pulse checker; the enables' place in the clock tree is read
+       once the tree is built
