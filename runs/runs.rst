@@ -68,6 +68,26 @@ overflow and router DRC counts do not exist for any run.
      - not routed
      - not routed
      - not read
+   * - C2
+     - 4ed784d
+     - rsl_port, 14 entries
+     - placement
+     - +2.6
+     - 0
+     - +12.4
+     - not routed
+     - not routed
+     - 10,510.6
+   * - C2
+     - 4ed784d
+     - rsl_top
+     - placement
+     - +5.6
+     - 0
+     - +7.8
+     - not routed
+     - not routed
+     - 59,428.4
 
 Testbench and mutant runs:
 
@@ -107,6 +127,11 @@ Testbench and mutant runs:
      - the CI target in a fresh clone
      - counters 999 at both levels, so mutants cannot run (they need every run passing unmutated); flow gate fails
        on the top's -162.6 ps (before a83d4c1); the rest passes
+   * - C2
+     - 4ed784d
+     - the CI target in a fresh clone, 32 minutes
+     - passes with the misses of signoff/pending open: counters 928 at both levels, mutants not run; flow gate, early
+       checks, floorplan, Vt, channel and multiplexer-enable checks pass
 
 Records: ``port-line-fence.rst`` (P1, P2), ``synthesis-crossings.rst``, ``bench-throughput.rst`` (B1 to B3),
 ``top-first-placement.rst`` (T1), ``mutants-first.rst`` (M1), ``counters-two-groups.rst`` (B4), and
