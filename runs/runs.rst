@@ -127,6 +127,12 @@ Testbench and mutant runs:
      - the CI target in a fresh clone
      - counters 999 at both levels, so mutants cannot run (they need every run passing unmutated); flow gate fails
        on the top's -162.6 ps (before a83d4c1); the rest passes
+   * - M3
+     - 91db81a plus the sharpened bench
+     - mutants at both levels, in a copy whose groups 5 and 13 rate check alone is replaced by a wait of the same
+       length (the project's bench keeps the check)
+     - partition 27 of 30 and 17 of 20, top 27 of 30 and 20 of 20; survivors judged unreachable from the ports are
+       listed in the commit that added the checks
    * - C2
      - 4ed784d
      - the CI target in a fresh clone, 32 minutes

@@ -83,14 +83,18 @@ module rsl_tb;
   int  race_busy;
   int  staged_lines;
 
+  // scan_clk stops low once scan_still is set
+  bit scan_still;
+
   assign ahb_hready = ahb_hreadyout;
   assign scan_en = 1'b0;
-  assign test_mode = 1'b0;
   assign scan_in = '0;
 
   initial begin
     core_rst_n = 0;
     fab_rst_n = 0;
+    test_mode = 0;
+    scan_still = 0;
     for (int p = 0; p < 4; p++) begin
       lnk_rst_n[p] = 0;
       rate_request[p] = 0;
@@ -148,7 +152,7 @@ module rsl_tb;
     scan_clk = 0;
     #1.3;
     forever begin
-      scan_clk = 1;
+      scan_clk = !scan_still;
       #5.0;
       scan_clk = 0;
       #5.0;
@@ -493,6 +497,14 @@ module rsl_tb;
   endfunction
 
   localparam bit [33:0] SHARED_BASE = 34'h0200_0000;
+
+  // a line completed by a merge skips the 16-cycle wait that the 40-cycle bound of a piece allows for
+  localparam int COMPLETE_CYCLES = 40 - 16;
+
+  // a line write may leave early once fewer than three of the 14 entries are free, so merges are required only while
+  // a probe and the held lines take at most 11
+  localparam int QUIET_ENTRIES = 14 - 3;
+  localparam int CHURN_STORES = 300;
 
   // register access
   task automatic ahb_write(bit [31:0] address, bit [31:0] value);
@@ -952,7 +964,27 @@ module rsl_tb;
     end
     drain(2000);
     u_scoreboard.forget_optional();
+    if (test_name == "gating") begin
+      test_mode_still();
+    end
     report();
+  endtask
+
+  // test_mode clocks every register from scan_clk, so with scan_clk still a rate request must not reach credit_half
+  task automatic test_mode_still();
+    scan_still = 1;
+    #12;
+    test_mode = 1;
+    for (int p = 0; p < 4; p++) begin
+      rate_request[p] = 1;
+    end
+    #40;
+    for (int p = 0; p < 4; p++) begin
+      if (lnk_credit_half[p] !== 1'b0 || lnk_credit_ready[p] !== 1'b1 || lnk_credit[p] !== 1'b0) begin
+        fail($sformatf("port %0d moved in test mode with scan_clk still (credit_half %0d, credit_ready %0d)", p,
+                       lnk_credit_half[p], lnk_credit_ready[p]));
+      end
+    end
   endtask
 
   task automatic report();
@@ -1155,6 +1187,24 @@ module rsl_tb;
       fail($sformatf("first read after the fabric reset returned 0x%0h, the next one 0x%0h", value, rdata));
     end
     u_scoreboard.write_count(200, rdata[21:0]);
+
+    // accesses whose address phase meets the first edge after the release
+    u_scoreboard.write_count(210, 22'h77);
+    fork
+      fab_reset_pulse(8);
+      u_ahb.transfer_at_release(1, count_address(210), 32'h77, rdata, error, aborted);
+    join
+    if (error || aborted) begin
+      fail("write in the first cycle after the fabric reset did not end OKAY");
+    end
+    fork
+      fab_reset_pulse(8);
+      u_ahb.transfer_at_release(0, count_address(210), 0, value, error, aborted);
+    join
+    if (error || aborted || value != 32'h77) begin
+      fail($sformatf("read in the first cycle after the fabric reset returned 0x%0h (error %0d), expected 0x77", value,
+                     error));
+    end
 
     // a read cut by the reset, then a write first
     fork
@@ -1380,6 +1430,264 @@ module rsl_tb;
     for (int k = 0; k < 6; k++) begin
       push_store(0, store_of(2, 40'h800 + 40'(16 * k), 200, 6));
       push_store(1, store_of(2, 40'h810 + 40'(16 * k), 200, 7));
+    end
+  endtask
+
+  // write combining on every port: streams of unaligned stores with every channel ready, same-line dependencies
+  // between two groups, then probes with 0 to 12 entries held by lines that wait for a stopped channel 7
+  task automatic test_combine();
+    set_banks(bank_setting(READY_ALWAYS, 100, 0, 1, 8));
+    drain(4000);
+
+    u_scoreboard.complete_limit = COMPLETE_CYCLES;
+    fork
+      stream_rounds(0);
+      stream_rounds(1);
+      stream_rounds(2);
+      stream_rounds(3);
+    join
+    u_scoreboard.complete_limit = 0;
+
+    fork
+      churn(0);
+      churn(1);
+      churn(2);
+      churn(3);
+    join
+
+    // two lines of port 0 fill the queue of channel 7, so that every later one holds its entry
+    bank_cfg[7] = bank_setting(READY_RANDOM, 0, 0, 1, 8);
+    push_store(0, store_of(1, held_offset(13), 8, 190));
+    push_store(0, store_of(1, held_offset(14), 8, 190));
+    repeat (100) @(posedge core_clk);
+    fork
+      held_sweep(0);
+      held_sweep(1);
+      held_sweep(2);
+      held_sweep(3);
+    join
+    bank_cfg[7] = bank_setting(READY_ALWAYS, 100, 0, 1, 8);
+    drain(4000);
+    $display("complete lines: %0d timed, worst %0d core cycles from the completing flit", u_scoreboard.complete_checked,
+             u_scoreboard.complete_worst);
+  endtask
+
+  function automatic bit [35:0] line_key(int port, bit [39:0] offset);
+    return {2'(port), private_base(port) + 34'(offset[39:6])};
+  endfunction
+
+  function automatic bit [39:0] held_offset(int index);
+    return 40'h0300_0000 + 40'(512 * index) + 40'(64 * 7);
+  endfunction
+
+  // sends the stores back to back and waits until every line has reached its bank
+  task automatic send_and_wait(int port, store_t stores [$], bit [35:0] keys [$]);
+    longint start;
+    longint limit;
+    bit waiting;
+    foreach (keys[k]) begin
+      u_scoreboard.count_line(keys[k]);
+    end
+    foreach (stores[k]) begin
+      push_store(port, stores[k]);
+    end
+    start = u_scoreboard.cycle;
+    limit = 400 + 4 * stores.size();
+    waiting = 1;
+    while (waiting && u_scoreboard.cycle - start < limit) begin
+      @(posedge core_clk);
+      #0.1;
+      waiting = link_status(port, LINK_IDLE) == 0;
+      foreach (keys[k]) begin
+        if (u_scoreboard.pending.exists(keys[k])) begin
+          waiting = 1;
+        end
+      end
+    end
+    // a port that holds its lines this long is stuck, and the rest of the run would only wait for the watchdog
+    if (waiting) begin
+      fail($sformatf("port %0d: probe lines not written within %0d core cycles", port, limit));
+      u_scoreboard.report_outstanding();
+      report();
+    end
+  endtask
+
+  task automatic expect_writes(bit [35:0] key, int writes, string what);
+    if (u_scoreboard.counted_writes[key] != writes) begin
+      fail($sformatf("port %0d line 0x%09h took %0d line writes, expected %0d (%s)", key[35:34], key[33:0],
+                     u_scoreboard.counted_writes[key], writes, what));
+    end
+  endtask
+
+  // each store ends in the line where the next one starts, so most lines are completed by two pieces a cycle apart.
+  // The ports start two channels apart, so that no two of them offer a line to one channel at once.
+  task automatic stream_rounds(int port);
+    store_t stores [$];
+    bit [35:0] keys [$];
+    bit [39:0] start;
+    for (int round = 0; round < 4; round++) begin
+      stores.delete();
+      keys.delete();
+      start = 40'h0200_0000 + 40'(512 * round) + 40'(128 * port) + 40'(8 + 16 * round);
+      for (int k = 0; k < 6; k++) begin
+        stores.push_back(store_of(1, start + 40'(64 * k), 64, 176 + port));
+      end
+      for (int k = 0; k <= 6; k++) begin
+        keys.push_back(line_key(port, start + 40'(64 * k)));
+      end
+      send_and_wait(port, stores, keys);
+      foreach (keys[k]) begin
+        expect_writes(keys[k], 1, "pieces of one group a few cycles apart");
+      end
+    end
+  endtask
+
+  // a short piece of one group and, a few stores later, a whole line of the other on the same line address, while
+  // short pieces to other lines keep a changing set of entries held
+  task automatic churn(int port);
+    store_t stores [$];
+    bit [35:0] keys [$];
+    bit [39:0] base;
+    bit [39:0] line;
+    bit [63:0] state;
+    bit [39:0] event_line [$];
+    int event_due [$];
+    int event_group [$];
+    int next_line;
+    int group;
+    base = 40'h0400_0000;
+    next_line = 0;
+    state = seed_state(seed, 400 + port);
+    for (int n = 0; n < CHURN_STORES || event_due.size() > 0; n++) begin
+      state = next_state(state);
+      if (event_due.size() > 0 && (event_due[0] <= n || n >= CHURN_STORES)) begin
+        stores.push_back(store_of(1, event_line[0], 64, 196 + 2 * port + 1 - event_group[0]));
+        void'(event_line.pop_front());
+        void'(event_due.pop_front());
+        void'(event_group.pop_front());
+      end else if (state[1:0] != 0) begin
+        group = int'(state[2]);
+        line = base + 40'(64 * (next_line + next_line / 7));
+        event_line.push_back(line);
+        event_due.push_back(n + 1 + int'(state[5:3] % 6));
+        event_group.push_back(group);
+        stores.push_back(store_of(1, line + 40'(state[11:6] % 56), 8, 196 + 2 * port + group));
+        keys.push_back(line_key(port, line));
+        next_line++;
+      end else begin
+        line = base + 40'h4000 + 40'(64 * (state[28:24] % 28 + state[28:24] % 28 / 7));
+        stores.push_back(store_of(1, line + 40'(8 * state[18:16]), 8, 196 + 2 * port));
+        keys.push_back(line_key(port, line));
+      end
+    end
+    send_and_wait(port, stores, keys);
+  endtask
+
+  // with k entries held, the next ones are taken lowest first, so each probe starts at entry k
+  task automatic held_sweep(int port);
+    for (int k = 0; k <= 12; k++) begin
+      held_probes(port, k);
+      push_store(port, store_of(1, held_offset(k), 8, 190));
+    end
+  endtask
+
+  task automatic held_probes(int port, int held);
+    store_t stores [$];
+    bit [35:0] keys [$];
+    bit [39:0] base;
+    int first_half;
+    int group;
+
+    // four bytes of each 8-byte group, then the other four, then one more piece after the line is complete. The
+    // half written first alternates between ports and entries, and a merge of the later half leaves it alone.
+    base = 40'h0200_0000 + 40'(512 * (8 + 4 * held)) + 40'(64 * (held % 7));
+    group = 180 + port;
+    first_half = (held + port) % 2 == 0 ? 4 : 0;
+    for (int j = 0; j < 8; j++) begin
+      stores.push_back(store_of(1, base + 40'(8 * j + first_half), 4, group));
+    end
+    for (int j = 0; j < 8; j++) begin
+      stores.push_back(store_of(1, base + 40'(8 * j + 4 - first_half), 4, group));
+    end
+    stores.push_back(store_of(1, base + 40'(16), 4, group));
+    keys.push_back(line_key(port, base));
+    send_and_wait(port, stores, keys);
+    if (held + 1 <= QUIET_ENTRIES) begin
+      expect_writes(keys[0], 2, "a complete line, then one more piece");
+      if (u_scoreboard.counted_first[keys[0]] != '1) begin
+        fail($sformatf("port %0d line 0x%09h left with enables %016h before it was complete", port, keys[0][33:0],
+                       u_scoreboard.counted_first[keys[0]]));
+      end
+    end
+
+    // a whole line of another group between two pieces of one group
+    stores.delete();
+    keys.delete();
+    base = 40'h0200_0000 + 40'(512 * (9 + 4 * held)) + 40'(64 * ((held + 3) % 7));
+    stores.push_back(store_of(1, base + 40'(20), 4, group));
+    stores.push_back(store_of(1, base, 64, group + 4));
+    stores.push_back(store_of(1, base + 40'(20), 4, group));
+    keys.push_back(line_key(port, base));
+    send_and_wait(port, stores, keys);
+    expect_writes(keys[0], 3, "a piece never merges past a line write of another group");
+
+    // pieces of one group on two lines and then on three, each followed by whole lines of the other group to the same
+    // lines in the same and in reverse order, so that each whole line waits for one piece alone
+    for (int lines = 2; lines <= 3; lines++) begin
+      stores.delete();
+      keys.delete();
+      base = 40'h0200_0000 + 40'(512 * (11 + 4 * held)) + 40'(64 * (2 * lines - 4));
+      for (int k = 0; k < lines; k++) begin
+        stores.push_back(store_of(1, base + 40'(64 * k + 8), 4, group));
+        keys.push_back(line_key(port, base + 40'(64 * k)));
+      end
+      for (int k = 0; k < lines; k++) begin
+        stores.push_back(store_of(1, base + 40'(64 * (lines == 2 ? k : lines - 1 - k)), 64, group + 4));
+      end
+      send_and_wait(port, stores, keys);
+      foreach (keys[k]) begin
+        expect_writes(keys[k], 2, "a piece and then a whole line of another group");
+      end
+    end
+
+    // a whole line that leaves at once frees the entry below a piece, so that a whole line of another group to the
+    // piece's line takes the lower entry and waits for the higher one, which merges a piece every 6 cycles meanwhile
+    stores.delete();
+    keys.delete();
+    base = 40'h0200_0000 + 40'(512 * (11 + 4 * held)) + 40'(64 * 5);
+    keys.push_back(line_key(port, base));
+    keys.push_back(line_key(port, base + 40'(64)));
+    u_scoreboard.count_line(keys[0]);
+    push_store(port, store_of(1, base, 64, group));
+    push_store(port, store_of(1, base + 40'(64 + 8), 4, group));
+    for (int n = 0; n < 12 && u_scoreboard.counted_writes[keys[0]] == 0; n++) begin
+      repeat (6) @(posedge core_clk);
+      push_store(port, store_of(1, base + 40'(64 + 12 + 4 * (n % 8)), 4, group));
+    end
+    stores.push_back(store_of(1, base + 40'(64), 64, group + 4));
+    send_and_wait(port, stores, keys);
+    if (held + 3 <= QUIET_ENTRIES) begin
+      expect_writes(keys[1], 2, "pieces of one group a few cycles apart, then a whole line of another group");
+    end
+
+    // bytes 48 to 55 of three lines first, then a stream whose pieces complete them
+    stores.delete();
+    keys.delete();
+    base = 40'h0200_0000 + 40'(512 * (10 + 4 * held));
+    for (int k = 1; k <= 3; k++) begin
+      stores.push_back(store_of(1, base + 40'(64 * k + 48), 8, group));
+    end
+    for (int k = 0; k <= 3; k++) begin
+      stores.push_back(store_of(1, base + 40'(64 * k + 48), 64, group));
+    end
+    for (int k = 0; k <= 4; k++) begin
+      keys.push_back(line_key(port, base + 40'(64 * k)));
+    end
+    send_and_wait(port, stores, keys);
+    if (held + 5 <= QUIET_ENTRIES) begin
+      foreach (keys[k]) begin
+        expect_writes(keys[k], 1, "pieces of one group a few cycles apart");
+      end
     end
   endtask
 
@@ -1901,7 +2209,10 @@ module rsl_tb;
       "fab_reset": test_fab_reset();
       "link_reset": test_link_reset();
       "table": test_table();
-      "merge": test_merge();
+      "merge": begin
+        test_merge();
+        test_combine();
+      end
       "counters": test_counters();
       "gating": test_gating();
       "scattered": test_scattered();

@@ -80,11 +80,6 @@ module rsl_tb_ahb
   // one single transfer, abandoned when the fabric reset cuts it
   task automatic transfer(input bit write, input bit [31:0] address, input bit [31:0] wdata, input bit [2:0] size,
                           output bit [31:0] rdata, output bit error, output bit aborted);
-    int waits;
-    bit error_first;
-    bit group_write;
-    longint stall_start;
-
     rdata = 0;
     error = 0;
     aborted = 0;
@@ -92,18 +87,40 @@ module rsl_tb_ahb
       @(posedge clk);
     end
     busy = 1;
-
-    // address phase
     @(posedge clk);
     #0.05;
     reset_hit = 0;
-    group_write = write && address[13:11] == 3'b100;
-    stall_start = rsl_tb.u_ntf.stalled;
     if (!rst_n) begin
       aborted = 1;
       release_bus();
       return;
     end
+    perform(write, address, wdata, size, rdata, error, aborted);
+  endtask
+
+  // the address phase is driven as the fabric reset is released, so that the first edge after the release samples it
+  task automatic transfer_at_release(input bit write, input bit [31:0] address, input bit [31:0] wdata,
+                                     output bit [31:0] rdata, output bit error, output bit aborted);
+    rdata = 0;
+    error = 0;
+    aborted = 0;
+    busy = 1;
+    wait (!rst_n);
+    wait (rst_n);
+    reset_hit = 0;
+    perform(write, address, wdata, 3'd2, rdata, error, aborted);
+  endtask
+
+  task automatic perform(input bit write, input bit [31:0] address, input bit [31:0] wdata, input bit [2:0] size,
+                         output bit [31:0] rdata, output bit error, output bit aborted);
+    int waits;
+    bit error_first;
+    bit group_write;
+    longint stall_start;
+
+    // address phase
+    group_write = write && address[13:11] == 3'b100;
+    stall_start = rsl_tb.u_ntf.stalled;
     hsel = 1;
     haddr = address;
     htrans = NONSEQ;

@@ -75,6 +75,7 @@ package rsl_tb_pkg;
     bit [7:0]    group;
     bit          optional;
     longint      flit_number;
+    longint      cycle;
   } piece_t;
 
   typedef struct {

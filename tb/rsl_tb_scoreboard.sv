@@ -80,6 +80,14 @@ module rsl_tb_scoreboard
   longint latency_checked;
   longint latency_worst;
 
+  // line writes of the lines that a directed test counts, and the bound on a complete line's delay from its last
+  // flit while that test has every channel ready
+  int         counted_writes [bit [35:0]];
+  bit [63:0]  counted_first [bit [35:0]];
+  int         complete_limit;
+  longint     complete_checked;
+  longint     complete_worst;
+
   // +trace_line=ADDR prints every piece and line write of one line address
   bit [33:0] trace_line;
   bit        tracing;
@@ -110,6 +118,9 @@ module rsl_tb_scoreboard
     merged_writes = 0;
     notifications = 0;
     dropped_optional = 0;
+    complete_limit = 0;
+    complete_checked = 0;
+    complete_worst = 0;
     tracing = $value$plusargs("trace_line=%h", trace_line) != 0;
     for (int p = 0; p < 4; p++) begin
       accepted[p] = 0;
@@ -323,6 +334,7 @@ module rsl_tb_scoreboard
     piece.group = group;
     piece.optional = 0;
     piece.flit_number = accepted[port];
+    piece.cycle = cycle;
     pending[key].push_back(piece);
     pending_definite++;
     if (tracing && line == trace_line) begin
@@ -438,6 +450,21 @@ module rsl_tb_scoreboard
   function automatic void take_run(int channel, bit [35:0] key, int skip, int taken, bit [7:0] group,
                                    bit [511:0] data, bit [63:0] enables);
     last_write_t write;
+    bit [63:0] so_far;
+    if (counted_writes.exists(key)) begin
+      count_write(key, pending[key][skip + taken - 1].cycle, enables);
+    end
+
+    // a complete line leaves, so no later piece joins it
+    so_far = 0;
+    for (int k = skip; k < skip + taken - 1; k++) begin
+      so_far |= pending[key][k].enables;
+      if (so_far == '1) begin
+        fail($sformatf("channel %0d line 0x%09h: %0d pieces merged after the line was complete", channel, key[33:0],
+                       skip + taken - 1 - k));
+        break;
+      end
+    end
     for (int n = 0; n < skip; n++) begin
       void'(pending[key].pop_front());
       dropped_optional++;
@@ -454,6 +481,30 @@ module rsl_tb_scoreboard
               ambiguous: 0};
     write.ambiguous = fits(key, 0, write);
     last_write[key] = write;
+  endfunction
+
+  function automatic void count_write(bit [35:0] key, longint last_flit, bit [63:0] enables);
+    longint delay;
+    if (counted_writes[key] == 0) begin
+      counted_first[key] = enables;
+    end
+    counted_writes[key]++;
+    if (complete_limit > 0 && enables == '1) begin
+      delay = cycle - last_flit;
+      complete_checked++;
+      if (delay > complete_worst) begin
+        complete_worst = delay;
+      end
+      if (delay > longint'(complete_limit)) begin
+        fail($sformatf("port %0d line 0x%09h left %0d core cycles after the flit that completed it", key[35:34],
+                       key[33:0], delay));
+      end
+    end
+  endfunction
+
+  function automatic void count_line(bit [35:0] key);
+    counted_writes[key] = 0;
+    counted_first[key] = 0;
   endfunction
 
   // the shortest run matched an earlier line write, and the design had merged more pieces into it
