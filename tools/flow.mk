@@ -4,9 +4,10 @@ LAYOUT_EXE := /usr/local/bin/laypnr
 LAYOUT_SHELL := $(LAYOUT_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 # $(call synthesize,top,sources,constraints,macro libraries,netlist,report folder,macro LEFs,black boxes,kept modules)
-synthesize = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) \
+# The inner stages go to stages/ in the report folder, where the equivalence check takes them as hints.
+synthesize = rm -rf $(6)/stages && PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) \
 	SYNTH_MACRO_LIBS="$(4)" SYNTH_NETLIST=$(5) SYNTH_REPORTS=$(6) SYNTH_MACRO_LEFS="$(7)" \
-	SYNTH_BLACKBOXES="$(8)" SYNTH_KEEP_MODULES="$(9)" SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_BLACKBOXES="$(8)" SYNTH_KEEP_MODULES="$(9)" SYNTH_THREADS=$(FLOW_THREADS) SYNTH_STAGES=$(6)/stages \
 	$(SYNTHESIS) tools/synth.tcl > $(6)/synth.log 2>&1
 
 # $(call orfs,level,work folder,netlist,targets,variables): the stock Makefile on the router, from the given netlist.

@@ -64,7 +64,7 @@ foreach launch [concat $real_clocks $virtual_clocks] {
 }
 
 set_thread_count $::env(SYNTH_THREADS)
-synthesize
+synthesize -stages $::env(SYNTH_STAGES)
 
 report_results
 report_cell_usage > $::env(SYNTH_REPORTS)/cells.txt
