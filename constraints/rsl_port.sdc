@@ -130,7 +130,8 @@ set cfg_outputs [get_ports {cfg_done cfg_rdata[*]}]
 if {$mode in {full half all}} {
   set outside [at_mean_arrival core_clk]
   set_input_delay {*}$outside -max 480 $core_inputs
-  set_input_delay {*}$outside -min 0 $core_inputs
+  # every one of these inputs leaves a register of the top, whose clock-to-output delay alone is 34 ps at FF
+  set_input_delay {*}$outside -min 25 $core_inputs
   set_output_delay {*}$outside -max 500 $line_outputs
   set_output_delay {*}$outside -min 0 $line_outputs
   set_output_delay {*}$outside -max 400 $cfg_outputs

@@ -1,4 +1,9 @@
-# mean clock arrival at the partition's receive registers, in ps, for the top's link-port virtual clocks
-# the partition has no clock tree yet, so its clocks are ideal and the arrival is zero
-set rx_arrival(full) 0.0
-set rx_arrival(half) 0.0
+# Mean arrival of the partition's receive clocks at its receive registers, in ps, from the clock pin, at each
+# corner. Written by scripts/write_clock_arrival.py from the partition's timing-view runs (commit 8402f6e);
+# make clock-arrival writes it again.
+set rx_arrival(full,slow) 202.4
+set rx_arrival(full,typical) 148.5
+set rx_arrival(full,fast) 118.3
+set rx_arrival(half,slow) 205.2
+set rx_arrival(half,typical) 150.4
+set rx_arrival(half,fast) 119.8

@@ -28,13 +28,24 @@ set_clock_uncertainty -setup 37.5 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 
 # receive clocks of the four ports, and the clocks of their receive registers as seen from the link pins
+# The receive registers' arrival is that of the corner timed. The layout flow times both corners in one session,
+# so it takes the slow corner's arrival for setup and the fast corner's for hold.
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set setup_corner $::env(SIGNOFF_ROLE)
+  set hold_corner $::env(SIGNOFF_ROLE)
+} else {
+  set setup_corner slow
+  set hold_corner fast
+}
 for {set port 0} {$port < 4} {incr port} {
   create_clock -name lnk${port}_clk_full -period $full_period [get_ports lnk${port}_clk_full]
   create_clock -name lnk${port}_clk_half -period $half_period [get_ports lnk${port}_clk_half]
   create_clock -name lnk${port}_clk_full_io -period $full_period
   create_clock -name lnk${port}_clk_half_io -period $half_period
-  set_clock_latency -source $rx_arrival(full) [get_clocks lnk${port}_clk_full_io]
-  set_clock_latency -source $rx_arrival(half) [get_clocks lnk${port}_clk_half_io]
+  set_clock_latency -source -max $rx_arrival(full,$setup_corner) [get_clocks lnk${port}_clk_full_io]
+  set_clock_latency -source -min $rx_arrival(full,$hold_corner) [get_clocks lnk${port}_clk_full_io]
+  set_clock_latency -source -max $rx_arrival(half,$setup_corner) [get_clocks lnk${port}_clk_half_io]
+  set_clock_latency -source -min $rx_arrival(half,$hold_corner) [get_clocks lnk${port}_clk_half_io]
   set_clock_uncertainty -setup 24 [get_clocks [list lnk${port}_clk_full lnk${port}_clk_full_io]]
   set_clock_uncertainty -hold 8 [get_clocks [list lnk${port}_clk_full lnk${port}_clk_full_io]]
   set_clock_uncertainty -setup 48 [get_clocks [list lnk${port}_clk_half lnk${port}_clk_half_io]]

@@ -336,7 +336,11 @@ The partition's own port budgets follow from the top's. The link inputs and cred
 40 ps for the top's wiring (400 and 360 ps at full rate, 760 and 680 ps at half rate). The line outputs leave 500 ps
 outside the partition, for the top's wire, select and queue. The grant, slot and configuration inputs arrive up to
 480 ps after the clock, since the grant's OR and the configuration registers sit across the top, and each is
-registered at once inside the partition. The configuration outputs leave 400 ps outside.
+registered at once inside the partition. They arrive no earlier than 25 ps after the clock, because each leaves a
+register of the top and a scan flop's clock-to-output delay alone is 34 ps at FF. Without that floor, the capture
+registers of these inputs, whose clock at FF comes up to 33 ps after the partition's mean arrival while at SS it
+comes before it, left a hold window that no buffer could fill without breaking setup (run P4). The configuration
+outputs leave 400 ps outside.
 
 The launch and capture clock paths of a path between the levels are each 640 ps long and share only the port and the
 first trunk stage, about 90 ps, so about 1,100 ps of clock path are not common. The time left to a path's nominal

@@ -264,9 +264,10 @@ def place_macro_lines(slots):
             "if {[llength $instances] != [llength $places]} {",
             f"  error \"[llength $instances] instances of {master} for [llength $places] places\"",
             "}",
+            "# each macro moves by less than a track pitch, so that its pins lie on the routing tracks",
             "foreach name [lsort -dictionary $instances] place $places {",
             "  lassign $place x y orientation",
-            "  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact",
+            "  place_macro -macro_name $name -location [list $x $y] -orientation $orientation",
             "}",
             "",
         ]
@@ -662,8 +663,10 @@ def top_level(args, lefs, site, tracks, ports, masters, instances):
         return "{%s}" % " ".join(str(round(value, 3)) for value in box)
     for name, prefix, boxes, _ in regions:
         lines.append(f"fence_unit {name} {prefix} {{{' '.join(box_words(box) for box in boxes)}}}")
+    # Only the queues are fenced. Each channel's select is left to the placer, because fenced selects pushed every
+    # repair buffer into the narrow gaps between them, which then overflowed in global routing (run T3).
     for name, prefix, select_box, queue_box in channels:
-        lines.append(f"fence_channel {name} {prefix} {box_words(select_box)} {box_words(queue_box)}")
+        lines.append(f"fence_unit {name}_queue {prefix}g_slice {box_words(queue_box)}")
     lines.append("")
 
     standard, scan_extra, _ = cell_areas(masters, lefs)

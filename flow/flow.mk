@@ -21,7 +21,7 @@ rsl_port_MACRO_LIBS := $(call macro_libs,$(rsl_port_MEMORIES))
 rsl_port_IMAGE_WIDTH := 600
 
 # The partition's abstract for the top: its LEF and a timing view a corner, each written in a session of its
-# own from the placed database, with ideal clocks. The views' constraints drop the input drivers, which the
+# own from the finished database and its extracted wires. The views' constraints drop the input drivers, which the
 # timing model would otherwise count into every arc.
 VIEWS := $(BUILD)/rsl_port/views
 VIEW_CORNERS := slow:SS fast:FF typical:TT
@@ -41,8 +41,10 @@ rsl_top_OUTLINE_INPUTS := flow/rsl_port/pin_order.txt
 rsl_top_OUTLINE_ARGS := --partition-pins flow/rsl_port/pin_order.txt
 rsl_top_CHECK_ARGS := --partition rsl_port --partition-pins flow/rsl_port/pin_order.txt
 
-# the hook scripts that a level's configuration names
-config_hooks = $(shell sed -n 's|.*$$(FLOW_DIR)/\([^ ]*\).*|flow/\1|p' flow/$(1)/config.mk)
+# the hook scripts that a level's configuration names, and those of the stages from the clock tree on
+hook_files = $(shell sed -n 's|.*$$(FLOW_DIR)/\([^ ]*\).*|flow/\1|p' $(1))
+config_hooks = $(call hook_files,flow/$(1)/config.mk)
+BACKEND_CONFIG := flow/common/backend.mk $(call hook_files,flow/common/backend.mk)
 
 # $(call check_floorplan,level,def)
 check_floorplan = python3 scripts/check_floorplan.py --def $(2) --config flow/$(1)/config.mk \
@@ -71,9 +73,14 @@ $(1)_FLOORPLAN_ARGS = --top $(1) --netlist $$($(1)_NETLIST) $$(foreach lef,$$(LE
 	--tracks $$(TRACKS) --outline flow/$(1)/outline.mk --pin-order flow/$(1)/pin_order.txt $$($(1)_OUTLINE_ARGS)
 
 .PHONY: synth-$(1) outline-$(1) floorplan-$(1) place-$(1) placed-def-$(1) check-floorplan-$(1) report-place-$(1) image-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
 synth-$(1): $$($(1)_NETLIST)
 floorplan-$(1): $$($(1)_BUILD)/floorplan.done
 place-$(1): $$($(1)_BUILD)/place.done
+cts-$(1): $$($(1)_BUILD)/cts.done
+grt-$(1): $$($(1)_BUILD)/grt.done
+route-$(1): $$($(1)_BUILD)/route.done
+final-$(1): $$($(1)_BUILD)/final.done
 placed-def-$(1): $$($(1)_BUILD)/placed.def
 
 $$($(1)_BUILD)/synth.inputs: FORCE $$($(1)_VIEWS)
@@ -108,6 +115,31 @@ $$($(1)_BUILD)/place.done: $$($(1)_BUILD)/floorplan.done $$($(1)_BUILD)/place.in
 	$$(call orfs,$(1),$$($(1)_ORFS),$$($(1)_NETLIST),do-place,$$($(1)_ORFS_VARIABLES))
 	touch $$@
 
+# Clock tree, global route, detailed route and the finished layout, each from the database of the stage before.
+# Global route is where a change is judged; detailed routing follows only from a clean global route.
+$$($(1)_BUILD)/backend.inputs: FORCE
+	$$(call stamp,$$(BACKEND_CONFIG) $$(firstword $$($(1)_SDC)),)
+
+$$($(1)_BUILD)/cts.done: $$($(1)_BUILD)/place.done $$($(1)_BUILD)/backend.inputs
+	$$(call orfs,$(1),$$($(1)_ORFS),$$($(1)_NETLIST),do-cts,$$($(1)_ORFS_VARIABLES))
+	touch $$@
+
+$$($(1)_BUILD)/grt.done: $$($(1)_BUILD)/cts.done
+	$$(call orfs,$(1),$$($(1)_ORFS),$$($(1)_NETLIST),do-grt,$$($(1)_ORFS_VARIABLES))
+	touch $$@
+
+$$($(1)_BUILD)/route.done: $$($(1)_BUILD)/grt.done
+	$$(call orfs,$(1),$$($(1)_ORFS),$$($(1)_NETLIST),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$$($(1)_ORFS_VARIABLES))
+	touch $$@
+
+$$($(1)_BUILD)/final.done: $$($(1)_BUILD)/route.done
+	$$(call orfs,$(1),$$($(1)_ORFS),$$($(1)_NETLIST),do-finish do-gds,$$($(1)_ORFS_VARIABLES))
+	mkdir -p $$($(1)_BUILD)/final
+	$$(foreach kind,def gds v spef sdc,cp $$($(1)_RESULTS)/6_final.$$(kind) $$($(1)_BUILD)/final/$(1).$$(kind) &&) true
+	touch $$@
+
+$$($(1)_BUILD)/final/$(1).v $$($(1)_BUILD)/final/$(1).def: $$($(1)_BUILD)/final.done
+
 $$($(1)_BUILD)/placed.def: $$($(1)_BUILD)/place.done
 	DATABASE=$$(abspath $$($(1)_RESULTS)/3_place.odb) DEF=$$(abspath $$@) $$(LAYOUT_SHELL) flow/common/write_def.tcl
 
@@ -123,9 +155,11 @@ $$($(1)_BUILD)/place_timing.txt: $$($(1)_BUILD)/place.done flow/common/report_ti
 	mv $$@.new $$@
 
 # the gate's report on the level's last stage, for scripts/flow_gate.py
-$$($(1)_BUILD)/gate.log: $$($(1)_BUILD)/place.done flow/common/gate_report.tcl
+$$($(1)_BUILD)/gate.log: $$($(1)_BUILD)/final.done flow/common/gate_report.tcl
 	$$(call orfs,$(1),$$($(1)_ORFS),$$($(1)_NETLIST),run,$$($(1)_ORFS_VARIABLES) \
-		RUN_SCRIPT=$$(abspath flow/common/gate_report.tcl) REPORT_STAGE=3_place) > $$@.new
+		RUN_SCRIPT=$$(abspath flow/common/gate_report.tcl) REPORT_STAGE=6_final \
+		REPORT_SPEF=$$(abspath $$($(1)_RESULTS)/6_final.spef) \
+		REPORT_DRC=$$(abspath $$($(1)_ORFS)/reports/asap7/$(1)/base/5_route_drc.rpt)) > $$@.new
 	mv $$@.new $$@
 
 # a picture of the placed level, cut to 32 colours to stay small
@@ -150,17 +184,27 @@ views-rsl_port: $(VIEWS)/views.done
 $(VIEWS)/views.inputs: FORCE
 	$(call stamp,$(rsl_port_SDC) flow/common/abstract.tcl,$(VIEW_CORNERS))
 
-$(VIEWS)/views.done: $(rsl_port_BUILD)/place.done $(VIEWS)/views.inputs
+$(VIEWS)/views.done: $(rsl_port_BUILD)/final.done $(VIEWS)/views.inputs
 	grep -v set_driving_cell $(rsl_port_SDC) > $(VIEWS)/rsl_port.sdc
 	$(foreach corner,$(VIEW_CORNERS),\
 		VIEW_LIBS="$(call corner_libs,$(lastword $(subst :, ,$(corner)))) $(rsl_port_MACRO_LIBS)" \
-		DATABASE=$(abspath $(rsl_port_RESULTS)/3_place.odb) VIEW_SDC=$(abspath $(VIEWS)/rsl_port.sdc) \
-		VIEW_CELL=rsl_port VIEW_LIB=$(abspath $(VIEWS))/rsl_port_$(firstword $(subst :, ,$(corner))).lib \
+		DATABASE=$(abspath $(rsl_port_RESULTS)/6_final.odb) VIEW_SPEF=$(abspath $(rsl_port_RESULTS)/6_final.spef) \
+		VIEW_SDC=$(abspath $(VIEWS)/rsl_port.sdc) VIEW_CELL=rsl_port \
+		VIEW_LIB=$(abspath $(VIEWS))/rsl_port_$(firstword $(subst :, ,$(corner))).lib \
+		VIEW_ARRIVAL=$(abspath $(VIEWS))/arrival_$(firstword $(subst :, ,$(corner))).txt \
 		VIEW_LEF=$(if $(filter slow:%,$(corner)),$(abspath $(VIEWS))/rsl_port.lef) PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(LAYOUT_SHELL) flow/common/abstract.tcl > $(VIEWS)/$(firstword $(subst :, ,$(corner))).log 2>&1 &&) true
+	cp $(rsl_port_BUILD)/final/rsl_port.gds $(VIEWS)/rsl_port.gds
 	touch $@
 
-$(VIEWS)/rsl_port.lef $(VIEWS)/rsl_port_slow.lib $(VIEWS)/rsl_port_fast.lib: $(VIEWS)/views.done
+# The top's link-port clocks take the receive clocks' mean arrival in the partition from a committed file, which
+# this target writes again from the partition's views.
+.PHONY: clock-arrival
+clock-arrival: $(VIEWS)/views.done
+	python3 scripts/write_clock_arrival.py $(foreach corner,slow typical fast,--$(corner) $(VIEWS)/arrival_$(corner).txt) \
+		--source "commit $$(git rev-parse --short HEAD)" --out constraints/rsl_port_clock_arrival.tcl
+
+$(VIEWS)/rsl_port.lef $(VIEWS)/rsl_port_slow.lib $(VIEWS)/rsl_port_fast.lib $(VIEWS)/rsl_port.gds: $(VIEWS)/views.done
 
 # The checker must catch, at the partition, a misplaced macro, a pin on the wrong side or layer, a cell in a
 # keep-out and a plain register, and at the top a partition out of its row or turned, a row beside the partitions,

@@ -95,6 +95,11 @@ def read_level(level, path):
             fail("routing", "report", "no count of unrouted nets")
         elif int(match.group(1)):
             fail("routing", "unrouted", f"{match.group(1)} nets without wires")
+        drc = next((re.match(r"gate: drc (\d+)", line) for line in lines if line.startswith("gate: drc")), None)
+        if drc is None:
+            fail("routing", "report", "no count of the router's DRC violations")
+        elif int(drc.group(1)):
+            excusable.append((f"flow.{level}.drc", f"{drc.group(1)} violations left by the router"))
     else:
         notes.append(f"{level}: stage {stage} has no routing to judge")
 

@@ -1,8 +1,34 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
-estimate_parasitics -placement
 set block [ord::get_db_block]
 puts "gate: stage $::env(REPORT_STAGE)"
+
+# extracted wires once routed, estimates before; propagated clocks once the tree stands
+if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
+  read_spef $::env(REPORT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+if {[string index $::env(REPORT_STAGE) 0] >= 4} {
+  set_propagated_clock [all_clocks]
+}
+
+# signal nets with two or more pins and no wire
+if {[string index $::env(REPORT_STAGE) 0] >= 5} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      incr unrouted
+      if {$unrouted <= 10} {
+        puts "gate: unrouted net [$net getName]"
+      }
+    }
+  }
+  puts "gate: unrouted $unrouted"
+}
 
 # endpoints with no check; a bound by set_max_delay alone counts as one
 with_output_to_variable unchecked {check_setup -unconstrained_endpoints -verbose}
@@ -119,4 +145,12 @@ foreach mode {all full half shift} {
   puts "gate: constraints $mode begin"
   read_sdc $::env(LEVEL_SDC)
   puts "gate: constraints $mode end"
+}
+
+# violations that the detailed router left
+if {[info exists ::env(REPORT_DRC)] && [file exists $::env(REPORT_DRC)]} {
+  set report [open $::env(REPORT_DRC)]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  puts "gate: drc $violations"
 }

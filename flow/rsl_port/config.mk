@@ -41,7 +41,9 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 
 # timing repair
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+include $(FLOW_DIR)/common/backend.mk

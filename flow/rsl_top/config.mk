@@ -4,7 +4,7 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(RTL_FILES)
 export SDC_FILE = $(LEVEL_SDC)
 
-# libraries, with the partition's abstract from its placed database
+# libraries, with the partition's abstract from its finished database
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -14,6 +14,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(BLOCK_
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(BLOCK_VIEWS)/rsl_port_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(BLOCK_VIEWS)/rsl_port_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(BLOCK_VIEWS)/rsl_port.gds
 
 # Registers stay RVT scan flops of the rising edge, which repair may size. The platform sets its own list after
 # this file is read, so only override keeps this one.
@@ -39,9 +40,15 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 
 # timing repair
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+include $(FLOW_DIR)/common/backend.mk
+
+# The top's tree is balanced to the partitions' inner insertion, and its skew is bounded, since every port path of
+# the top counts from the registers' mean arrival.
+export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -max_skew 40

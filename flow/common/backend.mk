@@ -1,0 +1,10 @@
+# clock tree
+# Clock buffers are LVT, and the tree is estimated on M5, where its wires run.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/cts_post.tcl
+export MIN_CLK_ROUTING_LAYER = M5
+
+# routing
+export OR_SEED = 7
