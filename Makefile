@@ -8,7 +8,7 @@ include scripts/checks.mk
 .PHONY: test pytest unit function early check-floorplan own-checks check-mux-enables model model-broken
 
 # the checks that run on every landing
-test: pytest unit function xcheck-rtl flow-ci early check-floorplan own-checks
+test: pytest unit function xcheck-rtl flow-ci check-netlists early check-floorplan own-checks
 
 pytest:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -36,7 +36,8 @@ early-%: placed-def-%
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-faults
 
 # targets that the sign-off command does not measure, on each level's placed design
-own-checks: $(addprefix check-vt-,$(LEVELS)) $(addprefix check-channels-,$(LEVELS)) check-faults check-mux-enables
+own-checks: $(addprefix check-vt-,$(LEVELS)) $(addprefix check-channels-,$(LEVELS)) $(addprefix check-scan-,$(LEVELS)) \
+	$(addprefix scan-shift-,$(LEVELS)) scan-shift-faults check-faults check-mux-enables
 
 # both modes time the enables of the receive clock multiplexer's gates; the held-enable constraints must fail
 MUX_CHECK = DEF=$(BUILD)/rsl_port/placed.def SDC=$(1) MODE=$(2) openroad -no_init -exit scripts/check_mux_enables.tcl

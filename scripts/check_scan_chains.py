@@ -5,6 +5,8 @@ import sys
 from pathlib import Path
 
 CHAIN_LIMIT = 700
+# the first stage of rsl_sync2 and rsl_rst_sync, which no chain may end on
+FIRST_STAGE = r"(.*\.)?stage1(\[\d+\])?(\$\S*)?"
 SCAN_FLOP = re.compile(r"^SDF[HL]\w*_ASAP7_75t_\w+$")
 KIT_CELL = re.compile(r"^\w+_ASAP7_75t_\w+$")
 # cells that pass a scan or clock signal on unchanged, with their input and output pin
@@ -27,6 +29,7 @@ class Design:
         self.pins = {}
         self.loads = {}
         self.ports = {}
+        self.drivers = {}
 
     def connect(self, instance, pin, net):
         self.pins[(instance, pin)] = net
@@ -362,12 +365,14 @@ def trace(design, index, owner):
 
 
 def driver(design, net):
-    for instance, pin in design.loads.get(net, []):
-        if instance == PORT and design.ports.get(pin) == "input":
-            return instance, pin
-        if instance != PORT and KIT_CELL.match(design.masters.get(instance, "")) and pin in OUTPUT_PINS:
-            return instance, pin
-    return None
+    if net not in design.drivers:
+        design.drivers[net] = None
+        for instance, pin in design.loads.get(net, []):
+            if instance == PORT and design.ports.get(pin) == "input" or \
+                    instance != PORT and KIT_CELL.match(design.masters.get(instance, "")) and pin in OUTPUT_PINS:
+                design.drivers[net] = (instance, pin)
+                break
+    return design.drivers[net]
 
 
 def clock_domain(design, flop, clocks, registers):
@@ -464,11 +469,26 @@ def check(args):
     for domain in sorted({domain for domain in domain_of.values() if domain}):
         print(f"FIGURE flops_{domain} {sum(1 for value in domain_of.values() if value == domain)}")
     mixed = []
+    chains_of = {}
+    longest_of = {}
     for index, chain in sorted(chains.items()):
         domains = {domain_of[flop] for flop in chain if domain_of[flop]}
         if len(domains) > 1:
             mixed.append(f"chain {index} holds {' and '.join(sorted(domains))}")
+        elif domains:
+            domain = domains.pop()
+            chains_of[domain] = chains_of.get(domain, 0) + 1
+            longest_of[domain] = max(longest_of.get(domain, 0), len(chain))
+    for domain in sorted(chains_of):
+        print(f"FIGURE chains_{domain} {chains_of[domain]}")
+        print(f"FIGURE longest_chain_{domain} {longest_of[domain]}")
     print(f"FIGURE mixed_domain_chains {len(mixed)}")
+    own = sum(1 for chain in chains.values() if chain)
+    print(f"FIGURE chains_with_flops {own}")
+    first_stage = re.compile(args.first_stage)
+    synchronizer_ends = [f"chain {index} ends on {chain[-1]}" for index, chain in sorted(chains.items())
+                         if chain and first_stage.fullmatch(chain[-1])]
+    print(f"FIGURE chains_ending_on_first_stage {len(synchronizer_ends)}")
     print(f"FIGURE flops_without_domain {len(unknown)}")
     disabled = [flop for flop in flops if not scan_enabled(design, flop)]
     print(f"FIGURE flops_without_scan_en {len(disabled)}")
@@ -482,6 +502,10 @@ def check(args):
         faults.append(f"longest chain {longest} flops, limit {args.limit}")
     if mixed:
         faults.append(f"chains across clock domains {len(mixed)} ({mixed[0]})")
+    if args.chains is not None and own != args.chains:
+        faults.append(f"chains with flops {own}, expected {args.chains}")
+    if synchronizer_ends:
+        faults.append(f"chains ending on a synchronizer's first stage {len(synchronizer_ends)} ({synchronizer_ends[0]})")
     if unknown:
         faults.append(f"scan flops in no given clock domain {len(unknown)} ({unknown[0]})")
     if disabled:
@@ -500,6 +524,8 @@ def main():
                         help="NET_OR_DRIVER=DOMAIN, a clock net or the instance that drives it")
     parser.add_argument("--register", action="append", default=[], help="FLOP_NAME=DOMAIN")
     parser.add_argument("--limit", type=int, default=CHAIN_LIMIT)
+    parser.add_argument("--chains", type=int, help="number of chains that hold this level's own flops")
+    parser.add_argument("--first-stage", default=FIRST_STAGE, help="names of synchronizer first stages")
     args = parser.parse_args()
     try:
         check(args)

@@ -4,6 +4,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECKS := $(BUILD)/checks
 CASES := tests/cases/checks
 
+# scan chains of each level's own registers, fixed in the RTL
+TOP_SCAN_CHAINS := 32
+PORT_SCAN_CHAINS := 24
+
 include tools/sim.mk
 
 # the placed DEF of a level, which the command line may replace (rsl_top_CHECK_DEF=...)
@@ -28,8 +32,28 @@ check-channels-%:
 rsl_port_SCAN_DOMAINS := u_core_test\.u_mux=core u_rx_clk\.u_test\.u_mux=receive
 rsl_top_SCAN_DOMAINS := u_core_clk_mux\.u_mux=core u_fab_clk_mux\.u_mux=fabric
 
+rsl_port_OWN_CHAINS := $(PORT_SCAN_CHAINS)
+rsl_top_OWN_CHAINS := $(TOP_SCAN_CHAINS)
+
+# scan chains of the routed design
+check-scan-rsl_port: $(BUILD)/rsl_port/final/rsl_port.def
+check-scan-rsl_top: $(BUILD)/rsl_top/final/rsl_top.def
 check-scan-%:
-	@python3 scripts/check_scan_chains.py $(call check_def,$*) $(foreach domain,$($*_SCAN_DOMAINS),--clock '$(domain)')
+	@python3 scripts/check_scan_chains.py $(BUILD)/$*/final/$*.def --chains $($*_OWN_CHAINS) \
+		$(foreach domain,$($*_SCAN_DOMAINS),--clock '$(domain)')
+
+# The last netlist of each level, which the command line may replace (rsl_top_LAST_NETLIST=...), for the
+# equivalence and four-state checks: the routed one, or the placed one (build/LEVEL/placed.v) while working.
+rsl_port_LAST_NETLIST ?= $(BUILD)/rsl_port/final/rsl_port.v
+rsl_top_LAST_NETLIST ?= $(BUILD)/rsl_top/final/rsl_top.v
+rsl_port_EQUIV_NETLIST ?= $(rsl_port_LAST_NETLIST)
+rsl_top_EQUIV_NETLIST ?= $(rsl_top_LAST_NETLIST)
+rsl_port_XCHECK_NETLIST ?= $(rsl_port_LAST_NETLIST)
+rsl_top_XCHECK_NETLIST ?= $(rsl_top_LAST_NETLIST)
+
+$(BUILD)/%/placed.v: $(BUILD)/%/place.done
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $($*_RESULTS)/3_place.odb) $(abspath $@) > $(@D)/placed_netlist.tcl
+	$(LAYOUT_SHELL) $(@D)/placed_netlist.tcl > $(@D)/placed_netlist.log 2>&1
 
 # four-state reset check of the top
 XCHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
@@ -61,6 +85,10 @@ check-faults:
 		channels: widest channel 12.000 um between memory_low and memory_high)
 	@$(call expect_fail,scan,python3 scripts/check_scan_chains.py $(CASES)/scan_chains_mixed.v \
 		--clock core_clk=core --clock fab_clk=fabric,scan_chains: chains across clock domains 1 .chain 0 holds core and fabric)
+	@$(call expect_fail,scan_first_stage,python3 scripts/check_scan_chains.py $(CASES)/scan_chains_first_stage.v \
+		--clock core_clk=core --clock fab_clk=fabric,scan_chains: chains ending on a synchronizer.s first stage 1 )
+	@$(call expect_fail,scan_count,python3 scripts/check_scan_chains.py $(CASES)/scan_chains.v --chains 3 \
+		--clock core_clk=core --clock fab_clk=fabric,scan_chains: chains with flops 2. expected 3)
 	@python3 scripts/check_scan_chains.py $(CASES)/scan_chains.v --clock core_clk=core --clock fab_clk=fabric \
 		> $(FAULTS)/scan_good.txt; status=$$?; echo "scan_good: $$(tail -n 1 $(FAULTS)/scan_good.txt)"; exit $$status
 	@if diff rtl/$(XCHECK_FAULT) $(CASES)/$(XCHECK_FAULT) | grep -q '^>'; then \
@@ -68,3 +96,43 @@ check-faults:
 	@$(call expect_fail,xcheck,$(call xcheck,xcheck_fault,$(subst rtl/$(XCHECK_FAULT),$(CASES)/$(XCHECK_FAULT),$(XCHECK_RTL))),\
 		xcheck: .* first lnk[0-3]_credit at )
 	@echo "each check failed on its bad input"
+
+# The netlists run with the kit's cell models, and the LVT and SLVT cells with copies of the RVT models under
+# their names. These copies also stand for the cells that the RTL instantiates, in place of the RTL's own cell
+# models. The partition's netlist runs inside the top's RTL, and the top's netlist holds four copies of it.
+KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+KIT_RVT_MODELS := $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v)
+CELL_MODELS := $(CHECKS)/cell_models
+CELL_MODEL_COPIES := $(foreach vt,L SL,$(patsubst $(KIT_MODELS)/%,$(CELL_MODELS)/%,$(subst _RVT_,_$(vt)VT_,$(KIT_RVT_MODELS))))
+NETLIST_MODELS = $(wildcard rtl/models/*.sv) $(KIT_RVT_MODELS) $(KIT_MODELS)/empty.v $(CELL_MODEL_COPIES)
+
+$(CELL_MODEL_COPIES) &: scripts/xcheck/cell_models.py $(KIT_RVT_MODELS)
+	python3 scripts/xcheck/cell_models.py --kit $(KIT_MODELS) --vt L --vt SL --out $(CELL_MODELS) > $(CELL_MODELS).log
+
+xcheck_netlist = $(call xcheck,$(1),$(2),$(SIM_NETLIST_OPTIONS))
+xcheck_port_sources = $(filter-out rtl/rsl_port.sv,$(rsl_top_RTL)) $(1) $(NETLIST_MODELS)
+xcheck_top_sources = rtl/rsl_pkg.sv $(1) $(2) $(NETLIST_MODELS)
+
+.PHONY: xcheck-netlists xcheck-rsl_port xcheck-rsl_top xcheck-fault-netlist check-netlists
+xcheck-netlists: xcheck-rsl_port xcheck-rsl_top
+
+xcheck-rsl_port: $(rsl_port_XCHECK_NETLIST) $(CELL_MODEL_COPIES)
+	@$(call xcheck_netlist,xcheck_rsl_port,$(call xcheck_port_sources,$(rsl_port_XCHECK_NETLIST)))
+
+xcheck-rsl_top: $(rsl_top_XCHECK_NETLIST) $(rsl_port_XCHECK_NETLIST) $(CELL_MODEL_COPIES)
+	@$(call xcheck_netlist,xcheck_rsl_top,$(call xcheck_top_sources,$(rsl_top_XCHECK_NETLIST),$(rsl_port_XCHECK_NETLIST)))
+
+# The partition's netlist with the data input of its configuration acknowledgment register cut. Only the
+# partitions' pins show the unknown, because the bench issues no configuration access.
+XCHECK_NETLIST_FAULT := $(FAULTS)/rsl_port_floating.v
+
+xcheck-fault-netlist: $(rsl_port_XCHECK_NETLIST) $(CELL_MODEL_COPIES)
+	@mkdir -p $(FAULTS)
+	python3 tests/cases/checks/netlist_fault.py float $(rsl_port_XCHECK_NETLIST) cfg_done $(XCHECK_NETLIST_FAULT)
+	@$(call expect_fail,xcheck_netlist,$(call xcheck_netlist,xcheck_netlist_fault,$(call xcheck_port_sources,$(XCHECK_NETLIST_FAULT))),\
+		xcheck: .* first u_port[0-3].cfg_done at )
+
+# equivalence and four-state checks of the last netlists, each also on its bad input
+check-netlists: equiv xcheck-netlists equiv-fault xcheck-fault-netlist
+
+include tools/equiv.mk

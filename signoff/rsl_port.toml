@@ -1,10 +1,14 @@
 include = "signoff/rsl_port.limits.toml"
 design = "designs/rsl_port.json"
 
+# the build folder, which a run on a saved copy of the results may replace
+[vars]
+build = "build"
+
 [files]
-synth = "build/rsl_port/synth/rsl_port.v"
-def = "build/rsl_port/final/rsl_port.def"
-gds = "build/rsl_port/final/rsl_port.gds"
+synth = "$build/rsl_port/synth/rsl_port.v"
+def = "$build/rsl_port/final/rsl_port.def"
+gds = "$build/rsl_port/final/rsl_port.gds"
 
 [[mode]]
 name = "full"
@@ -55,7 +59,7 @@ output_ns = [0.0, 0.50]
 [[timing.port]]
 name = ["ln_grant", "ln_slot*", "cfg_valid", "cfg_write", "cfg_drop", "cfg_index*", "cfg_wdata*"]
 modes = ["full", "half"]
-input_ns = [0.0, 0.48]
+input_ns = [0.025, 0.48]
 
 [[timing.port]]
 name = ["cfg_done", "cfg_rdata*"]
@@ -86,3 +90,11 @@ output_ns = [0.0, 3.0]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.sv"]
+
+# scan, stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps the registers for scan flops and stitches their chains from scan_in to scan_out, which the RTL ties off"
+

@@ -268,6 +268,32 @@ module rsl_xcheck_tb;
     end
   end
 
+  // Partition outputs are read at the partitions' pins, so that a partition's netlist is checked inside the top's
+  // RTL as well. Data only while offered.
+  task automatic expect_partition_known(int port, logic req_valid, logic [2:0] req_bank, logic line_valid,
+                                        logic [LINE_ADDR_BITS-1:0] addr, logic [GROUP_BITS-1:0] group,
+                                        logic [FLIT_BITS-1:0] data, logic [LINE_BYTES-1:0] be,
+                                        logic [PIECE_BITS-1:0] pieces, logic done, logic [63:0] rdata);
+    string name = $sformatf("u_port%0d", port);
+
+    expect_known({name, ".ln_req_valid"}, req_valid, 1'b1);
+    if (req_valid !== 1'b0) begin
+      expect_known({name, ".ln_req_bank"}, req_bank, 1'b0);
+    end
+    expect_known({name, ".ln_valid"}, line_valid, 1'b1);
+    if (line_valid !== 1'b0) begin
+      expect_known({name, ".ln_addr"}, addr, 1'b0);
+      expect_known({name, ".ln_group"}, group, 1'b0);
+      expect_known({name, ".ln_data"}, data, 1'b0);
+      expect_known({name, ".ln_be"}, be, 1'b0);
+      expect_known({name, ".ln_pieces"}, pieces, 1'b0);
+    end
+    expect_known({name, ".cfg_done"}, done, 1'b1);
+    if (done !== 1'b0) begin
+      expect_known({name, ".cfg_rdata"}, rdata, 1'b0);
+    end
+  endtask
+
   // core outputs, data only while offered
   int core_edges;
 
@@ -287,6 +313,23 @@ module rsl_xcheck_tb;
       if (ntf_valid !== 1'b0) begin
         expect_known("ntf_group", ntf_group, 1'b0);
       end
+
+      expect_partition_known(0, u_dut.u_port0.ln_req_valid, u_dut.u_port0.ln_req_bank, u_dut.u_port0.ln_valid,
+                             u_dut.u_port0.ln_addr, u_dut.u_port0.ln_group, u_dut.u_port0.ln_data,
+                             u_dut.u_port0.ln_be, u_dut.u_port0.ln_pieces, u_dut.u_port0.cfg_done,
+                             u_dut.u_port0.cfg_rdata);
+      expect_partition_known(1, u_dut.u_port1.ln_req_valid, u_dut.u_port1.ln_req_bank, u_dut.u_port1.ln_valid,
+                             u_dut.u_port1.ln_addr, u_dut.u_port1.ln_group, u_dut.u_port1.ln_data,
+                             u_dut.u_port1.ln_be, u_dut.u_port1.ln_pieces, u_dut.u_port1.cfg_done,
+                             u_dut.u_port1.cfg_rdata);
+      expect_partition_known(2, u_dut.u_port2.ln_req_valid, u_dut.u_port2.ln_req_bank, u_dut.u_port2.ln_valid,
+                             u_dut.u_port2.ln_addr, u_dut.u_port2.ln_group, u_dut.u_port2.ln_data,
+                             u_dut.u_port2.ln_be, u_dut.u_port2.ln_pieces, u_dut.u_port2.cfg_done,
+                             u_dut.u_port2.cfg_rdata);
+      expect_partition_known(3, u_dut.u_port3.ln_req_valid, u_dut.u_port3.ln_req_bank, u_dut.u_port3.ln_valid,
+                             u_dut.u_port3.ln_addr, u_dut.u_port3.ln_group, u_dut.u_port3.ln_data,
+                             u_dut.u_port3.ln_be, u_dut.u_port3.ln_pieces, u_dut.u_port3.cfg_done,
+                             u_dut.u_port3.cfg_rdata);
     end
   end
 
