@@ -19,13 +19,13 @@ unit:
 	$(MAKE) -C tests/unit/wcb all
 	$(MAKE) -C tests/unit/top all
 
-# sources, testbench, mutants and lock at each level; the partition is tested where it stands, by the top's testbench
+# sources, testbench, coverage, mutants and lock at each level; the partition is tested where it stands, by the top's testbench
 SIGNOFF_JOBS ?= 8
 
 function: $(addprefix function-,$(LEVELS))
 
 function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.function
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.function
 
 # constraints and taps on each level's placed design
 early: $(addprefix early-,$(LEVELS))

@@ -98,3 +98,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the registers for scan flops and stitches their chains from scan_in to scan_out, which the RTL ties off"
 
+# unreachable code
+[[coverage.exclude]]
+module = "rsl_wcb"
+text = ["if (stall && !(|releasable)) begin"]
+reason = "Every allocation made while fewer than three entries are free also closes the oldest open entry. Every older entry of its line is closed already, and closed entries stay held until their grant, so whenever no entry is free some line has a closed entry at its head. The releasable set is therefore never empty while a piece waits, and the branch serves only a reserve of zero entries."

@@ -58,3 +58,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the registers for scan flops and stitches their chains from scan_in to scan_out, which the RTL ties off"
 
+# unreachable code
+[[coverage.exclude]]
+module = "rsl_ahb"
+text = ["hrdata <= ack_error ? '0 : ack_rdata;", "if (ack_error) begin"]
+reason = "The core side answers with an error only for an unmapped address or while core_ready is low. The fabric side refuses an unmapped address itself with the same decode, and in its wait phase it tests the synchronized core_ready before the acknowledgment. After a core reset core_ready stays low for 300 core cycles, so the request has always been withdrawn before such an error could return."
+
+[[coverage.exclude]]
+module = "rsl_cfg_bus"
+text = ["if (!core_ready || !(segment || group || drop)) begin"]
+reason = "The fabric side refuses an unmapped address with the same decode and refuses every access while the synchronized core_ready is low. A request in flight when the core reset is asserted is withdrawn within four fabric cycles, which is before the core side leaves a reset of the shortest legal length (four half-rate link cycles). Only a shorter core reset reaches this branch."
+
+[[coverage.exclude]]
+module = "rsl_wcb"
+text = ["if (stall && !(|releasable)) begin"]
+reason = "Every allocation made while fewer than three entries are free also closes the oldest open entry. Every older entry of its line is closed already, and closed entries stay held until their grant, so whenever no entry is free some line has a closed entry at its head. The releasable set is therefore never empty while a piece waits, and the branch serves only a reserve of zero entries."
