@@ -97,6 +97,17 @@ foreach launch $clock_names {
   }
 }
 
+# In shift mode the receive multiplexer's enable registers stay on the link clocks, ahead of the test multiplexer,
+# while the synchronizers that read them are on the scan clock.
+if {$mode eq "shift"} {
+  foreach link {lnk_clk_full lnk_clk_half} {
+    # asynchronous crossing, bounded to the link clock's period
+    set_max_delay -ignore_clock_latency -from [get_clocks $link] -to [get_clocks scan_clk] [get_property [get_clocks $link] period]
+    # asynchronous crossing, no hold relation between the clocks
+    set_false_path -hold -from [get_clocks $link] -to [get_clocks scan_clk]
+  }
+}
+
 # asynchronous inputs
 set async_inputs [get_ports {lnk_rst_n core_rst_n lnk_rate_half}]
 # resets and rate selects enter through synchronizers, which need only a bounded skew between their
@@ -151,7 +162,9 @@ if {$mode in {full half}} {
 if {$mode in {shift all}} {
   set outside [at_mean_arrival scan_clk]
   set_input_delay {*}$outside -max 3000 -add_delay [concat $scan_inputs $link_inputs $core_inputs]
-  set_input_delay {*}$outside -min 0 -add_delay [concat $scan_inputs $link_inputs $core_inputs]
+  set_input_delay {*}$outside -min 0 -add_delay [concat $scan_inputs $link_inputs]
+  # these inputs leave registers of the top, as in operation
+  set_input_delay {*}$outside -min 25 -add_delay $core_inputs
   set_output_delay {*}$outside -max 3000 -add_delay [concat $scan_outputs $link_outputs $line_outputs $cfg_outputs]
   set_output_delay {*}$outside -min 0 -add_delay [concat $scan_outputs $link_outputs $line_outputs $cfg_outputs]
 }

@@ -103,3 +103,42 @@ reason = "the layout swaps the registers for scan flops and stitches their chain
 module = "rsl_wcb"
 text = ["if (stall && !(|releasable)) begin"]
 reason = "Every allocation made while fewer than three entries are free also closes the oldest open entry. Every older entry of its line is closed already, and closed entries stay held until their grant, so whenever no entry is free some line has a closed entry at its head. The releasable set is therefore never empty while a piece waits, and the branch serves only a reserve of zero entries."
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lnk_rst_n"]
+to = ["u_core_rst.*", "u_rx_rst.*", "u_link_rst_core.*"]
+reason = "each domain's reset is released through a two-stage reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["lnk_rst_n"]
+to = ["u_rx_clk.u_gf.*"]
+reason = "the glitch-free multiplexer's control registers are cleared asynchronously by the raw link reset, so that both enables fall and no receive clock passes while the link is in reset; each restarts on its own input clock behind the multiplexer's two-stage select chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lnk_rate_half"]
+reason = "the link adapter's rate select is asynchronous and enters the receive domain through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.read_gray", "u_ingress.write_gray"]
+reason = "the ingress buffer's pointers cross in Gray code, one bit changing at a time, through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.core_ready"]
+reason = "the ingress buffer's ready flag changes only with the core reset, and enters the receive domain through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_capture.rate_select", "u_rx_clk.u_gf.en_full", "u_rx_clk.u_gf.en_half"]
+reason = "the glitch-free multiplexer's select and each input's enable cross to the other input clock, and the half-rate enable to the receive domain, through two-stage chains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.head_bits"]
+to = ["u_ingress.read_head"]
+reason = "the head flags of the ingress buffer are written on the receive clock and read on the core clock only at entries that the synchronized write pointer shows written, so they are stable when read"
