@@ -5,10 +5,10 @@ LEVELS := rsl_port rsl_top
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: test pytest unit function early check-floorplan own-checks check-mux-enables model model-broken
+.PHONY: test pytest unit function early check-floorplan own-checks check-mux-enables model model-broken signoff
 
 # the checks that run on every landing
-test: pytest unit function xcheck-rtl flow-ci check-netlists early check-floorplan own-checks
+test: pytest unit function xcheck-rtl flow-ci check-netlists early check-floorplan own-checks flat-timing clock-tree
 
 pytest:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -56,3 +56,12 @@ model:
 
 model-broken:
 	$(MAKE) -C model/murphi model-broken BUILD=$(abspath $(BUILD))
+
+# Every level from a clean checkout to GDS, the sign-off command's whole run at each level, the partition first,
+# and the project's own checks of what the command does not measure. Outside CI.
+signoff: $(addprefix final-,$(LEVELS)) views-rsl_port
+	status=0; \
+	$(SIGNOFF) run signoff/rsl_port.toml --out $(BUILD)/signoff/rsl_port || status=1; \
+	$(SIGNOFF) run signoff/rsl_top.toml --out $(BUILD)/signoff/rsl_top || status=1; \
+	$(MAKE) -k own-checks check-netlists flat-timing clock-tree idle-power hierarchy-faults || status=1; \
+	exit $$status

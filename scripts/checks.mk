@@ -135,4 +135,118 @@ xcheck-fault-netlist: $(rsl_port_XCHECK_NETLIST) $(CELL_MODEL_COPIES)
 # equivalence and four-state checks of the last netlists, each also on its bad input
 check-netlists: equiv xcheck-netlists equiv-fault xcheck-fault-netlist
 
+# Flat checks of the whole hierarchy: timing in every mode, the clock trees and idle power. They read each
+# level's final netlist and parasitics. With FLAT_STAGE=placed they read the placed databases instead, with
+# estimated parasitics and ideal clocks. Every input can be given on the command line, and the parasitics also
+# a corner each (rsl_top_FLAT_PARASITICS="slow:FILE fast:FILE").
+FLAT := $(BUILD)/flat
+FLAT_STAGE ?= final
+rsl_port_FLAT_RESULTS ?= $(BUILD)/rsl_port/orfs/results/asap7/rsl_port/base
+rsl_top_FLAT_RESULTS ?= $(BUILD)/rsl_top/orfs/results/asap7/rsl_top/base
+FLAT_VIEWS ?= $(BUILD)/rsl_port/views
+ifeq ($(FLAT_STAGE),placed)
+rsl_port_FLAT_NETLIST ?= $(FLAT)/rsl_port/placed.v
+rsl_port_FLAT_PARASITICS ?= $(FLAT)/rsl_port/placed.spef
+rsl_top_FLAT_NETLIST ?= $(FLAT)/rsl_top/placed.v
+rsl_top_FLAT_PARASITICS ?= $(FLAT)/rsl_top/placed.spef
+FLAT_TREE ?= 0
+FLAT_INPUTS := $(foreach level,rsl_port rsl_top,$(FLAT)/$(level)/placed.v $(FLAT)/$(level)/placed.spef)
+else
+rsl_port_FLAT_NETLIST ?= $(rsl_port_FLAT_RESULTS)/6_final.v
+rsl_port_FLAT_PARASITICS ?= $(rsl_port_FLAT_RESULTS)/6_final.spef
+rsl_top_FLAT_NETLIST ?= $(rsl_top_FLAT_RESULTS)/6_final.v
+rsl_top_FLAT_PARASITICS ?= $(rsl_top_FLAT_RESULTS)/6_final.spef
+FLAT_TREE ?= 1
+FLAT_INPUTS := $(BUILD)/rsl_port/final.done $(BUILD)/rsl_top/final.done
+endif
+PARTITION_COPIES := u_port0 u_port1 u_port2 u_port3
+FLAT_MACRO_LIBS = $(call macro_libs,$(rsl_port_MEMORIES) $(rsl_top_MEMORIES))
+
+# the partition's netlist in each copy, with the partition's own exceptions, or its timing view in their place
+FLAT_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) TOP=rsl_top PARTITION=rsl_port NETLISTS="$(rsl_top_FLAT_NETLIST) $(rsl_port_FLAT_NETLIST)" \
+	MACRO_LIBS="$(FLAT_MACRO_LIBS)" VIEWS= SDC=constraints/rsl_top.sdc EXCEPTIONS=scripts/flat_partitions.tcl \
+	PARASITICS="$(addprefix top:,$(rsl_top_FLAT_PARASITICS)) \
+		$(foreach copy,$(PARTITION_COPIES),$(addprefix $(copy):,$(rsl_port_FLAT_PARASITICS)))" TREE=$(FLAT_TREE)
+VIEW_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) TOP=rsl_top PARTITION=rsl_port NETLISTS="$(rsl_top_FLAT_NETLIST)" \
+	MACRO_LIBS="$(call macro_libs,$(rsl_top_MEMORIES))" SDC=constraints/rsl_top.sdc EXCEPTIONS= \
+	VIEWS="$(foreach corner,slow fast typical,$(corner):$(FLAT_VIEWS)/rsl_port_$(corner).lib)" \
+	PARASITICS="$(addprefix top:,$(rsl_top_FLAT_PARASITICS))" TREE=$(FLAT_TREE)
+
+# timing: setup at the slow corner, hold at both, in every mode
+FLAT_MODES := full half shift
+TIMING_CORNERS := slow:SS fast:FF
+
+# clock trees: insertion and skew limits in ps, from each clock's port to the registers at the slow corner
+CLOCK_MODES := full half
+CLOCK_CORNER := slow:SS
+CLOCK_LIMITS_full := core_clk:640:120 $(foreach port,0 1 2 3,lnk$(port)_clk_full:380:60)
+CLOCK_LIMITS_half := $(foreach port,0 1 2 3,lnk$(port)_clk_half:380:60)
+SINK_EXCLUDE := *u_rx_clk.*
+
+# idle power: the workload's windows of full load and of idle links, standard cells alone
+POWER := $(FLAT)/power
+POWER_CORNER ?= typical:TT
+POWER_BENCH := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+POWER_SOURCES := rtl/rsl_pkg.sv $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+	$(wildcard rtl/models/*.sv)
+POWER_TIMESCALE := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
+POWER_RUN := +test=workload
+POWER_SCOPE := $(POWER_BENCH).dut
+POWER_WINDOWS := full:full_start_ns:full_end_ns idle:full_end_ns:idle_end_ns
+IDLE_LIMIT := 0.15
+
+include tools/hierarchy.mk
+
+.PHONY: hierarchy-checks flat-timing clock-tree idle-power
+hierarchy-checks: flat-timing clock-tree idle-power hierarchy-faults
+
+flat-timing: flat-timing-runs
+	@grep -h '^CHECK' $(foreach mode,$(FLAT_MODES),$(FLAT)/flat_timing_$(mode).log)
+	python3 scripts/flat_compare.py --flat $(foreach mode,$(FLAT_MODES),$(FLAT)/flat_timing_$(mode).log) \
+		--view $(foreach mode,$(FLAT_MODES),$(FLAT)/view_timing_$(mode).log)
+	@$(foreach mode,$(FLAT_MODES),grep -qx 'CHECK PASS flat_timing $(mode)' $(FLAT)/flat_timing_$(mode).log &&) true
+
+clock-tree: clock-tree-runs
+	@grep -h -E '^(LATENCY|CHECK)' $(foreach mode,$(CLOCK_MODES),$(FLAT)/clock_tree_$(mode).log)
+	@$(foreach mode,$(CLOCK_MODES),grep -qx 'CHECK PASS clock_tree $(mode)' $(FLAT)/clock_tree_$(mode).log &&) true
+
+idle-power: idle-power-run
+	@grep -h -E '^(FIGURE|CHECK)' $(POWER)/idle_power.log
+	@grep -q '^CHECK PASS idle_power ' $(POWER)/idle_power.log
+
+# The clock tree check tried on a rough tree in a copy of the placed partition, alone and in the placed top,
+# whose own clock nets have no tree yet. The partition alone is held to the top's limits.
+TRIAL_PARTITION_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) TOP=rsl_port NETLISTS=$(FLAT)/trial/rsl_port.v \
+	MACRO_LIBS="$(call macro_libs,$(rsl_port_MEMORIES))" VIEWS= SDC=constraints/rsl_port.sdc EXCEPTIONS= \
+	PARASITICS=top:$(FLAT)/trial/rsl_port.spef TREE=1
+TRIAL_FLAT_SETTINGS = $(FLAT_SETTINGS) NETLISTS="$(FLAT)/rsl_top/placed.v $(FLAT)/trial/rsl_port.v" \
+	PARASITICS="top:$(FLAT)/rsl_top/placed.spef $(foreach copy,$(PARTITION_COPIES),$(copy):$(FLAT)/trial/rsl_port.spef)" TREE=1
+TRIAL_LIMITS_full := core_clk:640:120 lnk_clk_full:380:60
+TRIAL_LIMITS_half := lnk_clk_half:380:60
+
+.PHONY: clock-tree-trial
+clock-tree-trial: clock-tree-trial-runs
+	@grep -h -E '^(LATENCY|CHECK)' $(foreach mode,$(CLOCK_MODES),$(FLAT)/trial/partition_$(mode).log $(FLAT)/trial/flat_$(mode).log)
+
+# Each flat check must fail on its bad input, for the planted reason: a partition copy without parasitics, a
+# core clock that leaves the boundary paths no slack, a layout without clock trees, activity of another design,
+# and a workload whose idle window is its full-load window again.
+PLACED_INPUTS := $(foreach level,rsl_port rsl_top,$(FLAT)/$(level)/placed.v $(FLAT)/$(level)/placed.spef)
+PLACED_PARASITICS := top:$(FLAT)/rsl_top/placed.spef $(foreach copy,$(PARTITION_COPIES),$(copy):$(FLAT)/rsl_port/placed.spef)
+PLACED_SETTINGS = $(FLAT_SETTINGS) NETLISTS="$(FLAT)/rsl_top/placed.v $(FLAT)/rsl_port/placed.v" \
+	PARASITICS="$(PLACED_PARASITICS)" TREE=0
+
+# $(call expect_verdict,run,reason pattern): the run's last verdict must be a failure for this reason
+expect_verdict = verdict="$$(grep '^CHECK ' $(FLAT)/faults/$(1).log | tail -n 1)"; echo "$(1): $$verdict"; \
+	echo "$$verdict" | grep -qE '^CHECK FAIL $(strip $(2))'
+
+.PHONY: hierarchy-faults
+hierarchy-faults: hierarchy-fault-runs
+	@$(call expect_verdict,flat_unannotated,flat_timing full: [0-9]+ drivers have no parasitics.* among them u_port2/)
+	@$(call expect_verdict,flat_late_core,flat_timing full: setup at slow misses by)
+	@$(call expect_verdict,clock_no_tree,clock_tree full: core_clk.* out of limits)
+	@$(call expect_verdict,power_foreign,idle_power full: tests/cases/idle_power/foreign.saif gives activity to 0 pins)
+	@$(call expect_verdict,power_no_idle,idle_power typical: idle .* is 100.0%)
+	@echo "each flat check failed on its bad input"
+
 include tools/equiv.mk
