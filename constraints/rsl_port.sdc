@@ -158,6 +158,16 @@ if {$mode in {full half}} {
   set_input_delay {*}$outside -min 0 $scan_inputs
   set_output_delay {*}$outside -max 400 $scan_outputs
   set_output_delay {*}$outside -min 0 $scan_outputs
+  # In operation scan_en is held at 0, so a scan input reaches only the scan flops' SI pins, which the scan
+  # enable leaves unselected, and a scan output carries nothing that is used. Shift mode times these paths.
+  set_false_path -from $scan_inputs
+  set_false_path -to $scan_outputs
+}
+if {$mode eq "all"} {
+  # layout only: hold from the scan inputs, timed on the core clock, whose tree the scan clock shares below the
+  # test multiplexers, so that shift mode's hold at the chains' first flops is repaired
+  set outside [at_mean_arrival core_clk]
+  set_input_delay {*}$outside -min 0 $scan_inputs
 }
 if {$mode in {shift all}} {
   set outside [at_mean_arrival scan_clk]

@@ -28,24 +28,21 @@ set_clock_uncertainty -setup 37.5 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 
 # receive clocks of the four ports, and the clocks of their receive registers as seen from the link pins
-# The receive registers' arrival is that of the corner timed. The layout flow times both corners in one session,
-# so it takes the slow corner's arrival for setup and the fast corner's for hold.
+# The receive registers' arrival is that of the corner timed. The layout flow times both corners in one session
+# with one latency, and takes the fast corner's, on which hold at the link ports depends; their setup has hundreds
+# of ps to spare.
 if {[info exists ::env(SIGNOFF_ROLE)]} {
-  set setup_corner $::env(SIGNOFF_ROLE)
-  set hold_corner $::env(SIGNOFF_ROLE)
+  set arrival_corner $::env(SIGNOFF_ROLE)
 } else {
-  set setup_corner slow
-  set hold_corner fast
+  set arrival_corner fast
 }
 for {set port 0} {$port < 4} {incr port} {
   create_clock -name lnk${port}_clk_full -period $full_period [get_ports lnk${port}_clk_full]
   create_clock -name lnk${port}_clk_half -period $half_period [get_ports lnk${port}_clk_half]
   create_clock -name lnk${port}_clk_full_io -period $full_period
   create_clock -name lnk${port}_clk_half_io -period $half_period
-  set_clock_latency -source -max $rx_arrival(full,$setup_corner) [get_clocks lnk${port}_clk_full_io]
-  set_clock_latency -source -min $rx_arrival(full,$hold_corner) [get_clocks lnk${port}_clk_full_io]
-  set_clock_latency -source -max $rx_arrival(half,$setup_corner) [get_clocks lnk${port}_clk_half_io]
-  set_clock_latency -source -min $rx_arrival(half,$hold_corner) [get_clocks lnk${port}_clk_half_io]
+  set_clock_latency -source $rx_arrival(full,$arrival_corner) [get_clocks lnk${port}_clk_full_io]
+  set_clock_latency -source $rx_arrival(half,$arrival_corner) [get_clocks lnk${port}_clk_half_io]
   set_clock_uncertainty -setup 24 [get_clocks [list lnk${port}_clk_full lnk${port}_clk_full_io]]
   set_clock_uncertainty -hold 8 [get_clocks [list lnk${port}_clk_full lnk${port}_clk_full_io]]
   set_clock_uncertainty -setup 48 [get_clocks [list lnk${port}_clk_half lnk${port}_clk_half_io]]
@@ -65,12 +62,20 @@ switch $mode {
     set_case_analysis 0 [get_ports test_mode]
     # scan shift off in operation
     set_case_analysis 0 [get_ports scan_en]
+    for {set port 0} {$port < 4} {incr port} {
+      # The two rates of a port meet only behind its partition's glitch-free multiplexer, which passes one of
+      # them; the partition's timing view can't show which, so they are kept apart here.
+      set_clock_groups -physically_exclusive -group [get_clocks lnk${port}_clk_full*] -group [get_clocks lnk${port}_clk_half*]
+    }
   }
   shift {
     # every register on the scan clock
     set_case_analysis 1 [get_ports test_mode]
     # scan chains shifting
     set_case_analysis 1 [get_ports scan_en]
+    # The partitions' test multiplexers put the scan clock in the link clocks' place, which their timing views,
+    # written for operation, can't show.
+    set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks lnk*]
   }
   all {
     # layout only: test clocking off, so the shift paths are repaired on the functional clocks' own trees
@@ -167,6 +172,16 @@ if {$mode in {full half}} {
   set_input_delay {*}$outside -min 0 $scan_inputs
   set_output_delay {*}$outside -max 400 $scan_outputs
   set_output_delay {*}$outside -min 0 $scan_outputs
+  # In operation scan_en is held at 0, so a scan input reaches only the scan flops' SI pins, which the scan
+  # enable leaves unselected, and a scan output carries nothing that is used. Shift mode times these paths.
+  set_false_path -from $scan_inputs
+  set_false_path -to $scan_outputs
+}
+if {$mode eq "all"} {
+  # layout only: hold from the scan inputs, timed on the core clock, whose tree the scan clock shares below the
+  # test multiplexers, so that shift mode's hold at the chains' first flops is repaired
+  set outside [at_mean_arrival core_clk]
+  set_input_delay {*}$outside -min 0 $scan_inputs
 }
 if {$mode in {shift all}} {
   set shift_inputs [concat $scan_inputs $channel_inputs $ahb_inputs [get_ports {lnk*_flit_*}]]

@@ -484,29 +484,33 @@ ends on the first stage of a synchronizer. ``scan_en`` drives the test enable of
 
    * - Level
      - Domain
-     - Registers (estimate)
+     - Registers (as stitched, run P9)
      - Chains
      - Registers a chain
    * - partition
      - receive
-     - 630
-     - 2
-     - about 320
+     - 624
+     - 1
+     - 624
    * - partition
      - core
-     - 14,100 (15,300 at 14 entries)
-     - 22
-     - 640 to 700
+     - 15,482
+     - 23
+     - 673 to 674
    * - top
      - core
-     - 15,900
+     - 18,958
      - 31
-     - about 510
+     - 611 to 612
    * - top
      - fab
-     - 120
+     - 89
      - 1
-     - 120
+     - 89
+
+The stitch gives each domain at least one chain and every further chain to the domain with the most registers a
+chain, so the partition's receive domain, first planned at two chains, has one, because 22 core chains would hold
+704 registers each. A link longer than 20 um and every scan port get a buffer.
 
 The partition's core registers are mostly the write-combining entries, about 635 bits each, and the pipeline's
 512-bit stages. The top's are mostly the channel queues (two lines each) and outstanding FIFOs (32 x 15 bits each).

@@ -623,21 +623,6 @@ def top_level(args, lefs, site, tracks, ports, masters, instances):
     lines = ["set block [ord::get_db_block]", ""]
     lines += place_macro_lines(partitions + rams)
     lines += [
-        "# the line broadcast stays off M2 and M3, whose resistance would set the pace of its long wires",
-        "set broadcast {}",
-        "foreach inst [$block getInsts] {",
-        f"  if {{[[$inst getMaster] getName] ne \"{PARTITION}\"}} {{",
-        "    continue",
-        "  }",
-        "  foreach iterm [$inst getITerms] {",
-        "    if {[$iterm isOutputSignal] && [string match ln_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne \"NULL\"} {",
-        "      lappend broadcast [[$iterm getNet] getName]",
-        "    }",
-        "  }",
-        "}",
-        "set_net_routing -layers M4-M7 [get_nets $broadcast]",
-        "puts \"broadcast: [llength $broadcast] nets on M4 to M7\"",
-        "",
         "# Each link pin stands right over its partition's pin, past the end of the rows, so its net gets no buffer.",
         "set links 0",
         "foreach bterm [$block getBTerms] {",
@@ -663,10 +648,8 @@ def top_level(args, lefs, site, tracks, ports, masters, instances):
         return "{%s}" % " ".join(str(round(value, 3)) for value in box)
     for name, prefix, boxes, _ in regions:
         lines.append(f"fence_unit {name} {prefix} {{{' '.join(box_words(box) for box in boxes)}}}")
-    # Only the queues are fenced. Each channel's select is left to the placer, because fenced selects pushed every
-    # repair buffer into the narrow gaps between them, which then overflowed in global routing (run T3).
     for name, prefix, select_box, queue_box in channels:
-        lines.append(f"fence_unit {name}_queue {prefix}g_slice {box_words(queue_box)}")
+        lines.append(f"fence_channel {name} {prefix} {box_words(select_box)} {box_words(queue_box)}")
     lines.append("")
 
     standard, scan_extra, _ = cell_areas(masters, lefs)

@@ -25,8 +25,14 @@ rsl_port_IMAGE_WIDTH := 600
 # timing model would otherwise count into every arc.
 VIEWS := $(BUILD)/rsl_port/views
 VIEW_CORNERS := slow:SS fast:FF typical:TT
+# each group's Liberty of the platform's release (the kit also ships a later SIMPLE_RVT at FF, which is not used)
+LIB_RELEASE_AO := 211120
+LIB_RELEASE_OA := 211120
+LIB_RELEASE_SIMPLE := 211120
+LIB_RELEASE_INVBUF := 220122
+LIB_RELEASE_SEQ := 220123
 corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
-	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_$(LIB_RELEASE_$(group)).lib*)))
 
 # top
 rsl_top_RTL := $(call design_files,design.json)
@@ -162,6 +168,13 @@ $$($(1)_BUILD)/gate.log: $$($(1)_BUILD)/final.done flow/common/gate_report.tcl
 		REPORT_DRC=$$(abspath $$($(1)_ORFS)/reports/asap7/$(1)/base/5_route_drc.rpt)) > $$@.new
 	mv $$@.new $$@
 
+# a picture of the routed level, cut to 32 colours to stay small
+.PHONY: image-routed-$(1)
+image-routed-$(1): $$($(1)_BUILD)/final/$(1).def
+	IMAGE_LEFS="$$(LEFS) $$($(1)_MACRO_LEFS)" IMAGE_DEF=$$< IMAGE_FILE=$$(abspath $$($(1)_BUILD))/routed.png \
+		IMAGE_WIDTH=$$($(1)_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -exit flow/common/layout_image.tcl
+	convert $$($(1)_BUILD)/routed.png -colors 32 PNG8:runs/$(1)_routed.png
+
 # a picture of the placed level, cut to 32 colours to stay small
 image-$(1): $$($(1)_BUILD)/placed.def
 	IMAGE_LEFS="$$(LEFS) $$($(1)_MACRO_LEFS)" IMAGE_DEF=$$< IMAGE_FILE=$$(abspath $$($(1)_BUILD))/placed.png \
@@ -182,7 +195,7 @@ flow-ci: $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/placed.def $(BUILD)/$(
 views-rsl_port: $(VIEWS)/views.done
 
 $(VIEWS)/views.inputs: FORCE
-	$(call stamp,$(rsl_port_SDC) flow/common/abstract.tcl,$(VIEW_CORNERS))
+	$(call stamp,$(rsl_port_SDC) flow/common/abstract.tcl,$(VIEW_CORNERS) $(foreach corner,SS FF TT,$(call corner_libs,$(corner))))
 
 $(VIEWS)/views.done: $(rsl_port_BUILD)/final.done $(VIEWS)/views.inputs
 	grep -v set_driving_cell $(rsl_port_SDC) > $(VIEWS)/rsl_port.sdc

@@ -73,3 +73,45 @@ reason = "The fabric side refuses an unmapped address with the same decode and r
 module = "rsl_wcb"
 text = ["if (stall && !(|releasable)) begin"]
 reason = "Every allocation made while fewer than three entries are free also closes the oldest open entry. Every older entry of its line is closed already, and closed entries stay held until their grant, so whenever no entry is free some line has a closed entry at its head. The releasable set is therefore never empty while a piece waits, and the branch serves only a reserve of zero entries."
+
+# inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[1[4-9]]", "ahb_haddr[2*]", "ahb_haddr[3*]", "ahb_hburst*", "ahb_hprot*"]
+reason = "the block decodes ahb_haddr[13:0] only, and ignores ahb_hburst and ahb_hprot (specification, registers)"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+to = ["u_core_rst_sync.*", "u_fab_rst_sync.*"]
+reason = "each domain's reset is released through a two-stage reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "lnk*_rst_n", "lnk*_rate_half"]
+to = ["u_port*.core_rst_n", "u_port*.lnk_rst_n", "u_port*.lnk_rate_half"]
+reason = "the core and link resets and the rate selects pass straight to the partitions, which synchronize each into its domains (the partition's own crossings)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req", "u_cfg_bus.ack", "u_cfg_bus.core_ready"]
+reason = "the register access handshake's request and acknowledgment, and the core side's ready flag, cross through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_write", "u_ahb.req_addr", "u_ahb.req_wdata"]
+to = ["u_cfg_bus.write", "u_cfg_bus.addr", "u_cfg_bus.wdata"]
+reason = "the access's direction, address and write data are held while the request is up, and the core side takes them only once the synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bus.ack_error", "u_cfg_bus.ack_rdata"]
+to = ["u_ahb.*"]
+reason = "the answer's error flag and read data are held while the acknowledgment is up, and the fabric side takes them only once the synchronized acknowledgment has risen"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "u_port*.scan_out", "u_ahb.*"]
+to = ["u_port*.scan_in", "scan_out"]
+reason = "scan inputs and outputs pass straight between the top's ports and the partitions' chains, and the fabric domain's chain ends at a scan output timed on the core clock; in operation scan_en is 0 and these carry nothing, and in shift mode every register is on the scan clock"

@@ -8,3 +8,10 @@ export MIN_CLK_ROUTING_LAYER = M5
 
 # routing
 export OR_SEED = 7
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/route_post.tcl
+
+# timing repair keeps 5 ps of setup in hand for what detailed routing changes
+export SETUP_SLACK_MARGIN = 5
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final_pre.tcl

@@ -5,5 +5,9 @@ source $::env(LEVEL_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_timing_helper
+# the level's own step before legalizing, which at the top keeps new buffers in the regions they stand in
+if {[info exists ::env(PRE_DETAIL_PLACE_TCL)]} {
+  source $::env(PRE_DETAIL_PLACE_TCL)
+}
 detailed_placement
 check_placement

@@ -38,6 +38,10 @@ foreach line [split $unchecked "\n"] {
     set pins [get_pins -quiet $name]
     if {![llength $pins]} {
       set pins [get_ports -quiet $name]
+      # an input that the design does not read (the upper address bits) ends no path
+      if {[llength $pins] && [get_property [lindex $pins 0] direction] eq "input"} {
+        continue
+      }
     }
     if {![llength $pins] || ![llength [find_timing_paths -to $pins -path_delay max]]} {
       puts "  $name"

@@ -27,4 +27,8 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # counter memories
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {1.08 1.08 1.08 1.08}
+# M5 straps of their own over the memories, whose supply bars on M4 the core grid's straps, cut at the halo, hardly
+# reach (the top's counter memories dropped 12% without them, run T10)
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}

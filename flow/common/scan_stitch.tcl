@@ -357,6 +357,11 @@ foreach index $chains {
   set previous $source
   set wire 0
   lassign [scan_pin $block "scan_in\[$index\]"] last_x last_y
+
+  # a scan_in that reaches no port buffer gets a buffer of its own at its pin
+  if {[llength [$source getBTerms]]} {
+    set previous [scan_buffer $block $link_buffer scan_in_buffer_$index $source $last_x $last_y]
+  }
   set last_flop ""
   foreach inst $order {
     lassign [$inst getLocation] x y

@@ -52,3 +52,8 @@ include $(FLOW_DIR)/common/backend.mk
 # The top's tree is balanced to the partitions' inner insertion, and its skew is bounded, since every port path of
 # the top counts from the registers' mean arrival.
 export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -max_skew 40
+
+# The flow's own repair on the global routes legalizes new buffers out of the units' regions, so the top repairs
+# in a hook of its own that keeps them in.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/grt_post.tcl

@@ -1,0 +1,17 @@
+# Repair on the global routes, as the flow's own step does, but with the level's step before legalizing in
+# between: at the top that step has each new buffer join the region it stands in, where legalizing alone would
+# push it into the narrow rows between the regions.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+if {[info exists ::env(PRE_DETAIL_PLACE_TCL)]} {
+  source $::env(PRE_DETAIL_PLACE_TCL)
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+estimate_parasitics -global_routing
