@@ -321,6 +321,11 @@ Channel c carries the lines whose address bits 2 to 0 equal c. A line is transfe
 which ``wch{c}_valid`` and ``wch{c}_ready`` are both 1. Once ``wch{c}_valid`` is 1, it stays 1 and the line stays the
 same until the transfer. ``wch{c}_ready`` may be 1 or 0 at any time.
 
+A channel takes at most one line a core cycle. When lines of several ports are due on one channel in the same cycle,
+the channel takes the line of the port whose last line on that channel it took longest ago, and the other ports offer
+theirs again. After a core reset the order is port 0, 1, 2, 3. Two ports that keep meeting on a channel therefore take
+turns there, whatever the other ports do.
+
 For each line transferred, the bank returns exactly one acknowledgment, a cycle in which ``wch{c}_ack`` is 1, in the
 order of transfer and at least one cycle after the transfer, so the earliest acknowledgment of a line is sampled at the
 edge after the edge that transferred it. Acknowledgments may come in consecutive cycles and in the
@@ -335,10 +340,30 @@ count to its group's count, modulo 2^22. When a group is armed and its count is 
 the group and offers one notification for it. A notification is offered on ``ntf_valid`` with ``ntf_group`` and stays
 unchanged until a rising edge at which ``ntf_ready`` is 1. Notifications of different groups leave in any order.
 
-Without contention, ``ntf_valid`` rises at most 6 core cycles after the rising edge that samples the acknowledgment
-that brings the count to its target: no other acknowledgment of that bank of groups (same group bits 2 to 0) and no
-other notification and no AHB access to the group rows in those cycles, and ``ntf_ready`` high. Acknowledgments of one group that arrive in one cycle on
-several channels are summed into one increment, so counts stay exact at any rate.
+Without contention, ``ntf_valid`` rises at most 6 core cycles after the rising edge s that samples the acknowledgment
+that brings the count to its target. The groups form 8 banks by group bits 2 to 0. A bank reads its rows once a core
+cycle, so it counts the acknowledgments of one group in each cycle, and the counters take the acknowledgments of each
+channel in the order of that channel. Contention is any of the following:
+
+* another acknowledgment of the same bank sampled at s or at one of the 6 edges after it,
+* an acknowledgment sampled before s, of the same bank or of any bank on the same channel, that is not yet counted at
+  edge s + 2,
+* another notification offered, or ``ntf_ready`` low, in any cycle from s - 4 to s + 6,
+* an AHB access to the group rows in progress in any cycle from s - 4 to s + 6.
+
+The last two reach back before s because acknowledgments that arrive while a bank's memory is busy with an access or
+its notifications are held wait in a table and are counted a few cycles later, ahead of newer ones.
+
+An acknowledgment sampled before s is still waiting at s + 2 only if it met contention itself. When none is held
+back on its channel, an acknowledgment of the bank can be waiting only if, for some k of 1 or more, the k edges before
+s sampled more than k acknowledgments of that bank, where the acknowledgments of one group at one edge count once. The shortest case
+is two acknowledgments of the bank with different groups sampled at s - 1. The second of them is counted at s + 2, so
+an acknowledgment of that bank sampled at s, or one that follows it on its channel, is counted a cycle late. An
+acknowledgment that waits for its bank also holds back the later acknowledgments on its channel, whatever their
+bank.
+
+Acknowledgments of one group that arrive in one cycle on several channels are summed into one increment, so counts
+stay exact at any rate.
 
 Registers
 ---------
@@ -412,7 +437,8 @@ Requests that meet
    * - An AHB access to a segment table and a lookup of the same port in one core cycle
      - The lookup goes first and sees the entry as it was. The AHB access follows in the next cycle.
    * - Lines of several ports for one channel in one cycle
-     - The channel takes one each core cycle, in round-robin order among the ports. The others are offered again.
+     - The channel takes one each core cycle, of the port whose last line on that channel it took longest ago. The
+       others are offered again.
    * - Two ports writing the same byte
      - Either value may reach the bank last.
    * - Notifications of several groups in one cycle

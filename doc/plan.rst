@@ -255,9 +255,9 @@ Top
      - Function
    * - ``rsl_wch`` (``u_wch0`` to ``u_wch7``)
      - core
-     - channel c: registers the four requests for bank c, picks one round robin from that register, captures its line
-       into a two-entry queue whose head drives ``wch{c}_*``, keeps a 32-deep FIFO of (group, pieces) for the
-       unacknowledged lines and pops it on each acknowledgment
+     - channel c: registers the four requests for bank c, picks from that register the port whose line it took
+       longest ago, captures its line into a two-entry queue whose head drives ``wch{c}_*``, keeps a 32-deep FIFO of
+       (group, pieces) for the unacknowledged lines and pops it on each acknowledgment
    * - ``rsl_cmpl``
      - core
      - 256 groups in 8 banks by group bits 2 to 0, one ``rsl_ram_32x46_2p`` row a group (count, target, armed, spare)
@@ -275,7 +275,10 @@ combinational path spans the 370 um between the channels and the counters. A ban
 robin among the channel buffers that hold an entry for it, takes every buffered entry of the leader's group and sums
 their pieces in carry-save form. The sum joins a pending table of up to four (group, sum) entries or adds to the entry
 of its group. Each cycle the bank starts one read of its RAM, for an AHB access first and otherwise for the oldest
-pending entry, or for the leader's row straight away when the table is empty. The RAM output is registered through one
+pending entry, or for the leader's row straight away when the table is empty. In a cycle in which an entry issues the
+bank takes no acknowledgment, and the buffered ones are offered again in the next cycle. Taken into the table, they
+would return as an entry three cycles later and push the takes of that cycle into the table in turn, which can keep a
+busy group three cycles late long after the access that first filled the table. The RAM output is registered through one
 multiplexer before the add, and results are forwarded to reads up to two operations behind. An armed group whose count
 reaches its target is disarmed in the written row and queued for notification in a three-entry queue a bank, one slot
 for each write in flight. An output register picks among the banks round robin. From the acknowledgment pin to
@@ -402,6 +405,12 @@ port, which is less than 0.847. Each partition therefore prefers, in the cycle w
 nearest k upwards (k, k+1 and so on, modulo 8) among the banks with an eligible entry, and the oldest eligible entry
 within that bank. The four partitions' first choices differ in every cycle, so ports with lines queued for several
 banks do not collide.
+
+The lost contests that remain must also fall evenly on the ports, because a port that loses more than its share runs
+its ingress buffer dry. A channel therefore takes the line of the port whose last line it took longest ago, so two
+ports that meet on it take turns. With round robin from the last winner, the port after a third port's grant won every
+meeting that followed that grant, and with two groups in one counter bank port 3 fell to 928 flits per 1,000 receive
+cycles (run B4).
 
 With scattered 8-byte stores, each a head and one payload flit, a port opens 0.625 / 1.475 = 0.42 entries a core
 cycle. An entry is held about 20 cycles, 16 without a merge before it closes and then its request and grant, so about

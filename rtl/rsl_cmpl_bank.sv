@@ -164,12 +164,16 @@ module rsl_cmpl_bank
   assign table_ahead = 2'(record_valid && !record_direct) + 2'(table_valid);
   assign table_room = !entry_valid[2'(PENDING - 1) - table_ahead];
 
-  assign direct_ok = !clearing && !access_valid && room && !entry_valid[0];
-  assign accept = !clearing && (direct_ok || table_room);
-  assign take = candidate & leader_group & {CHANNELS{accept}};
-
   assign issue_access = !clearing && access_valid && (room || !access_write);
   assign issue_entry = !clearing && !access_valid && room && entry_valid[0];
+
+  // While an entry issues, the candidates stay in their buffers until the next cycle. Taken into the table they
+  // would issue three cycles later and push the takes of that cycle into the table in turn, which can keep a busy
+  // bank three cycles late long after the access or full queue that first filled the table.
+  assign direct_ok = !clearing && !access_valid && room && !entry_valid[0];
+  assign accept = !clearing && (direct_ok || (table_room && !issue_entry));
+  assign take = candidate & leader_group & {CHANNELS{accept}};
+
   assign issue_direct = direct_ok && |candidate;
   assign issue = issue_access || issue_entry || issue_direct;
   assign access_issue = issue_access;

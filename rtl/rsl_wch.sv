@@ -47,31 +47,30 @@ module rsl_wch
   localparam int ENTRY_BITS = GROUP_BITS + PIECE_BITS;
   localparam logic [2:0] BANK = 3'(CHANNEL);
 
-  function automatic logic [PORTS-1:0] round_robin(input logic [PORTS-1:0] request, input logic [1:0] last);
+  localparam int PAIRS = PORTS * (PORTS - 1) / 2;
+
+  // bit of the pair (first, second), first below second
+  function automatic int pair(input int first, input int second);
+    return first * PORTS + second - (first + 1) * (first + 2) / 2;
+  endfunction
+
+  // The port whose last line on this channel was taken longest ago wins. Bit pair(i, j) of the order is set
+  // while port i stands before port j.
+  function automatic logic [PORTS-1:0] least_recent(input logic [PORTS-1:0] request, input logic [PAIRS-1:0] order);
     logic [PORTS-1:0] winner;
-    logic found;
-    logic [1:0] index;
-    winner = '0;
-    found = 1'b0;
-    for (int step = 1; step <= PORTS; step++) begin
-      index = last + 2'(step);
-      if (!found && request[index]) begin
-        winner[index] = 1'b1;
-        found = 1'b1;
+    logic ahead;
+    for (int port = 0; port < PORTS; port++) begin
+      winner[port] = request[port];
+      for (int other = 0; other < PORTS; other++) begin
+        if (other != port) begin
+          ahead = other < port ? order[pair(other, port)] : !order[pair(port, other)];
+          if (request[other] && ahead) begin
+            winner[port] = 1'b0;
+          end
+        end
       end
     end
     return winner;
-  endfunction
-
-  function automatic logic [1:0] encode(input logic [PORTS-1:0] one_hot);
-    logic [1:0] index;
-    index = '0;
-    for (int port = 0; port < PORTS; port++) begin
-      if (one_hot[port]) begin
-        index = index | 2'(port);
-      end
-    end
-    return index;
   endfunction
 
   // line words: data, enables, address, group, pieces
@@ -83,7 +82,7 @@ module rsl_wch
 
   // local request registers, one copy per slice and one for control
   logic [COPIES-1:0][PORTS-1:0] request;
-  logic [COPIES-1:0][1:0] last_port;
+  logic [PAIRS-1:0] order;
   logic [COPIES-1:0][PORTS-1:0] pick;
   logic [PORTS-1:0] request_here;
   logic capture;
@@ -93,16 +92,29 @@ module rsl_wch
   end
 
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
-    assign pick[copy] = round_robin(request[copy], last_port[copy]);
+    assign pick[copy] = least_recent(request[copy], order);
 
     always_ff @(posedge line_clk) begin
       if (!rst_n) begin
         request[copy] <= '0;
-        last_port[copy] <= '0;
       end else begin
         request[copy] <= request_here;
-        if (capture) begin
-          last_port[copy] <= encode(pick[copy]);
+      end
+    end
+  end
+
+  // one port order for all the copies, moved by the control copy's pick
+  always_ff @(posedge line_clk) begin
+    if (!rst_n) begin
+      order <= '1;
+    end else begin
+      for (int first = 0; first < PORTS; first++) begin
+        for (int second = first + 1; second < PORTS; second++) begin
+          if (capture && pick[CONTROL][first]) begin
+            order[pair(first, second)] <= 1'b0;
+          end else if (capture && pick[CONTROL][second]) begin
+            order[pair(first, second)] <= 1'b1;
+          end
         end
       end
     end

@@ -316,6 +316,43 @@ module cmpl_tb;
     idle(4);
   endtask
 
+  // One acknowledgment of a group every cycle, with a read of another row of its bank during the stream that puts
+  // one take into the table. The last acknowledgment brings the count to the target and meets no contention.
+  task automatic busy_group_case(int lag);
+    int group = 29;
+    int length = 40;
+    int channel;
+    int value;
+    int latency;
+    write_count(group, 0);
+    write_target(group, length, 1'b1);
+    idle(4);
+    clear_notified();
+    rise_cycle = -1;
+    fork
+      for (int index = 0; index < length; index++) begin
+        @(posedge clk);
+        channel = index % CHANNELS;
+        pending[channel].push_back('{group: 8'(group), pieces: 7'd1});
+      end
+      begin
+        repeat (lag) @(posedge clk);
+        read_count(group - 8, value);
+      end
+    join
+    do begin
+      @(posedge clk);
+    end while (rise_cycle < 0);
+    latency = rise_cycle - sent_edge[channel] + 2;
+    checks++;
+    assert (latency <= 6)
+    else fail($sformatf("busy group, read after %0d cycles: notification %0d cycles after the last acknowledgment",
+                        lag, latency));
+    $display("busy group, read after %0d cycles: %0d cycles", lag, latency);
+    wait_quiet();
+    expect_count(group, length, "busy group");
+  endtask
+
   initial begin
     longint expected;
     int value;
@@ -501,6 +538,10 @@ module cmpl_tb;
     // latency without contention
     for (int channel = 0; channel < CHANNELS; channel++) begin
       latency_case(channel, 8 * channel + channel, 3 + channel);
+    end
+
+    for (int lag = 10; lag < 13; lag++) begin
+      busy_group_case(lag);
     end
 
     // a reset clears the rows written above

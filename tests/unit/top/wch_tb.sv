@@ -106,6 +106,8 @@ module wch_tb;
 
   // stimulus controls
   int request_percent = 100;
+  bit meeting = 1'b0;
+  int meeting_step = 0;
   int other_bank_percent = 0;
   int ready_percent = 100;
   int taken_percent = 100;
@@ -121,8 +123,17 @@ module wch_tb;
   line_t offered[PORTS];
   bit offered_here[PORTS];
 
+  // In the meeting pattern, ports 2 and 3 request in every other cycle, and ports 0 and 1 by turns in between.
+  function automatic bit wants_line(int port);
+    if (meeting) begin
+      return meeting_step[0] ? port == meeting_step[1] : port >= 2;
+    end
+    return $urandom_range(99) < request_percent;
+  endfunction
+
   always @(negedge clk) begin
     if (rst_n) begin
+      meeting_step++;
       for (int port = 0; port < PORTS; port++) begin
         int bank;
         offered[port] = requested[port];
@@ -136,7 +147,7 @@ module wch_tb;
         requested_here[port] = 1'b0;
         requested_valid[port] = 1'b0;
         req_valid[port] = 1'b0;
-        if ($urandom_range(99) < request_percent) begin
+        if (wants_line(port)) begin
           bank = ($urandom_range(99) < other_bank_percent) ? (CHANNEL + 1 + $urandom_range(6)) % 8 : CHANNEL;
           requested[port] = make_line(port, serial_next[port], bank);
           serial_next[port]++;
@@ -156,7 +167,8 @@ module wch_tb;
   line_t acked[$];
   int unsigned ack_due[$];
   int grants_of[PORTS];
-  int last_granted = -1;
+  int recent[$];
+  int order[$] = '{0, 1, 2, 3};
   int cycle = 0;
   int outstanding = 0;
   int max_outstanding = 0;
@@ -191,12 +203,36 @@ module wch_tb;
             granted.push_back(offered_before[port]);
             grants_of[port]++;
           end
-          // when every port requests, grants rotate
-          if (request_percent == 100 && other_bank_percent == 0 && last_granted >= 0
-              && port != (last_granted + 1) % PORTS) begin
-            fail($sformatf("grant to port %0d after port %0d with all ports requesting", port, last_granted));
+          // when every port requests, each port has one grant in any four
+          if (request_percent == 100 && other_bank_percent == 0 && !meeting) begin
+            foreach (recent[index]) begin
+              if (recent[index] == port) begin
+                fail($sformatf("grant to port %0d again within four grants with all ports requesting", port));
+              end
+            end
+            recent.push_back(port);
+            if (recent.size() == PORTS) begin
+              void'(recent.pop_front());
+            end
           end
-          last_granted = port;
+
+          // the port whose last line here was taken longest ago goes first
+          foreach (order[position]) begin
+            if (offered_here_before[order[position]]) begin
+              if (order[position] != port) begin
+                fail($sformatf("grant to port %0d before port %0d, whose last line here was taken earlier", port,
+                               order[position]));
+              end
+              break;
+            end
+          end
+          foreach (order[position]) begin
+            if (order[position] == port) begin
+              order.delete(position);
+              break;
+            end
+          end
+          order.push_back(port);
         end
       end
       for (int port = 0; port < PORTS; port++) begin
@@ -343,6 +379,21 @@ module wch_tb;
       end
     end
 
+    // Ports 2 and 3 meet after each grant to port 0 or 1, and take turns. Round robin from the last grant would
+    // give every one of these contests to port 2.
+    meeting = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      grants_of[port] = 0;
+    end
+    run(400);
+    $display("meeting: ports 2 and 3 granted %0d and %0d", grants_of[2], grants_of[3]);
+    checks++;
+    if (grants_of[2] - grants_of[3] > 1 || grants_of[3] - grants_of[2] > 1 || grants_of[3] < 90) begin
+      fail($sformatf("ports 2 and 3 granted %0d and %0d while meeting", grants_of[2], grants_of[3]));
+    end
+    meeting = 1'b0;
+    recent.delete();
+
     // queue full: not ready, so two lines are held and grants stop
     ready_percent = 0;
     run(20);
@@ -383,7 +434,7 @@ module wch_tb;
     ready_percent = 70;
     taken_percent = 60;
     ack_delay_max = 40;
-    last_granted = -1;
+    recent.delete();
     run(3000);
 
     // isolated lines, each acknowledgment sent at once
