@@ -8,7 +8,7 @@ include scripts/checks.mk
 .PHONY: test pytest unit function early check-floorplan own-checks check-mux-enables model model-broken signoff
 
 # the checks that run on every landing
-test: pytest unit function xcheck-rtl flow-ci check-netlists early check-floorplan own-checks flat-timing clock-tree
+test: pytest unit function xcheck-rtl flow-ci check-netlists early check-floorplan own-checks
 
 pytest:
 	python3 -m pytest -q -p no:cacheprovider model

@@ -10,14 +10,20 @@ PORT_SCAN_CHAINS := 24
 
 include tools/sim.mk
 
-# the placed DEF of a level, which the command line may replace (rsl_top_CHECK_DEF=...)
-rsl_port_CHECK_DEF ?= $(BUILD)/rsl_port/placed.def
-rsl_top_CHECK_DEF ?= $(BUILD)/rsl_top/placed.def
-check_def = $(or $($(1)_CHECK_DEF),$(BUILD)/$(1)/placed.def)
+# the routed DEF of a level, which the command line may replace (rsl_top_CHECK_DEF=...)
+rsl_port_CHECK_DEF ?= $(BUILD)/rsl_port/final/rsl_port.def
+rsl_top_CHECK_DEF ?= $(BUILD)/rsl_top/final/rsl_top.def
+check_def = $(or $($(1)_CHECK_DEF),$(BUILD)/$(1)/final/$(1).def)
+$(foreach level,rsl_port rsl_top,$(eval check-vt-$(level) check-channels-$(level): $$(call check_def,$(level))))
+
+# $(call pending_check,key,command): the command's verdict, which only the key's row in signoff/pending excuses
+pending_check = mkdir -p $(CHECKS) && { $(2); } > $(CHECKS)/$(1).log 2>&1; status=$$?; \
+	grep -E '^(FIGURE|CHECK)' $(CHECKS)/$(1).log; \
+	python3 scripts/pending_check.py --pending signoff/pending --key $(1) --log $(CHECKS)/$(1).log --status $$status
 
 # threshold voltage mix
 check-vt-%:
-	@python3 scripts/check_vt.py $(call check_def,$*)
+	@$(call pending_check,vt.$*,python3 scripts/check_vt.py $(call check_def,$*))
 
 # Channels, with the blocks that stand against a core edge. The core is the one that the floorplan declares,
 # because the top has no rows beside its partitions.
@@ -25,8 +31,9 @@ rsl_port_CHANNEL_EDGES := west:.* east:fakeregfile_64x64
 rsl_top_CHANNEL_EDGES := north:rsl_port west:.* east:rsl_port south:fakeregfile_32x46
 
 check-channels-%:
-	@python3 scripts/check_channels.py $(call check_def,$*) $(foreach lef,$($*_MACRO_LEFS),--lef $(lef)) \
-		--outline flow/$*/outline.mk $(foreach edge,$($*_CHANNEL_EDGES),--edge '$(edge)')
+	@$(call pending_check,channels.$*,python3 scripts/check_channels.py $(call check_def,$*) \
+		$(foreach lef,$($*_MACRO_LEFS),--lef $(lef)) --outline flow/$*/outline.mk \
+		$(foreach edge,$($*_CHANNEL_EDGES),--edge '$(edge)'))
 
 # scan chains, each flop's domain from the clock multiplexer that its clock comes from
 rsl_port_SCAN_DOMAINS := u_core_test\.u_mux=core u_rx_clk\.u_test\.u_mux=receive
@@ -39,8 +46,8 @@ rsl_top_OWN_CHAINS := $(TOP_SCAN_CHAINS)
 check-scan-rsl_port: $(BUILD)/rsl_port/final/rsl_port.def
 check-scan-rsl_top: $(BUILD)/rsl_top/final/rsl_top.def
 check-scan-%:
-	@python3 scripts/check_scan_chains.py $(BUILD)/$*/final/$*.def --chains $($*_OWN_CHAINS) \
-		$(foreach domain,$($*_SCAN_DOMAINS),--clock '$(domain)')
+	@$(call pending_check,scan_chains.$*,python3 scripts/check_scan_chains.py $(BUILD)/$*/final/$*.def \
+		--chains $($*_OWN_CHAINS) $(foreach domain,$($*_SCAN_DOMAINS),--clock '$(domain)'))
 
 # The last netlist of each level, which the command line may replace (rsl_top_LAST_NETLIST=...), for the
 # equivalence and four-state checks: the routed one, or the placed one (build/LEVEL/placed.v) while working.
@@ -95,6 +102,12 @@ check-faults:
 		echo "$(CASES)/$(XCHECK_FAULT) holds lines that rtl/$(XCHECK_FAULT) no longer has"; exit 1; fi
 	@$(call expect_fail,xcheck,$(call xcheck,xcheck_fault,$(subst rtl/$(XCHECK_FAULT),$(CASES)/$(XCHECK_FAULT),$(XCHECK_RTL))),\
 		xcheck: .* first lnk[0-3]_credit at )
+	@printf 'CHECK FAIL planted: a miss that no row lists\n' > $(FAULTS)/pending_unlisted.log
+	@! python3 scripts/pending_check.py --pending signoff/pending --key planted --log $(FAULTS)/pending_unlisted.log \
+		--status 1 && echo "pending_check: an unlisted miss fails"
+	@printf 'no verdict\n' > $(FAULTS)/pending_silent.log
+	@! python3 scripts/pending_check.py --pending signoff/pending --key planted --log $(FAULTS)/pending_silent.log \
+		--status 0 && echo "pending_check: a check without a verdict fails"
 	@echo "each check failed on its bad input"
 
 # The netlists run with the kit's cell models, and the LVT and SLVT cells with copies of the RVT models under

@@ -142,9 +142,3 @@ scheme = "qualified"
 from = ["u_ingress.head_bits"]
 to = ["u_ingress.read_head"]
 reason = "the head flags of the ingress buffer are written on the receive clock and read on the core clock only at entries that the synchronized write pointer shows written, so they are stable when read"
-
-[[crossing]]
-scheme = "other"
-from = ["u_ingress.*", "u_rx_capture.*"]
-to = ["scan_out"]
-reason = "the receive domain's scan chain ends at a scan output that the constraints time on the core clock; in operation scan_en is 0 and the output carries nothing, and in shift mode every register of the chain is on the scan clock"

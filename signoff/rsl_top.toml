@@ -77,8 +77,13 @@ reason = "Every allocation made while fewer than three entries are free also clo
 # inputs that the specification leaves unread
 [[allow]]
 what = "unread_input"
-names = ["ahb_haddr[1[4-9]]", "ahb_haddr[2*]", "ahb_haddr[3*]", "ahb_hburst*", "ahb_hprot*"]
+names = ["ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[2*]", "ahb_haddr[3*]", "ahb_hburst*", "ahb_hprot*"]
 reason = "the block decodes ahb_haddr[13:0] only, and ignores ahb_hburst and ahb_hprot (specification, registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer is taken when ahb_htrans[1] is 1, since NONSEQ and SEQ are handled alike and IDLE and BUSY both get a zero-wait OKAY (specification, registers), so the low bit is not needed"
 
 # clock-domain crossings
 [[crossing]]
