@@ -173,9 +173,13 @@ if {$mode in {full half}} {
   set_output_delay {*}$outside -max 400 $scan_outputs
   set_output_delay {*}$outside -min 0 $scan_outputs
   # In operation scan_en is held at 0, so a scan input reaches only the scan flops' SI pins, which the scan
-  # enable leaves unselected, and a scan output carries nothing that is used. Shift mode times these paths.
-  set_false_path -from $scan_inputs
-  set_false_path -to $scan_outputs
+  # enable leaves unselected, and a scan output carries nothing that is used. Shift mode times these paths, and
+  # here they keep only a loose bound, also where a chain's first or last register is on another clock.
+  set_max_delay -ignore_clock_latency -from $scan_inputs 3000
+  set_max_delay -ignore_clock_latency -to $scan_outputs 3000
+  # scan ports in operation, no hold relation
+  set_false_path -hold -from $scan_inputs
+  set_false_path -hold -to $scan_outputs
 }
 if {$mode eq "all"} {
   # layout only: hold from the scan inputs, timed on the core clock, whose tree the scan clock shares below the

@@ -77,9 +77,15 @@ modes = ["full", "half"]
 output_ns = [0.0, 0.40]
 
 [[timing.port]]
-name = ["lnk_flit_*", "ln_grant", "ln_slot*", "cfg_valid", "cfg_write", "cfg_drop", "cfg_index*", "cfg_wdata*", "scan_in*"]
+name = ["lnk_flit_*", "scan_in*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
+
+# inputs from registers of the top, which are no earlier in shift mode than in operation
+[[timing.port]]
+name = ["ln_grant", "ln_slot*", "cfg_valid", "cfg_write", "cfg_drop", "cfg_index*", "cfg_wdata*"]
+modes = ["shift"]
+input_ns = [0.025, 3.0]
 
 [[timing.port]]
 name = ["lnk_credit*", "ln_req_*", "ln_valid", "ln_addr*", "ln_group*", "ln_data*", "ln_be*", "ln_pieces*", "cfg_done", "cfg_rdata*", "scan_out*"]
