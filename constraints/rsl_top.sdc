@@ -73,9 +73,9 @@ switch $mode {
     set_case_analysis 1 [get_ports test_mode]
     # scan chains shifting
     set_case_analysis 1 [get_ports scan_en]
-    # The partitions' test multiplexers put the scan clock in the link clocks' place, which their timing views,
-    # written for operation, can't show.
-    set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks lnk*]
+    # The partitions' test multiplexers put the scan clock in the core and link clocks' place, which their timing
+    # views, written for operation, can't show.
+    set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk lnk*}]
   }
   all {
     # layout only: test clocking off, so the shift paths are repaired on the functional clocks' own trees
