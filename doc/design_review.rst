@@ -25,8 +25,9 @@ The test names are the testbench's runs. The reference-model tests are the Pytho
        port drops to about 300 flits per 1,000 receive cycles. Groups 5 and 13, which share a bank, fail the same way.
      - Each channel hands one acknowledgment a cycle to its bank. The bank sums the pieces of all acknowledgments of
        one group in a cycle, keeps up to four pending (group, sum) entries and does one read-modify-write a cycle.
-     - workload (all ports in one group, exact final counts), counters (groups 5 and 13: fails at 928 flits per
-       1,000 receive cycles on one port, open, see the runs' records), the completion bank's Murphi model
+     - workload (all ports in one group, exact final counts), counters (groups 5 and 13: 1,000 flits per 1,000
+       receive cycles on every port since the channels take the least recently served port, run B5), the completion
+       bank's Murphi model
    * - DR-2
      - serious
      - An unaligned store (offset 0x20, length 100) is the last before an idle phase. Its tail line waited for the

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each row is a run that decided something. Layout slacks are at SS with the 5% derates and the stated uncertainties,
-ideal clocks; hold is at FF. Cell area is the synthesized netlist's, macros included. Nothing has been routed yet, so
-overflow and router DRC counts do not exist for any run.
+Each row is a run that decided something. Layout slacks are at SS with the 5% derates and the stated uncertainties;
+hold is at FF. Up to C2 the clocks are ideal and nothing is routed; from P4 on the clocks are propagated through the
+built tree and the figures are the flow's own, on extracted wires after detailed routing. Overflow is global
+routing's last count of tracks. Cell area is the synthesized netlist's, macros included.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +89,96 @@ overflow and router DRC counts do not exist for any run.
      - not routed
      - not routed
      - 59,428.4
+   * - P4
+     - b5124f7, before its 25 ps input floor
+     - rsl_port
+     - routed
+     - +6.1
+     - 0
+     - -19.4
+     - 5
+     - 0
+     - 10,510.6
+   * - P5
+     - b5124f7
+     - rsl_port
+     - routed
+     - +5.6
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 10,510.6
+   * - P6
+     - b5124f7, chains stitched
+     - rsl_port
+     - routed
+     - +1.8
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - not read
+   * - P9
+     - 36da7e5, wider supply straps
+     - rsl_port
+     - routed
+     - -0.1
+     - -0.1
+     - +8.9
+     - 0
+     - 0
+     - not read
+   * - P11
+     - 36da7e5, routed repair, memory straps
+     - rsl_port
+     - routed
+     - +2.8
+     - 0
+     - +8.5
+     - 2
+     - 0
+     - not read
+   * - T3
+     - b5124f7
+     - rsl_top
+     - global route
+     - -166
+     - not read
+     - -51 (link outputs)
+     - 1,078
+     - not routed
+     - not read
+   * - T8
+     - 36da7e5 (repair buffers kept in regions)
+     - rsl_top
+     - global route
+     - -180
+     - -1,249
+     - see record
+     - 893
+     - not routed
+     - not read
+   * - T10
+     - 36da7e5, first detailed route
+     - rsl_top
+     - routed
+     - -209.2
+     - not read
+     - +7.2
+     - 1,929
+     - 0
+     - not read
+   * - T14
+     - 44bddc1 (channel order, counter bank)
+     - rsl_top
+     - routed
+     - -7.8
+     - -7.8
+     - +4.1
+     - 290
+     - 0
+     - not read
 
 Testbench and mutant runs:
 
@@ -133,13 +224,41 @@ Testbench and mutant runs:
        length (the project's bench keeps the check)
      - partition 27 of 30 and 17 of 20, top 27 of 30 and 20 of 20; survivors judged unreachable from the ports are
        listed in the commit that added the checks
+   * - B5
+     - 44bddc1
+     - twelve bench runs with the least-recently-granted channel order
+     - 12 pass at both levels; counters 1,000 on every port; at seeds 3 to 30, 10 of 308 runs report a latency above 6
+       that the specification counts as contention (see counters-two-groups)
+   * - M4
+     - 44bddc1
+     - mutants at the top
+     - 28 of 30 and 20 of 20
    * - C2
      - 4ed784d
      - the CI target in a fresh clone, 32 minutes
      - passes with the misses of signoff/pending open: counters 928 at both levels, mutants not run; flow gate, early
        checks, floorplan, Vt, channel and multiplexer-enable checks pass
 
-Records: ``port-line-fence.rst`` (P1, P2), ``synthesis-crossings.rst``, ``bench-throughput.rst`` (B1 to B3),
+Sign-off runs, each the command's whole run in every mode, on a saved copy of the results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Result
+   * - S1
+     - partition P11
+     - 23 checks pass (IR drop, DRC, LVS, equivalence, coverage, mutants 26 of 30 and 18 of 20, gate-level
+       simulation among them); fails shift-mode hold (-2.1 ps), and sdc, constrained and crossings, which pass in the
+       partition's early run after commit d632ea2; no recorded run yet
+   * - S2
+     - top T14 on P11
+     - fails setup -5.3 ps at the root gate enable, shift-mode timing (constraints since changed), IR drop 8.58%,
+       one LVS short and the link ports' missing buffers; bench, coverage, equivalence, crossings and gate-level
+       simulation pass
+
+Records: ``partition-first-route.rst`` (P4, P5), ``top-first-route.rst`` (T3 to T14), ``port-line-fence.rst`` (P1, P2), ``synthesis-crossings.rst``, ``bench-throughput.rst`` (B1 to B3),
 ``top-first-placement.rst`` (T1), ``mutants-first.rst`` (M1), ``counters-two-groups.rst`` (B4), and
 ``mux-enable-timing.rst``. Run T2 is recorded in the commit that made it (a83d4c1): the acknowledgment loop became a
 registered credit interface, the grant is registered at each channel, the counter RAM output is registered before the

@@ -76,11 +76,11 @@ held every buffer that repair added after placement, since legalizing pushes a c
 Run-to-run variation at global route is large (T8 to T10 differ by a factor of two with the same settings), so only
 the changes that removed a cause were kept. Detailed routing cleared every run's global overflow.
 
-Timing of T10
--------------
+Timing of T10 and T14
+---------------------
 
-Hold is met at both corners (+7.2 ps core, +13.4 ps at the link inputs, +31.8 ps at the credit outputs). Setup at
-SS misses on 178 endpoints, all of three kinds:
+In T10 hold was met at both corners (+7.2 ps core, +13.4 ps at the link inputs, +31.8 ps at the credit outputs),
+and setup at SS missed on 178 endpoints, all of three kinds:
 
 .. code-block:: text
 
@@ -91,8 +91,11 @@ SS misses on 178 endpoints, all of three kinds:
    u_port*/ln_data[*] -> u_wch*.g_slice[*].g_slot[*].data[*]   -43.2 ps   21
 
 The channels' root gate is clocked at about 260 ps while the registers that enable it are clocked at about
-650 ps, so its enable, an OR over every channel, has about a third of the cycle. ntf_ready reaches the counter
+650 ps, so its enable, an OR over every channel, has about a third of the cycle. ntf_ready reached the counter
 banks' notification queues through nine levels of logic and, since it is a top input with a minimum delay of 0,
-about 110 ps of hold buffers at SS. The line broadcast's farthest partition-to-queue pairs are 300 to 400 um
-apart. Each needs an RTL change (a registered enable for the gate, a registered ready stage for the notification
-output, and a shorter line path), listed in signoff/pending.
+about 110 ps of hold buffers at SS.
+
+T14 adds the repair on extracted wires after detailed routing (T11) and the RTL of commit 44bddc1. Global routing
+ended at 290 tracks of overflow, detailed routing with no violation, and the flow's timing then missed only the
+root gate enable, by 7.8 ps; hold was +4.1 ps. The sign-off run on it (S2) gives -5.3 ps over 8 endpoints at
+that enable. An enable registered a cycle ahead is the fix, listed in signoff/pending.
