@@ -5,6 +5,9 @@ SIM_THREADS := 4
 # a time unit of their own (the RTL) take the bench's picosecond.
 simulate = poppy sim -f $(1) --top $(2) --timescale 1ps/1ps --threads $(SIM_THREADS) $(4) > $(3) 2>&1
 
+# $(call simulate_bench,file list,top,time unit,log,more options): the sign-off testbench, whose files have no unit
+simulate_bench = poppy sim -f $(1) --top $(2) --timescale $(3) --threads $(SIM_THREADS) $(5) > $(4) 2>&1
+
 # netlists run with the kit's cell models, without their timing
 SIM_NETLIST_OPTIONS := -nospecify
 
