@@ -75,6 +75,35 @@ xcheck = mkdir -p $(CHECKS)/$(1) && printf '%s\n' $(2) scripts/xcheck/rsl_xcheck
 xcheck-rtl:
 	@$(call xcheck,xcheck_rtl,$(XCHECK_RTL))
 
+# The testbench's notification bound, one cycle tighter than the specification's, must fail the counters run
+# where a judged notification is not offered in time, and the bench as it stands must pass that run. The case is the bench's
+# package with the bound alone changed.
+BENCH_CASES := tests/cases/notify_bound
+BENCH_FAULTS := $(CHECKS)/bench_faults
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TIMESCALE := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
+BENCH_RUN := +test=counters +period_ns=$(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# $(call bench_verdict,run name,bench files): the run's last verdict line, or a failure when it printed none
+bench_verdict = mkdir -p $(BENCH_FAULTS)/$(1) && printf '%s\n' $(XCHECK_RTL) $(2) > $(BENCH_FAULTS)/$(1)/files.f && \
+	{ $(call simulate_bench,$(BENCH_FAULTS)/$(1)/files.f,$(BENCH_TOP),$(BENCH_TIMESCALE),$(BENCH_FAULTS)/$(1)/sim.log,$(BENCH_RUN)); \
+	verdict="$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_FAULTS)/$(1)/sim.log | tail -n 1)"; \
+	echo "$(1): $${verdict:-no verdict, see $(BENCH_FAULTS)/$(1)/sim.log}"; }
+
+.PHONY: bench-faults
+bench-faults:
+	@sed 's/NOTIFY_CYCLES = 5;/NOTIFY_CYCLES = 6;/' $(BENCH_CASES)/rsl_tb_pkg.sv | cmp -s - tb/rsl_tb_pkg.sv || \
+		{ echo "$(BENCH_CASES)/rsl_tb_pkg.sv differs from tb/rsl_tb_pkg.sv in more than the notification bound"; exit 1; }
+	@$(call bench_verdict,notify_bound_good,$(BENCH_FILES)) | tee $(BENCH_FAULTS).good.txt
+	@grep -q ': BENCH PASS$$' $(BENCH_FAULTS).good.txt
+	@$(call bench_verdict,notify_bound_5,$(subst tb/rsl_tb_pkg.sv,$(BENCH_CASES)/rsl_tb_pkg.sv,$(BENCH_FILES))) \
+		| tee $(BENCH_FAULTS).bad.txt
+	@grep -q ': BENCH FAIL' $(BENCH_FAULTS).bad.txt
+	@grep -m 1 -E 'ERROR no notification of group [0-9]+ within 5 core cycles of its acknowledgment' \
+		$(BENCH_FAULTS)/notify_bound_5/sim.log
+	@echo "the bench failed the counters run with a notification bound of 5 core cycles"
+
 # Every check must fail on its own bad input, for the planted reason, and the scan check must pass the same
 # small netlist once it is stitched correctly. The RTL copy may differ from its original by removed lines alone.
 FAULTS := $(CHECKS)/faults
@@ -84,7 +113,7 @@ XCHECK_FAULT := rsl_rx_capture.sv
 expect_fail = ( $(2) ) > $(FAULTS)/$(1).txt; status=$$?; verdict="$$(tail -n 1 $(FAULTS)/$(1).txt)"; \
 	echo "$(1): $$verdict"; [ $$status -ne 0 ] && echo "$$verdict" | grep -qE '^CHECK FAIL $(strip $(3))'
 
-check-faults:
+check-faults: bench-faults
 	@mkdir -p $(FAULTS)
 	@$(call expect_fail,vt,python3 scripts/check_vt.py $(CASES)/vt_slvt.v,vt: slvt share 50.00% )
 	@$(call expect_fail,channels,python3 scripts/check_channels.py $(CASES)/channels_wide.def \

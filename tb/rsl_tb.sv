@@ -561,9 +561,7 @@ module rsl_tb;
   task automatic set_target(int group, bit [21:0] value, bit armed);
     u_scoreboard.write_target(group, value, armed);
     u_scoreboard.group_write[group] = 1;
-    u_scoreboard.counter_access++;
     ahb_write(target_address(group), {armed, 9'b0, value});
-    u_scoreboard.counter_access--;
     u_scoreboard.group_write[group] = 0;
   endtask
 
@@ -574,26 +572,20 @@ module rsl_tb;
   task automatic set_count(int group, bit [21:0] value);
     u_scoreboard.write_count(group, value);
     u_scoreboard.group_write[group] = 1;
-    u_scoreboard.counter_access++;
     ahb_write(count_address(group), {10'h3ff, value});
-    u_scoreboard.counter_access--;
     u_scoreboard.group_write[group] = 0;
   endtask
 
   // a count write to a disarmed group while its acknowledgments arrive, judged later by resolve_count
   task automatic race_count(int group, bit [21:0] value);
     u_scoreboard.begin_count_write(group, value);
-    u_scoreboard.counter_access++;
     ahb_write(count_address(group), {10'h3ff, value});
-    u_scoreboard.counter_access--;
     u_scoreboard.end_count_write(group);
   endtask
 
   task automatic resolve_count(int group);
     bit [31:0] value;
-    u_scoreboard.counter_access++;
     ahb_read(count_address(group), value);
-    u_scoreboard.counter_access--;
     u_scoreboard.resolve_count(group, value);
   endtask
 
@@ -601,17 +593,13 @@ module rsl_tb;
     bit [31:0] value;
     longint start;
     start = u_scoreboard.cycle;
-    u_scoreboard.counter_access++;
     ahb_read(count_address(group), value);
-    u_scoreboard.counter_access--;
     u_scoreboard.check_count_read(group, value, start);
   endtask
 
   task automatic read_target(int group);
     bit [31:0] value;
-    u_scoreboard.counter_access++;
     ahb_read(target_address(group), value);
-    u_scoreboard.counter_access--;
     u_scoreboard.check_target_read(group, value);
   endtask
 
@@ -997,6 +985,10 @@ module rsl_tb;
     end
     $display("notification latency checked %0d times, worst %0d core cycles; ahb accesses %0d, longest wait %0d",
              u_scoreboard.latency_checked, u_scoreboard.latency_worst, u_ahb.accesses, u_ahb.longest_wait);
+    $display("notification latency not judged: bank %0d, waiting %0d, sink %0d, access %0d, write on its way %0d",
+             u_scoreboard.latency_dropped[CONTENTION_BANK], u_scoreboard.latency_dropped[CONTENTION_WAITING],
+             u_scoreboard.latency_dropped[CONTENTION_SINK], u_scoreboard.latency_dropped[CONTENTION_ACCESS],
+             u_scoreboard.latency_dropped[CONTENTION_WRITE]);
     if (figure_rate >= 0) begin
       $display("FIGURE rx_flits_per_kcycle %0d", figure_rate);
     end

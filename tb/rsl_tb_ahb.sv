@@ -95,7 +95,9 @@ module rsl_tb_ahb
       release_bus();
       return;
     end
+    rsl_tb.u_scoreboard.group_access(address, 1);
     perform(write, address, wdata, size, rdata, error, aborted);
+    rsl_tb.u_scoreboard.group_access(address, 0);
   endtask
 
   // the address phase is driven as the fabric reset is released, so that the first edge after the release samples it
@@ -108,7 +110,9 @@ module rsl_tb_ahb
     wait (!rst_n);
     wait (rst_n);
     reset_hit = 0;
+    rsl_tb.u_scoreboard.group_access(address, 1);
     perform(write, address, wdata, 3'd2, rdata, error, aborted);
+    rsl_tb.u_scoreboard.group_access(address, 0);
   endtask
 
   task automatic perform(input bit write, input bit [31:0] address, input bit [31:0] wdata, input bit [2:0] size,

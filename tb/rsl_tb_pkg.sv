@@ -29,6 +29,20 @@ package rsl_tb_pkg;
   // flits that can sit between a port's pins and its line buffer, whose pieces a receive reset may discard
   localparam int UNFORMED_FLITS = 96;
 
+  // bound on the delay from the acknowledgment that reaches a target to ntf_valid, and the cycles around its
+  // sample in which other traffic counts as contention
+  localparam int NOTIFY_CYCLES = 6;
+  localparam int CONTENTION_BEFORE = 4;
+  localparam int CONTENTION_AFTER = 6;
+
+  // reasons for leaving a latency unjudged
+  localparam int CONTENTION_REASONS = 5;
+  localparam int CONTENTION_BANK = 0;
+  localparam int CONTENTION_WAITING = 1;
+  localparam int CONTENTION_SINK = 2;
+  localparam int CONTENTION_ACCESS = 3;
+  localparam int CONTENTION_WRITE = 4;
+
   typedef struct packed {
     logic        enable;
     logic [1:0]  profile;
@@ -102,12 +116,18 @@ package rsl_tb_pkg;
 
   typedef struct {
     bit [7:0] group;
+    int       channel;
     longint   start;
-    longint   previous;
-    bit       contended;
+    bit [CONTENTION_REASONS-1:0] contention;
     bit       done;
     bit       late;
   } watch_t;
+
+  typedef struct {
+    longint   sampled;
+    bit [7:0] group;
+    bit       joined;
+  } counted_ack_t;
 
   typedef struct {
     longint    cycle;

@@ -57,7 +57,6 @@ module rsl_tb_scoreboard
   longint    acked [256];
   bit        used [256];
   bit        group_write [256];
-  int        counter_access;
   sample_t   history [256][$];
 
   // a count write racing acknowledgments leaves one of several counts, one for each cycle in which it can land
@@ -72,13 +71,23 @@ module rsl_tb_scoreboard
   longint drop_max [4];
   longint drop_flits [4][$];
 
-  // notification latency is judged only where the 6-cycle bound applies, so a watch is dropped when another
-  // acknowledgment of its bank, another notification, a low ntf_ready or a register access to the group rows
-  // falls inside its window
+  // notification latency, judged only where the specification's bound applies
   watch_t watches [$];
   longint bank_ack_cycle [8];
+  longint sink_busy_cycle;
+  int     group_access_open;
+  longint group_access_cycle;
   longint latency_checked;
   longint latency_worst;
+  longint latency_dropped [CONTENTION_REASONS];
+
+  // Counter model for the waiting acknowledgments. Each channel's acknowledgments are counted in order, and a bank
+  // counts one group an edge, from two edges after the sample. The order among a bank's waiting groups is left
+  // open, so every acknowledgment of a busy bank is taken as counted at the edge that empties the bank.
+  counted_ack_t uncounted [8][$];
+  longint       channel_counted [8];
+  int           bank_slots [8];
+  int           bank_served [8];
 
   // line writes of the lines that a directed test counts, and the bound on a complete line's delay from its last
   // flit while that test has every channel ready
@@ -107,9 +116,14 @@ module rsl_tb_scoreboard
     errors = 0;
     pending_definite = 0;
     next_write_id = 0;
-    counter_access = 0;
+    sink_busy_cycle = -100;
+    group_access_open = 0;
+    group_access_cycle = -100;
     latency_checked = 0;
     latency_worst = 0;
+    for (int k = 0; k < CONTENTION_REASONS; k++) begin
+      latency_dropped[k] = 0;
+    end
     stores_passed = 0;
     stores_dropped = 0;
     pieces_made = 0;
@@ -132,9 +146,7 @@ module rsl_tb_scoreboard
         either_on[p][s] = 0;
       end
     end
-    for (int c = 0; c < 8; c++) begin
-      bank_ack_cycle[c] = -100;
-    end
+    clear_count_model();
     for (int g = 0; g < 256; g++) begin
       count[g] = 0;
       target[g] = 0;
@@ -155,6 +167,7 @@ module rsl_tb_scoreboard
 
   always @(posedge core_clk) begin
     #0.2;
+    count_step(cycle);
     check_watches();
   end
 
@@ -624,17 +637,18 @@ module rsl_tb_scoreboard
       return;
     end
     write = outstanding[channel].pop_front();
-    add_count(int'(write.group), write.pieces, edge_cycle);
+    uncounted[channel].push_back('{sampled: edge_cycle, group: write.group, joined: 0});
+    add_count(int'(write.group), write.pieces, edge_cycle, channel);
   endfunction
 
-  function automatic void add_count(int group, int pieces, longint edge_cycle);
+  function automatic void add_count(int group, int pieces, longint edge_cycle, int channel = -1);
     int bank;
     bank = group % 8;
     if (edge_cycle != 0) begin
       foreach (watches[w]) begin
         if (!watches[w].done && watches[w].group[2:0] == 3'(bank) && edge_cycle >= watches[w].start &&
-            edge_cycle <= watches[w].start + 6) begin
-          watches[w].contended = 1;
+            edge_cycle <= watches[w].start + CONTENTION_AFTER) begin
+          watches[w].contention[CONTENTION_BANK] = 1;
         end
       end
     end
@@ -652,9 +666,9 @@ module rsl_tb_scoreboard
     end
     record(group);
     if (armed[group] && count[group] >= target[group]) begin
-      reach(group, edge_cycle);
+      reach(group, edge_cycle, channel);
       if (edge_cycle != 0 && bank_ack_cycle[bank] == edge_cycle) begin
-        watches[$].contended = 1;
+        watches[$].contention[CONTENTION_BANK] = 1;
       end
     end
     if (edge_cycle != 0) begin
@@ -662,22 +676,23 @@ module rsl_tb_scoreboard
     end
   endfunction
 
-  function automatic void reach(int group, longint edge_cycle);
-    bit crowded;
+  // The acknowledgment is seen in the cycle before the edge that samples it, so the earlier cycles of its window are
+  // looked up here and the later ones are marked as they come.
+  function automatic void reach(int group, longint edge_cycle, int channel = -1);
+    watch_t watch;
     armed[group] = 0;
     notify_due[group]++;
     if (edge_cycle == 0) begin
       return;
     end
-    crowded = notify_due[group] > 1 || group_write[group];
-    foreach (watches[w]) begin
-      if (!watches[w].done && watches[w].start >= edge_cycle - 6) begin
-        watches[w].contended = 1;
-        crowded = 1;
-      end
-    end
-    watches.push_back('{group: 8'(group), start: edge_cycle, previous: bank_ack_cycle[group % 8], contended: crowded,
-                        done: 0, late: 0});
+    watch = '{group: 8'(group), channel: channel, start: edge_cycle, contention: 0, done: 0, late: 0};
+    watch.contention[CONTENTION_SINK] = notify_due[group] > 1 || sink_busy_cycle >= edge_cycle - CONTENTION_BEFORE;
+    watch.contention[CONTENTION_ACCESS] = group_access_open > 0 ||
+                                          group_access_cycle >= edge_cycle - CONTENTION_BEFORE;
+    // a write of the group's row that is still on its way may arm the group after this acknowledgment, and the
+    // notification then follows the write
+    watch.contention[CONTENTION_WRITE] = group_write[group];
+    watches.push_back(watch);
   endfunction
 
   function automatic void record(int group);
@@ -687,10 +702,110 @@ module rsl_tb_scoreboard
     end
   endfunction
 
+  function automatic void clear_count_model();
+    for (int c = 0; c < 8; c++) begin
+      uncounted[c].delete();
+      channel_counted[c] = -100;
+      bank_slots[c] = 0;
+      bank_served[c] = 0;
+      bank_ack_cycle[c] = -100;
+    end
+  endfunction
+
+  // one edge of the counter model
+  function automatic void count_step(longint edge_cycle);
+    bit [7:0] arriving [8][$];
+    bit known;
+    int bank;
+
+    // the head of each channel joins its bank once it is two edges old and the one before it is counted
+    for (int c = 0; c < 8; c++) begin
+      if (uncounted[c].size() == 0 || uncounted[c][0].joined || uncounted[c][0].sampled + 2 > edge_cycle ||
+          channel_counted[c] >= edge_cycle) begin
+        continue;
+      end
+      uncounted[c][0].joined = 1;
+      bank = int'(uncounted[c][0].group[2:0]);
+      known = 0;
+      foreach (arriving[bank][k]) begin
+        if (arriving[bank][k] == uncounted[c][0].group) begin
+          known = 1;
+        end
+      end
+      if (!known) begin
+        arriving[bank].push_back(uncounted[c][0].group);
+      end
+    end
+
+    // each bank counts one group; the edge that counts its last waiting group counts all it holds
+    for (int b = 0; b < 8; b++) begin
+      bank_slots[b] += arriving[b].size();
+      if (bank_slots[b] == 0) begin
+        continue;
+      end
+      bank_served[b]++;
+      if (bank_served[b] < bank_slots[b]) begin
+        continue;
+      end
+      for (int c = 0; c < 8; c++) begin
+        if (uncounted[c].size() > 0 && uncounted[c][0].joined && int'(uncounted[c][0].group[2:0]) == b) begin
+          void'(uncounted[c].pop_front());
+          channel_counted[c] = edge_cycle;
+        end
+      end
+      bank_slots[b] = 0;
+      bank_served[b] = 0;
+    end
+
+    // an earlier acknowledgment of the bank or of the channel still uncounted two edges after the sample
+    foreach (watches[w]) begin
+      if (!watches[w].done && watches[w].start + 1 == edge_cycle && waiting_before(watches[w])) begin
+        watches[w].contention[CONTENTION_WAITING] = 1;
+      end
+    end
+  endfunction
+
+  function automatic bit waiting_before(watch_t watch);
+    for (int c = 0; c < 8; c++) begin
+      foreach (uncounted[c][k]) begin
+        if (uncounted[c][k].sampled < watch.start &&
+            (c == watch.channel || uncounted[c][k].group[2:0] == watch.group[2:0])) begin
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // register accesses to the group rows, from the address phase to the fabric edge that ends the data phase
+  function automatic void group_access(bit [31:0] address, bit begin_access);
+    if (address[13:11] != 3'b100) begin
+      return;
+    end
+    if (begin_access) begin
+      group_access_open++;
+      mark_access(cycle);
+    end else begin
+      group_access_open--;
+      mark_access(cycle + 1);
+    end
+  endfunction
+
+  function automatic void mark_access(longint access_cycle);
+    if (access_cycle > group_access_cycle) begin
+      group_access_cycle = access_cycle;
+    end
+    foreach (watches[w]) begin
+      if (!watches[w].done && access_cycle >= watches[w].start - CONTENTION_BEFORE &&
+          access_cycle <= watches[w].start + CONTENTION_AFTER) begin
+        watches[w].contention[CONTENTION_ACCESS] = 1;
+      end
+    end
+  endfunction
+
   // notifications
   function automatic void notify_offer(int group, longint offer_cycle);
     longint latency;
-    bit found;
 
     if (notify_due[group] == 0) begin
       settle(group);
@@ -699,29 +814,32 @@ module rsl_tb_scoreboard
       fail($sformatf("notification of group %0d with no target reached (count %0d target %0d armed %0d)", group,
                      count[group], target[group], armed[group]));
     end
-    found = 0;
     foreach (watches[w]) begin
-      if (watches[w].done) begin
+      if (watches[w].done || watches[w].group != 8'(group)) begin
         continue;
       end
-      if (!found && watches[w].group == 8'(group)) begin
-        found = 1;
-        watches[w].done = 1;
-        if (watches[w].late) begin
-          $display("    the notification of group %0d came %0d core cycles after its acknowledgment", group,
-                   offer_cycle - watches[w].start);
-        end else if (!watches[w].contended) begin
-          latency = offer_cycle - watches[w].start;
-          latency_checked++;
-          if (latency > latency_worst) begin
-            latency_worst = latency;
-          end
-          assert (latency <= 6)
-          else fail($sformatf("notification of group %0d came %0d core cycles after its acknowledgment", group,
-                              latency));
+      latency = offer_cycle - watches[w].start;
+      if (watches[w].late) begin
+        $display("    the notification of group %0d came %0d core cycles after its acknowledgment", group, latency);
+      end else if (watches[w].contention == 0) begin
+        latency_checked++;
+        if (latency > latency_worst) begin
+          latency_worst = latency;
         end
-      end else if (offer_cycle <= watches[w].start + 6) begin
-        watches[w].contended = 1;
+        assert (latency <= NOTIFY_CYCLES)
+        else fail($sformatf("notification of group %0d came %0d core cycles after its acknowledgment", group,
+                            latency));
+      end
+      finish_watch(w);
+      break;
+    end
+  endfunction
+
+  function automatic void finish_watch(int w);
+    watches[w].done = 1;
+    for (int k = 0; k < CONTENTION_REASONS; k++) begin
+      if (watches[w].contention[k]) begin
+        latency_dropped[k]++;
       end
     end
   endfunction
@@ -733,29 +851,32 @@ module rsl_tb_scoreboard
     end
   endfunction
 
+  // a notification still offered in a cycle of the window is another one, because a watch ends at its own offer
   function automatic void sink_status(longint status_cycle, bit valid, bit [7:0] group, bit ready);
+    if (!valid && ready) begin
+      return;
+    end
+    sink_busy_cycle = status_cycle;
     foreach (watches[w]) begin
-      if (!watches[w].done && status_cycle >= watches[w].start && status_cycle <= watches[w].start + 6 &&
-          (!ready || (valid && group != watches[w].group))) begin
-        watches[w].contended = 1;
+      if (!watches[w].done && status_cycle >= watches[w].start - CONTENTION_BEFORE &&
+          status_cycle <= watches[w].start + CONTENTION_AFTER) begin
+        watches[w].contention[CONTENTION_SINK] = 1;
       end
     end
   endfunction
 
   function automatic void check_watches();
-    foreach (watches[w]) begin
-      if (counter_access > 0 && !watches[w].done && cycle >= watches[w].start && cycle <= watches[w].start + 6) begin
-        watches[w].contended = 1;
-      end
+    if (group_access_open > 0) begin
+      mark_access(cycle);
     end
     foreach (watches[w]) begin
-      if (!watches[w].done && !watches[w].late && cycle >= watches[w].start + 7) begin
-        if (!watches[w].contended) begin
-          fail($sformatf("no notification of group %0d within 6 core cycles of its acknowledgment at cycle %0d (last acknowledgment of its bank before that at cycle %0d)",
-                         watches[w].group, watches[w].start, watches[w].previous));
+      if (!watches[w].done && !watches[w].late && cycle > watches[w].start + NOTIFY_CYCLES) begin
+        if (watches[w].contention == 0) begin
+          fail($sformatf("no notification of group %0d within %0d core cycles of its acknowledgment on channel %0d at cycle %0d",
+                         watches[w].group, NOTIFY_CYCLES, watches[w].channel, watches[w].start));
           watches[w].late = 1;
         end else begin
-          watches[w].done = 1;
+          finish_watch(w);
         end
       end
       if (watches[w].late && cycle >= watches[w].start + 200) begin
@@ -887,8 +1008,8 @@ module rsl_tb_scoreboard
     alternate.delete();
     for (int c = 0; c < 8; c++) begin
       outstanding[c].delete();
-      bank_ack_cycle[c] = -100;
     end
+    clear_count_model();
     for (int p = 0; p < 4; p++) begin
       busy[p] = 0;
       clear_drops(p);
