@@ -68,5 +68,5 @@ as contention.
 
 The ten remaining misses at other seeds are cases that the specification now counts as contention: a channel's
 buffered acknowledgments are served in order, so one for a busy bank holds back the next one for another bank.
-The testbench's latency check predates that definition and still flags them at those seeds; the default seeds
-that the sign-off runs do not meet the case.
+The testbench's latency check was then rewritten from that definition (run B6): at the same 308 runs none fails,
+and a bound of 5 fails the counters run.

@@ -229,6 +229,11 @@ Testbench and mutant runs:
      - twelve bench runs with the least-recently-granted channel order
      - 12 pass at both levels; counters 1,000 on every port; at seeds 3 to 30, 10 of 308 runs report a latency above 6
        that the specification counts as contention (see counters-two-groups)
+   * - B6
+     - 352c75f
+     - the latency check rewritten from the specification's definition of contention
+     - 12 pass at both levels (22.2 s); seeds 3 to 30, 308 runs: none fails (10 before); the bound at 5 fails the
+       counters run
    * - M4
      - 44bddc1
      - mutants at the top
