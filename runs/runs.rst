@@ -260,8 +260,8 @@ Sign-off runs, each the command's whole run in every mode, on a saved copy of th
    * - S2
      - top T14 on P11
      - fails setup -5.3 ps at the root gate enable, shift-mode timing (constraints since changed), IR drop 8.58%,
-       one LVS short and the link ports' missing buffers; bench, coverage, equivalence, crossings and gate-level
-       simulation pass
+       DRC markers on M4 in the counter region, one LVS short and the link ports' missing buffers; bench, coverage,
+       mutants, equivalence, crossings and gate-level simulation pass
 
 Records: ``partition-first-route.rst`` (P4, P5), ``top-first-route.rst`` (T3 to T14), ``port-line-fence.rst`` (P1, P2), ``synthesis-crossings.rst``, ``bench-throughput.rst`` (B1 to B3),
 ``top-first-placement.rst`` (T1), ``mutants-first.rst`` (M1), ``counters-two-groups.rst`` (B4), and
