@@ -74,8 +74,18 @@ switch $mode {
     # scan chains shifting
     set_case_analysis 1 [get_ports scan_en]
     # The partitions' test multiplexers put the scan clock in the core and link clocks' place, which their timing
-    # views, written for operation, can't show.
-    set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk lnk*}]
+    # views, written for operation, can't show, so the paths between those clocks at the partitions' pins are
+    # bounded to the scan period, with no hold relation.
+    foreach clock [get_clocks {core_clk lnk*_clk_full lnk*_clk_half}] {
+      # asynchronous crossing in shift mode, bounded to the scan period
+      set_max_delay -ignore_clock_latency -from [get_clocks scan_clk] -to $clock $scan_period
+      # asynchronous crossing in shift mode, bounded to the scan period
+      set_max_delay -ignore_clock_latency -from $clock -to [get_clocks scan_clk] $scan_period
+      # no hold relation between the scan clock and a clock that it stands in for
+      set_false_path -hold -from [get_clocks scan_clk] -to $clock
+      # no hold relation between the scan clock and a clock that it stands in for
+      set_false_path -hold -from $clock -to [get_clocks scan_clk]
+    }
   }
   all {
     # layout only: test clocking off, so the shift paths are repaired on the functional clocks' own trees
