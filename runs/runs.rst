@@ -244,6 +244,12 @@ Testbench and mutant runs:
      - passes with the misses of signoff/pending open: counters 928 at both levels, mutants not run; flow gate, early
        checks, floorplan, Vt, channel and multiplexer-enable checks pass
 
+CI run C3, ``make test`` in a fresh clone at 6ff23b5 with an empty HOME, took 55 minutes. Everything passed but the
+top's early sign-off, whose constrained check found the shift-mode crossings between the scan clock and the
+partitions' core and link clocks cut by clock groups; they are bounded to the scan period since commit 173b087,
+and the top's early check then passes on its own. The flow's gate passed with the top's listed miss, the
+routed netlists were proved equal to the RTL at both levels, and mutants and coverage passed at both levels.
+
 Sign-off runs, each the command's whole run in every mode, on a saved copy of the results:
 
 .. list-table::
