@@ -384,14 +384,22 @@ module rsl_top
   localparam int ACK_SLOTS = 4;
 
   logic [CHANNELS-1:0][PORTS-1:0]       channel_grant;
-  logic [CHANNELS-1:0]                  channel_busy;
+  logic [CHANNELS-1:0]                  channel_busy_next;
   logic [CHANNELS-1:0]                  ack_valid;
   logic [CHANNELS-1:0][GROUP_BITS-1:0]  ack_group;
   logic [CHANNELS-1:0][PIECE_BITS-1:0]  ack_pieces;
   logic [CHANNELS-1:0]                  ack_credit;
 
-  // the line datapath runs while a request comes in or any channel holds one, and through reset
-  assign line_enable = |port_req_valid || |channel_busy || !core_rst_sync_n;
+  // The line datapath runs while a channel holds a request or a line, and through reset. The enable is
+  // registered a cycle ahead of the gate, because the gate is clocked near the root and the partitions' requests
+  // arrive late in the cycle.
+  always_ff @(posedge core_clk_free) begin
+    if (!core_rst_sync_n) begin
+      line_enable <= 1'b1;
+    end else begin
+      line_enable <= |port_req_valid || |channel_busy_next;
+    end
+  end
 
   rsl_wch #(
     .CHANNEL   (0),
@@ -409,7 +417,7 @@ module rsl_top
     .line_be     (port_line_be),
     .line_pieces (port_line_pieces),
     .grant       (channel_grant[0]),
-    .busy        (channel_busy[0]),
+    .busy_next   (channel_busy_next[0]),
     .wch_valid   (wch0_valid),
     .wch_addr    (wch0_addr),
     .wch_group   (wch0_group),
@@ -439,7 +447,7 @@ module rsl_top
     .line_be     (port_line_be),
     .line_pieces (port_line_pieces),
     .grant       (channel_grant[1]),
-    .busy        (channel_busy[1]),
+    .busy_next   (channel_busy_next[1]),
     .wch_valid   (wch1_valid),
     .wch_addr    (wch1_addr),
     .wch_group   (wch1_group),
@@ -469,7 +477,7 @@ module rsl_top
     .line_be     (port_line_be),
     .line_pieces (port_line_pieces),
     .grant       (channel_grant[2]),
-    .busy        (channel_busy[2]),
+    .busy_next   (channel_busy_next[2]),
     .wch_valid   (wch2_valid),
     .wch_addr    (wch2_addr),
     .wch_group   (wch2_group),
@@ -499,7 +507,7 @@ module rsl_top
     .line_be     (port_line_be),
     .line_pieces (port_line_pieces),
     .grant       (channel_grant[3]),
-    .busy        (channel_busy[3]),
+    .busy_next   (channel_busy_next[3]),
     .wch_valid   (wch3_valid),
     .wch_addr    (wch3_addr),
     .wch_group   (wch3_group),
@@ -529,7 +537,7 @@ module rsl_top
     .line_be     (port_line_be),
     .line_pieces (port_line_pieces),
     .grant       (channel_grant[4]),
-    .busy        (channel_busy[4]),
+    .busy_next   (channel_busy_next[4]),
     .wch_valid   (wch4_valid),
     .wch_addr    (wch4_addr),
     .wch_group   (wch4_group),
@@ -559,7 +567,7 @@ module rsl_top
     .line_be     (port_line_be),
     .line_pieces (port_line_pieces),
     .grant       (channel_grant[5]),
-    .busy        (channel_busy[5]),
+    .busy_next   (channel_busy_next[5]),
     .wch_valid   (wch5_valid),
     .wch_addr    (wch5_addr),
     .wch_group   (wch5_group),
@@ -589,7 +597,7 @@ module rsl_top
     .line_be     (port_line_be),
     .line_pieces (port_line_pieces),
     .grant       (channel_grant[6]),
-    .busy        (channel_busy[6]),
+    .busy_next   (channel_busy_next[6]),
     .wch_valid   (wch6_valid),
     .wch_addr    (wch6_addr),
     .wch_group   (wch6_group),
@@ -619,7 +627,7 @@ module rsl_top
     .line_be     (port_line_be),
     .line_pieces (port_line_pieces),
     .grant       (channel_grant[7]),
-    .busy        (channel_busy[7]),
+    .busy_next   (channel_busy_next[7]),
     .wch_valid   (wch7_valid),
     .wch_addr    (wch7_addr),
     .wch_group   (wch7_group),
