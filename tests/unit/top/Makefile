@@ -11,16 +11,19 @@ cmpl_files := $(counter_files) cmpl_tb.sv
 ahb_files := $(counter_files) $(RTL)/rsl_rst_sync.sv $(RTL)/rsl_ahb.sv $(RTL)/rsl_cfg_bus.sv ahb_tb.sv
 ack_files := $(counter_files) $(RTL)/rsl_wch.sv ack_tb.sv
 
-# earlier versions of a unit that the benches must reject, each with the message that rejects it
+# earlier or faulty versions of a unit that the benches must reject, each with the message that rejects it
 wch_round_robin_files := $(common) cases/rsl_wch_round_robin.sv wch_tb.sv
 wch_round_robin_bench := wch
 wch_round_robin_message := ERROR.*while meeting
+wch_busy_without_load_files := $(common) cases/rsl_wch_busy_without_load.sv wch_tb.sv
+wch_busy_without_load_bench := wch
+wch_busy_without_load_message := ERROR.*line clock closed
 cmpl_table_chain_files := $(common) $(memory) cases/rsl_cmpl_bank_table_chain.sv $(RTL)/rsl_cmpl.sv cmpl_tb.sv
 cmpl_table_chain_bench := cmpl
 cmpl_table_chain_message := ERROR.*busy group
 
 benches := wch cmpl ahb ack
-faults := wch_round_robin cmpl_table_chain
+faults := wch_round_robin wch_busy_without_load cmpl_table_chain
 
 .PHONY: all $(benches) $(faults)
 

@@ -27,7 +27,7 @@ module ack_tb;
   logic [PORTS-1:0][PIECE_BITS-1:0] line_pieces = '0;
 
   logic [CHANNELS-1:0][PORTS-1:0] grant;
-  logic [CHANNELS-1:0] busy;
+  logic [CHANNELS-1:0] busy_next;
   logic [CHANNELS-1:0] wch_valid;
   logic [CHANNELS-1:0] wch_ready = '1;
   logic [CHANNELS-1:0] wch_ack = '0;
@@ -36,9 +36,16 @@ module ack_tb;
   logic [CHANNELS-1:0][PIECE_BITS-1:0] ack_pieces;
   logic [CHANNELS-1:0] ack_credit;
 
+  // line clock gate, opened a cycle after a request or a held slot and kept open through reset
+  logic gate_open;
+
+  always_ff @(posedge clk) begin
+    gate_open <= !rst_n || |req_valid || |busy_next;
+  end
+
   rsl_clkgate u_gate (
     .clk         (clk),
-    .enable      (|req_valid || |busy || !rst_n),
+    .enable      (gate_open),
     .test_enable (1'b0),
     .gated_clk   (line_clk)
   );
@@ -65,7 +72,7 @@ module ack_tb;
       .line_be     (line_be),
       .line_pieces (line_pieces),
       .grant       (grant[channel]),
-      .busy        (busy[channel]),
+      .busy_next   (busy_next[channel]),
       .wch_valid   (wch_valid[channel]),
       .wch_addr    (wch_addr),
       .wch_group   (wch_group),

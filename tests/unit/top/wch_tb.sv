@@ -19,7 +19,7 @@ module wch_tb;
   logic [PORTS-1:0][LINE_BYTES-1:0] line_be = '0;
   logic [PORTS-1:0][PIECE_BITS-1:0] line_pieces = '0;
   logic [PORTS-1:0] grant;
-  logic busy;
+  logic busy_next;
   logic wch_valid;
   logic [LINE_ADDR_BITS-1:0] wch_addr;
   logic [GROUP_BITS-1:0] wch_group;
@@ -39,9 +39,16 @@ module wch_tb;
     $fatal(1, "wch_tb timed out");
   end
 
+  // line clock gate, opened a cycle after a request or a held slot and kept open through reset
+  logic gate_open;
+
+  always_ff @(posedge clk) begin
+    gate_open <= !rst_n || |req_valid || busy_next;
+  end
+
   rsl_clkgate u_gate (
     .clk         (clk),
-    .enable      (|req_valid || busy || !rst_n),
+    .enable      (gate_open),
     .test_enable (1'b0),
     .gated_clk   (line_clk)
   );
@@ -61,7 +68,7 @@ module wch_tb;
     .line_be     (line_be),
     .line_pieces (line_pieces),
     .grant       (grant),
-    .busy        (busy),
+    .busy_next   (busy_next),
     .wch_valid   (wch_valid),
     .wch_addr    (wch_addr),
     .wch_group   (wch_group),
@@ -347,6 +354,48 @@ module wch_tb;
     end
   end
 
+  // The line clock must run at every edge that captures or transfers a line. A capture shows as a grant only after
+  // its edge, so each edge is judged at the next one, from the line clock's edges counted over the high phase.
+  int line_edges = 0;
+  int line_edges_seen = 0;
+  bit line_ran = 1'b0;
+  bit transfer_before = 1'b0;
+  int gated_captures = 0;
+  int gated_transfers = 0;
+  int closed_edges = 0;
+
+  always @(posedge line_clk) begin
+    line_edges++;
+  end
+
+  always @(negedge clk) begin
+    line_ran = line_edges != line_edges_seen;
+    line_edges_seen = line_edges;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (|grant) begin
+        checks++;
+        gated_captures++;
+        if (!line_ran) begin
+          fail("line clock closed at the edge that captured a line");
+        end
+      end
+      if (transfer_before) begin
+        checks++;
+        gated_transfers++;
+        if (!line_ran) begin
+          fail("line clock closed at the edge that transferred a line");
+        end
+      end
+      if (!line_ran) begin
+        closed_edges++;
+      end
+    end
+    transfer_before = rst_n && wch_valid && wch_ready;
+  end
+
   // valid low exactly while 32 lines are outstanding and the queue holds one
   always @(posedge clk) begin
     if (rst_n && outstanding == OUTSTANDING_DEPTH && wch_valid) begin
@@ -450,17 +499,28 @@ module wch_tb;
     ready_percent = 100;
     taken_percent = 100;
     run(200);
+
+    // With both slots empty a registered request is loaded at once, so busy_next low also means that no request is
+    // held.
     checks++;
-    if (granted.size() != 0 || sent.size() != 0 || acked.size() != 0 || buffered.size() != 0 || ack_valid || busy)
-    begin
-      fail($sformatf("not drained: %0d queued, %0d unacknowledged, %0d unsent, %0d untaken", granted.size(),
-                     sent.size(), acked.size(), buffered.size()));
+    if (granted.size() != 0 || sent.size() != 0 || acked.size() != 0 || buffered.size() != 0 || ack_valid ||
+        busy_next || |req_valid || gate_open) begin
+      fail($sformatf("not drained: %0d queued, %0d unacknowledged, %0d unsent, %0d untaken, busy_next %b, gate %b",
+                     granted.size(), sent.size(), acked.size(), buffered.size(), busy_next, gate_open));
     end
     $display("most outstanding %0d, most buffered %0d, %0d prompt sends checked", max_outstanding, most_buffered,
              prompt_sends);
     checks++;
     if (prompt_sends < 50) begin
       fail($sformatf("only %0d prompt sends checked", prompt_sends));
+    end
+    $display("line clock checked at %0d captures and %0d transfers, closed at %0d edges", gated_captures,
+             gated_transfers, closed_edges);
+
+    // a gate that never closed would pass the line clock check
+    checks++;
+    if (closed_edges < 800) begin
+      fail($sformatf("line clock closed at only %0d edges", closed_edges));
     end
 
     if (errors != 0) begin

@@ -18,7 +18,7 @@ module rsl_wch
   input  logic [PORTS-1:0][LINE_BYTES-1:0]     line_be,
   input  logic [PORTS-1:0][PIECE_BITS-1:0]     line_pieces,
   output logic [PORTS-1:0]                     grant,
-  output logic                                 busy,
+  output logic                                 busy_next,
 
   // write channel
   output logic                                 wch_valid,
@@ -92,18 +92,24 @@ module rsl_wch
     assign request_here[port] = req_valid[port] && req_bank[port] == BANK;
   end
 
+  // The requests are taken on the free clock, so that the line clock's root gate can open a cycle after them
+  // from a register instead of from the partitions' pins.
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
     assign pick[copy] = round_robin(request[copy], last_port[copy]);
 
-    always_ff @(posedge line_clk) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         request[copy] <= '0;
-        last_port[copy] <= '0;
       end else begin
         request[copy] <= request_here;
-        if (capture) begin
-          last_port[copy] <= encode(pick[copy]);
-        end
+      end
+    end
+
+    always_ff @(posedge line_clk) begin
+      if (!rst_n) begin
+        last_port[copy] <= '0;
+      end else if (capture) begin
+        last_port[copy] <= encode(pick[copy]);
       end
     end
   end
@@ -130,11 +136,13 @@ module rsl_wch
   assign load[1] = capture && write_slot;
   assign unload[0] = !read_slot;
   assign unload[1] = read_slot;
-  assign busy = |request[CONTROL] || |slot_valid;
 
   // wch_ready comes late, so every state that a transfer changes is computed both ways and chosen by it last
   assign slot_valid_kept = slot_valid | load;
   assign slot_valid_moved = (slot_valid & ~unload) | load;
+
+  // slots held after the next edge, without the late wch_ready, so one cycle too many at most
+  assign busy_next = |slot_valid_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
