@@ -214,9 +214,11 @@ VIEW_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) TOP=rsl_top PARTITION=rsl_port NETL
 	VIEWS="$(foreach corner,slow fast typical,$(corner):$(FLAT_VIEWS)/rsl_port_$(corner).lib)" \
 	PARASITICS="$(addprefix top:,$(rsl_top_FLAT_PARASITICS))" TREE=$(FLAT_TREE)
 
-# timing: setup at the slow corner, hold at both, in every mode
+# timing: setup and hold at both corners, in every mode, one corner a session
 FLAT_MODES := full half shift
 TIMING_CORNERS := slow:SS fast:FF
+SETUP_CORNER := slow:SS
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(TIMING_CORNERS),$(mode)_$(firstword $(subst :, ,$(corner)))))
 
 # clock trees: insertion and skew limits in ps, from each clock's port to the registers at the slow corner
 CLOCK_MODES := full half
@@ -243,10 +245,10 @@ include tools/hierarchy.mk
 hierarchy-checks: flat-timing clock-tree idle-power hierarchy-faults
 
 flat-timing: flat-timing-runs
-	@grep -h '^CHECK' $(foreach mode,$(FLAT_MODES),$(FLAT)/flat_timing_$(mode).log)
-	python3 scripts/flat_compare.py --flat $(foreach mode,$(FLAT_MODES),$(FLAT)/flat_timing_$(mode).log) \
-		--view $(foreach mode,$(FLAT_MODES),$(FLAT)/view_timing_$(mode).log)
-	@$(foreach mode,$(FLAT_MODES),grep -qx 'CHECK PASS flat_timing $(mode)' $(FLAT)/flat_timing_$(mode).log &&) true
+	@grep -h '^CHECK' $(foreach run,$(FLAT_RUNS),$(FLAT)/flat_timing_$(run).log)
+	python3 scripts/flat_compare.py --flat $(foreach run,$(FLAT_RUNS),$(FLAT)/flat_timing_$(run).log) \
+		--view $(foreach run,$(FLAT_RUNS),$(FLAT)/view_timing_$(run).log)
+	@$(foreach run,$(FLAT_RUNS),grep -qx 'CHECK PASS flat_timing $(subst _, ,$(run))' $(FLAT)/flat_timing_$(run).log &&) true
 
 clock-tree: clock-tree-runs
 	@grep -h -E '^(LATENCY|CHECK)' $(foreach mode,$(CLOCK_MODES),$(FLAT)/clock_tree_$(mode).log)
@@ -271,8 +273,8 @@ clock-tree-trial: clock-tree-trial-runs
 	@grep -h -E '^(LATENCY|CHECK)' $(foreach mode,$(CLOCK_MODES),$(FLAT)/trial/partition_$(mode).log $(FLAT)/trial/flat_$(mode).log)
 
 # Each flat check must fail on its bad input, for the planted reason: a partition copy without parasitics, a
-# core clock that leaves the boundary paths no slack, a layout without clock trees, activity of another design,
-# and a workload whose idle window is its full-load window again.
+# core clock that leaves the boundary paths no slack, both timing corners in one session, a layout without clock
+# trees, activity of another design, and a workload whose idle window is its full-load window again.
 PLACED_INPUTS := $(foreach level,rsl_port rsl_top,$(FLAT)/$(level)/placed.v $(FLAT)/$(level)/placed.spef)
 PLACED_PARASITICS := top:$(FLAT)/rsl_top/placed.spef $(foreach copy,$(PARTITION_COPIES),$(copy):$(FLAT)/rsl_port/placed.spef)
 PLACED_SETTINGS = $(FLAT_SETTINGS) NETLISTS="$(FLAT)/rsl_top/placed.v $(FLAT)/rsl_port/placed.v" \
@@ -286,6 +288,7 @@ expect_verdict = verdict="$$(grep '^CHECK ' $(FLAT)/faults/$(1).log | tail -n 1)
 hierarchy-faults: hierarchy-fault-runs
 	@$(call expect_verdict,flat_unannotated,flat_timing full: [0-9]+ drivers have no parasitics.* among them u_port2/)
 	@$(call expect_verdict,flat_late_core,flat_timing full: setup at slow misses by)
+	@$(call expect_verdict,flat_two_corners,flat_timing full: flat timing is judged at one corner a session)
 	@$(call expect_verdict,clock_no_tree,clock_tree full: core_clk.* out of limits)
 	@$(call expect_verdict,power_foreign,idle_power full: tests/cases/idle_power/foreign.saif gives activity to 0 pins)
 	@$(call expect_verdict,power_no_idle,idle_power typical: idle .* is 100.0%)

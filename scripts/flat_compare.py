@@ -22,9 +22,12 @@ def read_log(path, label):
             slacks[match.group(2, 3, 4, 5)] = float(match.group(6))
             continue
         match = BOUNDARY.match(line)
-        if match and match.group(6) != "none":
+        if match:
+            # a direction that no timed path crosses, such as hold in shift mode through the view, reads as none
             key = match.group(1, 2, 3, 5)
-            boundary[key] = min(boundary.get(key, float("inf")), float(match.group(6)))
+            slack = None if match.group(6) == "none" else float(match.group(6))
+            known = boundary.get(key)
+            boundary[key] = slack if known is None else known if slack is None else min(known, slack)
             continue
         if line.startswith("CHECK "):
             verdicts.append(line)
@@ -55,6 +58,9 @@ def main():
     if missing:
         sys.exit(f"CHECK FAIL flat_compare: the runs do not cover the same checks, such as {missing[0]}")
 
+    def slack(value, width):
+        return f"{'none':>{width}}" if value is None else f"{value:{width}.1f}"
+
     print(f"{'mode':6} {'corner':6} {'check':5} {'WNS flat':>9} {'view':>9} {'TNS flat':>10} {'view':>10}"
           f" {'into partitions':>16} {'view':>9} {'out of them':>12} {'view':>9}")
     for mode, corner, check, kind in sorted(key for key in flat_slacks if key[3] == "wns"):
@@ -63,8 +69,8 @@ def main():
         out = (mode, corner, check, "output")
         print(f"{mode:6} {corner:6} {check:5} {flat_slacks[key + ('wns',)]:9.1f} {view_slacks[key + ('wns',)]:9.1f}"
               f" {flat_slacks[key + ('tns',)]:10.1f} {view_slacks[key + ('tns',)]:10.1f}"
-              f" {flat_boundary.get(into, float('nan')):16.1f} {view_boundary.get(into, float('nan')):9.1f}"
-              f" {flat_boundary.get(out, float('nan')):12.1f} {view_boundary.get(out, float('nan')):9.1f}")
+              f" {slack(flat_boundary.get(into), 16)} {slack(view_boundary.get(into), 9)}"
+              f" {slack(flat_boundary.get(out), 12)} {slack(view_boundary.get(out), 9)}")
 
 
 if __name__ == "__main__":

@@ -1,7 +1,7 @@
 # Sourced by the flat scripts, with these settings in the environment: LABEL, PLATFORM_DIR, TOP, NETLISTS,
 # CORNERS (corner:process), MACRO_LIBS, VIEWS (corner:file, read at that corner alone), PARASITICS (instance:file
 # or instance:corner:file, where the instance "top" is the top itself), SDC, MODE, EXCEPTIONS (sourced after the
-# SDC) and TREE (1 once the clock trees are built).
+# SDC), TREE (1 once the clock trees are built) and, where the top holds partitions, PARTITION (their module).
 
 if {[info exists ::env(LABEL)]} {
   set label $::env(LABEL)
@@ -46,6 +46,11 @@ foreach entry [setting CORNERS] {
   dict set processes $corner $process
 }
 define_corners {*}$corners
+# The constraints take the receive registers' arrival of the corner named here, as each session of sign-off does.
+# With several corners loaded they take the fast corner's.
+if {[llength $corners] == 1} {
+  set ::env(SIGNOFF_ROLE) [lindex $corners 0]
+}
 foreach corner $corners {
   if {[catch {read_cell_libraries $platform [dict get $processes $corner] $corner} message]} {
     fail $message
@@ -88,12 +93,43 @@ foreach entry [setting PARASITICS] {
   read_spef {*}$options $spef
 }
 
+# The top's port budgets count from the mean clock arrival at the top's own registers, as in its sign-off, where
+# each partition is a timing view. The first cells inside each partition copy are cut from its clock pins while
+# the constraints are read, so that the mean leaves the partitions' registers out.
+set clock_cuts {}
+if {[info exists ::env(PARTITION)]} {
+  foreach copy [get_cells -quiet * -filter "ref_name == $::env(PARTITION)"] {
+    if {![get_property $copy is_hierarchical]} {
+      continue
+    }
+    set name [get_name $copy]
+    foreach clock_pin {core_clk lnk_clk_full lnk_clk_half scan_clk} {
+      set net [get_nets -quiet $name/$clock_pin]
+      if {$net eq ""} {
+        fail "no clock net $clock_pin inside $name"
+      }
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {[string match $name/* [get_full_name $pin]] && [get_property $pin direction] eq "input"} {
+          lappend clock_cuts $pin
+        }
+      }
+    }
+  }
+}
+puts "FIGURE ${label}_partition_clock_cuts [llength $clock_cuts]"
+
 # constraints of the mode
 set ::env(SIGNOFF_MODE) $mode
 if {$tree} {
   set ::clock_tree_built 1
 }
+if {[llength $clock_cuts]} {
+  set_disable_timing $clock_cuts
+}
 read_sdc [readable [setting SDC]]
+if {[llength $clock_cuts]} {
+  unset_disable_timing $clock_cuts
+}
 if {[setting EXCEPTIONS] ne ""} {
   source [readable [setting EXCEPTIONS]]
 }
@@ -126,11 +162,12 @@ foreach line [split $annotation "\n"] {
   } else {
     fail "cannot parse the annotation report line \"$line\""
   }
+  # an unconnected output can give the name NULL for its net, which has no pins
   set others 0
   if {$net ne ""} {
     set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
   }
-  if {$others == 0 || $tie} {
+  if {$others <= 0 || $tie} {
     incr excused
   } else {
     lappend missing $name

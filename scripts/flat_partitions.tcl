@@ -21,6 +21,18 @@ foreach instance $copies {
       set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
     }
   }
+
+  # In shift mode the receive multiplexer's enable registers stay on the link clocks, ahead of the test
+  # multiplexer, while the synchronizers that read them are on the scan clock.
+  if {$mode eq "shift"} {
+    foreach link [lrange $clock_names 1 end] {
+      # asynchronous crossing, bounded to the link clock's period
+      set_max_delay -ignore_clock_latency -from [get_clocks $link] -to [get_clocks scan_clk] \
+        [get_property [get_clocks $link] period]
+      # asynchronous crossing, no hold relation between the clocks
+      set_false_path -hold -from [get_clocks $link] -to [get_clocks scan_clk]
+    }
+  }
 }
 
 # rate of the receive clock
