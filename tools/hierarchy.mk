@@ -15,15 +15,15 @@ $(FLAT)/$(1)/placed.spef: $(FLAT)/$(1)/placed.v
 endef
 $(foreach level,rsl_port rsl_top,$(eval $(call placed_parasitics,$(level))))
 
-# timing of each mode, flat and through the partition's view
+# timing of each mode and corner, flat and through the partition's view, one session each
 .PHONY: flat-timing-runs
 flat-timing-runs: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT)
-	@$(foreach mode,$(FLAT_MODES),\
-		$(call router,scripts/flat_timing.tcl,$(FLAT_SETTINGS) CORNERS="$(TIMING_CORNERS)" LABEL=flat_timing \
-			MODE=$(mode),$(FLAT)/flat_timing_$(mode).log); \
-		$(call router,scripts/flat_timing.tcl,$(VIEW_SETTINGS) CORNERS="$(TIMING_CORNERS)" LABEL=view_timing \
-			MODE=$(mode),$(FLAT)/view_timing_$(mode).log);) true
+	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(TIMING_CORNERS),\
+		$(call router,scripts/flat_timing.tcl,$(FLAT_SETTINGS) CORNERS=$(corner) LABEL=flat_timing MODE=$(mode),\
+			$(FLAT)/flat_timing_$(mode)_$(firstword $(subst :, ,$(corner))).log); \
+		$(call router,scripts/flat_timing.tcl,$(VIEW_SETTINGS) CORNERS=$(corner) LABEL=view_timing MODE=$(mode),\
+			$(FLAT)/view_timing_$(mode)_$(firstword $(subst :, ,$(corner))).log);)) true
 
 # clock trees at the slow corner, in the modes that let each rate through
 .PHONY: clock-tree-runs
@@ -108,10 +108,12 @@ clock-tree-trial-runs: $(FLAT)/trial/rsl_port.v $(FLAT)/rsl_top/placed.v $(FLAT)
 .PHONY: hierarchy-fault-runs
 hierarchy-fault-runs: $(PLACED_INPUTS) $(POWER)/windows.done
 	@mkdir -p $(FLAT)/faults
-	@$(call router,scripts/flat_timing.tcl,$(PLACED_SETTINGS) CORNERS="$(TIMING_CORNERS)" LABEL=flat_timing MODE=full \
+	@$(call router,scripts/flat_timing.tcl,$(PLACED_SETTINGS) CORNERS=$(SETUP_CORNER) LABEL=flat_timing MODE=full \
 		PARASITICS="$(filter-out u_port2:%,$(PLACED_PARASITICS))",$(FLAT)/faults/flat_unannotated.log) || true
-	@$(call router,scripts/flat_timing.tcl,$(PLACED_SETTINGS) CORNERS="$(TIMING_CORNERS)" LABEL=flat_timing MODE=full \
+	@$(call router,scripts/flat_timing.tcl,$(PLACED_SETTINGS) CORNERS=$(SETUP_CORNER) LABEL=flat_timing MODE=full \
 		EXCEPTIONS=tests/cases/flat_timing/late_core.tcl,$(FLAT)/faults/flat_late_core.log) || true
+	@$(call router,scripts/flat_timing.tcl,$(PLACED_SETTINGS) CORNERS="$(TIMING_CORNERS)" LABEL=flat_timing MODE=full,\
+		$(FLAT)/faults/flat_two_corners.log) || true
 	@$(call router,scripts/clock_tree.tcl,$(PLACED_SETTINGS) CORNERS="$(CLOCK_CORNER)" LABEL=clock_tree MODE=full TREE=1 \
 		CLOCK_LIMITS="$(CLOCK_LIMITS_full)" SINK_EXCLUDE="$(SINK_EXCLUDE)",$(FLAT)/faults/clock_no_tree.log) || true
 	@$(call router,scripts/idle_power.tcl,$(PLACED_SETTINGS) CORNERS="$(POWER_CORNER)" LABEL=idle_power MODE=full \
