@@ -179,6 +179,16 @@ routing's last count of tracks. Cell area is the synthesized netlist's, macros i
      - 290
      - 0
      - not read
+   * - T15
+     - 6eebfdb (root gate enable registered)
+     - rsl_top
+     - routed
+     - +2.5
+     - 0
+     - +9.6
+     - 2,332
+     - 0
+     - not read
 
 Testbench and mutant runs:
 
@@ -268,6 +278,28 @@ Sign-off runs, each the command's whole run in every mode, on a saved copy of th
      - fails setup -5.3 ps at the root gate enable, shift-mode timing (constraints since changed), IR drop 8.58%,
        DRC markers on M4 in the counter region, one LVS short and the link ports' missing buffers; bench, coverage,
        mutants, equivalence, crossings and gate-level simulation pass
+   * - S3
+     - top T15 on P11, slack and clocks only
+     - the root gate enable meets setup; full and half mode miss setup by 1.5 ps at one endpoint (wch7_ready into
+       u_wch7.occupancy, a port budget whose path carries three hold buffers); shift-mode hold -11.2 ps (SS, scan_in[31]
+       into the fabric chain) and -31.0 ps (FF, u_ahb.req into u_cfg_bus's synchronizer, 41 endpoints); clocks pass
+
+Flat checks of the hierarchy (the project's scripts, one corner a session, at 8b5c4fb):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Result
+   * - F1
+     - T14 with P11, routed, extracted
+     - setup -9.0 ps at the root gate enable (SS, full and half; the view run reads -7.8); hold +18.7 ps (SS) and
+       +4.1 ps (FF) in operation; shift-mode hold -240.8 ps (SS) and -138.7 ps (FF) at the partitions' boundary, where
+       the scan clock reaches the partitions' registers at 731 to 783 ps and the top's at 465 to 522 ps; flat and view
+       runs agree within 1.2 ps in operation. Clock trees: core 579.9 ps and 57.0 ps, receive 254.7 and 256.3 ps with
+       9.1 ps, both pass. Idle power 12.1% of full load at TT (35.63 mW of 294.20 mW, standard cells, clock trees
+       included, glitches and memories left out), limit 15%
 
 Records: ``partition-first-route.rst`` (P4, P5), ``top-first-route.rst`` (T3 to T14), ``port-line-fence.rst`` (P1, P2), ``synthesis-crossings.rst``, ``bench-throughput.rst`` (B1 to B3),
 ``top-first-placement.rst`` (T1), ``mutants-first.rst`` (M1), ``counters-two-groups.rst`` (B4), and
