@@ -195,7 +195,7 @@ flow-ci: $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/placed.def $(BUILD)/$(
 views-rsl_port: $(VIEWS)/views.done
 
 $(VIEWS)/views.inputs: FORCE
-	$(call stamp,$(rsl_port_SDC) flow/common/abstract.tcl,$(VIEW_CORNERS) $(foreach corner,SS FF TT,$(call corner_libs,$(corner))))
+	$(call stamp,$(rsl_port_SDC) flow/common/abstract.tcl scripts/gds_prefix_vias.py,$(VIEW_CORNERS) $(foreach corner,SS FF TT,$(call corner_libs,$(corner))))
 
 $(VIEWS)/views.done: $(rsl_port_BUILD)/final.done $(VIEWS)/views.inputs
 	grep -v set_driving_cell $(rsl_port_SDC) > $(VIEWS)/rsl_port.sdc
@@ -207,7 +207,8 @@ $(VIEWS)/views.done: $(rsl_port_BUILD)/final.done $(VIEWS)/views.inputs
 		VIEW_ARRIVAL=$(abspath $(VIEWS))/arrival_$(firstword $(subst :, ,$(corner))).txt \
 		VIEW_LEF=$(if $(filter slow:%,$(corner)),$(abspath $(VIEWS))/rsl_port.lef) PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(LAYOUT_SHELL) flow/common/abstract.tcl > $(VIEWS)/$(firstword $(subst :, ,$(corner))).log 2>&1 &&) true
-	cp $(rsl_port_BUILD)/final/rsl_port.gds $(VIEWS)/rsl_port.gds
+	klayout -zz -r scripts/gds_prefix_vias.py -rd input=$(rsl_port_BUILD)/final/rsl_port.gds \
+		-rd output=$(VIEWS)/rsl_port.gds -rd prefix=rsl_port_
 	touch $@
 
 # The top's link-port clocks take the receive clocks' mean arrival in the partition from a committed file, which

@@ -4,15 +4,17 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails and lower straps as in the partitions, M7 across the partitions, M8 and M9 up to the bumps
+# rails, lower straps, M7 across the partitions, M8 and M9 up to the bumps
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.0
+# This offset puts a VSS and a VDD strap over each column of counter memories (x 1.08 and 46.116), whose
+# current would otherwise run several microns along M8 to reach them.
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.66
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -26,9 +28,13 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells rsl_port
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # counter memories
+# Each memory draws about 12.7 mA. Straps of their own on M5, M6 and M7 carry it from the M4 supply bars to
+# the core grid's M8, since the core grid's straps are cut at the halo.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {1.08 1.08 1.08 1.08}
-# M5 straps of their own over the memories, whose supply bars on M4 the core grid's straps, cut at the halo, hardly
-# reach (the top's counter memories dropped 12% without them, run T10)
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 0.096 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid memories -layers {M7 M8}
