@@ -387,6 +387,33 @@ module rsl_tb;
     .core_clk (core_clk)
   );
 
+  // core-clock outputs move only at a rising edge
+  logic [618:0] channel_early [8];
+  logic [8:0]   notify_early;
+
+  function automatic logic [618:0] channel_outputs(int c);
+    return {wch_valid[c], wch_addr[c], wch_group[c], wch_be[c], wch_data[c]};
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!test_mode) begin
+      #(core_period / 4.0);
+      for (int c = 0; c < 8; c++) begin
+        channel_early[c] = channel_outputs(c);
+      end
+      notify_early = {ntf_valid, ntf_group};
+      #(core_period / 2.0);
+      for (int c = 0; c < 8; c++) begin
+        if (!test_mode && channel_early[c] !== channel_outputs(c)) begin
+          fail($sformatf("channel %0d outputs changed in the middle of a core cycle", c));
+        end
+      end
+      if (!test_mode && notify_early !== {ntf_valid, ntf_group}) begin
+        fail("notification outputs changed in the middle of a core cycle");
+      end
+    end
+  end
+
   // access to the adapters and banks
   function automatic longint link_status(int port, int item);
     case (port)
@@ -1462,6 +1489,60 @@ module rsl_tb;
     drain(4000);
     $display("complete lines: %0d timed, worst %0d core cycles from the completing flit", u_scoreboard.complete_checked,
              u_scoreboard.complete_worst);
+
+    // crowded buffers, the probe line in entry 11 and then in entry 13
+    for (int held = 11; held <= 13; held += 2) begin
+      bank_cfg[7] = bank_setting(READY_RANDOM, 0, 0, 1, 8);
+      push_store(0, store_of(1, crowd_base(held) + 40'(512 * 14) + 40'(64 * 7), 8, 190));
+      push_store(0, store_of(1, crowd_base(held) + 40'(512 * 15) + 40'(64 * 7), 8, 190));
+      repeat (100) @(posedge core_clk);
+      fork
+        crowd(0, held);
+        crowd(1, held);
+        crowd(2, held);
+        crowd(3, held);
+      join
+      bank_cfg[7] = bank_setting(READY_ALWAYS, 100, 0, 1, 8);
+      drain(4000);
+      report_crowd(held);
+    end
+  endtask
+
+  function automatic bit [39:0] crowd_base(int held);
+    return 40'h0500_0000 + 40'(held) * 40'h1_0000;
+  endfunction
+
+  function automatic bit [39:0] crowd_line(int port, int held);
+    return crowd_base(held) + 40'(512 * 13) + 40'(64 * port);
+  endfunction
+
+  // Back-to-back short pieces to lines of the stopped channel 7 hold the lower entries. Room pressure then closes one
+  // open entry a cycle from the oldest, so the probe line stays open for its second piece, which completes it, and its
+  // third piece must start a new line write.
+  task automatic crowd(int port, int held);
+    bit [39:0] line;
+    line = crowd_line(port, held);
+    u_scoreboard.count_line(line_key(port, line));
+    for (int k = 0; k < held; k++) begin
+      push_store(port, store_of(1, crowd_base(held) + 40'(512 * k) + 40'(64 * 7), 8, 192));
+    end
+    push_store(port, store_of(1, line, 32, 192));
+    push_store(port, store_of(1, line + 40'(32), 32, 192));
+    push_store(port, store_of(1, line + 40'(8), 8, 192));
+    wait_links_idle(2000);
+    repeat (60) @(posedge core_clk);
+  endtask
+
+  // a complete first line write shows that the second piece merged
+  task automatic report_crowd(int held);
+    int reached;
+    reached = 0;
+    for (int port = 0; port < 4; port++) begin
+      if (u_scoreboard.counted_first[line_key(port, crowd_line(port, held))] == '1) begin
+        reached++;
+      end
+    end
+    $display("%0d entries held: the next line completed by a merge on %0d of 4 ports", held, reached);
   endtask
 
   function automatic bit [35:0] line_key(int port, bit [39:0] offset);
