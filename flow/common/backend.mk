@@ -12,6 +12,10 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/route_post.tcl
 
 # timing repair keeps 5 ps of setup in hand for what detailed routing changes
 export SETUP_SLACK_MARGIN = 5
+# The hooks read shift mode for its hold repair, and mode all again after it. Hold cells of shift mode go only
+# on nets with this much setup slack in operation, unless the level sets its own floor.
+export TIMING_MODE_TCL = $(FLOW_DIR)/common/timing_mode.tcl
+export SHIFT_HOLD_SETUP_FLOOR ?= 30
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final_pre.tcl

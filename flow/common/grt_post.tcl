@@ -1,6 +1,7 @@
 # Repair on the global routes, as the flow's own step does, but with the level's step before legalizing in
 # between: at the top that step has each new buffer join the region it stands in, where legalizing alone would
 # push it into the narrow rows between the regions.
+source $::env(TIMING_MODE_TCL)
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_helper
@@ -8,6 +9,13 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing_helper
+
+# shift-mode hold, as after the clock tree
+repair_shift_hold $::env(HOLD_SLACK_MARGIN) $::env(SHIFT_HOLD_SETUP_FLOOR) {estimate_parasitics -global_routing}
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 global_route -start_incremental
 if {[info exists ::env(PRE_DETAIL_PLACE_TCL)]} {
   source $::env(PRE_DETAIL_PLACE_TCL)

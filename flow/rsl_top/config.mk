@@ -46,6 +46,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 
 # timing repair
 export HOLD_SLACK_MARGIN = 10
+# The top's shift-mode misses lie on crossings and scan links, whose other paths are tight in operation, where
+# a hold cell sized at the fast corner took 30 to 70 ps of setup.
+export SHIFT_HOLD_SETUP_FLOOR = 150
+# the routed top gives SLVT cells with slack back to LVT down to this share, 2 points under the limit
+export SLVT_SHARE = 26
 export SKIP_REPORT_METRICS = 1
 include $(FLOW_DIR)/common/backend.mk
 
