@@ -39,6 +39,13 @@ SOUTH_FREE = 6.48
 NORTH_FREE = 8.1
 WEST_FREE = 4.32
 CHANNEL_GAP = 2.16
+# Each link port gets one buffer in a strip of rows between the partitions and the north edge, held at about this
+# density under the span of its partition's link pins so that the buffers' pins stay reachable. The receive clocks
+# take the smallest buffer of the clock tree's list, and the data the slower RVT BUFx2, so that the partition's
+# capture clock gains no more delay than its data and hold at the link inputs keeps its margin.
+PORT_BUFFER = "BUFx2_ASAP7_75t_R"
+PORT_CLOCK_BUFFER = "BUFx4_ASAP7_75t_L"
+STRIP_DENSITY = 0.5
 # between each channel's queue and its select, for the queue control and the outstanding lines
 MIDDLE_FREE = 12.15
 # units held in a region are placed at about this density, and a region fails at more than REGION_LIMIT
@@ -127,7 +134,8 @@ def read_outline(path):
 
 def write_outline(path, die, core, settled=()):
     # the die and core for the flow, then the figures that the rest of the floorplan was settled with
-    lines = [f"export DIE_AREA = 0 0 {die[0]:.3f} {die[1]:.3f}",
+    lines = ["# written by flow/floorplan.py --write-outline",
+             f"export DIE_AREA = 0 0 {die[0]:.3f} {die[1]:.3f}",
              f"export CORE_AREA = {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}"]
     for name, values in settled:
         lines.append(f"{name} = {' '.join(f'{value:.3f}' for value in values)}")
@@ -136,14 +144,15 @@ def write_outline(path, die, core, settled=()):
 
 def read_pin_order(path):
     pins = []
-    for line in Path(path).read_text().splitlines()[1:]:
+    for line in [line for line in Path(path).read_text().splitlines() if not line.startswith("#")][1:]:
         edge, layer, x, y, name = line.split()
         pins.append((name, edge, layer, float(x), float(y)))
     return pins
 
 
 def write_pin_order(path, pins):
-    order = [f"{'edge':<6} {'layer':<5} {'x_um':>9} {'y_um':>9}  port"]
+    order = ["# written by flow/floorplan.py --write-outline",
+             f"{'edge':<6} {'layer':<5} {'x_um':>9} {'y_um':>9}  port"]
     for name, edge, layer, x, y in pins:
         order.append(f"{edge:<6} {layer:<5} {x:9.3f} {y:9.3f}  {name}")
     Path(path).write_text("\n".join(order) + "\n")
@@ -274,11 +283,11 @@ def place_macro_lines(slots):
     return lines
 
 
-def write_pins_tcl(path, pins):
+def write_pins_tcl(path, pins, after=()):
     lines = []
     for name, _, layer, x, y in pins:
         lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x} {y}}} -force_to_die_boundary")
-    Path(path).write_text("\n".join(lines) + "\n")
+    Path(path).write_text("\n".join(lines + list(after)) + "\n")
 
 
 def check_ports(ports, pins, pin_order):
@@ -433,13 +442,25 @@ def partition_level(args, lefs, site, tracks, ports, masters):
         lines.append(f"fence_port_registers {name} {edge} {{{pattern}}}")
     lines.append("")
     lines += place_macro_lines(slots)
-    return lines, pins, figures
+    return lines, pins, figures, []
 
 
 # top
 
 
-def top_outline(lefs, site, tracks):
+def port_buffer_master(port):
+    return PORT_CLOCK_BUFFER if re.match(r"^lnk\d*_clk_", port) else PORT_BUFFER
+
+
+def strip_rows(lefs, partition_pins):
+    # rows that hold one link's buffers at STRIP_DENSITY under the span of its pins
+    links = [(name, x) for name, edge, _, x, _ in partition_pins if edge == "north"]
+    width = sum(lefs[port_buffer_master(name)]["size"][0] for name, _ in links)
+    span = max(x for _, x in links) - min(x for _, x in links) + lefs[PORT_BUFFER]["size"][0]
+    return math.ceil(width / (span * STRIP_DENSITY))
+
+
+def top_outline(lefs, site, tracks, partition_pins):
     site_width, row_height = site
     width, height = lefs[PARTITION]["size"]
     across = common_pitch([tracks[layer][1] for layer in ("M3", "M5", "M7")])
@@ -449,11 +470,14 @@ def top_outline(lefs, site, tracks):
     die_width = snap_up(2 * margin_x + (PORTS - 1) * pitch + width, site_width)
     core_lly = snap_up(DIE_MARGIN, row_height)
     partition_y = snap_up(core_lly + BROADCAST_HEIGHT + MACRO_GAP, upward)
-    core_ury = core_lly + snap_up(partition_y + height - core_lly, row_height)
+    # the port buffers' strip starts on the first row clear of the partitions' halo
+    strip_bottom = core_lly + snap_up(partition_y + height + MACRO_GAP - core_lly, row_height)
+    core_ury = strip_bottom + strip_rows(lefs, partition_pins) * row_height
     die_height = snap_up(core_ury + DIE_MARGIN, upward)
     core_llx = snap_up(DIE_MARGIN, site_width)
     core_urx = core_llx + snap_down(die_width - DIE_MARGIN - core_llx, site_width)
-    return (round(die_width, 3), round(die_height, 3)), (core_llx, core_lly, round(core_urx, 3), round(core_ury, 3))
+    return ((round(die_width, 3), round(die_height, 3)), (core_llx, core_lly, round(core_urx, 3), round(core_ury, 3)),
+            (round(strip_bottom, 3), round(core_ury, 3)))
 
 
 def counter_width(lefs, core, band_top, counter_area):
@@ -464,19 +488,19 @@ def counter_width(lefs, core, band_top, counter_area):
     return max(width, 2 * (ram_width + 2 * MACRO_GAP) + 5.0)
 
 
-def band_top_of(die, core, lefs, site, tracks):
+def band_top_of(core, strip, lefs, site, tracks):
     upward = common_pitch([tracks[layer][3] for layer in ("M4", "M6")])
-    partition_y = snap_down(core[3] - lefs[PARTITION]["size"][1], upward)
+    partition_y = snap_down(strip[0] - MACRO_GAP - lefs[PARTITION]["size"][1], upward)
     return partition_y, round(snap_down(partition_y - MACRO_GAP - core[1], site[1]) + core[1], 3)
 
 
-def top_layout(die, core, lefs, site, tracks, counter_width):
+def top_layout(die, core, strip, lefs, site, tracks, counter_width):
     site_width, row_height = site
     width, height = lefs[PARTITION]["size"]
     across = common_pitch([tracks[layer][1] for layer in ("M3", "M5", "M7")])
     margin_x = snap_up(PARTITION_MARGIN, across)
     pitch = snap_up(width + PARTITION_GAP, across)
-    partition_y, band_top = band_top_of(die, core, lefs, site, tracks)
+    partition_y, band_top = band_top_of(core, strip, lefs, site, tracks)
     partitions = [(PARTITION, round(margin_x + port * pitch, 3), round(partition_y, 3), "R0") for port in range(PORTS)]
 
     # counter banks in the south-west: two columns of memories, pins facing the bank logic between them
@@ -567,23 +591,169 @@ def top_pins(ports, die, tracks, partitions, partition_pins, ram_top, band_top, 
     return placed
 
 
+def port_buffer_lines(pins, strip, site, lefs):
+    # The port buffers are placed after the taps and the pins. Each goes under its pin, the ports of a link take the
+    # strip's rows in turn from west to east, and a buffer moves along its row only as far as the taps make it.
+    rows = round((strip[1] - strip[0]) / site[1])
+    links = collections.defaultdict(list)
+    for name, _, _, x, _ in pins:
+        match = re.match(r"^lnk(\d+)_", name)
+        if match:
+            links[match.group(1)].append((x, name))
+    entries = []
+    for link in sorted(links):
+        for index, (x, name) in enumerate(sorted(links[link])):
+            master = port_buffer_master(name)
+            left = x - lefs[master]["size"][0] / 2
+            entries.append(f"  {{{name}}} {master} {index % rows} {left:.3f}")
+    return [
+        "",
+        "# link port buffers",
+        "set block [ord::get_db_block]",
+        "set db [ord::get_db]",
+        "set units [$block getDbUnitsPerMicron]",
+        "set core [$block getCoreArea]",
+        f"set strip_bottom [expr {{round({strip[0]} * $units)}}]",
+        f"set strip_top [expr {{round({strip[1]} * $units)}}]",
+        "set port_buffers {",
+        *entries,
+        "}",
+        "",
+        "# the strip is fenced for the port buffers alone",
+        "set region [odb::dbRegion_create $block port_buffers]",
+        "$region setRegionType EXCLUSIVE",
+        "odb::dbBox_create $region [$core xMin] $strip_bottom [$core xMax] $strip_top",
+        "set group [odb::dbGroup_create $region port_buffers]",
+        "",
+        "set strip_rows {}",
+        "foreach row [$block getRows] {",
+        "  set box [$row getBBox]",
+        "  if {[$box yMin] >= $strip_bottom && [$box yMax] <= $strip_top} {",
+        "    lappend strip_rows [list [$box yMin] $row]",
+        "  }",
+        "}",
+        "set strip_rows [lmap item [lsort -integer -index 0 $strip_rows] {lindex $item 1}]",
+        f"if {{[llength $strip_rows] != {rows}}} {{",
+        f'  error "port buffers: [llength $strip_rows] rows in the strip, not {rows}"',
+        "}",
+        "set site_width [[[lindex $strip_rows 0] getSite] getWidth]",
+        "",
+        "# sites that taps already hold",
+        "set used [dict create]",
+        "foreach inst [$block getInsts] {",
+        "  set box [$inst getBBox]",
+        "  if {![$inst isPlaced] || [$box yMax] <= $strip_bottom || [$box yMin] >= $strip_top} {",
+        "    continue",
+        "  }",
+        "  foreach row $strip_rows {",
+        "    set row_box [$row getBBox]",
+        "    if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {",
+        "      set first [expr {([$box xMin] - [$row_box xMin]) / $site_width}]",
+        "      set last [expr {([$box xMax] - [$row_box xMin] + $site_width - 1) / $site_width}]",
+        "      for {set site $first} {$site < $last} {incr site} {",
+        '        dict set used "[$row getName] $site" 1',
+        "      }",
+        "    }",
+        "  }",
+        "}",
+        "",
+        "set placed 0",
+        "foreach {port master row_index left} $port_buffers {",
+        "  set bterm [$block findBTerm $port]",
+        '  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {',
+        '    error "port buffers: no net at port $port"',
+        "  }",
+        "  set net [$bterm getNet]",
+        "  set partition_pins [$net getITerms]",
+        "  if {[llength $partition_pins] != 1 || ![[[lindex $partition_pins 0] getInst] isBlock]} {",
+        '    error "port buffers: $port does not go straight to one partition pin"',
+        "  }",
+        "",
+        "  # the nearest free sites along the row",
+        "  set row [lindex $strip_rows $row_index]",
+        "  set row_box [$row getBBox]",
+        "  set size [expr {[[$db findMaster $master] getWidth] / $site_width}]",
+        "  set target [expr {round(($left * $units - [$row_box xMin]) / double($site_width))}]",
+        '  set start ""',
+        '  for {set step 0} {$step < 40 && $start eq ""} {incr step} {',
+        "    foreach candidate [list [expr {$target + $step}] [expr {$target - $step}]] {",
+        "      set free [expr {$candidate >= 0 && $candidate + $size <= [$row getSiteCount]}]",
+        "      for {set site $candidate} {$free && $site < $candidate + $size} {incr site} {",
+        '        set free [expr {![dict exists $used "[$row getName] $site"]}]',
+        "      }",
+        "      if {$free} {",
+        "        set start $candidate",
+        "        break",
+        "      }",
+        "    }",
+        "  }",
+        '  if {$start eq ""} {',
+        '    error "port buffers: no room for the buffer of $port in strip row $row_index"',
+        "  }",
+        "  for {set site $start} {$site < $start + $size} {incr site} {",
+        '    dict set used "[$row getName] $site" 1',
+        "  }",
+        "",
+        "  # port, buffer, partition pin in the port's direction",
+        "  set name [string map {[ _ ] {}} $port]",
+        "  set buffer [odb::dbInst_create $block [$db findMaster $master] port_buffer_$name]",
+        "  set inner [odb::dbNet_create $block port_net_$name]",
+        "  set partition_pin [lindex $partition_pins 0]",
+        "  $partition_pin disconnect",
+        "  $partition_pin connect $inner",
+        '  if {[$bterm getIoType] eq "INPUT"} {',
+        "    [$buffer findITerm A] connect $net",
+        "    [$buffer findITerm Y] connect $inner",
+        "  } else {",
+        "    [$buffer findITerm A] connect $inner",
+        "    [$buffer findITerm Y] connect $net",
+        "  }",
+        "  $buffer setOrient [$row getOrient]",
+        "  $buffer setLocation [expr {[$row_box xMin] + $start * $site_width}] [$row_box yMin]",
+        "  $buffer setPlacementStatus FIRM",
+        "  $group addInst $buffer",
+        "",
+        "  # Repair, the tree builder and buffer removal leave the buffer and both its nets as they are, and the",
+        "  # receive clocks get no tree at the top beyond their buffer.",
+        "  $buffer setDoNotTouch 1",
+        "  $net setDoNotTouch 1",
+        "  $inner setDoNotTouch 1",
+        "  incr placed",
+        "}",
+        "global_connect",
+        'puts "port buffers: $placed placed in [llength $strip_rows] rows"',
+    ]
+
+
 def top_level(args, lefs, site, tracks, ports, masters, instances):
     # The counters' width sets the channel slots, and with them the pins, so it is settled with the outline.
     partition_size = lefs[PARTITION]["size"]
     if args.write_outline:
-        die, core = top_outline(lefs, site, tracks)
-        width = round(counter_width(lefs, core, band_top_of(die, core, lefs, site, tracks)[1],
-                                    unit_area(instances, lefs, "u_cmpl.")), 3)
-        partitions, _, _, ram_top, band_top, slots = top_layout(die, core, lefs, site, tracks, width)
-        pins = top_pins(ports, die, tracks, partitions, read_pin_order(args.partition_pins), ram_top, band_top, slots)
-        write_outline(args.outline, die, core, [("PARTITION_SIZE", partition_size), ("COUNTER_WIDTH", (width,))])
+        partition_pins = read_pin_order(args.partition_pins)
+        die, core, strip = top_outline(lefs, site, tracks, partition_pins)
+        # A counter width settled before is kept, so that the channel slots and their pins stay where they are.
+        # Remove its line from the outline to settle it anew from the netlist.
+        earlier = read_outline(args.outline)[2].get("COUNTER_WIDTH") if Path(args.outline).exists() else None
+        if earlier:
+            width = earlier[0]
+        else:
+            width = round(counter_width(lefs, core, band_top_of(core, strip, lefs, site, tracks)[1],
+                                        unit_area(instances, lefs, "u_cmpl.")), 3)
+        partitions, _, _, ram_top, band_top, slots = top_layout(die, core, strip, lefs, site, tracks, width)
+        pins = top_pins(ports, die, tracks, partitions, partition_pins, ram_top, band_top, slots)
+        write_outline(args.outline, die, core, [("PARTITION_SIZE", partition_size), ("COUNTER_WIDTH", (width,)),
+                                                ("PORT_STRIP", strip)])
         write_pin_order(args.pin_order, pins)
     die, core, settled = read_outline(args.outline)
     recorded = settled.get("PARTITION_SIZE")
     if recorded is None or any(abs(a - b) > 1e-3 for a, b in zip(recorded, partition_size)):
         sys.exit(f"floorplan: the partition is {partition_size[0]:.3f} x {partition_size[1]:.3f} um, "
                  f"and {args.outline} was settled for {recorded}; settle the outline again")
-    partitions, rams, counter_box, ram_top, band_top, slots = top_layout(die, core, lefs, site, tracks,
+    strip = settled.get("PORT_STRIP")
+    if strip is None or abs(strip[1] - core[3]) > 1e-3:
+        sys.exit(f"floorplan: {args.outline} has no strip of port buffer rows below its core's north edge; "
+                 "settle the outline again")
+    partitions, rams, counter_box, ram_top, band_top, slots = top_layout(die, core, strip, lefs, site, tracks,
                                                                          settled["COUNTER_WIDTH"][0])
     pins = read_pin_order(args.pin_order)
     check_ports(ports, pins, args.pin_order)
@@ -623,22 +793,12 @@ def top_level(args, lefs, site, tracks, ports, masters, instances):
     lines = ["set block [ord::get_db_block]", ""]
     lines += place_macro_lines(partitions + rams)
     lines += [
-        "# Each link pin stands right over its partition's pin, past the end of the rows, so its net gets no buffer.",
-        "set links 0",
-        "foreach bterm [$block getBTerms] {",
-        "  if {[string match lnk* [$bterm getName]] && [$bterm getNet] ne \"NULL\"} {",
-        "    [$bterm getNet] setDoNotTouch 1",
-        "    incr links",
-        "  }",
-        "}",
-        "puts \"links: $links nets left unbuffered\"",
-        "",
-    ]
-    lines += [
         "# no rows beside the partitions: the gaps between them carry wires only, and are too narrow for taps",
         f"set band_top [expr {{round({band_top} * [$block getDbUnitsPerMicron])}}]",
+        f"set strip_bottom [expr {{round({strip[0]} * [$block getDbUnitsPerMicron])}}]",
         "foreach row [$block getRows] {",
-        "  if {[[$row getBBox] yMax] > $band_top} {",
+        "  set box [$row getBBox]",
+        "  if {[$box yMax] > $band_top && [$box yMin] < $strip_bottom} {",
         "    odb::dbRow_destroy $row",
         "  }",
         "}",
@@ -667,8 +827,9 @@ def top_level(args, lefs, site, tracks, ports, masters, instances):
         ("channel_slot_um", round(slots[0][1] - slots[0][0], 3)),
         ("die_um", f"{die[0]:.3f} x {die[1]:.3f}"),
         ("band_utilization", round((standard + scan_extra) / region, 3)),
+        ("port_strip_um", f"{strip[0]} to {strip[1]}"),
     ] + list(figures.items()))
-    return lines, pins, figures
+    return lines, pins, figures, port_buffer_lines(pins, strip, site, lefs)
 
 
 def main():
@@ -688,9 +849,9 @@ def main():
     tracks = read_tracks(args.tracks)
     ports, masters, instances = read_netlist(args.netlist, args.top)
     if PARTITION in masters:
-        lines, pins, figures = top_level(args, lefs, site, tracks, ports, masters, instances)
+        lines, pins, figures, pin_lines = top_level(args, lefs, site, tracks, ports, masters, instances)
     else:
-        lines, pins, figures = partition_level(args, lefs, site, tracks, ports, masters)
+        lines, pins, figures, pin_lines = partition_level(args, lefs, site, tracks, ports, masters)
 
     report = "\n".join(f"{key:<24} {value}" for key, value in figures.items()) + "\n"
     print(report, end="")
@@ -698,7 +859,7 @@ def main():
         out = Path(args.out)
         out.mkdir(parents=True, exist_ok=True)
         (out / "floorplan.tcl").write_text("\n".join(lines))
-        write_pins_tcl(out / "pins.tcl", pins)
+        write_pins_tcl(out / "pins.tcl", pins, pin_lines)
         (out / "floorplan.txt").write_text(report)
 
 

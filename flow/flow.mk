@@ -222,16 +222,18 @@ $(VIEWS)/rsl_port.lef $(VIEWS)/rsl_port_slow.lib $(VIEWS)/rsl_port_fast.lib $(VI
 
 # The checker must catch, at the partition, a misplaced macro, a pin on the wrong side or layer, a cell in a
 # keep-out and a plain register, and at the top a partition out of its row or turned, a row beside the partitions,
-# a memory facing away from its logic, a link pin off its partition's pin and two channels' pins interleaved.
+# a memory facing away from its logic, a link pin off its partition's pin, two channels' pins interleaved and link
+# ports wired straight to their partition. Each listed rule fails exactly once.
 FLOORPLAN_FAULTS_rsl_port := macro edge|macro pins|keep-out cells|pin sides|layers|scan flops
-FLOORPLAN_FAULTS_rsl_top := partition row|partition R0|partition band|macro pins|link pins|channel slots
+FLOORPLAN_FAULTS_rsl_top := partition row|partition R0|partition band|macro pins|link pins|channel slots|port buffers
 .PHONY: check-floorplan-faults
 check-floorplan-faults: $(rsl_top_VIEWS)
 	@mkdir -p $(BUILD)
 	@$(foreach level,rsl_port rsl_top,\
 		! $(call check_floorplan,$(level),tests/cases/floorplan_$(if $(filter rsl_top,$(level)),top_)bad/placed.def) \
 			> $(BUILD)/floorplan_faults_$(level).txt && \
-		test $$(grep -cE '^FAIL  ($(FLOORPLAN_FAULTS_$(level))) ' $(BUILD)/floorplan_faults_$(level).txt) -eq 6 &&) true
+		test $$(grep -cE '^FAIL  ($(FLOORPLAN_FAULTS_$(level))) ' $(BUILD)/floorplan_faults_$(level).txt) \
+			-eq $$(echo '$(FLOORPLAN_FAULTS_$(level))' | tr '|' '\n' | wc -l) &&) true
 	@echo "each planted floorplan fault was found"
 
 .PHONY: FORCE

@@ -19,10 +19,13 @@ ROTATE = {
 }
 SIDES = {"west": (-1, 0), "east": (1, 0), "south": (0, -1), "north": (0, 1)}
 
-# top: partitions' north edges near the die's, and their gaps, in um; memories within this share of the core width
+# top: partitions' north edges near the die's or the port buffers' strip, and their gaps, in um; memories within
+# this share of the core width; a port buffer's centre within this distance of its pin along the edge, in um
 PARTITION_EDGE = 2.0
 PARTITION_GAP = (5.0, 6.0)
 SOUTH_WEST = (0.15,)
+PORT_BUFFER_REACH = 1.0
+STRIP_CLASSES = ("CORE WELLTAP", "ENDCAP", "CORE SPACER")
 
 
 def read_lefs(paths):
@@ -85,6 +88,10 @@ def read_def(path):
         pins.append((name, layer.group(1) if layer else None,
                      (float(place.group(1)) / scale, float(place.group(2)) / scale) if place else None))
 
+    nets = {}
+    for statement in section("NETS"):
+        head = statement.split(" + ")[0]
+        nets[head.split()[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
     wire_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d)\b", "\n".join(section("NETS"))))
 
     regions = {}
@@ -97,7 +104,7 @@ def read_def(path):
         region = re.search(r"\+ REGION (\S+)", statement)
         members = words[2:words.index("+")] if "+" in words else words[2:]
         fences[words[1]] = (regions.get(region.group(1), []) if region else [], members)
-    return die, rows, components, pins, wire_layers, fences
+    return die, rows, components, pins, nets, wire_layers, fences
 
 
 def read_settings(path):
@@ -109,9 +116,14 @@ def read_settings(path):
     return settings
 
 
+def pin_order_lines(path):
+    # the rows under the header, past the note of the script that wrote the file
+    return [line for line in Path(path).read_text().splitlines() if not line.startswith("#")][1:]
+
+
 def read_pin_order(path):
     order = {}
-    for line in Path(path).read_text().splitlines()[1:]:
+    for line in pin_order_lines(path):
         edge, layer, _, _, port = line.split()
         order[port] = (edge, layer)
     return order
@@ -154,18 +166,25 @@ def check_top_macros(check, args, lefs, die, core, rows, row_height, components,
           f"{' '.join(names)} west to east, at y {' '.join(f'{box[1]:.3f}' for _, box, _ in partitions)}")
     turned = [name for name, _, orientation in partitions if orientation != "N"]
     check("partition R0", not turned, f"{len(partitions) - len(turned)} of {len(partitions)} {' '.join(turned)}")
-    top_gap = die[3] - max(box[3] for _, box, _ in partitions) if partitions else 0.0
-    check("partition edge", 0.0 <= top_gap <= PARTITION_EDGE, f"{top_gap:.3f} um below the north edge")
+    top = max(box[3] for _, box, _ in partitions) if partitions else die[3]
+    strip = sorted(row[1] for row in rows if row[1] >= top)
+    if strip:
+        under = strip[0] - top
+        edge = die[3] - strip[-1] - row_height
+        check("partition edge", 0.0 <= under <= PARTITION_EDGE and 0.0 <= edge <= PARTITION_EDGE,
+              f"{under:.3f} um below a strip of {len(strip)} rows, which ends {edge:.3f} um below the north edge")
+    else:
+        check("partition edge", 0.0 <= die[3] - top <= PARTITION_EDGE, f"{die[3] - top:.3f} um below the north edge")
     gaps = [b[0] - a[2] for (_, a, _), (_, b, _) in zip(partitions, partitions[1:])]
     check("partition gaps", all(PARTITION_GAP[0] <= gap <= PARTITION_GAP[1] for gap in gaps),
           f"{' '.join(f'{gap:.3f}' for gap in gaps)} um, band {PARTITION_GAP[0]} to {PARTITION_GAP[1]}")
 
     # nothing beside the partitions: their gaps carry wires only
     bottom = min(box[1] for _, box, _ in partitions)
-    high_rows = [row for row in rows if row[1] + row_height > bottom]
+    high_rows = [row for row in rows if row[1] + row_height > bottom and row[1] < top]
     high_cells = [name for name, master, x, y, _ in components
                   if y is not None and not lefs.get(master, {}).get("class", "").startswith("BLOCK")
-                  and y + lefs.get(master, {"size": (0, 0)})["size"][1] > bottom]
+                  and y + lefs.get(master, {"size": (0, 0)})["size"][1] > bottom and y < top]
     check("partition band", not high_rows and not high_cells,
           f"{len(high_rows)} rows and {len(high_cells)} cells beside the partitions {' '.join(high_cells[:3])}")
 
@@ -185,7 +204,7 @@ def check_top_macros(check, args, lefs, die, core, rows, row_height, components,
 def check_top_pins(check, args, pins, placed):
     # each link pin right over its partition's own pin, on the same layer
     partition_pins = {}
-    for line in Path(args.partition_pins).read_text().splitlines()[1:]:
+    for line in pin_order_lines(args.partition_pins):
         edge, layer, x, _, port = line.split()
         if edge == "north":
             partition_pins[port] = (layer, float(x))
@@ -217,6 +236,48 @@ def check_top_pins(check, args, pins, placed):
           "; ".join(f"wch{channel} {low:.1f} to {high:.1f}" for channel, (low, high) in sorted(spans.items())[:3]) + " ...")
 
 
+def check_port_buffers(check, lefs, components, pins, nets, top):
+    # each link port reaches its partition's pin through one buffer of its own, in the strip over the partitions
+    # and under its pin, and the strip holds nothing else but taps and fill
+    where = {name.replace("\\", ""): (master, x, y) for name, master, x, y, _ in components}
+    terminals = {}
+    for net, connections in nets.items():
+        for component, pin in connections:
+            terminals.setdefault(component.replace("\\", ""), []).append((pin, net))
+    buffers = set()
+    off = []
+    links = 0
+    for name, _, point in pins:
+        match = re.match(r"^lnk(\d+)_", name)
+        if not match:
+            continue
+        links += 1
+        net = next((net for pin, net in terminals.get("PIN", []) if pin == name), None)
+        loads = [component.replace("\\", "") for component, _ in nets.get(net, []) if component != "PIN"]
+        if len(loads) != 1 or not where.get(loads[0], ("",))[0].startswith("BUF"):
+            off.append(f"{name} meets {' '.join(loads[:2]) or 'nothing'}")
+            continue
+        buffer = loads[0]
+        master, x, y = where[buffer]
+        inner = [other for _, other in terminals.get(buffer, []) if other != net]
+        partition_side = [component for other in inner for component, _ in nets.get(other, [])
+                          if component.replace("\\", "") != buffer]
+        if partition_side != [f"u_port{match.group(1)}"]:
+            off.append(f"{name} through {buffer} to {' '.join(partition_side[:2]) or 'nothing'}")
+            continue
+        centre = x + lefs[master]["size"][0] / 2 if x is not None else None
+        if centre is None or point is None or y < top or abs(centre - point[0]) > PORT_BUFFER_REACH:
+            off.append(f"{buffer} at {x} {y}, not in the strip under {name}")
+            continue
+        buffers.add(buffer)
+    strangers = [name for name, (master, x, y) in where.items()
+                 if y is not None and y >= top and name not in buffers
+                 and not lefs.get(master, {}).get("class", "").startswith(("BLOCK",) + STRIP_CLASSES)]
+    check("port buffers", links and not off and not strangers,
+          f"{links - len(off)} of {links} link ports through a buffer of their own under the pin, "
+          f"{len(strangers)} other cells in the strip; " + "; ".join((off + strangers)[:3]))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -229,7 +290,7 @@ def main():
     args = parser.parse_args()
 
     lefs = read_lefs(args.lef)
-    die, rows, components, pins, wire_layers, fences = read_def(args.def_file)
+    die, rows, components, pins, nets, wire_layers, fences = read_def(args.def_file)
     settings = read_settings(args.config)
     with open(args.limits, "rb") as handle:
         top_layer = tomllib.load(handle)["routing"]["top_layer"]
@@ -331,6 +392,8 @@ def main():
 
     if args.partition:
         check_top_pins(check, args, pins, placed)
+        tops = [box[3] for master, box, _ in placed.values() if master == args.partition]
+        check_port_buffers(check, lefs, components, pins, nets, max(tops, default=die[3]))
 
     # routing layers
     limit = LAYERS.index(top_layer)

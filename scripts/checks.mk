@@ -131,6 +131,9 @@ check-faults: bench-faults
 		echo "$(CASES)/$(XCHECK_FAULT) holds lines that rtl/$(XCHECK_FAULT) no longer has"; exit 1; fi
 	@$(call expect_fail,xcheck,$(call xcheck,xcheck_fault,$(subst rtl/$(XCHECK_FAULT),$(CASES)/$(XCHECK_FAULT),$(XCHECK_RTL))),\
 		xcheck: .* first lnk[0-3]_credit at )
+	@! python3 scripts/flow_gate.py --pending signoff/pending rsl_top=$(CASES)/flow_gate_placement_illegal.log \
+		> $(FAULTS)/flow_gate_placement.txt && grep -q '^FAIL .*flow.rsl_top.placement.legal' $(FAULTS)/flow_gate_placement.txt \
+		&& echo "flow_gate: an illegal placement fails"
 	@printf 'CHECK FAIL planted: a miss that no row lists\n' > $(FAULTS)/pending_unlisted.log
 	@! python3 scripts/pending_check.py --pending signoff/pending --key planted --log $(FAULTS)/pending_unlisted.log \
 		--status 1 && echo "pending_check: an unlisted miss fails"

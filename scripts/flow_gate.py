@@ -76,6 +76,13 @@ def read_level(level, path):
                 if "WARNING" in line and UNMATCHED.search(line):
                     fail("constraints", name.split()[1], line.strip())
 
+    # placement legality
+    if not any(line == "gate: placement legal" or line.startswith("gate: placement illegal") for line in lines):
+        fail("placement", "report", f"{path} gives no verdict on legal placement")
+    for line in lines:
+        if line.startswith("gate: placement illegal"):
+            fail("placement", "legal", line.split(":", 2)[2].strip())
+
     # macros and supplies
     for line in lines:
         match = re.match(r"gate: macro (\S+) (.+)$", line)

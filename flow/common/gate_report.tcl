@@ -122,6 +122,13 @@ foreach inst $macros {
 }
 puts "gate: macros [llength $macros]"
 
+# Legal placement, judged here because the sign-off command's own check stops on rows that skip the partitions.
+if {[catch {check_placement -verbose} message]} {
+  puts "gate: placement illegal: [string map {"\n" " "} $message]"
+} else {
+  puts "gate: placement legal"
+}
+
 # supplies: every supply pin on a net, every supply net on the grid
 set supplies 0
 foreach inst [$block getInsts] {

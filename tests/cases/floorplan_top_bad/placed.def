@@ -38,4 +38,8 @@ PINS 5 ;
         + LAYER M5 ( -12 0 ) ( 12 72 )
         + PLACED ( 120732 0 ) N ;
 END PINS
+NETS 2 ;
+    - lnk0_flit_data[0] ( PIN lnk0_flit_data[0] ) ( u_port0 lnk_flit_data[0] ) + USE SIGNAL ;
+    - lnk1_flit_data[0] ( PIN lnk1_flit_data[0] ) ( u_port1 lnk_flit_data[0] ) + USE SIGNAL ;
+END NETS
 END DESIGN
