@@ -461,6 +461,16 @@ in its slot on M3, M5 and M7. ``rsl_cmpl`` and its eight RAMs lie in the south-w
 core trunk runs along the partition row. The top routes up to M7. Its grid joins the partitions' M6 straps from M7 and
 runs up to M9 for the bump sources.
 
+Each link port reaches its partition's pin through one buffer, in a strip of six rows between the partitions and the
+north edge. The strip starts on the first row above the partitions' 1.08 um halo. A link's 521 buffers take 140.9 um
+of row under the 50.5 um span of its pins, so six rows hold them at about half density, and the die grows by
+2.688 um to 332.544 um. The strip is an exclusive region, and its buffers are fixed and kept with their nets. No rows
+stand beside the partitions, whose gaps carry wires only.
+
+The partitions' scan clock pins are driven by a trunk of four fixed buffers of their own, because the partitions'
+timing views give the tree builder no insertion delay behind those pins. The top's own scan branch waits one buffer,
+so that in shift mode the top's registers and the partitions' registers are clocked within about 70 ps of each other.
+
 Power
 -----
 
