@@ -6,6 +6,9 @@ source $::env(LEVEL_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_timing_helper
+if {[info exists ::env(SCAN_TREE_TCL)]} {
+  source $::env(SCAN_TREE_TCL)
+}
 
 # shift-mode hold
 # Mode all cuts hold across the functional crossings, which the scan clock turns into paths of one clock in shift

@@ -58,6 +58,11 @@ include $(FLOW_DIR)/common/backend.mk
 # the top counts from the registers' mean arrival.
 export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -max_skew 40
 
+# The partitions' scan clock pins are taken off the builder's scan tree and driven by a trunk of their own, since
+# their timing views give the builder no insertion for them. The hook runs after the tree step's repair, which the
+# trunk does not concern, so that this repair sees the same layout as without it.
+export SCAN_TREE_TCL = $(FLOW_DIR)/common/scan_tree.tcl
+
 # The flow's own repair on the global routes legalizes new buffers out of the units' regions, so the top repairs
 # in a hook of its own that keeps them in.
 export SKIP_INCREMENTAL_REPAIR = 1
