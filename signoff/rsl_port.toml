@@ -144,6 +144,12 @@ from = ["u_rx_capture.rate_select", "u_rx_clk.u_gf.en_full", "u_rx_clk.u_gf.en_h
 reason = "the glitch-free multiplexer's select and each input's enable cross to the other input clock, and the half-rate enable to the receive domain, through two-stage chains"
 
 [[crossing]]
+scheme = "other"
+from = ["u_ingress.*"]
+to = ["scan_out"]
+reason = "a scan output carries the last flop of its chain, which may be a receive register; it is read only in shift mode, where every chain runs on the scan clock, and is unused in operation"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ingress.head_bits"]
 to = ["u_ingress.read_head"]
