@@ -189,6 +189,66 @@ routing's last count of tracks. Cell area is the synthesized netlist's, macros i
      - 2,332
      - 0
      - not read
+   * - T16
+     - 7ebd6f0 (grid, partition vias renamed)
+     - rsl_top
+     - routed
+     - +1.2
+     - 0
+     - +10.4
+     - 3,204
+     - 0
+     - not read
+   * - P13
+     - 268c22a (shift-mode hold repair)
+     - rsl_port
+     - routed
+     - +2.5
+     - 0
+     - +7.8
+     - not read
+     - 0
+     - not read
+   * - T17
+     - 268c22a (shift-mode hold, SLVT recovery)
+     - rsl_top
+     - routed
+     - -1.6
+     - -1.6
+     - +2.4
+     - not kept
+     - 0
+     - not read
+   * - P14
+     - f2bf3c3 (floorplan script of the port strip)
+     - rsl_port
+     - routed
+     - +2.5
+     - 0
+     - +7.8
+     - not read
+     - 0
+     - not read
+   * - T18
+     - f2bf3c3 (link port buffers)
+     - rsl_top
+     - routed
+     - -24.4
+     - not read
+     - +3.1
+     - 2,412
+     - 0
+     - not read
+   * - T19
+     - 12814d8 (scan clock trunk), on P14
+     - rsl_top
+     - routed
+     - -42.7
+     - not read
+     - +7.7
+     - 941
+     - 0
+     - not read
 
 Testbench and mutant runs:
 
@@ -301,7 +361,7 @@ Flat checks of the hierarchy (the project's scripts, one corner a session, at 8b
        9.1 ps, both pass. Idle power 12.1% of full load at TT (35.63 mW of 294.20 mW, standard cells, clock trees
        included, glitches and memories left out), limit 15%
 
-Records: ``partition-first-route.rst`` (P4, P5), ``top-first-route.rst`` (T3 to T14), ``port-line-fence.rst`` (P1, P2), ``synthesis-crossings.rst``, ``bench-throughput.rst`` (B1 to B3),
+Records: ``partition-first-route.rst`` (P4, P5), ``top-first-route.rst`` (T3 to T14), ``top-second-pass.rst`` (T15 to T20), ``port-line-fence.rst`` (P1, P2), ``synthesis-crossings.rst``, ``bench-throughput.rst`` (B1 to B3),
 ``top-first-placement.rst`` (T1), ``mutants-first.rst`` (M1), ``counters-two-groups.rst`` (B4), and
 ``mux-enable-timing.rst``. Run T2 is recorded in the commit that made it (a83d4c1): the acknowledgment loop became a
 registered credit interface, the grant is registered at each channel, the counter RAM output is registered before the
