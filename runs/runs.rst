@@ -203,9 +203,9 @@ routing's last count of tracks. Cell area is the synthesized netlist's, macros i
      - 268c22a (shift-mode hold repair)
      - rsl_port
      - routed
-     - +2.5
-     - 0
-     - +7.8
+     - not read (sign-off's timing check: every slack item passes)
+     - not read
+     - not read
      - not read
      - 0
      - not read
