@@ -15,6 +15,7 @@ synthesize = rm -rf $(6)/stages && PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(1) S
 orfs_results = $(2)/results/asap7/$(1)/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
 	WORK_HOME=$(abspath $(2)) FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) \
+	ROUTE_REPAIR_TCL=$(abspath tools/route_repair.tcl) \
 	SYNTH_NETLIST_FILES=$(abspath $(3)) $(5) \
 	-o $(abspath $(call orfs_results,$(1),$(2)))/1_2_yosys.v -o $(abspath $(call orfs_results,$(1),$(2)))/1_2_yosys.sdc \
 	$(4)
