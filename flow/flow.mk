@@ -50,7 +50,7 @@ rsl_top_CHECK_ARGS := --partition rsl_port --partition-pins flow/rsl_port/pin_or
 # the hook scripts that a level's configuration names, and those of the stages from the clock tree on
 hook_files = $(shell sed -n 's|.*$$(FLOW_DIR)/\([^ ]*\).*|flow/\1|p' $(1))
 config_hooks = $(call hook_files,flow/$(1)/config.mk)
-BACKEND_CONFIG := flow/common/backend.mk $(call hook_files,flow/common/backend.mk)
+BACKEND_CONFIG := flow/common/backend.mk $(call hook_files,flow/common/backend.mk) tools/route_repair.tcl
 
 # $(call check_floorplan,level,def)
 check_floorplan = python3 scripts/check_floorplan.py --def $(2) --config flow/$(1)/config.mk \

@@ -1,6 +1,6 @@
 # The last setup and hold misses are repaired on the routed design, from extracted wires, and routed again.
 set_propagated_clock [all_clocks]
-repair_routed_timing -setup_margin 2 -hold_margin 2 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+source $::env(ROUTE_REPAIR_TCL)
 
 # shift-mode hold
 # Hold inside a block reads 4 to 6 ps worse in flat timing than in the block alone, so shift mode keeps 6 ps in
