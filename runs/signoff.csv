@@ -16,3 +16,16 @@ rsl_port,setup_slack_ns,0.004156
 rsl_port,synth_cells,53387
 rsl_port,timed_endpoints,101661
 rsl_port,wire_length_um,448537
+rsl_top,bench_full_end_ns,2852
+rsl_top,bench_full_start_ns,1252
+rsl_top,bench_idle_end_ns,4452
+rsl_top,bench_rx_flits_per_kcycle,1000
+rsl_top,cell_area_um2,15715.5
+rsl_top,core_area_um2,138746
+rsl_top,die_area_um2,140445
+rsl_top,hold_slack_ns,0.001107
+rsl_top,period_ns,0.67797
+rsl_top,power_mw,144.593
+rsl_top,setup_slack_ns,-0.043617
+rsl_top,synth_cells,64153
+rsl_top,wire_length_um,2.38971e+06

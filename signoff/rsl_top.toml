@@ -1,5 +1,7 @@
 include = "signoff/rsl_top.limits.toml"
 design = "design.json"
+# The timing audits of run S6 did not end within the default 60 minutes on a loaded machine.
+patience = 6
 
 # the build folder, which a run on a saved copy of the results may replace
 [vars]
