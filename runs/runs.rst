@@ -239,6 +239,16 @@ routing's last count of tracks. Cell area is the synthesized netlist's, macros i
      - 2,412
      - 0
      - not read
+   * - T20
+     - 12814d8 with the tree builder's skew target at 20 ps, on P14 (not kept)
+     - rsl_top
+     - routed
+     - -42.7
+     - not read
+     - +7.7
+     - not read
+     - 0
+     - not read
    * - T19
      - 12814d8 (scan clock trunk), on P14
      - rsl_top
@@ -314,6 +324,11 @@ Testbench and mutant runs:
      - passes with the misses of signoff/pending open: counters 928 at both levels, mutants not run; flow gate, early
        checks, floorplan, Vt, channel and multiplexer-enable checks pass
 
+CI run C4, ``make test`` in a fresh clone at ff95981 with an empty HOME, took 64 minutes and passed: the flow's
+gate with its one listed miss, equivalence of both routed netlists (6.1 s and 11.9 s), the Vt, channel, scan chain
+and scan shift checks on the routed DEFs (91,376 bits through 128 chains), and every fault case. Its layouts equal
+P14 and T19 (same cell counts and Vt shares).
+
 CI run C3, ``make test`` in a fresh clone at 6ff23b5 with an empty HOME, took 55 minutes. Everything passed but the
 top's early sign-off, whose constrained check found the shift-mode crossings between the scan clock and the
 partitions' core and link clocks cut by clock groups; they are bounded to the scan period since commit 173b087,
@@ -338,13 +353,29 @@ Sign-off runs, each the command's whole run in every mode, on a saved copy of th
      - fails setup -5.3 ps at the root gate enable, shift-mode timing (constraints since changed), IR drop 8.58%,
        DRC markers on M4 in the counter region, one LVS short and the link ports' missing buffers; bench, coverage,
        mutants, equivalence, crossings and gate-level simulation pass
+   * - S4
+     - partition P14
+     - 26 checks pass; crossings found a chain ending on a receive register (u_ingress.head_bits[44]) before
+       scan_out, listed since (ff95981); record had no row yet
+   * - S5
+     - partition P14, recorded
+     - 27 checks pass; record failed only on its own pending row (figures written to runs/signoff.csv); mutants
+       survivors 0, 9, 16 and 28 of all, 103 of control; DRC on 40 of 200 windows
+   * - S6
+     - top T19 on P14, recorded
+     - 21 checks pass (IR drop, LVS, electrical with every link port buffered, crossings, equivalence, bench,
+       coverage, gate-level simulation, mutants 29 of 30 and 20 of 20); setup -43.6 ps over 325 endpoints (full and
+       half, SS); hold passes in every mode, shift mode included; DRC 384 markers of M4.W.3 inside the partitions
+       (293 of 1,462 windows); placement stops on the rows ('tool:'); levels finds no partition run to read; the
+       timing audits behind sdc, exceptions, clocks and constrained did not end within 60 minutes and count as errors
+       (patience raised to 6 since); 75 minutes at 8 jobs; 13 figures written to runs/signoff.csv
    * - S3
      - top T15 on P11, slack and clocks only
      - the root gate enable meets setup; full and half mode miss setup by 1.5 ps at one endpoint (wch7_ready into
        u_wch7.occupancy, a port budget whose path carries three hold buffers); shift-mode hold -11.2 ps (SS, scan_in[31]
        into the fabric chain) and -31.0 ps (FF, u_ahb.req into u_cfg_bus's synchronizer, 41 endpoints); clocks pass
 
-Flat checks of the hierarchy (the project's scripts, one corner a session, at 8b5c4fb):
+Flat checks of the hierarchy (the project's scripts, one corner a session, F1 at 8b5c4fb, F2 at 12814d8):
 
 .. list-table::
    :header-rows: 1
@@ -360,6 +391,12 @@ Flat checks of the hierarchy (the project's scripts, one corner a session, at 8b
        runs agree within 1.2 ps in operation. Clock trees: core 579.9 ps and 57.0 ps, receive 254.7 and 256.3 ps with
        9.1 ps, both pass. Idle power 12.1% of full load at TT (35.63 mW of 294.20 mW, standard cells, clock trees
        included, glitches and memories left out), limit 15%
+   * - F2
+     - T19 with P14, routed, extracted
+     - setup -36.4 ps at SS in full and half mode (the view run reads the same); hold +7.7 ps (FF) and +33.0 ps (SS)
+       in operation; shift-mode hold -46.3 ps (SS) and -39.6 ps (FF) at the partitions' boundary, where the view runs
+       read +32.3 and -2.7 ps. Clock trees: core 630.2 ps and 104.9 ps, receive 275.7 and 277.0 ps with 10.9 ps,
+       both pass. Idle power 12.2% of full load at TT (37.09 mW of 303.55 mW)
 
 Records: ``partition-first-route.rst`` (P4, P5), ``top-first-route.rst`` (T3 to T14), ``top-second-pass.rst`` (T15 to T20), ``port-line-fence.rst`` (P1, P2), ``synthesis-crossings.rst``, ``bench-throughput.rst`` (B1 to B3),
 ``top-first-placement.rst`` (T1), ``mutants-first.rst`` (M1), ``counters-two-groups.rst`` (B4), and
