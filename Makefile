@@ -26,6 +26,7 @@ function: $(addprefix function-,$(LEVELS))
 
 function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.function
+	$(if $(lean_on),find $(BUILD)/signoff/$*.function -type d -name obj -prune -exec rm -rf {} +)
 
 # constraints and taps on each level's placed design
 early: $(addprefix early-,$(LEVELS))

@@ -65,6 +65,21 @@ define stamp
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
+# A lean build (LEAN_BUILD=1, as CI sets it) keeps only the databases that later targets read, and links the
+# finished layout's files where a full build copies them: CI's disk held no more than about 7 GB of the full build,
+# which stops at the top's last stage. A lean build cannot restart from the stages that it removed.
+LEAN_BUILD ?= 0
+lean_on := $(filter 1,$(LEAN_BUILD))
+# after routing: every stage's database but the placed one (for the placed DEF and netlist) and the routed one
+LEAN_ROUTED := 1_synth.odb 2_1_floorplan.odb 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb \
+	2_floorplan.odb 3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb \
+	4_1_cts.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb route.guide
+# after the last stage: the routed and filled databases and the merged GDS, of which 6_final.gds is a copy
+LEAN_FINISHED := 5_route.odb 6_1_fill.odb 6_1_merged.gds
+LEAN_COPY := $(if $(lean_on),ln -f,cp)
+# $(call lean_remove,folder,files)
+lean_remove = $(if $(lean_on),cd $(1) && rm -f $(2))
+
 define level_rules
 $(1)_BUILD := $(BUILD)/$(1)
 $(1)_NETLIST := $$($(1)_BUILD)/synth/$(1).v
@@ -136,12 +151,14 @@ $$($(1)_BUILD)/grt.done: $$($(1)_BUILD)/cts.done
 
 $$($(1)_BUILD)/route.done: $$($(1)_BUILD)/grt.done
 	$$(call orfs,$(1),$$($(1)_ORFS),$$($(1)_NETLIST),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$$($(1)_ORFS_VARIABLES))
+	$$(call lean_remove,$$($(1)_RESULTS),$$(LEAN_ROUTED))
 	touch $$@
 
 $$($(1)_BUILD)/final.done: $$($(1)_BUILD)/route.done
 	$$(call orfs,$(1),$$($(1)_ORFS),$$($(1)_NETLIST),do-finish do-gds,$$($(1)_ORFS_VARIABLES))
 	mkdir -p $$($(1)_BUILD)/final
-	$$(foreach kind,def gds v spef sdc,cp $$($(1)_RESULTS)/6_final.$$(kind) $$($(1)_BUILD)/final/$(1).$$(kind) &&) true
+	$$(foreach kind,def gds v spef sdc,$$(LEAN_COPY) $$($(1)_RESULTS)/6_final.$$(kind) $$($(1)_BUILD)/final/$(1).$$(kind) &&) true
+	$$(call lean_remove,$$($(1)_RESULTS),$$(LEAN_FINISHED))
 	touch $$@
 
 $$($(1)_BUILD)/final/$(1).v $$($(1)_BUILD)/final/$(1).def: $$($(1)_BUILD)/final.done
