@@ -403,3 +403,12 @@ Records: ``partition-first-route.rst`` (P4, P5), ``top-first-route.rst`` (T3 to 
 ``mux-enable-timing.rst``. Run T2 is recorded in the commit that made it (a83d4c1): the acknowledgment loop became a
 registered credit interface, the grant is registered at each channel, the counter RAM output is registered before the
 add, and each channel's line slots are written by pointer.
+
+CI run C5, ``.ci/run`` in a fresh clone at 4ee9847 with an empty HOME and ``LEAN_BUILD=1``, took 75 minutes and
+passed; the build folder reached 3,173 MB at most (read every 30 s), against 8,842 MB for a full ``make test`` here
+on the same commit's flow. It followed the project's CI failure on 816b405 (no space left on the device after
+2,435 s, in the top's final report).
+
+Trial P15 (not kept): the partition with M4 patches over the memory supply vias' pads, drawn after the supply grid
+(3,151 patches), routed with 15,755 violations left by the router, so the flow's gate failed on it.
+
