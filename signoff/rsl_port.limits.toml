@@ -42,3 +42,9 @@ uncertainty_ns = [0.008, 0.3]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# partition outline at 63% utilization: standard cells with their scan flops, the nine memories and the taps
+# fill 63% of the core, which has a 1.08 um margin to the die on each side
+[[goal]]
+figure = "die_area_um2"
+max = 19960
