@@ -12,24 +12,28 @@ EQUIV_CELL_LIBS = $(call corner_libs,SS)
 rsl_port_DESIGN := designs/rsl_port.json
 rsl_top_DESIGN := design.json
 
-# $(call equiv,level,netlist,job folder): the job, the checker's run and the verdict, last
-equiv = python3 tools/equiv_job.py prepare --top $(1) --design $($(1)_DESIGN) --reference $(BUILD)/$(1)/equiv/ref.v \
-	--netlist $(2) --stages $(BUILD)/$(1)/synth/stages $(foreach lib,$(EQUIV_CELL_LIBS) $($(1)_MACRO_LIBS),--lib $(lib)) \
+# $(call equiv,level,netlist,job folder[,reference,stages]): the job, the checker's run and the verdict, last. The
+# reference and the synthesis stages are the level's own unless others are named (those of a changed RTL).
+equiv = python3 tools/equiv_job.py prepare --top $(1) --design $($(1)_DESIGN) \
+	--reference $(or $(4),$(BUILD)/$(1)/equiv/ref.v) --netlist $(2) --stages $(or $(5),$(BUILD)/$(1)/synth/stages) \
+	$(foreach lib,$(EQUIV_CELL_LIBS) $($(1)_MACRO_LIBS),--lib $(lib)) \
 	$(foreach constant,$(EQUIV_CONSTANTS),--constant $(constant)) $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) \
 	--wall $(EQUIV_WALL_S) --threads $(EQUIV_THREADS) --out $(3) && \
 	{ (cd $$(realpath $(3)) && $(EQUIVALENCE) --config job.yaml) > $(3)/eqcheck.out 2>&1; \
 	python3 tools/equiv_job.py verdict $(1) $(3) $$?; }
 
-# The reference is the RTL as read, with the hardened partition as a black box. Its timing view stands for the box
-# in the check, as it does in synthesis.
+# $(call write_reference,level,sources,reference): the RTL as read, with the hardened partition as a black box. Its
+# timing view stands for the box in the check, as it does in synthesis.
+write_reference = $(REFERENCE) --top $(1) --threads $(EQUIV_THREADS) $(foreach lib,$(EQUIV_CELL_LIBS) $(filter-out $(BUILD)/%,$($(1)_MACRO_LIBS)),--lib $(lib)) \
+	$(foreach box,$($(1)_BLACKBOXES),--blackbox $(box)) $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) \
+	--findings $(dir $(3))ref.findings -o $(3) $(2) > $(dir $(3))ref.log 2>&1
+
 define equiv_rules
 $$(BUILD)/$(1)/equiv/ref.inputs: FORCE
 	$$(call stamp,$$($(1)_RTL) $$(filter-out $$(BUILD)/%,$$($(1)_MACRO_LIBS)),$$($(1)_BLACKBOXES) $$(EQUIV_REMOVED_PORTS))
 
 $$(BUILD)/$(1)/equiv/ref.v: $$(BUILD)/$(1)/equiv/ref.inputs
-	$$(REFERENCE) --top $(1) $$(foreach lib,$$(EQUIV_CELL_LIBS) $$(filter-out $$(BUILD)/%,$$($(1)_MACRO_LIBS)),--lib $$(lib)) \
-		$$(foreach box,$$($(1)_BLACKBOXES),--blackbox $$(box)) $$(foreach port,$$(EQUIV_REMOVED_PORTS),--remove-port $$(port)) \
-		--findings $$(@D)/ref.findings -o $$@ $$($(1)_RTL) > $$(@D)/ref.log 2>&1
+	$$(call write_reference,$(1),$$($(1)_RTL),$$@)
 
 .PHONY: equiv-$(1)
 equiv-$(1): $$(BUILD)/$(1)/equiv/ref.v $$($(1)_NETLIST) $$($(1)_EQUIV_NETLIST) $$($(1)_VIEWS)

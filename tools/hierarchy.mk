@@ -42,15 +42,15 @@ $(POWER)/cells.v: $(POWER_MODELS) scripts/activity_models.py
 	python3 scripts/activity_models.py --out $@ $(POWER_MODELS)
 
 # the cell models come last, because their time unit would otherwise pass to the files after them
-$(POWER)/files.f: $(POWER)/cells.v $(POWER_SOURCES) $(rsl_top_FLAT_NETLIST) $(rsl_port_FLAT_NETLIST) design.json
-	printf '%s\n' $(POWER_SOURCES) $(rsl_top_FLAT_NETLIST) $(rsl_port_FLAT_NETLIST) $(POWER)/cells.v > $@
+$(POWER)/files.f: $(POWER)/cells.v $(POWER_SOURCES) $(POWER_MONITORS) $(rsl_top_FLAT_NETLIST) $(rsl_port_FLAT_NETLIST) design.json
+	printf '%s\n' $(POWER_SOURCES) $(rsl_top_FLAT_NETLIST) $(rsl_port_FLAT_NETLIST) $(POWER_MONITORS) $(POWER)/cells.v > $@
 
 POWER_SIMULATE = poppy sim -f $(POWER)/files.f --top $(POWER_BENCH) --timescale $(POWER_TIMESCALE) \
 	$(SIM_NETLIST_OPTIONS) $(POWER_RUN)
 POWER_WINDOW_THREADS := $(shell echo $$(($(SIM_THREADS) / 2)))
 
 $(POWER)/workload.log: $(POWER)/files.f
-	$(POWER_SIMULATE) --threads $(SIM_THREADS) > $@.new 2>&1 || true
+	$(POWER_SIMULATE) $(SIM_THREAD_OPTIONS) > $@.new 2>&1 || true
 	@grep -q '^BENCH PASS' $@.new || { echo "CHECK FAIL idle_power: the workload fails on the netlist ($@.new)"; exit 1; }
 	mv $@.new $@
 
@@ -64,7 +64,8 @@ $(POWER)/windows.done: $(POWER)/workload.log
 		[ -n "$$from" ] && [ -n "$$to" ] || { echo "CHECK FAIL idle_power: no window $$1 in $<"; exit 1; }; \
 		echo "window $$1 from $$from to $$to ns"; \
 		echo $$((from * 1000)) $$((to * 1000)) > $(POWER)/$$1.window; \
-		$(POWER_SIMULATE) --threads $(POWER_WINDOW_THREADS) --activity $(POWER)/$$1.saif \
+		$(POWER_SIMULATE) --threads $(POWER_WINDOW_THREADS) --build-threads $(POWER_WINDOW_THREADS) \
+			--activity $(POWER)/$$1.saif \
 			--activity-scope $(POWER_SCOPE) --activity-from $$((from * 1000)) -timeout $$((to * 1000)) \
 			> $(POWER)/$$1.log 2>&1 & \
 	done; wait
@@ -77,12 +78,17 @@ $(POWER)/windows.done: $(POWER)/workload.log
 	done
 	touch $@
 
+# one session a corner, the limit judged at the first
+POWER_SETTINGS = $(FLAT_SETTINGS) LABEL=idle_power MODE=full ACTIVITY_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
+	WINDOWS="$(foreach window,$(POWER_WINDOWS),$(firstword $(subst :, ,$(window))):$(POWER)/$(firstword $(subst :, ,$(window))).saif)"
+
 .PHONY: idle-power-run
 idle-power-run: $(POWER)/windows.done
 	@mkdir -p $(POWER)
-	@$(call router,scripts/idle_power.tcl,$(FLAT_SETTINGS) CORNERS="$(POWER_CORNER)" LABEL=idle_power MODE=full \
-		WINDOWS="$(foreach window,$(POWER_WINDOWS),$(firstword $(subst :, ,$(window))):$(POWER)/$(firstword $(subst :, ,$(window))).saif)" \
-		ACTIVITY_SCOPE=$(subst .,/,$(POWER_SCOPE)) IDLE_LIMIT=$(IDLE_LIMIT),$(POWER)/idle_power.log) || true
+	@$(call router,scripts/idle_power.tcl,$(POWER_SETTINGS) CORNERS="$(POWER_CORNER)" IDLE_LIMIT=$(IDLE_LIMIT),\
+		$(POWER)/idle_power.log) || true
+	@$(foreach corner,$(POWER_BESIDE),$(call router,scripts/idle_power.tcl,$(POWER_SETTINGS) CORNERS="$(corner)" \
+		IDLE_LIMIT=,$(POWER)/idle_power_$(firstword $(subst :, ,$(corner))).log) || true;) true
 
 # a rough clock tree on a copy of the placed partition, to try the clock tree check before the flow builds one
 $(FLAT)/trial/rsl_port.odb: $(rsl_port_FLAT_RESULTS)/3_place.odb tests/cases/clock_tree/quick_tree.tcl
@@ -104,7 +110,8 @@ clock-tree-trial-runs: $(FLAT)/trial/rsl_port.v $(FLAT)/rsl_top/placed.v $(FLAT)
 			LABEL=clock_tree_trial CLOCK_LIMITS="$(CLOCK_LIMITS_$(mode))" SINK_EXCLUDE="$(SINK_EXCLUDE)",\
 			$(FLAT)/trial/flat_$(mode).log);) true
 
-# each flat check on its bad inputs, from the placed levels
+# Each flat check on its bad inputs, from the placed levels. The power cases leave out the breakdown, which
+# only their verdict is wanted from.
 .PHONY: hierarchy-fault-runs
 hierarchy-fault-runs: $(PLACED_INPUTS) $(POWER)/windows.done
 	@mkdir -p $(FLAT)/faults
@@ -118,7 +125,7 @@ hierarchy-fault-runs: $(PLACED_INPUTS) $(POWER)/windows.done
 		CLOCK_LIMITS="$(CLOCK_LIMITS_full)" SINK_EXCLUDE="$(SINK_EXCLUDE)",$(FLAT)/faults/clock_no_tree.log) || true
 	@$(call router,scripts/idle_power.tcl,$(PLACED_SETTINGS) CORNERS="$(POWER_CORNER)" LABEL=idle_power MODE=full \
 		WINDOWS="full:tests/cases/idle_power/foreign.saif idle:tests/cases/idle_power/foreign.saif" \
-		ACTIVITY_SCOPE=$(subst .,/,$(POWER_SCOPE)) IDLE_LIMIT=$(IDLE_LIMIT),$(FLAT)/faults/power_foreign.log) || true
+		ACTIVITY_SCOPE=$(subst .,/,$(POWER_SCOPE)) IDLE_LIMIT=$(IDLE_LIMIT) BREAKDOWN=0,$(FLAT)/faults/power_foreign.log) || true
 	@$(call router,scripts/idle_power.tcl,$(FLAT_SETTINGS) CORNERS="$(POWER_CORNER)" LABEL=idle_power MODE=full \
 		WINDOWS="full:$(POWER)/full.saif idle:$(POWER)/full.saif" \
-		ACTIVITY_SCOPE=$(subst .,/,$(POWER_SCOPE)) IDLE_LIMIT=$(IDLE_LIMIT),$(FLAT)/faults/power_no_idle.log) || true
+		ACTIVITY_SCOPE=$(subst .,/,$(POWER_SCOPE)) IDLE_LIMIT=$(IDLE_LIMIT) BREAKDOWN=0,$(FLAT)/faults/power_no_idle.log) || true

@@ -1,12 +1,15 @@
 SIM_THREADS := 4
 
+# Poppy builds on every core unless --build-threads bounds it.
+SIM_THREAD_OPTIONS := --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
 # $(call simulate,file list,top,log,more options)
 # The simulator runs in four states and exits with 1 on $error, $fatal or a failed assertion. Sources without
 # a time unit of their own (the RTL) take the bench's picosecond.
-simulate = poppy sim -f $(1) --top $(2) --timescale 1ps/1ps --threads $(SIM_THREADS) $(4) > $(3) 2>&1
+simulate = poppy sim -f $(1) --top $(2) --timescale 1ps/1ps $(SIM_THREAD_OPTIONS) $(4) > $(3) 2>&1
 
 # $(call simulate_bench,file list,top,time unit,log,more options): the sign-off testbench, whose files have no unit
-simulate_bench = poppy sim -f $(1) --top $(2) --timescale $(3) --threads $(SIM_THREADS) $(5) > $(4) 2>&1
+simulate_bench = poppy sim -f $(1) --top $(2) --timescale $(3) $(SIM_THREAD_OPTIONS) $(5) > $(4) 2>&1
 
 # netlists run with the kit's cell models, without their timing
 SIM_NETLIST_OPTIONS := -nospecify
@@ -43,11 +46,16 @@ rsl_top_SCAN_NETLIST ?= $(BUILD)/rsl_top/final/rsl_top.v
 rsl_port_SCAN_TABLE ?= $(BUILD)/rsl_port/orfs/reports/asap7/rsl_port/base/scan_chains.txt
 rsl_top_SCAN_TABLE ?= $(BUILD)/rsl_top/orfs/reports/asap7/rsl_top/base/scan_chains.txt
 
+# the stitch writes each chain table at placement
+$(foreach level,rsl_port rsl_top,\
+	$(eval $(BUILD)/$(level)/orfs/reports/asap7/$(level)/base/scan_chains.txt: $(BUILD)/$(level)/place.done))
+
 .PHONY: scan-shift-rsl_port scan-shift-rsl_top scan-shift-faults
-scan-shift-rsl_port: $(SCAN_CELLS)
+scan-shift-rsl_port: $(SCAN_CELLS) $(rsl_port_SCAN_NETLIST) $(rsl_port_SCAN_TABLE)
 	@$(call scan_shift,rsl_port,rsl_port,$(PORT_SCAN_CHAINS),$(rsl_port_SCAN_NETLIST),$(rsl_port_SCAN_TABLE))
 
-scan-shift-rsl_top: $(SCAN_CELLS)
+scan-shift-rsl_top: $(SCAN_CELLS) $(rsl_top_SCAN_NETLIST) $(rsl_port_SCAN_NETLIST) $(rsl_top_SCAN_TABLE) \
+	$(rsl_port_SCAN_TABLE)
 	@mkdir -p $(SCAN_SHIFT)/rsl_top
 	@{ cat $(rsl_top_SCAN_TABLE) && for port in 0 1 2 3; do \
 		awk -v first=$$(($(TOP_SCAN_CHAINS) + $(PORT_SCAN_CHAINS) * port)) '{ $$1 += first; print }' $(rsl_port_SCAN_TABLE) \
