@@ -24,3 +24,10 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeregfile_
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+
+# The grid is laid here so that its vias on the memories' supply bars can be redrawn. pdngen gives each a 96 nm
+# tall M4 pad, the height of the bar, which breaks rule M4.W.3 and stands alone in the GDS, since the memories' own
+# is empty. The flow's pdngen after this script then finds no grid defined and keeps the wires.
+pdngen
+source $::env(BAR_VIAS_TCL)
+pdngen -reset

@@ -23,9 +23,15 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# partitions: their M6 supply pins are joined from the M7 straps above
+# partitions
+# Their M6 supply pins are joined from M7 straps of their own at a fifth of the core grid's pitch. Sign-off feeds
+# each partition's current into its pins at the partition's middle, and with the core grid's 10.8 um pitch that
+# point lay up to 4.8 um of M6 from the next via (14 mV on VSS at u_port1, run S11). This offset is the one that
+# keeps every strap inside the partition and off the pins' ends, where pdngen would put part arrays of cuts.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells rsl_port
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.096 -pitch 2.16 -offset 1.68
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 # counter memories
 # Each memory draws about 12.7 mA. Straps of their own on M5, M6 and M7 carry it from the M4 supply bars to
@@ -38,3 +44,11 @@ add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid memories -layers {M7 M8}
+
+# The grid is laid here so that its vias on the counter memories' supply bars can be redrawn if pdngen gives them
+# a pad as tall as the bar (96 nm, rule M4.W.3), as in the partition. They now take the core stack's via, whose M4
+# pad is 24 nm, so none is redrawn. The flow's pdngen after this script then finds no grid defined and keeps the
+# wires.
+pdngen
+source $::env(BAR_VIAS_TCL)
+pdngen -reset
