@@ -295,7 +295,7 @@ group's count has risen by its number of pieces. Software arms a group with the 
 Line writes
 ~~~~~~~~~~~
 
-The pieces of one port may be merged before they are written. A line write carries one line address, one group, the
+The pieces of one port are merged before they are written. A line write carries one line address, one group, the
 union of the byte enables of its pieces and, for each enabled byte, the value of the latest store to that byte. Pieces
 are merged only if they come from the same port and have the same line address and the same group, and at most 127
 pieces make one line write.
@@ -307,12 +307,35 @@ Order:
 * Between ports the order is free. Two ports that write one byte leave either value.
 * Writes to different line addresses may leave in any order.
 
-A line write leaves once its line is complete (all 64 bytes enabled), once it holds 127 pieces, once 16 core cycles pass
-without a merge into it, or earlier when its buffer space is needed, which is when fewer than three of the port's 14
-write-combining entries are free. A piece also never merges into a line write of its line address that an older store
-of another group has already followed. A piece therefore reaches its channel within 40 core
-cycles after the last flit of its store is taken, when the channels are ready and the link is then idle. This also holds
-for the last line of a store that ends in the middle of a line.
+A line write is open from its first piece until it is closed, and then leaves. A piece merges into the line write last
+opened by its port for its line address if that one is still open and has the piece's group. Otherwise it opens a new
+line write, so a piece never merges into a line write of its line address that an older store of another group has
+already followed. A line write is closed by the first of these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - The line write closes
+   * - Complete
+     - with the piece that completes its line (all 64 bytes enabled) or brings it to 127 pieces
+   * - Idle
+     - after 16 core cycles without a merge into it
+   * - Room
+     - while fewer than three of the port's 14 write-combining entries are free, when it is the oldest open line write
+       of the port and no piece merges into it in that cycle
+
+Each line write holds one entry from its first piece until it has been transferred. The room rule closes at most one
+line write of a port in each core cycle, always the one opened first, starting two core cycles after the one in which
+the port's twelfth entry is taken. Line writes are therefore closed for room in the order in which they were opened.
+When the twelfth entry is taken with n line writes open, the one opened last stays open for at least n core cycles
+more, so a piece of its line and group whose last flit is taken within n - 3 core cycles after the last flit of the
+piece that opened it merges into it. The margin allows for the crossing from the receive clock.
+
+A complete line write is offered on its channel within 24 core cycles after the last flit of the piece that completed
+it is taken, when its channel is ready and no other line write of the port waits for a channel. A piece therefore
+reaches its channel within 40 core cycles after the last flit of its store is taken, when the channels are ready and
+the link is then idle. This also holds for the last line of a store that ends in the middle of a line.
 
 Write channels
 ~~~~~~~~~~~~~~

@@ -16,6 +16,9 @@ COUNT_MASK = (1 << 22) - 1
 DROP_LIMIT = (1 << 32) - 1
 OUTSTANDING_LIMIT = 32
 ALL_ENABLES = (1 << LINE_BYTES) - 1
+ENTRIES = 14
+ROOM_RESERVE = 3
+IDLE_LIMIT = 16
 
 OKAY = "OKAY"
 ERROR = "ERROR"
@@ -93,6 +96,100 @@ class LineWrite:
     data: bytes
     port: int
     pieces: list
+
+
+@dataclass(eq=False)
+class Entry:
+    line: int
+    group: int
+    opened: int
+    values: dict = field(default_factory=dict)
+    pieces: int = 0
+    open: bool = True
+    idle: int = 0
+    closed_by: str = ""
+    closed_at: int = -1
+
+
+class CombiningBuffer:
+    """One port's line writes from their first piece to their transfer, a core cycle at a time."""
+
+    def __init__(self, entries=ENTRIES):
+        self.size = entries
+        self.entries = []
+        self.latest = {}
+        self.short = False
+        self.cycle = 0
+        self.opened = 0
+
+    def free_count(self):
+        return self.size - len(self.entries)
+
+    def oldest_open(self):
+        candidates = [entry for entry in self.entries if entry.open]
+        return min(candidates, key=lambda entry: entry.opened) if candidates else None
+
+    def target(self, line, group):
+        entry = self.latest.get(line)
+        if entry is not None and entry.open and entry.group == group:
+            return entry
+        return None
+
+    def step(self, piece=None):
+        """Advance one core cycle, with piece (line, group, values) at the merge stage, and return what closed."""
+        free_before = self.free_count()
+        merged = None
+        if piece is not None:
+            line, group, values = piece
+            merged = self.target(line, group)
+
+        closing = []
+        if merged is not None:
+            merged.values.update(values)
+            merged.pieces += 1
+            if enables_of(merged.values) == ALL_ENABLES or merged.pieces == MAX_PIECES:
+                closing.append((merged, "complete"))
+        for entry in self.entries:
+            if entry.open and entry is not merged and entry.idle == IDLE_LIMIT - 1:
+                closing.append((entry, "idle"))
+        if self.short:
+            oldest = self.oldest_open()
+            if oldest is not None and oldest is not merged and all(oldest is not entry for entry, _ in closing):
+                closing.append((oldest, "room"))
+
+        for entry in self.entries:
+            if entry.open and entry is not merged:
+                entry.idle += 1
+        for entry, rule in closing:
+            entry.open = False
+            entry.closed_by = rule
+            entry.closed_at = self.cycle
+
+        if piece is not None and merged is None:
+            if free_before == 0:
+                raise ModelError("a piece found no free entry")
+            entry = Entry(line, group, self.opened, dict(values), 1)
+            entry.open = enables_of(values) != ALL_ENABLES
+            if not entry.open:
+                entry.closed_by = "complete"
+                entry.closed_at = self.cycle
+            self.opened += 1
+            self.entries.append(entry)
+            self.latest[line] = entry
+            merged = entry
+        if merged is not None:
+            merged.idle = 0
+
+        self.short = free_before < ROOM_RESERVE
+        self.cycle += 1
+        return [entry for entry, _ in closing]
+
+    def transfer(self, entry):
+        if entry.open:
+            raise ModelError("an open line write cannot leave")
+        self.entries.remove(entry)
+        if self.latest.get(entry.line) is entry:
+            del self.latest[entry.line]
 
 
 def piece_count(offset, length):

@@ -3,7 +3,8 @@ import random
 import pytest
 
 from rsl_ref import (
-    ALL_ENABLES, DROP_LIMIT, ERROR, MAX_PIECES, OKAY, AmbiguousLine, IllegalLine, Model, ProtocolError, piece_count,
+    ALL_ENABLES, DROP_LIMIT, ENTRIES, ERROR, MAX_PIECES, OKAY, AmbiguousLine, CombiningBuffer, IllegalLine, Model,
+    ProtocolError, piece_count,
 )
 
 BASE = 0x1000
@@ -386,3 +387,108 @@ def test_random_traffic_counts_and_image():
     assert all(len({piece.group for piece in line.pieces}) == 1 for line in lines)
     assert [model.count(group) for group in range(3)] == expected[:3]
     assert model.image_errors(model.memory) == []
+
+
+# closing rules of the write-combining buffer
+
+def short_piece(line, group=1, first=0, length=8):
+    return (line, group, {index: line & 0xFF for index in range(first, first + length)})
+
+
+def fill(buffer, lines, gap):
+    entries = []
+    for line in lines:
+        buffer.step(short_piece(line))
+        entries.append(buffer.latest[line])
+        for _ in range(gap - 1):
+            buffer.step()
+    return entries
+
+
+def test_complete_line_closes_with_its_piece():
+    buffer = CombiningBuffer()
+    buffer.step(short_piece(0x40, first=0, length=32))
+    buffer.step()
+    closed = buffer.step(short_piece(0x40, first=32, length=32))
+    assert [entry.closed_by for entry in closed] == ["complete"]
+    assert enables_of_entry(closed[0]) == ALL_ENABLES
+
+    buffer.step(short_piece(0x40, first=8))
+    assert len(buffer.entries) == 2
+
+
+def enables_of_entry(entry):
+    mask = 0
+    for index in entry.values:
+        mask |= 1 << index
+    return mask
+
+
+def test_idle_line_closes_after_16_cycles():
+    buffer = CombiningBuffer()
+    buffer.step(short_piece(0x80))
+    for _ in range(15):
+        assert buffer.step() == []
+    closed = buffer.step()
+    assert [entry.closed_by for entry in closed] == ["idle"]
+
+
+@pytest.mark.parametrize("gap", [1, 2, 3])
+def test_room_closes_oldest_first_one_a_cycle(gap):
+    buffer = CombiningBuffer()
+    entries = fill(buffer, [8 * k + 7 for k in range(ENTRIES - 2)], gap)
+    taken_at = buffer.cycle - gap
+    while any(entry.open for entry in entries):
+        assert len(buffer.step()) <= 1
+    room = [entry for entry in entries if entry.closed_by == "room"]
+    assert room and room == entries[-len(room):]
+    assert [entry.closed_at for entry in room] == list(range(room[0].closed_at, room[0].closed_at + len(room)))
+    assert room[0].closed_at >= taken_at + 2
+
+
+class NewestFirst(CombiningBuffer):
+
+    def oldest_open(self):
+        candidates = [entry for entry in self.entries if entry.open]
+        return max(candidates, key=lambda entry: entry.opened) if candidates else None
+
+
+def probe_under_pressure(buffer, position, delay=7):
+    lines = [8 * k + 7 for k in range(ENTRIES - 2)]
+    lines[position] = 0x200
+    for line in lines:
+        buffer.step(short_piece(line, first=0, length=32) if line == 0x200 else short_piece(line))
+    for _ in range(delay - 1):
+        buffer.step()
+    probe = buffer.latest[0x200]
+    buffer.step(short_piece(0x200, first=32, length=32))
+    return probe
+
+
+@pytest.mark.parametrize("position", [7, 11])
+def test_late_line_keeps_its_merge_under_room_pressure(position):
+    assert probe_under_pressure(CombiningBuffer(), position).closed_by == "complete"
+    assert probe_under_pressure(NewestFirst(), position).closed_by == "room"
+
+
+def test_room_skips_the_oldest_line_while_it_merges():
+    buffer = CombiningBuffer()
+    lines = [8 * k + 7 for k in range(ENTRIES - 2)]
+    entries = fill(buffer, lines, 1)
+    buffer.step()
+    closed = buffer.step(short_piece(lines[0], first=16))
+    assert closed == []
+    assert entries[0].open and entries[0].pieces == 2
+    assert buffer.step() == [entries[0]]
+
+
+def test_youngest_of_n_open_stays_open_n_cycles():
+    for gap in (1, 2):
+        buffer = CombiningBuffer()
+        entries = fill(buffer, [8 * k + 3 for k in range(ENTRIES - 2)], gap)
+        taken_at = buffer.cycle - gap
+        open_lines = sum(entry.open for entry in entries)
+        while entries[-1].open:
+            buffer.step()
+        assert entries[-1].closed_by == "room"
+        assert entries[-1].closed_at - taken_at >= open_lines

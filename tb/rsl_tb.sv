@@ -1490,22 +1490,33 @@ module rsl_tb;
     $display("complete lines: %0d timed, worst %0d core cycles from the completing flit", u_scoreboard.complete_checked,
              u_scoreboard.complete_worst);
 
-    // crowded buffers, the probe line in entry 11 and then in entry 13
-    for (int held = 11; held <= 13; held += 2) begin
-      bank_cfg[7] = bank_setting(READY_RANDOM, 0, 0, 1, 8);
-      push_store(0, store_of(1, crowd_base(held) + 40'(512 * 14) + 40'(64 * 7), 8, 190));
-      push_store(0, store_of(1, crowd_base(held) + 40'(512 * 15) + 40'(64 * 7), 8, 190));
-      repeat (100) @(posedge core_clk);
-      fork
-        crowd(0, held);
-        crowd(1, held);
-        crowd(2, held);
-        crowd(3, held);
-      join
-      bank_cfg[7] = bank_setting(READY_ALWAYS, 100, 0, 1, 8);
-      drain(4000);
-      report_crowd(held);
-    end
+    // crowded buffers, the probe line in entry 11, in entry 13, and in entry 7 with seven older lines open
+    crowd_round(11);
+    crowd_round(13);
+    fork
+      crowd_dense(0);
+      crowd_dense(1);
+      crowd_dense(2);
+      crowd_dense(3);
+    join
+    drain(4000);
+    check_probe(1, 7, "older lines open");
+  endtask
+
+  task automatic crowd_round(int held);
+    bank_cfg[7] = bank_setting(READY_RANDOM, 0, 0, 1, 8);
+    push_store(0, store_of(1, crowd_base(held) + 40'(512 * 14) + 40'(64 * 7), 8, 190));
+    push_store(0, store_of(1, crowd_base(held) + 40'(512 * 15) + 40'(64 * 7), 8, 190));
+    repeat (100) @(posedge core_clk);
+    fork
+      crowd(0, held);
+      crowd(1, held);
+      crowd(2, held);
+      crowd(3, held);
+    join
+    bank_cfg[7] = bank_setting(READY_ALWAYS, 100, 0, 1, 8);
+    drain(4000);
+    check_probe(0, held, "older lines held");
   endtask
 
   function automatic bit [39:0] crowd_base(int held);
@@ -1516,9 +1527,13 @@ module rsl_tb;
     return crowd_base(held) + 40'(512 * 13) + 40'(64 * port);
   endfunction
 
-  // Back-to-back short pieces to lines of the stopped channel 7 hold the lower entries. Room pressure then closes one
-  // open entry a cycle from the oldest, so the probe line stays open for its second piece, which completes it, and its
-  // third piece must start a new line write.
+  function automatic bit [39:0] dense_line();
+    return crowd_base(7) + 40'(64 * 7);
+  endfunction
+
+  // Back-to-back short pieces to lines of the stopped channel 7 hold the entries below the probe line. Room pressure
+  // then closes one open line write a cycle from the oldest, so the probe line stays open for its second piece, which
+  // completes it, and its third piece must start a new line write.
   task automatic crowd(int port, int held);
     bit [39:0] line;
     line = crowd_line(port, held);
@@ -1533,16 +1548,43 @@ module rsl_tb;
     repeat (60) @(posedge core_clk);
   endtask
 
+  // Six stores of two half lines each open twelve lines in about 14 core cycles, the probe line 8th of them, so that
+  // no line reaches its idle close before the room pressure begins. Two more pieces to the twelfth line hold the
+  // probe's second piece back until the pressure has begun, and it must still merge, since the seven older lines
+  // are closed first.
+  task automatic crowd_dense(int port);
+    bit [39:0] base;
+    bit [39:0] line;
+    base = crowd_base(7);
+    line = dense_line();
+    u_scoreboard.count_line(line_key(port, line));
+    for (int k = 0; k < 6; k++) begin
+      push_store(port, store_of(1, base + 40'(128 * k + 32), 64, 192));
+    end
+    push_store(port, store_of(1, base + 40'(64 * 11 + 8), 8, 192));
+    push_store(port, store_of(1, base + 40'(64 * 11 + 16), 8, 192));
+    push_store(port, store_of(1, line + 40'(32), 32, 192));
+    push_store(port, store_of(1, line + 40'(8), 8, 192));
+    wait_links_idle(2000);
+    repeat (60) @(posedge core_clk);
+  endtask
+
   // a complete first line write shows that the second piece merged
-  task automatic report_crowd(int held);
+  task automatic check_probe(bit dense, int older, string what);
     int reached;
+    bit [35:0] key;
     reached = 0;
     for (int port = 0; port < 4; port++) begin
-      if (u_scoreboard.counted_first[line_key(port, crowd_line(port, held))] == '1) begin
+      key = line_key(port, dense ? dense_line() : crowd_line(port, older));
+      if (u_scoreboard.counted_first[key] == '1) begin
         reached++;
+      end else begin
+        fail($sformatf("port %0d line 0x%09h left with enables %016h: closed for room before %0d %s", port,
+                       key[33:0], u_scoreboard.counted_first[key], older, what));
       end
+      expect_writes(key, 2, "a line completed under room pressure, then one more piece");
     end
-    $display("%0d entries held: the next line completed by a merge on %0d of 4 ports", held, reached);
+    $display("probe line behind %0d %s: completed by a merge on %0d of 4 ports", older, what, reached);
   endtask
 
   function automatic bit [35:0] line_key(int port, bit [39:0] offset);
