@@ -133,6 +133,15 @@ if {$mode in {half all}} {
   set_output_delay {*}$outside -max 680 -add_delay $link_outputs
   set_output_delay {*}$outside -min 0 -add_delay $link_outputs
 }
+if {$mode eq "all"} {
+  # Layout only: the port runs at one rate at a time. The bound between the rates' registers would otherwise reach
+  # a credit output launched at full rate against the half rate's 680 ps, leaving it 120 ps, and keep the shift
+  # mode's hold repair off its nets.
+  foreach {launch capture} {lnk_clk_full lnk_clk_half lnk_clk_half lnk_clk_full} {
+    # layout only: no crossing between the rates at the link outputs
+    set_false_path -from [get_clocks $launch] -through $link_outputs -to [get_clocks $capture]
+  }
+}
 
 # lines, grants and configuration to the top
 set core_inputs [get_ports {ln_grant ln_slot[*] cfg_valid cfg_write cfg_drop cfg_index[*] cfg_wdata[*]}]
@@ -180,7 +189,10 @@ if {$mode in {shift all}} {
   # these inputs leave registers of the top, as in operation
   set_input_delay {*}$outside -min 25 -add_delay $core_inputs
   set_output_delay {*}$outside -max 3000 -add_delay [concat $scan_outputs $link_outputs $line_outputs $cfg_outputs]
-  set_output_delay {*}$outside -min 0 -add_delay [concat $scan_outputs $link_outputs $line_outputs $cfg_outputs]
+  set_output_delay {*}$outside -min 0 -add_delay [concat $scan_outputs $line_outputs $cfg_outputs]
+  # The receive registers take the scan clock through the short receive tree, ahead of this mean, and the top
+  # times the credit outputs against its own registers, which come later still (19 ps at SS in run L1).
+  set_output_delay {*}$outside -min -20 -add_delay $link_outputs
 }
 if {$mode eq "all"} {
   set_input_delay -clock scan_clk -max 3000 [get_ports scan_en]

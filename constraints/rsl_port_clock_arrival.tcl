@@ -1,9 +1,9 @@
 # Mean arrival of the partition's receive clocks at its receive registers, in ps, from the clock pin, at each
-# corner. Written by scripts/write_clock_arrival.py from the partition's timing-view runs (commit ee93590);
+# corner. Written by scripts/write_clock_arrival.py from the partition's timing-view runs (commit 562c3df);
 # make clock-arrival writes it again.
-set rx_arrival(full,slow) 211.8
-set rx_arrival(full,typical) 156.0
-set rx_arrival(full,fast) 124.8
-set rx_arrival(half,slow) 213.5
-set rx_arrival(half,typical) 157.2
-set rx_arrival(half,fast) 125.8
+set rx_arrival(full,slow) 200.5
+set rx_arrival(full,typical) 148.0
+set rx_arrival(full,fast) 118.3
+set rx_arrival(half,slow) 202.0
+set rx_arrival(half,typical) 149.0
+set rx_arrival(half,fast) 119.1

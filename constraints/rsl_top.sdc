@@ -92,6 +92,9 @@ switch $mode {
     set_case_analysis 0 [get_ports test_mode]
     # layout only: the scan clock and the functional clocks never clock the same registers together
     set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk fab_clk lnk*}]
+    # layout only: with test clocking off the scan clock reaches only the partitions' timing views, whose scan clock
+    # arcs are those of shift mode, and their hold is repaired where the flow reads shift mode
+    set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks scan_clk]
     for {set port 0} {$port < 4} {incr port} {
       # layout only: one rate of each port is live behind its multiplexer at a time
       set_clock_groups -physically_exclusive -group [get_clocks lnk${port}_clk_full*] -group [get_clocks lnk${port}_clk_half*]

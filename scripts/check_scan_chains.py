@@ -13,6 +13,10 @@ KIT_CELL = re.compile(r"^\w+_ASAP7_75t_\w+$")
 BUFFERS = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTERS = re.compile(r"^(CK)?INV\w*_ASAP7_75t_\w+$")
 CLOCK_GATES = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
+# latches on a chain, of which only one transparent while its clock is low can serve as a lockup latch behind a
+# flop of the rising edge
+LATCHES = re.compile(r"^D[HL]Lx\w*_ASAP7_75t_\w+$")
+LOCKUP_LATCHES = re.compile(r"^DLLx\w*_ASAP7_75t_\w+$")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 PORT = "PIN"
 TOKEN = re.compile(r"\s+|//[^\n]*|/\*.*?\*/|\(\*.*?\*\)|(\\\S+)|([A-Za-z_][\w$]*)|(\d*'[sS]?[bodhBODH][\w?]+|\d+)|(.)",
@@ -308,7 +312,7 @@ def read_def(path):
     return design
 
 
-# the scan inputs, scan outputs and partition scan pins that a net reaches through buffers
+# the scan inputs, scan outputs, latches and partition scan pins that a net reaches through buffers
 def chain_steps(design, net):
     found = []
     nets = [net]
@@ -327,6 +331,8 @@ def chain_steps(design, net):
             master = design.masters.get(instance, "")
             if SCAN_FLOP.match(master) and pin == "SI":
                 found.append(("flop", instance, None))
+            elif LATCHES.match(master) and pin == "D":
+                found.append(("latch", instance, None))
             elif (BUFFERS.match(master) or INVERTERS.match(master)) and pin == "A" and (instance, "Y") in design.pins:
                 nets.append(design.pins[(instance, "Y")])
             elif not KIT_CELL.match(master):
@@ -336,32 +342,71 @@ def chain_steps(design, net):
     return found
 
 
+# A chain's flops, and its steps in order: flops, latches and passes through a partition.
 def trace(design, index, owner):
     net = design.pins.get((PORT, f"scan_in[{index}]"))
     where = f"scan_in[{index}]"
     chain = []
+    steps = []
     passed = set()
     while True:
         if net is None:
-            return chain, f"{where} has no net"
-        steps = chain_steps(design, net)
-        if len(steps) != 1:
-            return chain, f"{where} reaches {len(steps)} scan inputs"
-        kind, name, number = steps[0]
+            return chain, steps, f"{where} has no net"
+        found = chain_steps(design, net)
+        if len(found) != 1:
+            return chain, steps, f"{where} reaches {len(found)} scan inputs"
+        kind, name, number = found[0]
         if kind == "out":
-            return chain, None if number == index else f"scan_in[{index}] ends at {name}"
+            return chain, steps, None if number == index else f"scan_in[{index}] ends at {name}"
         if kind == "block":
             if (name, number) in passed:
-                return chain, f"scan_in[{index}] passes {name} scan_in[{number}] twice"
+                return chain, steps, f"scan_in[{index}] passes {name} scan_in[{number}] twice"
             passed.add((name, number))
+            steps.append(("block", f"{name} scan_in[{number}]"))
             net = design.pins.get((name, f"scan_out[{number}]"))
             where = f"{name} scan_out[{number}]"
+        elif kind == "latch":
+            if name in owner or ("latch", name) in steps:
+                return chain, steps, f"scan_in[{index}] runs into {name} a second time"
+            steps.append(("latch", name))
+            net = design.pins.get((name, "Q"))
+            where = name
         else:
             if name in owner or name in chain:
-                return chain, f"scan_in[{index}] runs into {name} a second time"
+                return chain, steps, f"scan_in[{index}] runs into {name} a second time"
             chain.append(name)
+            steps.append(("flop", name))
             net = design.pins.get((name, "QN"), design.pins.get((name, "Q")))
             where = name
+
+
+# Links that cross between clock domains, or between this level and a partition, with the latches between their
+# ends. A crossing holds only with a lockup latch clocked by the launching flop's domain.
+def crossings(design, index, steps, domain_of, clocks, registers):
+    found = []
+    launch = None
+    latches = []
+    for kind, name in steps:
+        if kind == "latch":
+            latches.append(name)
+            continue
+        if launch is not None:
+            launch_kind, launch_name = launch
+            if launch_kind == "block" or kind == "block" or domain_of[launch_name] != domain_of[name]:
+                found.append((launch, (kind, name), latches))
+        launch = (kind, name)
+        latches = []
+    faults = []
+    for (launch_kind, launch_name), (capture_kind, capture_name), latches in found:
+        launch_domain = domain_of.get(launch_name) if launch_kind == "flop" else "partition"
+        capture_domain = domain_of.get(capture_name) if capture_kind == "flop" else "partition"
+        link = f"chain {index} from {launch_name} ({launch_domain}) to {capture_name} ({capture_domain})"
+        lockups = [latch for latch in latches if LOCKUP_LATCHES.match(design.masters[latch])]
+        if not lockups:
+            faults.append(f"{link} has no lockup latch")
+        elif launch_kind == "flop" and clock_domain(design, lockups[0], clocks, registers) != launch_domain:
+            faults.append(f"{link} has its lockup latch {lockups[0]} on another clock")
+    return len(found), faults
 
 
 def driver(design, net):
@@ -449,12 +494,14 @@ def check(args):
     owner = {}
     broken = []
     chains = {}
+    chain_steps_of = {}
     for index in inputs:
-        chain, problem = trace(design, index, owner)
+        chain, steps, problem = trace(design, index, owner)
         if problem:
             broken.append(problem)
         else:
             chains[index] = chain
+            chain_steps_of[index] = steps
         for flop in chain:
             owner.setdefault(flop, index)
 
@@ -492,6 +539,15 @@ def check(args):
     print(f"FIGURE flops_without_domain {len(unknown)}")
     disabled = [flop for flop in flops if not scan_enabled(design, flop)]
     print(f"FIGURE flops_without_scan_en {len(disabled)}")
+    crossing_count = 0
+    unlocked = []
+    for index, steps in sorted(chain_steps_of.items()):
+        count, faults = crossings(design, index, steps, domain_of, clocks, registers)
+        crossing_count += count
+        unlocked += faults
+    print(f"FIGURE chain_crossings {crossing_count}")
+    print(f"FIGURE lockup_latches {sum(1 for steps in chain_steps_of.values() for kind, _ in steps if kind == 'latch')}")
+    print(f"FIGURE crossings_without_lockup {len(unlocked)}")
 
     faults = []
     if broken:
@@ -510,6 +566,8 @@ def check(args):
         faults.append(f"scan flops in no given clock domain {len(unknown)} ({unknown[0]})")
     if disabled:
         faults.append(f"scan flops without scan_en {len(disabled)} ({disabled[0]})")
+    if unlocked:
+        faults.append(f"chain crossings without a lockup latch {len(unlocked)} ({unlocked[0]})")
     if not flops:
         faults.append("no scan flop")
     if faults:

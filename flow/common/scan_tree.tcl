@@ -40,8 +40,10 @@ set right [insert_buffer -buffer_cell $trunk_cell -load_pins {u_port2/scan_clk u
 set middle [insert_buffer -buffer_cell $trunk_cell -load_pins [list [get_full_name $left]/A [get_full_name $right]/A] \
   -location {160 127} -buffer_name scan_trunk_middle -net_name scan_trunk_middle]
 
-# The test multiplexers' scan inputs and the builder's branch to the fabric multiplexer wait one buffer, which
-# brings the top's registers to the partitions' mean arrival (about 35 ps at the slow corner).
+# The test multiplexers' scan inputs and the builder's branch to the fabric multiplexer wait two buffers. The
+# partitions' receive registers, behind the trunk and their own trees, meet the top's registers at the link ports,
+# where their flit inputs missed hold by 11.3 ps at FF with one buffer (run L2) while the credit outputs, which the
+# partition holds 20 ps longer, kept 47.9 ps. The second buffer moves the top about 17 ps later at FF.
 set top_loads {}
 foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
   if {[get_full_name $pin] ne "[get_full_name $middle]/A"} {
@@ -50,9 +52,11 @@ foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
 }
 set top [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $top_loads -location {4 126} \
   -buffer_name scan_trunk_top -net_name scan_trunk_top]
+set wait [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $top_loads -location {4 125} \
+  -buffer_name scan_trunk_wait -net_name scan_trunk_wait]
 
 # kept as built by repair and routing
-set trunk [list $root $middle $left $right $top]
+set trunk [list $root $middle $left $right $top $wait]
 set_dont_touch $trunk
 set_dont_touch [get_nets -of_objects [get_pins [lmap cell $trunk {string cat [get_full_name $cell] /Y}]]]
 puts "scan trunk: [llength $trunk] buffers, $removed of the builder's buffers removed, top branch [join $top_loads {, }]"

@@ -96,3 +96,27 @@ proc repair_shift_hold {margin setup_floor parasitics} {
   read_timing_mode all
   return 1
 }
+
+# A hold cell on a data input's trunk delays every path behind it, where often only one short branch needs it.
+# The result is the nets from the given input ports through their buffers up to the first gate, which the
+# caller holds while hold is repaired, so that the cells go on the branches.
+proc input_trunk_nets {ports} {
+  set trunk {}
+  set nets [get_nets -quiet -of_objects [get_ports $ports]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net in $trunk} {
+      continue
+    }
+    lappend trunk $net
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[regexp {^BUF} [get_property $cell ref_name]]} {
+        lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+  }
+  puts "input trunks: [llength $trunk] nets of [llength [get_ports $ports]] ports held for hold repair"
+  return $trunk
+}
