@@ -1,10 +1,14 @@
 Integration
 ===========
 
-Akeley-RSL is delivered as one hard macro, ``rsl_top``, of about 425 x 330 um. It contains its four port partitions
-and 44 SRAM macros, routes its signals up to M7 and carries its power grid up to M9. The chip holds four copies, one
-for each link quadrant. The Interface chapter gives the behaviour at the ports, and this chapter gives what the chip
-must provide around the block.
+Akeley-RSL is delivered as one hard macro, ``rsl_top``, of 422.334 x 332.544 um. It contains its four port
+partitions and 44 SRAM macros, routes its signals on M2 to M7 and carries its supply grid up to M9. The chip holds
+four copies, one for each link quadrant. The Interface chapter gives the behaviour at the ports, and this chapter
+gives what the chip must provide around the block and how to read the block's views.
+
+The layouts in hand are the partition P16 and the top T19, which was built on the earlier partition P14. P16 differs
+from P14 only in its memory supply vias (run record "Memory supply vias"). The top has not yet been routed on P16,
+so no figure in this chapter is measured on the final layout. Each figure names the run that gave it.
 
 Clocks
 ------
@@ -37,25 +41,194 @@ Clocks
      - tester
      - used in shift only
 
-No two clocks need to be aligned in phase. Both link clocks of a port must run whenever the port is in use, because
-the receive multiplexer switches only on edges of both inputs. The chip's jitter and clock spread at the block's clock
-pins must fit within the setup and hold uncertainty given in the Plan chapter under Clocks. The block's Liberty views
-include its internal insertion delay in every arc.
+No two clocks need to be aligned in phase. The chip's jitter and clock spread at the block's clock pins must fit
+within the setup and hold uncertainty given in the Plan chapter under Clocks. No clock is divided or generated inside
+the block.
+
+Receive multiplexer
+~~~~~~~~~~~~~~~~~~~
+
+Each link clock reaches its partition through one clock buffer (``BUFx4_ASAP7_75t_L``) in the port strip above the
+partitions, and enters the partition in the middle of its north edge. The two clocks of a port meet in a glitch-free
+multiplexer. Each input has a clock gate of its own, and an OR gate joins the two gated clocks. ``lnk{p}_rate_half``
+is synchronized into both input domains, and the two enables are cross-coupled, so one input stops low before the
+other starts. A test multiplexer follows, which passes ``scan_clk`` while ``test_mode`` is 1, and a root gate behind
+it clocks the write side of the ingress buffer.
+
+A switch waits for edges of both inputs, so both link clocks of a port must run whenever the port is in use. The
+multiplexer's enable registers are reset by the raw ``lnk{p}_rst_n``, which selects the full-rate clock at once, and
+the receive logic then resets synchronously on that clock. ``lnk{p}_clk_full`` must therefore also run while the port
+is held in reset.
+
+Mode selection
+~~~~~~~~~~~~~~
+
+In operation ``test_mode`` and ``scan_en`` are held at 0, and each port runs at the rate that its
+``lnk{p}_rate_half`` selects, independently of the other ports. The block is timed in three modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Receive clock of every port
+   * - ``full``
+     - 0
+     - 0
+     - ``lnk{p}_clk_full``
+   * - ``half``
+     - 0
+     - 0
+     - ``lnk{p}_clk_half``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk``, which also stands in for ``core_clk`` and ``fab_clk``
+
+In ``full`` and ``half`` the top keeps the two rates of each port apart as physically exclusive clock groups, because
+they meet only behind the partition's multiplexer. Inside the partition the other rate is stopped at the
+multiplexer's joining gate, and the enables stay timed in both modes. A port's receive domain meets the rest of the
+block only through synchronized crossings, so the two modes together cover ports that run at different rates. The
+switch between rates is not a timed mode. It is checked by simulation on the RTL and on the routed partition with
+its extracted delays (run G1). No mode covers capture, with ``test_mode`` at 1 and ``scan_en`` at 0.
+
+Link clock arrival
+~~~~~~~~~~~~~~~~~~
+
+The link ports' receive registers lie inside the partitions, which the top sees only through the partition's timing
+view. The top's constraints therefore time each link port against a virtual clock for each rate
+(``lnk{p}_clk_full_io`` and ``lnk{p}_clk_half_io``). Their source latency is the mean arrival of the partition's receive
+clock at the partition's receive registers, counted from the partition's clock pin. The partition's views rule
+measures it at each corner, and ``make clock-arrival`` writes it into the top's constraints, where it is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate
+     - SS
+     - TT
+     - FF
+   * - full
+     - 200.5 ps
+     - 148.0 ps
+     - 118.3 ps
+   * - half
+     - 202.0 ps
+     - 149.0 ps
+     - 119.1 ps
+
+A sign-off session takes the figure of the corner that it times. The layout flow times both corners in one session
+with one latency, and takes the FF figure, on which hold at the link ports depends. Their setup has hundreds of
+picoseconds to spare (+298 ps on the flits and +169 ps on the credits at full rate and SS, run T19).
+
+These figures were written from the timing views of the partition of run L2 (commit 562c3df). The top T23 was laid
+out and signed off with the earlier figures (211.8, 156.0 and 124.8 ps at full rate), written at commit ee93590. The
+latency also leaves out the top's own stretch from its
+link clock pins to the partition's, one clock buffer and a few microns of wire. At the block's pins the link budgets
+therefore count from an edge that much earlier than the registers' mean arrival. That stretch has not been measured
+on its own.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+Insertion is counted at SS from the block's clock pin to the clock pins of the registers, as the Plan chapter states
+under Insertion and skew. The block's Liberty views carry this insertion in every arc, so a chip that times the block
+through them needs no separate figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion, limit
+     - Skew, limit
+     - Insertion, measured
+     - Skew, measured
+     - Run
+   * - ``core_clk``
+     - 640 ps
+     - 120 ps
+     - 630.2 ps
+     - 104.9 ps over 80,821 registers
+     - F2
+   * - ``lnk{p}_clk_full``
+     - 380 ps
+     - 60 ps
+     - 275.7 ps
+     - 10.9 ps
+     - F2
+   * - ``lnk{p}_clk_half``
+     - 380 ps
+     - 60 ps
+     - 277.0 ps
+     - 10.9 ps
+     - F2
+
+F2 times the hierarchy flat on T19 with P14, with each partition copy's own extracted wires.
 
 Resets
 ------
 
-``core_rst_n``, ``fab_rst_n`` and ``lnk{p}_rst_n`` may be asserted and released at any time and in any order. Each is
-released inside the block in step with its own clock, and the Interface chapter gives the shortest pulse.
+``core_rst_n``, ``fab_rst_n`` and ``lnk{p}_rst_n`` are asserted asynchronously and may be asserted and released at any
+time and in any order. Each is released inside the block through a two-register synchronizer on its own clock, at
+each level. A reset must last at least four cycles of the slowest clock that it resets (Interface, Clocks and
+resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domains
+     - Released on
+     - Clock that must run during the reset
+   * - ``core_rst_n``
+     - the top's core domain, each partition's core domain, and every port's receive domain
+     - ``core_clk``, and each port's receive clock for its receive domain
+     - ``core_clk``, and each port's link clock of the selected rate
+   * - ``fab_rst_n``
+     - the AHB-Lite slave
+     - ``fab_clk``
+     - ``fab_clk``
+   * - ``lnk{p}_rst_n``
+     - port p's receive domain, and port p's core side, which it flushes
+     - port p's receive clock, and ``core_clk`` for the flush
+     - ``lnk{p}_clk_full`` and ``core_clk``
+
+The registers reset synchronously, because ASAP7's scan flop has no asynchronous reset, so each domain's clock must
+run while its reset is asserted. Only the reset synchronizers and the receive multiplexers' enable registers reset
+asynchronously. The resets and ``lnk{p}_rate_half`` are not timed against a clock. Their paths to the synchronizers
+are bounded to two core periods (1,355.94 ps) with no hold relation.
+
+Core reset
+~~~~~~~~~~
+
+A core reset holds the write channels and notifications idle and holds every port's receive domain in reset, so
+``lnk{p}_credit_ready`` falls on every port. A link adapter must drop its credits whenever ``lnk{p}_credit_ready``
+falls.
 
 The banks' side of every write channel must be reset with ``core_rst_n``. A core reset clears the block's record of
 outstanding lines, so a bank that acknowledged a line transferred before the reset would pop the entry of a new line,
 and a group could then be notified before its data are written. A reset that the bank takes from ``core_rst_n``, or
 from a reset that is asserted whenever ``core_rst_n`` is, meets this.
 
-After a core reset the block clears its segment tables and group rows, and AHB accesses end with ERROR until that is
-done. Software then loads the segment tables and arms the groups again. The drop counters also start from zero. A
-link adapter must drop its credits whenever ``lnk{p}_credit_ready`` falls, which a core reset causes too.
+After the release the block clears its segment tables and group rows in at most 300 core cycles, and AHB accesses end
+with ERROR until that is done. The drop counters also start from zero. Software then loads the segment tables and
+arms the groups again.
+
+Fabric reset
+~~~~~~~~~~~~
+
+A fabric reset resets the AHB-Lite slave alone. An access in progress is abandoned, and a write whose transfer to the
+core clock had started may or may not take effect. The core side, the ports and the channels carry on.
+
+Link reset
+~~~~~~~~~~
+
+``lnk{p}_rst_n`` holds port p's receive domain in reset and returns its multiplexer to the full-rate clock at once. It
+is also synchronized into the port's core domain, whose side of the port is flushed while the reset is asserted and
+for 16 core cycles after. The other ports, the channels and the counters are not affected, and the port's segment
+table keeps its contents. ``lnk{p}_credit_ready`` rises again within 64 receive cycles after the release. The
+Interface chapter gives under Resets which stores a link reset may cut.
 
 Rate switch
 -----------
@@ -72,101 +245,395 @@ The adapter of port p changes the rate without a reset, while the other ports ca
 Port timing
 -----------
 
+The budgets are the specification's. Every minimum is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget, full
+     - Budget, half
+   * - link port p, in
+     - ``lnk{p}_flit_valid``, ``lnk{p}_flit_head``, ``lnk{p}_flit_data``
+     - port p's receive clock (``lnk{p}_clk_full_io``, ``lnk{p}_clk_half_io``)
+     - 360 ps
+     - 720 ps
+   * - link port p, out
+     - ``lnk{p}_credit``, ``lnk{p}_credit_ready``, ``lnk{p}_credit_half``
+     - port p's receive clock (``lnk{p}_clk_full_io``, ``lnk{p}_clk_half_io``)
+     - 320 ps
+     - 640 ps
+   * - write channel c, out
+     - ``wch{c}_valid``, ``wch{c}_addr``, ``wch{c}_group``, ``wch{c}_data``, ``wch{c}_be``
+     - ``core_clk``
+     - 340 ps
+     - 340 ps
+   * - write channel c and notifications, in
+     - ``wch{c}_ready``, ``wch{c}_ack``, ``ntf_ready``
+     - ``core_clk``
+     - 305 ps
+     - 305 ps
+   * - notifications, out
+     - ``ntf_valid``, ``ntf_group``
+     - ``core_clk``
+     - 270 ps
+     - 270 ps
+   * - AHB-Lite, in
+     - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``,
+       ``ahb_hready``, ``ahb_hwdata``
+     - ``fab_clk``
+     - 680 ps
+     - 680 ps
+   * - AHB-Lite, out
+     - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - ``fab_clk``
+     - 625 ps
+     - 625 ps
+   * - scan, in
+     - ``scan_in``
+     - ``core_clk``, under a bound of 3 ns
+     - 300 ps
+     - 300 ps
+   * - scan, out
+     - ``scan_out``
+     - ``core_clk``, under a bound of 3 ns
+     - 400 ps
+     - 400 ps
+
+A budget is the time that the chip takes outside the block. For an input it is the latest arrival at the pin after
+the clock edge, and for an output the time that the chip needs from the pin to the next capturing edge. The edge is
+the mean arrival of the port's clock at the block's registers, which the plain constraints of each mode give as the
+clock pin of the register nearest that mean (see Hand-off views). The link ports count from their virtual clocks
+instead (see Link clock arrival). With a minimum of 0, an input must not change before that edge, and an output does
+not change before it. The block is timed with a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output.
+
+In operation the scan ports carry nothing that is used, since ``scan_en`` is 0. Their budgets are set, but a bound
+of 3 ns from every ``scan_in`` and to every ``scan_out`` overrides them, because a chain may start or end on a
+register of another clock. In shift mode every data port, the scan ports included, has 3 ns in and out against
+``scan_clk``. ``lnk{p}_rst_n``, ``lnk{p}_rate_half`` and the other resets are asynchronous and not timed against a
+clock, and ``test_mode`` and ``scan_en`` are held constant in every mode.
+
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Clock
-     - Budget, full
-     - Budget, half
-   * - ``lnk{p}_flit_valid``, ``lnk{p}_flit_head``, ``lnk{p}_flit_data`` in
-     - port p's receive clock
-     - 360 ps
-     - 720 ps
-   * - ``lnk{p}_credit``, ``lnk{p}_credit_ready``, ``lnk{p}_credit_half`` out
-     - port p's receive clock
-     - 320 ps
-     - 640 ps
-   * - ``wch{c}_valid``, ``wch{c}_addr``, ``wch{c}_group``, ``wch{c}_data``, ``wch{c}_be`` out
-     - ``core_clk``
-     - 340 ps
-     - 340 ps
-   * - ``wch{c}_ready``, ``wch{c}_ack``, ``ntf_ready`` in
-     - ``core_clk``
-     - 305 ps
-     - 305 ps
-   * - ``ntf_valid``, ``ntf_group`` out
-     - ``core_clk``
-     - 270 ps
-     - 270 ps
-   * - AHB-Lite in
-     - ``fab_clk``
-     - 680 ps
-     - 680 ps
-   * - AHB-Lite out
-     - ``fab_clk``
-     - 625 ps
-     - 625 ps
-   * - every port in shift
-     - ``scan_clk``
-     - 3 ns
-     - 3 ns
+     - Worst setup slack
+     - Run
+   * - link flits, full rate, SS
+     - +298 ps
+     - T19
+   * - credits, full rate, SS
+     - +169 ps
+     - T19
+   * - ``ntf_ready`` into the counters' queue logic, SS
+     - -42.7 ps
+     - T19
 
-A budget is the time the block takes inside, from the pin to the capturing register or from the launching register
-to the pin, counted from the mean clock arrival at those registers. The block is timed with a ``BUFx2_ASAP7_75t_R``
-driving each input and 5 fF on each output. ``lnk{p}_rst_n``, ``lnk{p}_rate_half`` and the other resets are
-asynchronous and not timed against a clock.
+These are the flow's routed reports. The other ports' slacks, and the link ports' at half rate, were not recorded
+apart. Hold passed at every port in every mode in the top's sign-off run S6. Timed flat, the credit outputs miss
+hold in shift mode (see Known limitations).
 
 Pins and layers
 ---------------
+
+Each level's pin order is committed with the design. The floorplan script writes it once, with the outline, and
+places every pin from it in each build. ``make check-pin-order-rsl_top`` and ``make check-pin-order-rsl_port``, which
+run in ``make test``, read the routed DEF and fail any pin that lies off its ordered point, edge or layer, and any pin
+that the order lacks. The top orders 7,438 pins and the partition 1,348. Positions are in um from the lower left
+corner, and the LEF gives each pin's shape.
+
+The top
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins
+     - Interface
+     - Position
      - Layers
+     - Order
    * - north
-     - link port p (clocks, reset, rate, flits, credits) above partition p, p = 0 to 3 from west to east
+     - link port p, above partition p
+     - x 29.676 to 79.884 (p = 0), 133.932 to 184.140 (1), 238.188 to 288.396 (2), 342.444 to 392.652 (3)
      - M5
+     - from west to east, ``lnk{p}_flit_data[0]`` to ``[255]``, ``lnk{p}_flit_valid``, ``lnk{p}_flit_head``,
+       ``lnk{p}_rst_n``, ``lnk{p}_rate_half``, ``lnk{p}_clk_full``, ``lnk{p}_clk_half``, ``lnk{p}_credit``,
+       ``lnk{p}_credit_ready``, ``lnk{p}_credit_half``, ``lnk{p}_flit_data[256]`` to ``[511]``
    * - south
-     - write channel c in slot c, c = 0 to 7 from west to east, each channel's pins together
-     - M3, M5, M7
+     - write channel c, in slot c from west to east
+     - x 54.333 to 98.192 (c = 0), then slots of about 46 um, to 376.029 to 419.920 (7)
+     - M3, M5, M7 in turn
+     - from west to east, bytes 0 to 31, then ``wch{c}_valid``, ``wch{c}_ready``, ``wch{c}_ack``, ``wch{c}_addr``,
+       ``wch{c}_group``, then bytes 32 to 63, each byte as its eight ``wch{c}_data`` bits followed by its
+       ``wch{c}_be`` bit
    * - west
-     - AHB-Lite, notifications, ``core_clk``, ``core_rst_n``, ``fab_clk``, ``fab_rst_n``, ``scan_clk``, ``scan_en``,
-       ``test_mode``, ``scan_in``, ``scan_out``
-     - M4, M6
+     - notifications, AHB-Lite, fabric clock and reset, scan and test, core clock and reset
+     - y 80.940 to 128.848, between the counter banks and the partitions
+     - M4, M6 in turn
+     - from south to north, ``ntf_valid``, ``ntf_group``, ``ntf_ready``, ``ahb_hsel``, ``ahb_htrans``,
+       ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hready``, ``ahb_haddr``, ``ahb_hwdata``,
+       ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``fab_rst_n``, ``fab_clk``, ``scan_in``, ``scan_out``,
+       ``scan_en``, ``test_mode``, ``scan_clk``, ``core_rst_n``, ``core_clk``
+   * - east
+     - none
+     -
+     -
+     -
 
-The pin order is written by the floorplan script and kept with the design, and the LEF gives every position. The
-east edge has no pins. Signals route on M1 to M7, and the grid runs from M7 to M9, where the bump sources connect.
+Every bus runs from bit 0 in the order's direction. The link pins lie 96 nm apart on M5, and 192 nm beside a clock
+pin, and each stands straight above its partition's pin on the same track. The channel and west pins are spread
+evenly over their spans. The supply pins are the M9 straps of ``VDD`` and ``VSS`` (see Power).
+
+The partition
+~~~~~~~~~~~~~
+
+The partitions stand in a row along the north edge in R0, with their lower left corners at x 5.184, 109.440, 213.696
+and 317.952 um. Each is 99.198 x 196.290 um and has no pins on its east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Position
+     - Layers
+     - Order
+   * - north
+     - link port
+     - x 24.492 to 74.700
+     - M5
+     - the top's link order, with ``lnk_`` in place of ``lnk{p}_``
+   * - south
+     - lines, requests, grants and slots to and from the top
+     - x 2.061 to 97.116
+     - M3, M5 in turn
+     - from west to east, bytes 0 to 31, then ``ln_req_valid``, ``ln_req_bank``, ``ln_valid``, ``ln_grant``,
+       ``ln_slot``, ``ln_addr``, ``ln_group``, ``ln_pieces``, then bytes 32 to 63, each byte as its eight ``ln_data``
+       bits followed by its ``ln_be`` bit
+   * - west
+     - scan and test, core clock and reset, configuration
+     - y 8.796 to 27.612, below the segment table
+     - M4
+     - from north to south, ``scan_in``, ``scan_out``, ``scan_clk``, ``test_mode``, ``scan_en``, ``core_rst_n``,
+       ``core_clk``, ``cfg_valid``, ``cfg_write``, ``cfg_drop``, ``cfg_done``, ``cfg_index``, ``cfg_wdata``,
+       ``cfg_rdata``
+
+The partition's supply pins are its M6 straps, which the top's M7 straps join from above.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal routing
+     - Clock routing
+     - Supply grid
+   * - top
+     - M2 to M7
+     - M5 to M7
+     - rails on M1 and M2, straps on M5 to M9
+   * - partition
+     - M2 to M6
+     - M5 and M6
+     - rails on M1 and M2, straps on M5 and M6
 
 Test
 ----
 
-With ``test_mode`` at 1 every register is clocked from ``scan_clk``, and with ``scan_en`` at 1 the chains shift.
+The block is tested through 128 scan chains, shifted at 100 MHz from ``scan_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``scan_clk``
+     - in
+     - 1
+     - shift clock
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 clocks every register on the chains from ``scan_clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - 1 shifts the chains and holds every clock gate open
+   * - ``scan_in``
+     - in
+     - 128
+     - first register of each chain
+   * - ``scan_out``
+     - out
+     - 128
+     - last register of each chain
+
+With ``test_mode`` at 1 a test multiplexer at the root of each clock passes ``scan_clk`` in its place. There is one
+for the top's core clock, one for the fabric clock, and in each partition one for the core clock and one behind the
+receive multiplexer. ``scan_en`` drives the scan enable of every scan flop and the test enable of every clock gate.
 In operation ``test_mode`` and ``scan_en`` must be held at 0. Neither is synchronized, and a change while the block
-runs stops or swaps its clocks.
+runs stops or swaps its clocks. Every timed mode holds both by case analysis, so neither is timed against a clock.
+
+Chains
+~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Bits of ``scan_in`` and ``scan_out``
      - Chains
+     - Limit
+     - Longest chain
+     - Run
    * - 0 to 31
-     - the top's own chains
+     - the top's own, 32 chains
+     - 700 registers
+     - 608 registers
+     - C4 (T19)
    * - 32 + 24p to 55 + 24p
-     - the chains of partition p
+     - partition p's, 24 chains
+     - 700 registers
+     - 674 registers
+     - C4 (P14)
 
-The 128 chains hold at most 700 registers each, and each lies in one level and one clock domain. ASAP7's scan flop
-has only an inverting output, so a chain may invert between its ends. The order and polarity of every chain are read
-from the routed netlist. No test patterns are delivered.
+The chains are stitched by location after global placement. The stitch gives each chain the registers of one clock
+domain of its level, the core and fabric domains at the top and the core and receive domains in a partition. Each
+domain gets at least one chain, and every further chain goes to the domain with the most registers a chain. The split as first
+stitched is given in the Plan chapter under Test. The stitch writes each chain's domain, length and end registers to
+the level's chain report among the flow's reports, and ``make check-scan-rsl_top`` and ``make check-scan-rsl_port``
+trace every chain in the routed layout and give the chains and the longest chain of each domain in their logs. In run
+C4 the simulated shift passed 91,376 bits through all 128 chains.
+
+ASAP7's scan flop has only an inverting output, and each link runs from one flop's inverting output to the next
+flop's scan input, so a chain inverts its data once for each register. The order and polarity of every chain are read
+from the routed netlist. A link longer than 20 um, and each scan port, has a buffer of its own. The reset
+synchronizers and the receive multiplexers' enable registers are not on the chains, and no chain ends on the first
+stage of a synchronizer. No test patterns are delivered.
+
+The block has no lockup latch, because no chain crosses between clock domains or between levels. Each of the top's
+32 chains stays in one domain (31 on the core clock, one on the fabric clock), and chains 32 to 127 run from the
+top's ``scan_in`` ports straight through a partition to ``scan_out``, with no register of the top between. The scan
+chain check found no crossing on the routed tops of runs L1 and L3.
+
+The project's scan chain check fails any link that crosses between clock domains, or between a level and a
+partition's scan pins, without a latch that is transparent while its clock is low and clocked by the launching
+register's domain.
 
 Power
 -----
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. Its static IR drop is held to the limit in the Plan
-chapter under Power, counted from ideal sources at the bump points on M9, so the drop in the chip's bumps and package
-comes on top. The SRAMs are counted at these figures:
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its pins are the top's M9 straps, where the chip's bumps
+connect.
+
+Supply grid
+~~~~~~~~~~~
+
+Each strap layer carries pairs of a ``VDD`` and a ``VSS`` strap at the pitch given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Strap width
+     - Pitch
+     - Use
+   * - top
+     - M1, M2
+     - 0.018 um
+     - every row
+     - rails
+   * - top
+     - M5
+     - 0.12 um
+     - 2.7 um
+     -
+   * - top
+     - M6
+     - 0.288 um
+     - 5.4 um
+     -
+   * - top
+     - M7
+     - 0.544 um
+     - 10.8 um
+     - also over the partitions, joining their M6 supply pins
+   * - top
+     - M8
+     - 1.6 um
+     - 5.4 um
+     -
+   * - top
+     - M9
+     - 1.6 um
+     - 21.6 um
+     - supply pins, with a pair over each column of counter memories
+   * - partition
+     - M1, M2
+     - 0.018 um
+     - every row
+     - rails
+   * - partition
+     - M5
+     - 0.216 um
+     - 5.4 um
+     -
+   * - partition
+     - M6
+     - 0.544 um
+     - 10.8 um
+     - supply pins
+
+Over the memories each level adds straps of its own, because the core grid's straps stop at the memories' halo. In
+the partition they are M5 straps of 0.12 um at 1.35 um over the memories' M4 supply bars. At the top the counter
+memories have M5 straps of 0.12 um at 1.35 um and M6 and M7 straps at 2.16 um, joined up to M8.
+
+IR drop
+~~~~~~~
+
+Static IR drop may reach 3% of each rail for the block, counted from ideal sources at the bump points on M9, and the
+drop in the chip's bumps and package comes on top. The levels' drops add, so each level holds 1.5%, the top from the
+bump points to the partitions' pins and the partition from its M6 supply pins (Plan, Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layout
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - partition
+     - P16
+     - 0.870% (6.09 mV)
+     - 0.831% (5.82 mV)
+     - P16
+   * - top
+     - T16
+     - 1.12%
+     - 1.44%
+     - T16
+   * - top
+     - T19 on P14
+     - passes 1.5%, figure not kept
+     - passes 1.5%, figure not kept
+     - S6
+
+The partition's figures are the sign-off command's ir check on P16 (run record "Memory supply vias"), and T16's are
+given in the run record "Top: second pass on the sign-off misses". The top's drop has not been measured on the final
+layout.
+
+Memories
+~~~~~~~~
+
+The specification counts the memories at these figures, which the sign-off limits of each level carry.
 
 .. list-table::
    :header-rows: 1
@@ -192,32 +659,207 @@ comes on top. The SRAMs are counted at these figures:
      - 44
      - 52.8 mW
 
-Standard-cell power is taken on the final netlist with the activity of the workload run, at full load and in an
-idle window, and the idle figure is limited as the Plan chapter states under Power.
+The kit's abstract memories give more. Their Liberty reads 321.46 mW for the 44 at full load and 76.49 mW in the idle
+window at TT (run F3), and the run record "Top: second pass on the sign-off misses" gives 12.7 mA for each counter
+memory (run T16). Which figure the sign-off command's IR check takes for a memory is not recorded in the project.
+None of these is a figure of the chip's own memories. A chip memory that draws more than the figure that the IR
+check used takes more of its level's 1.5%.
+
+Standard cells
+~~~~~~~~~~~~~~
+
+Standard-cell power is taken on the routed netlists with their extracted wires and clock trees, with the activity of
+the workload run, over a full-load window with all four ports at 4 KB stores and the idle window that follows. The
+idle figure is limited to 15% of the full-load figure at TT (Plan, Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Full load
+     - Idle
+     - Idle over full load
+     - Run
+   * - TT
+     - 303.55 mW
+     - 37.09 mW
+     - 12.2%
+     - F3
+   * - SS
+     - 249.44 mW
+     - 34.73 mW
+     - 13.9%
+     - F3
+   * - FF
+     - 390.34 mW
+     - 47.27 mW
+     - 12.1%
+     - F3
+
+These figures leave out glitches, the SRAMs, and the links and pads. The top holds 28.97 mW of the idle figure at
+TT, mostly its free core clock, which keeps running the synchronizers, the acknowledgment inputs, the outstanding
+FIFOs and the completion logic (run record "Idle power by level, domain and class"). F3 was taken on layouts rebuilt
+at commit 4ca1f41, not on the final layout.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the routed databases into ``build/handoff/``.
+``make views`` writes each level's views from its finished database into ``build/views/rsl_top`` and
+``build/views/rsl_port``, building the levels and the partition's own views first where they are missing. It ends
+with a listing of every file and what it holds. It has not been run on the final layout.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Files
+     - Files of each level
+     - Contents
    * - GDS
-     - ``rsl_top.gds``, with the partitions merged in
+     - ``rsl_top.gds``, ``rsl_port.gds``
+     - the routed layout, the top's with the partition's merged in (its via cells renamed with the prefix
+       ``rsl_port_``) and each memory as an empty cell
    * - LEF
-     - ``rsl_top.lef``
+     - ``rsl_top.lef``, ``rsl_port.lef``
+     - the abstract, with signal and supply pins and every layer that the level uses obstructed over its outline
    * - Liberty
-     - ``rsl_top_slow.lib`` (SS, 0.63 V, 100 C), ``rsl_top_fast.lib`` (FF, 0.77 V, 0 C)
+     - ``LEVEL_MODE_CORNER.lib``, and ``rsl_port_CORNER.lib``
+     - a timing model for each mode and corner
    * - netlist
-     - ``rsl_top.v`` and ``rsl_port.v``, routed, with scan
+     - ``LEVEL.v``, ``LEVEL_physical.v``
+     - the routed netlist with its scan chains, of logic cells alone, and with fill, taps, decaps and supply
+       connections
    * - SPEF
-     - ``rsl_top_slow.spef``, ``rsl_top_fast.spef``, ``rsl_port_slow.spef``, ``rsl_port_fast.spef``
+     - ``LEVEL.spef``
+     - the routed level's extracted wires
    * - SDC
-     - ``rsl_top_full.sdc``, ``rsl_top_half.sdc``, ``rsl_top_shift.sdc``
+     - ``rsl_top_MODE_CORNER.sdc``, ``rsl_port_MODE.sdc``
+     - the constraints of each mode, written out plain
+
+The modes are ``full``, ``half`` and ``shift``, and the corners ``slow`` (SS, 0.63 V, 100 C), ``typical`` (TT,
+0.7 V, 25 C) and ``fast`` (FF, 0.77 V, 0 C). Setup is signed off at SS with 5% OCV, and hold at SS and FF.
+
+Liberty
+~~~~~~~
+
+The top's Liberty is written in one session for each mode and corner, from the routed database and its extracted
+wires, with every real clock propagated. It reads the kit's cells of the corner, the counter memories' Liberty and
+the partition's Liberty of the same mode and corner. Its constraints leave out the input drivers, which the model
+would otherwise count into every arc. The arcs therefore hold the block's clock insertion and inside delay, and a
+chip that times the block through them meets those directly, without the port budgets.
+
+A chip reads ``rsl_top_full_CORNER.lib`` for ports at full rate, ``rsl_top_half_CORNER.lib`` for ports at half rate
+and ``rsl_top_shift_CORNER.lib`` in test. Where a mode's timing equals an earlier mode's at every corner, only the
+earlier mode's files are kept, and ``liberty.txt`` names the mode that stands in. Each port's rate is chosen alone,
+so a chip whose ports run at different rates times each rate's mode for the ports at that rate.
+
+The partition's views hold one file for each mode and corner, and ``rsl_port_CORNER.lib``, which joins the arcs of
+operation at both rates with the scan clock's arcs of shift mode. The top's layout and sign-off read the joined view
+in every mode, because the sign-off configuration takes one Liberty a corner for a block. The views of each mode are
+needed only to time the top's netlist with the partitions as macros.
+
+Netlists and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``LEVEL.v`` is the netlist for timing and ``LEVEL_physical.v`` the one for LVS and supply analysis. The partition's
+netlist and SPEF serve each of its four copies, ``u_port0`` to ``u_port3``. Each level has one SPEF, from the kit's
+one set of extraction rules, and it serves SS, TT and FF alike.
+
+To time the block flat, each partition copy takes the partition's SPEF and the partition's own exceptions beside the
+top's constraints, which hold none of them. These are the partition's crossings, the stop of the other rate at each
+multiplexer's joining gate and the 10% derate of its memories. The project's flat timing does this, one corner a
+session (run F2).
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's constraints are written out plain from the project's constraints. Every selection is written as the
+objects that it selected, and every budget that counts from a clock's mean arrival names as its reference pin the
+register clock pin of the routed layout nearest that mean at every corner. Each exception is preceded by the comment
+that gives its reason. The partition's constraints give one file a mode. The top's take the link clocks' arrival of
+the corner (see Link clock arrival), so they are written one a corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception at the top
+     - Modes
+     - Reason
+   * - ``test_mode`` and ``scan_en`` held at 0
+     - full, half
+     - operation
+   * - ``test_mode`` and ``scan_en`` held at 1
+     - shift
+     - every register on the scan clock, with the chains shifting
+   * - ``lnk{p}_clk_full`` and ``lnk{p}_clk_half``, with their virtual clocks, physically exclusive
+     - full, half
+     - the two rates of a port meet only behind the partition's glitch-free multiplexer, which passes one of them,
+       and the partition's view cannot show which
+   * - ``scan_clk`` physically exclusive with every other clock
+     - full, half
+     - the partition's views carry the scan clock's arcs of shift mode, and in operation the scan clock stops at the
+       test multiplexers
+   * - paths between ``scan_clk`` and ``core_clk`` or a link clock bounded to 10 ns, with no hold relation
+     - shift
+     - the partitions' test multiplexers put the scan clock in those clocks' place, which views written for operation
+       cannot show
+   * - paths between ``fab_clk`` and ``core_clk`` bounded to 677.97 ps, with no hold relation
+     - every mode
+     - the register access handshake passes synchronizers, and its address, data and read data are held stable while
+       the synchronized request or acknowledgment is up, so the bound keeps the skew between bits below the core period
+   * - paths from the resets and ``lnk{p}_rate_half`` bounded to 1,355.94 ps, with no hold relation
+     - every mode
+     - they enter through synchronizers, which need only a bounded skew between their destinations
+   * - paths from ``scan_in`` and to ``scan_out`` bounded to 3 ns, with no hold relation
+     - full, half
+     - with ``scan_en`` at 0 they carry nothing that is used, and shift mode times them
+
+Every mode derates delays by 5% either way for on-chip variation. The counter memories have a typical view only, and
+their cell delays are derated by 10% either way. The partition's files add, in ``full`` and ``half``, the stop of the
+other rate at the multiplexer's joining gate, and in ``shift`` a bound of one link period, with no hold relation, on
+the paths from the multiplexer's enable registers to the synchronizers on the scan clock. Its crossings between the
+core and receive clocks are bounded to the faster clock's period, with no hold relation. The constraints also hold a
+layout mode, which times both rates at once and which the views leave out.
+
+Memory views
+~~~~~~~~~~~~
 
 The SRAMs are the kit's abstract memories, with a LEF and a typical-only Liberty but no layout. The GDS holds each as
 an empty cell of its name, to be replaced by the chip's memory of the same outline and pins. Every timing figure
 through an SRAM is therefore an estimate.
+
+Changes after hand-off
+----------------------
+
+A logic change after hand-off is made on the routed partition as a functional ECO, not by a new layout. The changed
+module is synthesized as before, only the cells of the changed logic are placed, only the nets whose pins changed are
+routed again, and the new netlist is proved equal to the changed RTL. The outline, pins and supply grid stay as they
+are, so the partition's LEF does not change, but its GDS, netlists, parasitics and Liberty views must be taken again.
+A change that adds or removes registers needs a new layout of the partition. The top has no functional ECO procedure
+yet. Both levels end with a routed repair on extracted wires, and the top's flow ends with a timing ECO that takes
+out hold cells which setup paths cannot afford and repairs again (Plan chapter, Changes after routing).
+
+Known limitations
+-----------------
+
+The block is not signed off. The partition P17 passed the sign-off command's whole run (run S7). The top T23 meets
+setup and hold at sign-off in every mode and corner (runs S10 and S13), and these misses bear on its integration.
+
+- Static IR drop at the top reads 1.81% (VDD) and 2.00% (VSS) against the level's 1.5% share, worst where a
+  partition's current enters the top's grid (run S11). The cause is not found.
+- The top's timing audits behind the sdc, exceptions, clocks and constrained checks ran on T23 before its timing
+  ECO (run A1), not on the final layout.
+- Timed flat, shift mode missed hold by 46.3 ps at SS and 39.6 ps at FF at the partitions' credit outputs (run F2,
+  on T19). The fixes of runs L1 to L3 reach +29.9 and +2.7 ps but are not yet in a signed-off layout. Through the
+  partition's views, the reset inputs' latency-free bound reads the partition's inner clock insertion as slack, so
+  only flat timing shows its real margin.
+- On the routed partition the steady full-rate receive clock has phases of 384 to 395 ps at SS, from the cells'
+  unequal rise and fall delays, against the Interface chapter's 400 ps, with or without a rate switch (run G1). The
+  specification does not say where the 400 ps is measured or whether duty distortion counts.
+- The sign-off command's placement check stops on the top's rows, which skip the partitions' band and start again in
+  the port buffers' strip (runs S6 and S11). It is listed as a fault of the tool. The router's own legality check
+  stands in and passes.
+- The crossings check does not read the partition view's test_mode condition, so the partitions' core-clock pins
+  are listed in operation as crossings taken on their reason.
+- The link clocks' arrival in the top's constraints comes from the partition of run L2 (commit 5e2e1bd) and leaves
+  out the top's stretch from its link clock pins to the partition's (see Link clock arrival).
+- The memories are the kit's abstract ones, so every timing and power figure through them is an estimate.

@@ -14,8 +14,10 @@ if {$::env(VIEW_LEF) ne ""} {
 }
 
 # mean arrival of each receive clock at its registers, for the top's link-port clocks
-set arrival [open $::env(VIEW_ARRIVAL) w]
-foreach clock {lnk_clk_full lnk_clk_half} {
-  puts $arrival [format "%s %.1f" $clock [mean_clock_arrival $clock]]
+if {$::env(VIEW_ARRIVAL) ne ""} {
+  set arrival [open $::env(VIEW_ARRIVAL) w]
+  foreach clock {lnk_clk_full lnk_clk_half} {
+    puts $arrival [format "%s %.1f" $clock [mean_clock_arrival $clock]]
+  }
+  close $arrival
 }
-close $arrival
