@@ -20,11 +20,19 @@ rsl_port_MACRO_LEFS := $(call macro_lefs,$(rsl_port_MEMORIES))
 rsl_port_MACRO_LIBS := $(call macro_libs,$(rsl_port_MEMORIES))
 rsl_port_IMAGE_WIDTH := 600
 
-# The partition's abstract for the top: its LEF and a timing view a corner, each written in a session of its
-# own from the finished database and its extracted wires. The views' constraints drop the input drivers, which the
-# timing model would otherwise count into every arc.
+# The partition's abstract for the top: its LEF and timing views, each written in a session of its own from the
+# finished database and its extracted wires. The views' constraints drop the input drivers, which the timing model
+# would otherwise count into every arc. Each corner has a view for each mode (rsl_port_MODE_CORNER.lib) and one for
+# the top (rsl_port_CORNER.lib), which reads a single view a corner in every mode. That one holds the arcs of
+# operation (mode all, with both receive rates) and the scan clock's arcs of shift mode, where the scan clock
+# passes the test multiplexers and carries the partition's own tree. Sign-off and chip integration read a copy
+# (rsl_port_signoff_CORNER.lib) whose scan clock arcs hold only while test_mode is 1, so that in operation no input
+# of the partition is taken for one that the scan clock captures. The layout keeps the view without the condition:
+# its mode all holds test_mode at 0 and still times the scan clock's arcs into the partitions, apart from the
+# functional clocks, so that their hold is repaired.
 VIEWS := $(BUILD)/rsl_port/views
 VIEW_CORNERS := slow:SS fast:FF typical:TT
+VIEW_MODES := all full half shift
 # each group's Liberty of the platform's release (the kit also ships a later SIMPLE_RVT at FF, which is not used)
 LIB_RELEASE_AO := 211120
 LIB_RELEASE_OA := 211120
@@ -39,7 +47,10 @@ rsl_top_RTL := $(call design_files,design.json)
 rsl_top_SDC := constraints/rsl_top.sdc constraints/rsl_port_clock_arrival.tcl
 rsl_top_MEMORIES := fakeregfile_32x46
 rsl_top_MACRO_LEFS := $(call macro_lefs,$(rsl_top_MEMORIES)) $(VIEWS)/rsl_port.lef
-rsl_top_MACRO_LIBS := $(call macro_libs,$(rsl_top_MEMORIES)) $(VIEWS)/rsl_port_slow.lib
+# Synthesis, which times operation alone, takes the partition's view of operation, and the layout the view with the
+# scan clock's arcs of shift mode.
+rsl_top_MACRO_LIBS := $(call macro_libs,$(rsl_top_MEMORIES)) $(VIEWS)/rsl_port_all_slow.lib
+rsl_top_LAYOUT_LIBS := $(VIEWS)/rsl_port_slow.lib $(VIEWS)/rsl_port_fast.lib
 rsl_top_BLACKBOXES := rsl_port
 rsl_top_IMAGE_WIDTH := 1200
 rsl_top_KEEP := rsl_wch* rsl_cmpl rsl_ahb
@@ -58,11 +69,11 @@ check_floorplan = python3 scripts/check_floorplan.py --def $(2) --config flow/$(
 	$(foreach lef,$(CELL_LEFS) $($(1)_MACRO_LEFS),--lef $(lef))
 
 # Stamps hold the hashes of a stage's inputs and are rewritten only when these change, so a stage runs again
-# after an edit of its inputs and never for a file's date alone.
+# after an edit of its inputs and never for a file's date alone. CI's makes run side by side and may check the
+# same stamp at once, so each writes its own temporary file, named after its shell.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@{ sha256sum $(1); echo '$(2)'; } > $@.$$$$.new && { cmp -s $@.$$$$.new $@ && rm $@.$$$$.new || mv $@.$$$$.new $@; }
 endef
 
 # A lean build (LEAN_BUILD=1, as CI sets it) keeps only the databases that later targets read, and links the
@@ -74,8 +85,10 @@ lean_on := $(filter 1,$(LEAN_BUILD))
 LEAN_ROUTED := 1_synth.odb 2_1_floorplan.odb 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb \
 	2_floorplan.odb 3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb \
 	4_1_cts.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb route.guide
-# after the last stage: the routed and filled databases and the merged GDS, of which 6_final.gds is a copy
+# after the last stage: the routed and filled databases and the merged GDS, of which 6_final.gds is a copy, ahead of
+# the timing ECO, which reads only 6_final, and after the ECO the layout from before it, which only run records read
 LEAN_FINISHED := 5_route.odb 6_1_fill.odb 6_1_merged.gds
+LEAN_TIMING_ECO := $(addprefix 6_final_routed.,odb def gds v spef sdc)
 LEAN_COPY := $(if $(lean_on),ln -f,cp)
 # $(call lean_remove,folder,files)
 lean_remove = $(if $(lean_on),cd $(1) && rm -f $(2))
@@ -117,8 +130,9 @@ $$($(1)_NETLIST): $$($(1)_BUILD)/synth.inputs
 outline-$(1): $$($(1)_NETLIST) $$($(1)_OUTLINE_INPUTS)
 	python3 flow/floorplan.py $$($(1)_FLOORPLAN_ARGS) --write-outline
 
-$$($(1)_BUILD)/floorplan.inputs: FORCE $$($(1)_VIEWS)
-	$$(call stamp,$$($(1)_NETLIST) $$($(1)_SDC) flow/floorplan.py flow/$(1)/pin_order.txt $$($(1)_CONFIG) $$($(1)_VIEWS),)
+$$($(1)_BUILD)/floorplan.inputs: FORCE $$($(1)_VIEWS) $$($(1)_LAYOUT_LIBS)
+	$$(call stamp,$$($(1)_NETLIST) $$($(1)_SDC) flow/floorplan.py flow/$(1)/pin_order.txt $$($(1)_CONFIG) $$($(1)_VIEWS) \
+		$$($(1)_LAYOUT_LIBS),)
 
 $$($(1)_BUILD)/floorplan.done: $$($(1)_NETLIST) $$($(1)_BUILD)/floorplan.inputs
 	python3 flow/floorplan.py $$($(1)_FLOORPLAN_ARGS) --out $$($(1)_BUILD)/floorplan
@@ -156,9 +170,11 @@ $$($(1)_BUILD)/route.done: $$($(1)_BUILD)/grt.done
 
 $$($(1)_BUILD)/final.done: $$($(1)_BUILD)/route.done
 	$$(call orfs,$(1),$$($(1)_ORFS),$$($(1)_NETLIST),do-finish do-gds,$$($(1)_ORFS_VARIABLES))
+	$$(call lean_remove,$$($(1)_RESULTS),$$(LEAN_FINISHED))
+	$$(if $$(filter $(1),$$(TIMING_ECO_LEVELS)),$$(call timing_eco,$(1)))
 	mkdir -p $$($(1)_BUILD)/final
 	$$(foreach kind,def gds v spef sdc,$$(LEAN_COPY) $$($(1)_RESULTS)/6_final.$$(kind) $$($(1)_BUILD)/final/$(1).$$(kind) &&) true
-	$$(call lean_remove,$$($(1)_RESULTS),$$(LEAN_FINISHED))
+	$$(call lean_remove,$$($(1)_RESULTS),$$(LEAN_TIMING_ECO))
 	touch $$@
 
 $$($(1)_BUILD)/final/$(1).v $$($(1)_BUILD)/final/$(1).def: $$($(1)_BUILD)/final.done
@@ -212,18 +228,32 @@ flow-ci: $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/placed.def $(BUILD)/$(
 views-rsl_port: $(VIEWS)/views.done
 
 $(VIEWS)/views.inputs: FORCE
-	$(call stamp,$(rsl_port_SDC) flow/common/abstract.tcl scripts/gds_prefix_vias.py,$(VIEW_CORNERS) $(foreach corner,SS FF TT,$(call corner_libs,$(corner))))
+	$(call stamp,$(rsl_port_SDC) flow/common/abstract.tcl scripts/gds_prefix_vias.py scripts/merge_views.py,\
+		$(VIEW_CORNERS) $(VIEW_MODES) $(foreach corner,SS FF TT,$(call corner_libs,$(corner))))
+
+# $(call write_view,corner:process,mode): one session; the first corner's session of mode all also writes the LEF,
+# and each corner's of mode all the receive clocks' mean arrival
+view_corner = $(firstword $(subst :, ,$(1)))
+define write_view
+	RSL_MODE=$(2) VIEW_LIBS="$(call corner_libs,$(lastword $(subst :, ,$(1)))) $(rsl_port_MACRO_LIBS)" \
+		DATABASE=$(abspath $(rsl_port_RESULTS)/6_final.odb) VIEW_SPEF=$(abspath $(rsl_port_RESULTS)/6_final.spef) \
+		VIEW_SDC=$(abspath $(VIEWS)/rsl_port.sdc) VIEW_CELL=rsl_port \
+		VIEW_LIB=$(abspath $(VIEWS))/rsl_port_$(2)_$(call view_corner,$(1)).lib \
+		VIEW_ARRIVAL=$(if $(filter all,$(2)),$(abspath $(VIEWS))/arrival_$(call view_corner,$(1)).txt) \
+		VIEW_LEF=$(if $(filter all:slow:%,$(2):$(1)),$(abspath $(VIEWS))/rsl_port.lef) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(LAYOUT_SHELL) flow/common/abstract.tcl > $(VIEWS)/$(2)_$(call view_corner,$(1)).log 2>&1
+
+endef
 
 $(VIEWS)/views.done: $(rsl_port_BUILD)/final.done $(VIEWS)/views.inputs
 	grep -v set_driving_cell $(rsl_port_SDC) > $(VIEWS)/rsl_port.sdc
-	$(foreach corner,$(VIEW_CORNERS),\
-		VIEW_LIBS="$(call corner_libs,$(lastword $(subst :, ,$(corner)))) $(rsl_port_MACRO_LIBS)" \
-		DATABASE=$(abspath $(rsl_port_RESULTS)/6_final.odb) VIEW_SPEF=$(abspath $(rsl_port_RESULTS)/6_final.spef) \
-		VIEW_SDC=$(abspath $(VIEWS)/rsl_port.sdc) VIEW_CELL=rsl_port \
-		VIEW_LIB=$(abspath $(VIEWS))/rsl_port_$(firstword $(subst :, ,$(corner))).lib \
-		VIEW_ARRIVAL=$(abspath $(VIEWS))/arrival_$(firstword $(subst :, ,$(corner))).txt \
-		VIEW_LEF=$(if $(filter slow:%,$(corner)),$(abspath $(VIEWS))/rsl_port.lef) PLATFORM_DIR=$(PLATFORM_DIR) \
-		$(LAYOUT_SHELL) flow/common/abstract.tcl > $(VIEWS)/$(firstword $(subst :, ,$(corner))).log 2>&1 &&) true
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call write_view,$(corner),$(mode))))
+	$(foreach corner,$(VIEW_CORNERS),python3 scripts/merge_views.py --base $(VIEWS)/rsl_port_all_$(call view_corner,$(corner)).lib \
+		--clock-view $(VIEWS)/rsl_port_shift_$(call view_corner,$(corner)).lib --clock scan_clk \
+		--out $(VIEWS)/rsl_port_$(call view_corner,$(corner)).lib && \
+		python3 scripts/merge_views.py --base $(VIEWS)/rsl_port_all_$(call view_corner,$(corner)).lib \
+		--clock-view $(VIEWS)/rsl_port_shift_$(call view_corner,$(corner)).lib --clock scan_clk --when test_mode \
+		--out $(VIEWS)/rsl_port_signoff_$(call view_corner,$(corner)).lib &&) true
 	klayout -zz -r scripts/gds_prefix_vias.py -rd input=$(rsl_port_BUILD)/final/rsl_port.gds \
 		-rd output=$(VIEWS)/rsl_port.gds -rd prefix=rsl_port_
 	touch $@
@@ -235,7 +265,8 @@ clock-arrival: $(VIEWS)/views.done
 	python3 scripts/write_clock_arrival.py $(foreach corner,slow typical fast,--$(corner) $(VIEWS)/arrival_$(corner).txt) \
 		--source "commit $$(git rev-parse --short HEAD)" --out constraints/rsl_port_clock_arrival.tcl
 
-$(VIEWS)/rsl_port.lef $(VIEWS)/rsl_port_slow.lib $(VIEWS)/rsl_port_fast.lib $(VIEWS)/rsl_port.gds: $(VIEWS)/views.done
+$(VIEWS)/rsl_port.lef $(VIEWS)/rsl_port_all_slow.lib $(VIEWS)/rsl_port_slow.lib $(VIEWS)/rsl_port_fast.lib \
+	$(VIEWS)/rsl_port.gds: $(VIEWS)/views.done
 
 # The checker must catch, at the partition, a misplaced macro, a pin on the wrong side or layer, a cell in a
 # keep-out and a plain register, and at the top a partition out of its row or turned, a row beside the partitions,

@@ -5,7 +5,15 @@ source $::env(TIMING_MODE_TCL)
 source $::env(LEVEL_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+set trunks {}
+if {[info exists ::env(HOLD_FREE_INPUTS)]} {
+  set trunks [input_trunk_nets $::env(HOLD_FREE_INPUTS)]
+  set_dont_touch $trunks
+}
 repair_timing_helper
+if {[llength $trunks]} {
+  unset_dont_touch $trunks
+}
 if {[info exists ::env(SCAN_TREE_TCL)]} {
   source $::env(SCAN_TREE_TCL)
 }

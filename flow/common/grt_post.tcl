@@ -8,7 +8,15 @@ repair_design_helper
 global_route -end_incremental
 
 estimate_parasitics -global_routing
+set trunks {}
+if {[info exists ::env(HOLD_FREE_INPUTS)]} {
+  set trunks [input_trunk_nets $::env(HOLD_FREE_INPUTS)]
+  set_dont_touch $trunks
+}
 repair_timing_helper
+if {[llength $trunks]} {
+  unset_dont_touch $trunks
+}
 
 # shift-mode hold, as after the clock tree
 repair_shift_hold $::env(HOLD_SLACK_MARGIN) $::env(SHIFT_HOLD_SETUP_FLOOR) {estimate_parasitics -global_routing}

@@ -29,6 +29,7 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 export PDN_TCL = $(FLOW_DIR)/common/pdn_partition.tcl
+export BAR_VIAS_TCL = $(FLOW_DIR)/common/bar_vias.tcl
 export POST_PDN_TCL = $(LEVEL_BUILD)/floorplan/pins.tcl
 
 # Placement removes the synthesized buffer trees and builds them anew, so repair at the floorplan, with no wires,

@@ -29,6 +29,7 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 export PDN_TCL = $(FLOW_DIR)/common/pdn_top.tcl
+export BAR_VIAS_TCL = $(FLOW_DIR)/common/bar_vias.tcl
 export POST_PDN_TCL = $(LEVEL_BUILD)/floorplan/pins.tcl
 
 # Placement removes the synthesized buffer trees and builds them anew.
@@ -55,8 +56,16 @@ export SKIP_REPORT_METRICS = 1
 include $(FLOW_DIR)/common/backend.mk
 
 # The top's tree is balanced to the partitions' inner insertion, and its skew is bounded, since every port path of
-# the top counts from the registers' mean arrival.
-export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -max_skew 40
+# the top counts from the registers' mean arrival. The tree is built without looking at the data paths: before the
+# tree, port budgets count from the clock's source, so a timing-driven tree spends skew on them, and the skew it
+# reserves for that takes up any limit under about 73 ps. The partitions' line outputs then needed hold cells on
+# the broadcast trunks.
+export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -max_skew 40 -no_timing
+
+# Hold from these inputs is repaired behind their input buffers, off the trunk that every path from the port shares.
+# The notification's ready reaches the counters' queue logic through six gates, and only its short branches miss
+# hold.
+export HOLD_FREE_INPUTS = ntf_ready wch*_ready wch*_ack
 
 # The partitions' scan clock pins are taken off the builder's scan tree and driven by a trunk of their own, since
 # their timing views give the builder no insertion for them. The hook runs after the tree step's repair, which the

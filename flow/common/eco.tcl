@@ -1,0 +1,142 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_input.odb 5_eco_input.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set started [clock milliseconds]
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+
+# the routed design as it stands
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# patch
+global_route -start_incremental
+source $::env(ECO_PATCH_TCL)
+
+set added 0
+set resized 0
+set moving [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+    dict set moving $name 1
+  } elseif {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+    incr resized
+    dict set moving $name 1
+  }
+}
+set removed 0
+dict for {name place} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+    puts "eco: removed $name [lindex $place 1]"
+  }
+}
+dict for {name flag} $moving {
+  puts "eco: placed $name [[[$block findInst $name] getMaster] getName]"
+}
+puts "FIGURE eco_cells_added $added"
+puts "FIGURE eco_cells_removed $removed"
+puts "FIGURE eco_cells_resized $resized"
+
+# New and resized cells are legalized around the others, which stay locked where they are.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+puts "FIGURE eco_cells_moved $moved"
+
+# Nets whose pins changed or whose cells moved lose their wires and are routed again.
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moving [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr touched
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "FIGURE eco_nets_rerouted $touched"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1
+
+# The flow's routed repair mends what the patch has slowed, and routes its own changes.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+source $::env(ROUTE_REPAIR_TCL)
+set repair_added 0
+set repair_resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr repair_added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr repair_resized
+  }
+}
+puts "FIGURE eco_repair_cells_added $repair_added"
+puts "FIGURE eco_repair_cells_resized $repair_resized"
+
+# fill
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# the whole layout's rule check, as the router makes it
+drt::check_drc -output_file $::env(REPORTS_DIR)/5_route_drc.rpt
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+puts [format "FIGURE eco_stage_seconds %.0f" [expr {([clock milliseconds] - $started) / 1000.0}]]
