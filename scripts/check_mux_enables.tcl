@@ -1,5 +1,5 @@
-# usage: openroad -no_init -exit scripts/check_mux_enables.tcl, with DEF, SDC and MODE in the environment
-set platform $::env(FLOW_HOME)/platforms/asap7
+# usage: openroad -no_init -exit scripts/check_mux_enables.tcl, with PLATFORM_DIR, DEF, SDC and MODE in the environment
+set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef

@@ -1,6 +1,7 @@
 # usage: router -exit scripts/idle_power.tcl, with the settings of scripts/flat_load.tcl in the environment, one
 # corner, and WINDOWS (name:file of each window's activity, full load first), ACTIVITY_SCOPE (the design's
-# instance in the simulation) and IDLE_LIMIT (idle over full load)
+# instance in the simulation), IDLE_LIMIT (idle over full load, or empty where the corner is only reported) and
+# BREAKDOWN (0 leaves out the breakdown by level, class and domain)
 
 source [file join [file dirname [info script]] flat_load.tcl]
 
@@ -9,6 +10,86 @@ if {[llength $corners] != 1} {
 }
 set corner [lindex $corners 0]
 set scope [setting ACTIVITY_SCOPE]
+
+# The breakdown groups each leaf cell by level, class and clock domain. The classes follow the power report's
+# groups, which the sums below must match: a memory, a cell whose every output lies on a clock network (clock
+# tree, the clock gates among it), another sequential cell (register), or logic. A clock tree cell takes the
+# domain of the clock that it carries, every other cell the clocks that launch the data at its outputs.
+proc domain_of {clocks} {
+  set domains {}
+  foreach clock $clocks {
+    set name [get_name $clock]
+    if {[regexp {^lnk(\d)_clk_(full|half)(_io)?$} $name -> port]} {
+      lappend domains receive$port
+    } elseif {$name eq "core_clk"} {
+      lappend domains core
+    } elseif {$name eq "fab_clk"} {
+      lappend domains fabric
+    } elseif {$name eq "scan_clk"} {
+      lappend domains scan
+    } else {
+      lappend domains $name
+    }
+  }
+  set domains [lsort -unique $domains]
+  switch [llength $domains] {
+    0 {return none}
+    1 {return $domains}
+    default {return several}
+  }
+}
+
+set breakdown [expr {![info exists ::env(BREAKDOWN)] || $::env(BREAKDOWN)}]
+set power_corner [sta::cmd_corner]
+set partitions {}
+foreach copy [get_cells -quiet * -filter "ref_name == [setting PARTITION]"] {
+  lappend partitions [get_name $copy]
+}
+set buckets {}
+set leaves 0
+foreach instance [expr {$breakdown ? [get_cells -hierarchical *] : {}}] {
+  if {[get_property $instance is_hierarchical]} {
+    continue
+  }
+  incr leaves
+  set name [get_full_name $instance]
+  set level [lindex [split $name /] 0]
+  if {$level ni $partitions} {
+    set level top
+  }
+  set cell [get_lib_cells -of_objects $instance]
+  set outputs [get_pins -quiet -of_objects $instance -filter "direction == output"]
+  set clock_tree [llength $outputs]
+  foreach output $outputs {
+    if {![sta::is_clock $output]} {
+      set clock_tree 0
+    }
+  }
+  set clocks {}
+  if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+    set class memory
+  } elseif {$clock_tree} {
+    set class clock_tree
+  } elseif {[get_property $cell is_sequential]} {
+    set class register
+  } else {
+    set class logic
+  }
+  foreach output $outputs {
+    lappend clocks {*}[get_property $output [expr {$clock_tree ? "clocks" : "clock_domains"}]]
+  }
+  dict lappend buckets [list $level $class [domain_of $clocks]] $instance
+}
+puts "FIGURE ${label}_leaf_cells $leaves"
+foreach level [concat top $partitions] {
+  set count 0
+  dict for {key members} $buckets {
+    if {[lindex $key 0] eq $level} {
+      incr count [llength $members]
+    }
+  }
+  puts "FIGURE ${label}_${level}_cells $count"
+}
 
 # Each window's activity is read over the last. Both come from one netlist, so they name the same pins, and the
 # counts below show that.
@@ -58,6 +139,28 @@ foreach entry [setting WINDOWS] {
     puts [format "FIGURE %s_%s_%s_mw %.3f" $label $window [string tolower $group] $power]
   }
   set cells [expr {1e3 * ([dict get $groups Total] - [dict get $groups Macro] - [dict get $groups Pad])}]
+
+  # breakdown in mW, one line a level, class and domain
+  set classes {}
+  dict for {key members} $buckets {
+    set sums {0.0 0.0 0.0 0.0}
+    foreach instance $members {
+      set sums [lmap sum $sums part [sta::instance_power $instance $power_corner] {expr {$sum + $part}}]
+    }
+    puts [format "POWER %s %s %s %s %.4f %.4f %.4f %.4f" $window {*}$key {*}[lmap sum $sums {expr {1e3 * $sum}}]]
+    set class [lindex $key 1]
+    set before [expr {[dict exists $classes $class] ? [dict get $classes $class] : 0.0}]
+    dict set classes $class [expr {$before + 1e3 * [lindex $sums 3]}]
+  }
+  foreach {class group} [expr {$breakdown ? {memory Macro clock_tree Clock register Sequential logic Combinational} : {}}] {
+    set reported [expr {1e3 * [dict get $groups $group]}]
+    set summed [expr {[dict exists $classes $class] ? [dict get $classes $class] : 0.0}]
+    puts [format "FIGURE %s_%s_breakdown_%s_mw %.3f" $label $window $class $summed]
+    if {abs($summed - $reported) > 0.001 * [dict get $groups Total] * 1e3 + 0.001} {
+      fail [format "the cells of class %s sum to %.3f mW in %s, the report's %s group to %.3f mW" $class $summed \
+        $window $group $reported]
+    }
+  }
   puts [format "FIGURE %s_%s_standard_cells_mw %.3f" $label $window $cells]
   dict set powers $window $cells
 }
@@ -75,9 +178,14 @@ lassign [dict keys $powers] full_name idle_name
 if {$full <= 0.0} {
   fail "no standard cell power at full load"
 }
-set limit [setting IDLE_LIMIT]
 set ratio [expr {$idle / $full}]
 puts [format "FIGURE %s_ratio %.4f" $label $ratio]
+set limit [setting IDLE_LIMIT]
+if {$limit eq ""} {
+  puts [format "note: %s: %s %.3f mW over %s %.3f mW is %.1f%%, reported without a limit" $corner $idle_name $idle \
+    $full_name $full [expr {100 * $ratio}]]
+  exit 0
+}
 set verdict [format "%s: %s %.3f mW over %s %.3f mW is %.1f%%, at most %.1f%%" $corner $idle_name $idle \
   $full_name $full [expr {100 * $ratio}] [expr {100 * $limit}]]
 if {$ratio > $limit} {
