@@ -25,6 +25,10 @@ pending_check = mkdir -p $(CHECKS) && { $(2); } > $(CHECKS)/$(1).log 2>&1; statu
 check-vt-%:
 	@$(call pending_check,vt.$*,python3 scripts/check_vt.py $(call check_def,$*))
 
+# added cells by purpose, hold cells by path class and the threshold voltage mix, a report for the run records
+census-%:
+	@python3 scripts/cell_census.py $(BUILD)/$*/synth/$*.v $(BUILD)/$*/final/$*.v --def $(BUILD)/$*/final/$*.def
+
 # Channels, with the blocks that stand against a core edge. The core is the one that the floorplan declares,
 # because the top has no rows beside its partitions.
 rsl_port_CHANNEL_EDGES := west:.* east:fakeregfile_64x64
@@ -34,6 +38,12 @@ check-channels-%:
 	@$(call pending_check,channels.$*,python3 scripts/check_channels.py $(call check_def,$*) \
 		$(foreach lef,$($*_MACRO_LEFS),--lef $(lef)) --outline flow/$*/outline.mk \
 		$(foreach edge,$($*_CHANNEL_EDGES),--edge '$(edge)'))
+
+# pins of the routed design where the committed pin order puts them
+$(foreach level,rsl_port rsl_top,$(eval check-pin-order-$(level): $$(call check_def,$(level))))
+
+check-pin-order-%:
+	@$(call pending_check,pin_order.$*,python3 scripts/check_pin_order.py $(call check_def,$*) --pin-order flow/$*/pin_order.txt)
 
 # scan chains, each flop's domain from the clock multiplexer that its clock comes from
 rsl_port_SCAN_DOMAINS := u_core_test\.u_mux=core u_rx_clk\.u_test\.u_mux=receive
@@ -105,7 +115,7 @@ bench-faults:
 	@echo "the bench failed the counters run with a notification bound of 5 core cycles"
 
 # Every check must fail on its own bad input, for the planted reason, and the scan check must pass the same
-# small netlist once it is stitched correctly. The RTL copy may differ from its original by removed lines alone.
+# small netlists once they are stitched correctly, the one that crosses into a partition with its lockup latches. The RTL copy may differ from its original by removed lines alone.
 FAULTS := $(CHECKS)/faults
 XCHECK_FAULT := rsl_rx_capture.sv
 
@@ -127,6 +137,15 @@ check-faults: bench-faults
 		--clock core_clk=core --clock fab_clk=fabric,scan_chains: chains with flops 2. expected 3)
 	@python3 scripts/check_scan_chains.py $(CASES)/scan_chains.v --clock core_clk=core --clock fab_clk=fabric \
 		> $(FAULTS)/scan_good.txt; status=$$?; echo "scan_good: $$(tail -n 1 $(FAULTS)/scan_good.txt)"; exit $$status
+	@$(call expect_fail,scan_lockup,python3 scripts/check_scan_chains.py $(CASES)/scan_chains_levels_unlocked.v \
+		--clock core_clk=core,scan_chains: chain crossings without a lockup latch 1 .chain 0 from \S+ .core. to u_part scan_in.0. .partition.)
+	@python3 scripts/check_scan_chains.py $(CASES)/scan_chains_levels.v --clock core_clk=core \
+		> $(FAULTS)/scan_levels_good.txt; status=$$?; echo "scan_levels_good: $$(tail -n 1 $(FAULTS)/scan_levels_good.txt)"; \
+		exit $$status
+	@$(call expect_fail,pin_order,python3 scripts/check_pin_order.py tests/cases/pin_order/moved_pin.def \
+		--pin-order tests/cases/pin_order/pin_order.txt,pin_order: 1 of 6 ordered pins away from their place: core_clk at M4 )
+	@python3 scripts/check_pin_order.py tests/cases/pin_order/placed.def --pin-order tests/cases/pin_order/pin_order.txt \
+		> $(FAULTS)/pin_order_good.txt; status=$$?; echo "pin_order_good: $$(tail -n 1 $(FAULTS)/pin_order_good.txt)"; exit $$status
 	@if diff rtl/$(XCHECK_FAULT) $(CASES)/$(XCHECK_FAULT) | grep -q '^>'; then \
 		echo "$(CASES)/$(XCHECK_FAULT) holds lines that rtl/$(XCHECK_FAULT) no longer has"; exit 1; fi
 	@$(call expect_fail,xcheck,$(call xcheck,xcheck_fault,$(subst rtl/$(XCHECK_FAULT),$(CASES)/$(XCHECK_FAULT),$(XCHECK_RTL))),\
@@ -152,6 +171,7 @@ CELL_MODEL_COPIES := $(foreach vt,L SL,$(patsubst $(KIT_MODELS)/%,$(CELL_MODELS)
 NETLIST_MODELS = $(wildcard rtl/models/*.sv) $(KIT_RVT_MODELS) $(KIT_MODELS)/empty.v $(CELL_MODEL_COPIES)
 
 $(CELL_MODEL_COPIES) &: scripts/xcheck/cell_models.py $(KIT_RVT_MODELS)
+	@mkdir -p $(CELL_MODELS)
 	python3 scripts/xcheck/cell_models.py --kit $(KIT_MODELS) --vt L --vt SL --out $(CELL_MODELS) > $(CELL_MODELS).log
 
 xcheck_netlist = $(call xcheck,$(1),$(2),$(SIM_NETLIST_OPTIONS))
@@ -212,9 +232,12 @@ FLAT_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) TOP=rsl_top PARTITION=rsl_port NETL
 	MACRO_LIBS="$(FLAT_MACRO_LIBS)" VIEWS= SDC=constraints/rsl_top.sdc EXCEPTIONS=scripts/flat_partitions.tcl \
 	PARASITICS="$(addprefix top:,$(rsl_top_FLAT_PARASITICS)) \
 		$(foreach copy,$(PARTITION_COPIES),$(addprefix $(copy):,$(rsl_port_FLAT_PARASITICS)))" TREE=$(FLAT_TREE)
+# Each mode's run reads that mode's view (the caller's loop variable mode), or with FLAT_VIEW_MODES=0 the view that
+# the top reads in every mode.
+FLAT_VIEW_MODES ?= 1
 VIEW_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) TOP=rsl_top PARTITION=rsl_port NETLISTS="$(rsl_top_FLAT_NETLIST)" \
 	MACRO_LIBS="$(call macro_libs,$(rsl_top_MEMORIES))" SDC=constraints/rsl_top.sdc EXCEPTIONS= \
-	VIEWS="$(foreach corner,slow fast typical,$(corner):$(FLAT_VIEWS)/rsl_port_$(corner).lib)" \
+	VIEWS="$(foreach corner,slow fast typical,$(corner):$(FLAT_VIEWS)/rsl_port_$(if $(filter 1,$(FLAT_VIEW_MODES)),$(mode)_)$(corner).lib)" \
 	PARASITICS="$(addprefix top:,$(rsl_top_FLAT_PARASITICS))" TREE=$(FLAT_TREE)
 
 # timing: setup and hold at both corners, in every mode, one corner a session
@@ -233,14 +256,22 @@ SINK_EXCLUDE := *u_rx_clk.*
 # idle power: the workload's windows of full load and of idle links, standard cells alone
 POWER := $(FLAT)/power
 POWER_CORNER ?= typical:TT
+POWER_BESIDE ?= slow:SS fast:FF
 POWER_BENCH := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 POWER_SOURCES := rtl/rsl_pkg.sv $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
 	$(wildcard rtl/models/*.sv)
+POWER_MONITORS := scripts/root_gates.sv
 POWER_TIMESCALE := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
 POWER_RUN := +test=workload
 POWER_SCOPE := $(POWER_BENCH).dut
 POWER_WINDOWS := full:full_start_ns:full_end_ns idle:full_end_ns:idle_end_ns
 IDLE_LIMIT := 0.15
+
+# the placed levels that the flat checks' bad inputs are made from, defined ahead of the rules that need them
+PLACED_INPUTS := $(foreach level,rsl_port rsl_top,$(FLAT)/$(level)/placed.v $(FLAT)/$(level)/placed.spef)
+PLACED_PARASITICS := top:$(FLAT)/rsl_top/placed.spef $(foreach copy,$(PARTITION_COPIES),$(copy):$(FLAT)/rsl_port/placed.spef)
+PLACED_SETTINGS = $(FLAT_SETTINGS) NETLISTS="$(FLAT)/rsl_top/placed.v $(FLAT)/rsl_port/placed.v" \
+	PARASITICS="$(PLACED_PARASITICS)" TREE=0
 
 include tools/hierarchy.mk
 
@@ -257,8 +288,15 @@ clock-tree: clock-tree-runs
 	@grep -h -E '^(LATENCY|CHECK)' $(foreach mode,$(CLOCK_MODES),$(FLAT)/clock_tree_$(mode).log)
 	@$(foreach mode,$(CLOCK_MODES),grep -qx 'CHECK PASS clock_tree $(mode)' $(FLAT)/clock_tree_$(mode).log &&) true
 
+# the power logs of every corner, with the workload's rates and root gate events, in tables
+POWER_LOGS = $(POWER)/idle_power.log $(foreach corner,$(POWER_BESIDE),$(POWER)/idle_power_$(firstword $(subst :, ,$(corner))).log)
+power_report = python3 scripts/power_report.py --workload $(1) --logs $(2) --full $(firstword $(subst :, ,$(firstword $(POWER_WINDOWS)))) \
+	--idle $(firstword $(subst :, ,$(lastword $(POWER_WINDOWS)))) --start full_end_ns --end idle_end_ns --out $(3)
+
 idle-power: idle-power-run
 	@grep -h -E '^(FIGURE|CHECK)' $(POWER)/idle_power.log
+	@$(call power_report,$(POWER)/workload.log,$(POWER_LOGS),$(POWER)/breakdown.rst) > $(POWER)/power_report.log 2>&1; \
+		status=$$?; grep -E '^(FIGURE|CHECK)' $(POWER)/power_report.log; exit $$status
 	@grep -q '^CHECK PASS idle_power ' $(POWER)/idle_power.log
 
 # The clock tree check tried on a rough tree in a copy of the placed partition, alone and in the placed top,
@@ -277,11 +315,8 @@ clock-tree-trial: clock-tree-trial-runs
 
 # Each flat check must fail on its bad input, for the planted reason: a partition copy without parasitics, a
 # core clock that leaves the boundary paths no slack, both timing corners in one session, a layout without clock
-# trees, activity of another design, and a workload whose idle window is its full-load window again.
-PLACED_INPUTS := $(foreach level,rsl_port rsl_top,$(FLAT)/$(level)/placed.v $(FLAT)/$(level)/placed.spef)
-PLACED_PARASITICS := top:$(FLAT)/rsl_top/placed.spef $(foreach copy,$(PARTITION_COPIES),$(copy):$(FLAT)/rsl_port/placed.spef)
-PLACED_SETTINGS = $(FLAT_SETTINGS) NETLISTS="$(FLAT)/rsl_top/placed.v $(FLAT)/rsl_port/placed.v" \
-	PARASITICS="$(PLACED_PARASITICS)" TREE=0
+# trees, activity of another design, a workload whose idle window is its full-load window again, and a workload
+# whose full-load window leaves a port short of one flit a receive cycle.
 
 # $(call expect_verdict,run,reason pattern): the run's last verdict must be a failure for this reason
 expect_verdict = verdict="$$(grep '^CHECK ' $(FLAT)/faults/$(1).log | tail -n 1)"; echo "$(1): $$verdict"; \
@@ -295,6 +330,68 @@ hierarchy-faults: hierarchy-fault-runs
 	@$(call expect_verdict,clock_no_tree,clock_tree full: core_clk.* out of limits)
 	@$(call expect_verdict,power_foreign,idle_power full: tests/cases/idle_power/foreign.saif gives activity to 0 pins)
 	@$(call expect_verdict,power_no_idle,idle_power typical: idle .* is 100.0%)
+	@$(call power_report,tests/cases/idle_power/partial_load.log,$(POWER_LOGS),$(FLAT)/faults/power_partial_load.rst) \
+		> $(FLAT)/faults/power_partial_load.log 2>&1 || true
+	@$(call expect_verdict,power_partial_load,power_report: full-load window .*port 2 takes 987 flits)
 	@echo "each flat check failed on its bad input"
 
 include tools/equiv.mk
+
+# The rate switch on the routed partition: each corner's SDF, written from the routed database with its extracted
+# parasitics, drives the partition's netlist in every copy (tools/sim.mk), beside the RTL run. The timing checks of
+# the receive clock multiplexer's gates and the receive trees' pulse widths run in every mode and corner.
+RATE_SWITCH := $(BUILD)/rate_switch
+RATE_CORNERS := slow:SS:max fast:FF:min
+RATE_RUN := +test=rate_switch +period_ns=$(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+rsl_port_ROUTED_DB ?= $(rsl_port_FLAT_RESULTS)/6_final.odb
+rsl_port_ROUTED_SPEF ?= $(rsl_port_FLAT_RESULTS)/6_final.spef
+rsl_port_ROUTED_NETLIST ?= $(rsl_port_FLAT_RESULTS)/6_final.v
+RATE_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(rsl_port_ROUTED_DB) SPEF=$(rsl_port_ROUTED_SPEF) \
+	MACRO_LIBS="$(call macro_libs,$(rsl_port_MEMORIES))" SDC=constraints/rsl_port.sdc
+rate_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(RATE_CORNERS))))
+
+# the inputs that the top and the testbench launch on each clock, and a port's switch in the testbench
+RATE_LATENCY_INPUTS := core_clk=ln_grant,ln_slot,cfg_* lnk_clk_full=lnk_flit_*
+RATE_SWITCHING := rsl_tb.lnk_rate_half[PORT] !== rsl_tb.lnk_credit_half[PORT]
+
+$(RATE_SWITCH)/%/rsl_port.sdf: $(rsl_port_ROUTED_DB) $(rsl_port_ROUTED_SPEF) scripts/partition_sdf.tcl \
+		scripts/sdf_port_latency.py scripts/pulse_probes.py constraints/rsl_port.sdc
+	@mkdir -p $(@D)
+	$(RATE_SETTINGS) PROCESS=$(call rate_field,$*,2) SDF=$(@D)/layout.sdf LEAVES=$(@D)/leaves.txt \
+		LATENCIES=$(@D)/latencies.txt $(LAYOUT_SHELL) scripts/partition_sdf.tcl > $(@D)/sdf.log 2>&1 || \
+		{ grep '^CHECK' $(@D)/sdf.log; exit 1; }
+	python3 scripts/sdf_port_latency.py --sdf $(@D)/layout.sdf --latencies $(@D)/latencies.txt \
+		$(foreach inputs,$(RATE_LATENCY_INPUTS),--inputs '$(inputs)') --out $@.new > $(@D)/latency.log
+	python3 scripts/pulse_probes.py --leaves $(@D)/leaves.txt --copies $(PARTITION_COPIES) --design rsl_tb.dut \
+		--switching '$(RATE_SWITCHING)' --out $(@D)/probes.sv
+	rm -f $(@D)/layout.sdf
+	mv $@.new $@
+
+RX_CLOCK_MODES := full half shift
+RX_CLOCK_PROCESSES := SS TT FF
+
+.PHONY: rate-switch rx-clock-checks rx-clock-faults
+rate-switch: rate-switch-rtl $(foreach corner,$(RATE_CORNERS),rate-switch-$(firstword $(subst :, ,$(corner)))) \
+	rx-clock-checks rx-clock-faults
+
+# $(call rx_clock_check,mode,process,extra file,log)
+rx_clock_check = $(RATE_SETTINGS) MODE=$(1) PROCESS=$(2) EXTRA=$(3) $(LAYOUT_SHELL) scripts/rx_clock_checks.tcl > $(4) 2>&1
+
+rx-clock-checks: $(rsl_port_ROUTED_DB) $(rsl_port_ROUTED_SPEF)
+	@mkdir -p $(RATE_SWITCH)
+	@status=0; $(foreach mode,$(RX_CLOCK_MODES),$(foreach process,$(RX_CLOCK_PROCESSES),\
+		$(call rx_clock_check,$(mode),$(process),,$(RATE_SWITCH)/rx_clock_$(mode)_$(process).log) || status=1; \
+		grep -h -E '^(FIGURE|CHECK)' $(RATE_SWITCH)/rx_clock_$(mode)_$(process).log; \
+		grep -q '^CHECK PASS' $(RATE_SWITCH)/rx_clock_$(mode)_$(process).log || status=1;)) exit $$status
+
+# The timing checks must fail a pulse width limit above the full-rate half period, and the pulse verdict a
+# switch with a phase narrower than the steady ones.
+rx-clock-faults: $(rsl_port_ROUTED_DB) $(rsl_port_ROUTED_SPEF)
+	@mkdir -p $(RATE_SWITCH)
+	@! $(call rx_clock_check,full,SS,tests/cases/rx_clock_checks/wide_pulse.tcl,$(RATE_SWITCH)/rx_clock_fault.log)
+	@grep -E '^CHECK FAIL rx_clock_checks full SS: a (low|high) phase of .* needs 450.00 ps' $(RATE_SWITCH)/rx_clock_fault.log
+	@! python3 scripts/pulse_verdict.py --log tests/cases/rate_switch/narrow_switch.log --status 0 --label pulse_fault \
+		> $(RATE_SWITCH)/pulse_fault.log
+	@grep -E '^CHECK FAIL pulse_fault: u_port1_mux: a low phase of 211 ps during a switch' $(RATE_SWITCH)/pulse_fault.log
+
+include tools/rate_switch.mk

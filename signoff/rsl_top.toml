@@ -40,7 +40,7 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "rsl_port"
 lef = "$build/rsl_port/views/rsl_port.lef"
 gds = "$build/rsl_port/final/rsl_port.gds"
-lib = { slow = "$build/rsl_port/views/rsl_port_slow.lib", fast = "$build/rsl_port/views/rsl_port_fast.lib", typical = "$build/rsl_port/views/rsl_port_typical.lib" }
+lib = { slow = "$build/rsl_port/views/rsl_port_signoff_slow.lib", fast = "$build/rsl_port/views/rsl_port_signoff_fast.lib", typical = "$build/rsl_port/views/rsl_port_signoff_typical.lib" }
 
 # scan ports in operation, the top's own budget (the locked limits bind them only in shift)
 [[timing.port]]
@@ -122,3 +122,61 @@ scheme = "other"
 from = ["scan_in", "u_port*.scan_out", "u_ahb.*"]
 to = ["u_port*.scan_in", "scan_out"]
 reason = "scan inputs and outputs pass straight between the top's ports and the partitions' chains, and the fabric domain's chain ends at a scan output timed on the core clock; in operation scan_en is 0 and these carry nothing, and in shift mode every register is on the scan clock"
+
+# the partitions' core-clock pins in operation
+
+[[crossing]]
+scheme = "other"
+modes = ["full", "half"]
+from = ["u_port*.ln_req_bank"]
+to = ["u_wch*.request"]
+reason = "core_clk on both sides: the partition's view gives the scan clock's shift-mode arcs on these pins too, which hold only while test_mode is 1 (the view's when condition, which this check does not read); in operation test_mode is 0 and the scan clock reaches no register of the partition"
+
+[[crossing]]
+scheme = "other"
+modes = ["full", "half"]
+from = ["u_port*.ln_req_valid"]
+to = ["line_enable", "u_wch*.request"]
+reason = "core_clk on both sides: the partition's view gives the scan clock's shift-mode arcs on these pins too, which hold only while test_mode is 1 (the view's when condition, which this check does not read); in operation test_mode is 0 and the scan clock reaches no register of the partition"
+
+[[crossing]]
+scheme = "other"
+modes = ["full", "half"]
+from = ["u_port*.ln_addr", "u_port*.ln_be", "u_port*.ln_data", "u_port*.ln_group", "u_port*.ln_pieces"]
+to = ["u_wch*.g_slice[*].g_slot[*].data"]
+reason = "core_clk on both sides: the partition's view gives the scan clock's shift-mode arcs on these pins too, which hold only while test_mode is 1 (the view's when condition, which this check does not read); in operation test_mode is 0 and the scan clock reaches no register of the partition"
+
+[[crossing]]
+scheme = "other"
+modes = ["full", "half"]
+from = ["u_port*.cfg_rdata"]
+to = ["u_cfg_bus.port_rdata"]
+reason = "core_clk on both sides: the partition's view gives the scan clock's shift-mode arcs on these pins too, which hold only while test_mode is 1 (the view's when condition, which this check does not read); in operation test_mode is 0 and the scan clock reaches no register of the partition"
+
+[[crossing]]
+scheme = "other"
+modes = ["full", "half"]
+from = ["u_port*.cfg_done"]
+to = ["u_cfg_bus.port_done"]
+reason = "core_clk on both sides: the partition's view gives the scan clock's shift-mode arcs on these pins too, which hold only while test_mode is 1 (the view's when condition, which this check does not read); in operation test_mode is 0 and the scan clock reaches no register of the partition"
+
+[[crossing]]
+scheme = "other"
+modes = ["full", "half"]
+from = ["port_slot"]
+to = ["u_port*.ln_slot"]
+reason = "core_clk on both sides: the partition's view gives the scan clock's shift-mode arcs on these pins too, which hold only while test_mode is 1 (the view's when condition, which this check does not read); in operation test_mode is 0 and the scan clock reaches no register of the partition"
+
+[[crossing]]
+scheme = "other"
+modes = ["full", "half"]
+from = ["u_wch*.grant"]
+to = ["u_port*.ln_grant"]
+reason = "core_clk on both sides: the partition's view gives the scan clock's shift-mode arcs on these pins too, which hold only while test_mode is 1 (the view's when condition, which this check does not read); in operation test_mode is 0 and the scan clock reaches no register of the partition"
+
+[[crossing]]
+scheme = "other"
+modes = ["full", "half"]
+from = ["u_cfg_bus.cfg_valid", "u_cfg_bus.cfg_write", "u_cfg_bus.cfg_wdata", "u_cfg_bus.cfg_index", "u_cfg_bus.cfg_drop"]
+to = ["u_port*.cfg_valid", "u_port*.cfg_write", "u_port*.cfg_wdata", "u_port*.cfg_index", "u_port*.cfg_drop"]
+reason = "core_clk on both sides: the partition's view gives the scan clock's shift-mode arcs on these pins too, which hold only while test_mode is 1 (the view's when condition, which this check does not read); in operation test_mode is 0 and the scan clock reaches no register of the partition"
