@@ -129,6 +129,14 @@ rate (``lnk{p}_clk_full_io``, ``lnk{p}_clk_half_io``). Its source latency is the
 routed partition, which a script writes to a file from the partition's run. Flat timing of the whole hierarchy
 confirms it.
 
+The partition's timing views are written for each mode and corner, each in a session of its own. The top reads one
+view a corner in every mode, because its sign-off configuration takes a single Liberty a corner for a block. That
+view holds the arcs of operation (both receive rates) and, on the scan clock pin, the arcs of shift mode, in which the
+scan clock passes the test multiplexers and its arcs carry the partition's inner tree. In operation the top keeps the
+scan clock apart from the functional clocks, and in shift mode the functional clocks' arcs keep only the bound of the
+scan period, so each mode times the arcs of its own clocks. The one view cannot tell the receive rates apart, and the
+top keeps them apart by clock groups as before.
+
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
@@ -345,6 +353,10 @@ registers of these inputs, whose clock at FF comes up to 33 ps after the partiti
 comes before it, left a hold window that no buffer could fill without breaking setup (run P4). The configuration
 outputs leave 400 ps outside.
 
+In shift mode the credit outputs must hold until 20 ps after the partition's mean arrival of the scan clock. Their
+registers take the scan clock through the receive tree, ahead of the core registers, and the top times these
+outputs against its own registers, which came up to 19 ps later than the partition's mean at SS (run L1).
+
 The launch and capture clock paths of a path between the levels are each 640 ps long and share only the port and the
 first trunk stage, about 90 ps, so about 1,100 ps of clock path are not common. The time left to a path's nominal
 delay is then
@@ -468,8 +480,9 @@ of row under the 50.5 um span of its pins, so six rows hold them at about half d
 stand beside the partitions, whose gaps carry wires only.
 
 The partitions' scan clock pins are driven by a trunk of four fixed buffers of their own, because the partitions'
-timing views give the tree builder no insertion delay behind those pins. The top's own scan branch waits one buffer,
-so that in shift mode the top's registers and the partitions' registers are clocked within about 70 ps of each other.
+timing views give the tree builder no insertion delay behind those pins. The top's own scan branch waits two buffers,
+so that in shift mode both the link ports' flit inputs and the credit outputs hold at the partitions' receive
+registers, which take the scan clock through the trunk and the partitions' own trees (run L3).
 
 Power
 -----
@@ -492,11 +505,14 @@ where repair needs it. The project's own script counts them.
 Test
 ----
 
-Registers are swapped to scan flops after the floorplan and stitched by location after global placement. A chain
-holds at most 700 registers and lies in one level and one clock domain, so no chain needs a lockup latch. ASAP7's
-scan flops have no asynchronous reset, which is why the design's registers reset synchronously. The reset
-synchronizers and the clock multiplexers' control registers reset asynchronously and stay off the chains. No chain
-ends on the first stage of a synchronizer. ``scan_en`` drives the test enable of every clock gate.
+Registers are swapped to scan flops after the floorplan and stitched by location after global placement. A chain holds
+at most 700 registers and lies in one level and one clock domain. The partitions' chains run from the top's scan ports
+straight to the partitions' pins and back, with no register of the top between, so no chain crosses between levels or
+clock trees and none needs a lockup latch. The project's scan chain check fails any link that crosses between clock
+domains or into a partition without one. ASAP7's scan flops have no asynchronous reset, which is why the design's
+registers reset synchronously. The reset synchronizers and the clock multiplexers' control registers reset
+asynchronously and stay off the chains. No chain ends on the first stage of a synchronizer. ``scan_en`` drives the
+test enable of every clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -534,6 +550,41 @@ chain, so the partition's receive domain, first planned at two chains, has one, 
 The partition's core registers are mostly the write-combining entries, about 635 bits each, and the pipeline's
 512-bit stages. The top's are mostly the channel queues (two lines each) and outstanding FIFOs (32 x 15 bits each).
 The block has 32 + 4 x 24 = 128 chains.
+
+Changes after routing
+---------------------
+
+Each level's detailed routing ends with the routed repair, a scripted stage of the flow that works on the routed
+database. It repairs the setup and hold misses that remain on extracted wires, in operation with 2 ps in hand, and
+routes its own changes incrementally. Hold in shift mode is then repaired with 6 ps in hand, on nets with enough
+setup slack in operation. Cells that were placed before stay locked while the new ones are legalized, and only the
+nets of new, moved or resized cells are routed again. Last, where a level sets an SLVT share, SLVT cells with setup
+slack to spare take their LVT twins, which changes no wire. The repair runs whenever the level is routed
+(``make route-LEVEL``).
+
+A functional ECO changes the logic of a finished level without laying it out again. ``make eco-rsl_port`` takes a
+patch to one RTL module (``rsl_port_ECO_PATCH``, by default the test case under ``tests/cases/eco``) and runs these
+steps as one stage:
+
+#. The patched RTL is synthesized with the flow's script, constraints and libraries.
+#. The changed netlist takes the routed design's scan flops and chains, register by register, so that registers
+   pair by name. An unchanged netlist then gives an empty patch. A change that adds or removes a register is
+   refused, because the chains could not follow it.
+#. The netlist update of the router compares the changed netlist with the finished database. Registers, memories
+   and ports pair by name, gate and net names are ignored, cells whose signals are proved in the changed netlist
+   stay, the changed registers' fan-in cones come in as new cells, and cells that drive nothing any more go.
+#. New and resized cells are legalized while every other cell stays locked.
+#. Every net whose pins changed loses its wires. An incremental global route and a detailed route wire them again.
+#. The routed repair of operation (not that of shift mode) mends what the patch has slowed, fillers go back into
+   the rows and the router's rule check reads the whole layout.
+#. The finishing steps write the database, DEF, GDS, netlist and parasitics of a flow variant of their own, copied
+   to ``build/rsl_port/eco/final``.
+
+The new netlist must be proved equal to the changed RTL by the same check as the flow's own netlists, and found not
+equal to the original RTL. The flow's gate report and the scan chain check are read on the new layout, and its
+slack is compared with that of the base layout. The stage exists for the partition only. The partition's timing
+views, the flat timing of the hierarchy and the sign-off command still read the base layout, so they must be run
+again on the new one before it replaces the old.
 
 Resets
 ------

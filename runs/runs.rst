@@ -259,6 +259,96 @@ routing's last count of tracks. Cell area is the synthesized netlist's, macros i
      - 941
      - 0
      - not read
+   * - P16
+     - 931592a (memory supply vias with 24 nm M4 pads)
+     - rsl_port
+     - routed
+     - +2.5
+     - 0
+     - +7.8
+     - not read
+     - 0
+     - not read
+   * - P17
+     - 1caebd5 (P16's supply vias; the merged views and hooks change nothing inside the partition)
+     - rsl_port
+     - routed
+     - +2.5
+     - 0
+     - +7.8
+     - not read
+     - 0
+     - not read
+   * - T23
+     - 1caebd5 (tree built without timing, hold kept off the channel inputs' trunks, per-mode partition views), on P17
+     - rsl_top
+     - routed
+     - -50.8
+     - not read
+     - -31.8 (the slow corner's link inputs, which the flow times with the fast corner's arrival)
+     - not read
+     - 0
+     - not read
+   * - L1
+     - 1caebd5 (on the partition of 1caebd5)
+     - rsl_top
+     - routed
+     - -50.8
+     - not read
+     - +10.4 (flat)
+     - not read
+     - 0
+     - 62,406.8
+   * - L2
+     - 562c3df (credit outputs' shift hold budget)
+     - rsl_port
+     - routed
+     - +0.7
+     - 0
+     - +6.1
+     - not read
+     - 0
+     - 10,510.6
+   * - L2
+     - 5e2e1bd (receive clock arrival of the partition of L2)
+     - rsl_top
+     - routed
+     - -39.4
+     - not read
+     - +10.2 (flat)
+     - not read
+     - 0
+     - 62,211.7
+   * - L3
+     - a360b39 (top's scan branch waits two buffers), placement of L2
+     - rsl_top
+     - routed
+     - -37.7
+     - not read
+     - +9.6 (flat)
+     - not read
+     - 0
+     - 62,211.7
+   * - I1
+     - 6883fec (the partitions' own M7 straps at 2.16 um, offset 0.3 um), on P17, with the timing ECO
+     - rsl_top
+     - routed
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+   * - I2
+     - 33e082d (the same straps at an offset of 1.68 um, clear of the pins' ends), on P17, with the timing ECO
+     - rsl_top
+     - routed
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
 
 Testbench and mutant runs:
 
@@ -323,6 +413,22 @@ Testbench and mutant runs:
      - the CI target in a fresh clone, 32 minutes
      - passes with the misses of signoff/pending open: counters 928 at both levels, mutants not run; flow gate, early
        checks, floorplan, Vt, channel and multiplexer-enable checks pass
+   * - M5
+     - 4ca1f41
+     - mutants at the partition
+     - 26 of 30 and 19 of 20; survivors 0, 9, 16, 28 and 103
+   * - M6
+     - 4ca1f41, bench with the first form of the probe checks
+     - mutants at the top
+     - 29 of 30 and 20 of 20; survivor 19
+   * - M7
+     - 24b2d5d
+     - mutants at the partition, with the room-order checks
+     - 27 of 30 and 20 of 20; survivors 0, 9 and 28 (see mutants-second)
+   * - M8
+     - 24b2d5d
+     - mutants at the top
+     - 29 of 30 and 20 of 20; survivor 19
 
 CI run C4, ``make test`` in a fresh clone at ff95981 with an empty HOME, took 64 minutes and passed: the flow's
 gate with its one listed miss, equivalence of both routed netlists (6.1 s and 11.9 s), the Vt, channel, scan chain
@@ -369,13 +475,73 @@ Sign-off runs, each the command's whole run in every mode, on a saved copy of th
        (293 of 1,462 windows); placement stops on the rows ('tool:'); levels finds no partition run to read; the
        timing audits behind sdc, exceptions, clocks and constrained did not end within 60 minutes and count as errors
        (patience raised to 6 since); 75 minutes at 8 jobs; 13 figures written to runs/signoff.csv
+   * - S7
+     - partition P17, recorded
+     - SIGNOFF PASS, 29 checks pass, 5 not applicable; setup +4.2 ps, hold +1.6 ps; IR drop 0.870% (VDD) and 0.831%
+       (VSS); DRC clean on the 40 of 200 windows that the deck drew; 61 minutes at 4 jobs (excerpt in
+       ``excerpts/S7-rsl_port.txt``)
+   * - S8
+     - top T23 on P17, slack and electrical only
+     - electrical passes; setup -56.0 ps at SS over 129 endpoints (2.07 ns in all) in full and half mode: wch5_ready
+       and wch6_ready into their channels' read selects and occupancy (30 and 26 endpoints), ntf_ready into the
+       counters' queue rows (34), the reset synchronizer into u_wch6.ack_sampled (the worst), and 41 line broadcast
+       ends; every failing end holds 26 to 70 ps of hold slack at FF, and the worst paths carry two to six hold cells;
+       hold +10.5 ps
+   * - S9
+     - top T23 with the timing ECO at 431f05b (repair margin 2 ps), slack and electrical only
+     - setup -0.2 ps at one endpoint (u_port1/ln_data[155] into u_wch7), hold +5.5 ps; electrical passes
+   * - S10
+     - top T23 with the timing ECO at 431f05b (repair margin 6 ps), slack and electrical only
+     - setup +5.9 ps and hold +4.4 ps in every mode and corner; electrical passes; the two pending setup rows then
+       failed as having nothing under them, and were removed
+   * - S11
+     - top T23 with the timing ECO on P17, every check but clocks, sdc, constrained and exceptions (-j 4)
+     - 22 checks pass, slack (+5.9 ps setup, +4.4 ps hold), electrical, DRC (293 of 1,462 windows, none with a
+       marker), LVS, equivalence, bench, coverage, mutants, gate-level simulation and levels (reading S7) among them;
+       IR drop fails (1.81% VDD, 2.00% VSS, at u_port1); crossings fail on 42,016 paths at the partitions' pins taken
+       as scan_clk captures (see S12, S13); record fails on the figures that moved since S6; placement stops as
+       before ('tool:'); 102 minutes (excerpt in ``excerpts/S11-rsl_top.txt``)
+   * - S12
+     - top T23 with the timing ECO, crossings and slack, with the partition view's scan clock arcs conditioned on
+       test_mode (6263bf8)
+     - crossings fail as in S11: the check does not read the view's condition
+   * - S13
+     - as S12, with the crossing entries of 065359f
+     - crossings pass (18 of 18); slack passes (63 of 63), setup +5.9 ps and hold +4.4 ps as in S10
+   * - S14
+     - top T23 with the timing ECO, slack, power and routing with ``--record``
+     - the three pass; the five figures that moved since S6 (setup +5.9 ps, hold +4.4 ps, power 435.34 mW with the
+       partitions, wire length 2.32 m, period) written to ``signoff.csv``
+   * - V1
+     - partition P17 and top T23 with the timing ECO, ``make views`` at 431f05b
+     - every view written and listed: GDS, LEF, routed netlists with and without physical cells, SPEF, Liberty of
+       each mode at SS, TT and FF for both levels, plain constraints of each mode (the top's a corner)
+   * - A1
+     - top T23 before the timing ECO, the timing audits alone (sdc, exceptions, clocks, constrained, -j 2)
+     - the full mode's audit ran 81 minutes and the half mode's 83; the shift mode's was still running at this commit; no verdict yet
+   * - A2
+     - top T23's placement, the early run at 065359f (-j 4)
+     - sdc (39 of 39), exceptions (3 of 3) and constrained (26 of 26) pass, with the bits of each bus grouped; the
+       clock group that CI run C8's early run failed on is gone; 36 minutes
+   * - IR1
+     - top I2 on P17, ir only, without the partition's run in the build folder
+     - ir passes: VDD 1.1079% and VSS 1.3614% at clock buffers on the core's left edge; every partition at 0 W
+   * - IR2
+     - top I1 on P17, ir only, with the partition's run S7
+     - ir passes: VDD 1.2017% (8.41 mV) and VSS 1.2577% (8.8 mV) at clock buffers on the core's left edge; the
+       partitions drop 3.5 to 5.7 mV
+   * - IR3
+     - top I2 on P17, ir only, with the partition's run S7
+     - ir passes: VDD 1.1079% (7.75 mV) and VSS 1.3614% (9.53 mV) at the same left-edge buffers as IR1; the
+       partitions drop 1.8 to 5.7 mV
    * - S3
      - top T15 on P11, slack and clocks only
      - the root gate enable meets setup; full and half mode miss setup by 1.5 ps at one endpoint (wch7_ready into
        u_wch7.occupancy, a port budget whose path carries three hold buffers); shift-mode hold -11.2 ps (SS, scan_in[31]
        into the fabric chain) and -31.0 ps (FF, u_ahb.req into u_cfg_bus's synchronizer, 41 endpoints); clocks pass
 
-Flat checks of the hierarchy (the project's scripts, one corner a session, F1 at 8b5c4fb, F2 at 12814d8):
+Flat checks of the hierarchy and runs on the routed partition (the project's scripts, one corner a session, F1 at
+8b5c4fb, F2 at 12814d8, F3 at bd53598, G1 at 082ef1b):
 
 .. list-table::
    :header-rows: 1
@@ -397,18 +563,151 @@ Flat checks of the hierarchy (the project's scripts, one corner a session, F1 at
        in operation; shift-mode hold -46.3 ps (SS) and -39.6 ps (FF) at the partitions' boundary, where the view runs
        read +32.3 and -2.7 ps. Clock trees: core 630.2 ps and 104.9 ps, receive 275.7 and 277.0 ps with 10.9 ps,
        both pass. Idle power 12.2% of full load at TT (37.09 mW of 303.55 mW)
+   * - F3
+     - rebuilt at 4ca1f41, routed, extracted
+     - idle power 12.2% at TT (37.09 mW of 303.55 mW), 13.9% at SS and 12.1% at FF; the top holds 28.97 mW of the
+       idle figure; all nine root gates close within 19.8 ns of their port's last flit (see idle-power)
+   * - G1
+     - partition rebuilt at 4ca1f41, routed, SDF from its extracted parasitics
+     - rate switch passes on the RTL (narrowest phase 0.400 ns) and on the routed partition at SS and FF (no store
+       lost or repeated, no switch phase narrower than the steady ones; the steady full-rate low phase is 384 ps at
+       the SS leaf); multiplexer gates' clock gating checks and the receive trees' pulse widths pass in every mode
+       and corner (see rate-switch)
+
+Functional ECOs on the partition as built at 1caebd5 (``make eco-rsl_port``; setup on the core clock at SS, hold at
+FF, from the flow's gate report, +2.5 and +7.8 ps before every run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Change
+     - Result
+   * - E1
+     - before 3306699, case not kept
+     - saturation flag in bit 32 of a drop-counter read
+     - 5 cells in, 1 out, 14 nets routed again, no DRC; slacks unchanged; equal to the changed RTL (8.9 s); against
+       the original RTL no answer (exit 2) after about 11 minutes
+   * - E2
+     - 3306699
+     - clear flag in bit 32 (the committed case)
+     - 1 cell in, 1 out, 8 nets, no DRC; slacks unchanged; equal to the changed RTL, not equal to the original (exit 1)
+   * - E3
+     - 821cc5e
+     - preload of the drop counter
+     - 91 cells in, 48 out, 10 resized, 243 nets, no DRC; setup -37.0 ps at the new counter inputs
+   * - E4
+     - a6b40eb
+     - preload of the drop counter, with the routed repair
+     - as E3, and the repair resized 10 cells and added 8 hold buffers; setup +2.4 ps, hold +7.8 ps, rule check 0
+   * - E5
+     - edf02c7
+     - clear flag in bit 32 (the committed case)
+     - as E2, with the repair changing nothing; stage 6 s, whole target 90 s; equal to the changed RTL (9.4 s), not
+       equal to the original (exit 1, 33.9 s)
+   * - E6
+     - 8a6d360
+     - clear flag in bit 32, from an empty ECO folder
+     - the figures of E5; stage 8 s, whole target 111 s with the base gate report
 
 Records: ``partition-first-route.rst`` (P4, P5), ``top-first-route.rst`` (T3 to T14), ``top-second-pass.rst`` (T15 to T20), ``port-line-fence.rst`` (P1, P2), ``synthesis-crossings.rst``, ``bench-throughput.rst`` (B1 to B3),
-``top-first-placement.rst`` (T1), ``mutants-first.rst`` (M1), ``counters-two-groups.rst`` (B4), and
-``mux-enable-timing.rst``. Run T2 is recorded in the commit that made it (a83d4c1): the acknowledgment loop became a
-registered credit interface, the grant is registered at each channel, the counter RAM output is registered before the
-add, and each channel's line slots are written by pointer.
+``top-first-placement.rst`` (T1), ``mutants-first.rst`` (M1), ``mutants-second.rst`` (M5 to M8), ``counters-two-groups.rst`` (B4),
+``mux-enable-timing.rst``, ``idle-power.rst`` (F3), ``rate-switch.rst`` (G1), ``memory-supply-vias.rst`` (P16,
+and T21, the top to its supply grid), ``functional-eco.rst`` (E1 to E6), ``top-cell-growth.rst`` (the cells
+that layout added to T23, before and with the timing ECO of run S10), ``top-setup-closure.rst`` (S8 to S10),
+``timing-audits.rst`` (A1), ``scan-lockup.rst`` (L1 to L3) and ``top-ir-drop.rst`` (S11's drop over the
+partitions, I1, I2 and IR1 to IR3). Run T2 is
+recorded in the commit that made it (a83d4c1): the acknowledgment loop became a registered credit interface, the
+grant is registered at each channel, the counter RAM output is registered before the add, and each channel's line
+slots are written by pointer.
 
 CI run C5, ``.ci/run`` in a fresh clone at 4ee9847 with an empty HOME and ``LEAN_BUILD=1``, took 75 minutes and
 passed; the build folder reached 3,173 MB at most (read every 30 s), against 8,842 MB for a full ``make test`` here
 on the same commit's flow. It followed the project's CI failure on 816b405 (no space left on the device after
 2,435 s, in the top's final report).
 
+CI runs C6 to C8 ran ``.ci/run`` in fresh clones of the CI branch, each with an empty HOME and no other variable
+than PATH (``env -i``), while other layout runs shared the machine (load average 5 to 20 in C7, 10 to 28 in C8, on
+15 cores). ``.ci/run`` runs ``make -j 4 -k test SIGNOFF_JOBS=3``. The flow of both levels runs in ``-j1`` makes of
+its own, to the partition's views, to the top's placement and to the top's last stage. Three lanes of one job at a
+time run beside it: the partition's function run and then the top's placed checks, the top's function run and then
+the RTL checks, and the unit benches and then the partition's checks. The top's routed checks come last.
+
+Run C6, at 99e00ca on 1caebd5, was stopped after 718 s. The partition's views were written at 456 s, and the make of
+the RTL checks, which read the jobserver, took the job slot that the flow gave back, so the top's flow had not
+started 260 s later. The lanes of one job at a time, whose makes read no jobserver, came from this run.
+
+Run C7, at 5014fe6 on 1caebd5, took 4,419 s and failed twice. The multiplexer enable check read FLOW_HOME from the
+environment, which ``env -i`` leaves out (fixed in f2af984). The top's early run failed constrained on crossings
+between core_clk and scan_clk in full and half mode that no bound covered; constrained passed in C8, on main's
+be194ca. Everything but the top's early run was done at 1,714 s. At ``-j 3`` the early run audited its three modes
+one after another (17, 19 and 20 minutes), so the top's early run now takes nine jobs, with which its audits run
+side by side.
+
+Run C8, at 2af6aec on be194ca, took 2,580 s and failed on one item: the top's early run found that
+``set_clock_groups`` at ``constraints/rsl_top.sdc:72`` matches no path in any mode (exceptions). Every other check
+passed, the flow's gate among them with no unexcused miss. The top's flow, which now ends with the timing ECO, and
+the top's early run ended 31 s apart and set the time. The build folder reached 5,907 MB at most, during the top's
+timing ECO, when the top's folder held 4,191 MB; bfc5585 removes about 1.3 GB of that in a lean build and has not
+run in CI. Its linked ECO input was tried alone, by the top's timing ECO on C8's finished top, which ran through in
+120 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (seconds from the start)
+     - C7
+     - C8
+   * - partition to its views
+     - 4 to 437
+     - 4 to 623
+   * - top to its placement
+     - 437 to 854
+     - 623 to 937
+   * - top to its last stage
+     - 854 to 1,686
+     - 937 to 2,543
+   * - function run, partition
+     - 4 to 796
+     - 4 to 944
+   * - function run, top
+     - 4 to 1,297
+     - 4 to 1,513
+   * - unit benches
+     - 4 to 852
+     - 4 to 959
+   * - partition's checks (its early run first)
+     - 852 to 1,345
+     - 959 to 1,765
+   * - RTL checks
+     - 1,300 to 1,313
+     - 1,517 to 1,537
+   * - top's early run
+     - 854 to 4,415 (``-j 3``)
+     - 946 to 2,574 (``-j 9``)
+   * - top's routed checks and the flow's gate
+     - 1,686 to 1,714
+     - 2,543 to 2,578
+   * - whole run
+     - 4,419
+     - 2,580
+   * - build folder at most, every 30 s
+     - 3,454 MB
+     - 5,907 MB
+
+The number of threads of the run that were running at a sample (every 30 s) averaged 2.8 in C7 and 9.7 in C8. It
+was above 15 in 3 of 138 samples of C7 and in 15 of 73 of C8, with 67 at most, in the top's routed checks. Three
+steps ran more threads than their pinned counts for seconds at a time, each measured alone on C8's build: the
+equivalence check's certificate check at the top with up to 62 (26 s in all), the top's four-state reset check with
+22 (one process of four threads for each state, 6 s), and, seen in C7, the top's synthesis with 14. The samples of
+27 to 34 in C8's first 140 s, while the function runs, the unit benches and the partition's placement ran together,
+were not traced to a tool (``tools/README.rst`` names the tools of each step).
+
 Trial P15 (not kept): the partition with M4 patches over the memory supply vias' pads, drawn after the supply grid
 (3,151 patches), routed with 15,755 violations left by the router, so the flow's gate failed on it.
+
+Trial L4 (not kept): the top of L3 with its scan branch waiting three buffers, on L2's placement. Flat shift-mode
+hold at FF read +17.8 ps into the partitions and +23.0 ps out of them, but -1.9 ps inside the top, from
+``u_ahb.req_wdata[9]`` into ``u_cfg_bus.wdata[9]`` (see scan-lockup).
 

@@ -23,9 +23,9 @@ rsl_top,bench_rx_flits_per_kcycle,1000
 rsl_top,cell_area_um2,15715.5
 rsl_top,core_area_um2,138746
 rsl_top,die_area_um2,140445
-rsl_top,hold_slack_ns,0.001107
+rsl_top,hold_slack_ns,0.004364
 rsl_top,period_ns,0.67797
-rsl_top,power_mw,144.593
-rsl_top,setup_slack_ns,-0.043617
+rsl_top,power_mw,435.335
+rsl_top,setup_slack_ns,0.005909
 rsl_top,synth_cells,64153
-rsl_top,wire_length_um,2.38971e+06
+rsl_top,wire_length_um,2.32217e+06

@@ -1,0 +1,98 @@
+Top setup: hold cells on the channel inputs
+============================================
+
+Layout T23 (commit 1caebd5, on partition P17) is the first top built with the tree made without timing (``-no_timing``
+with a 40 ps skew bound) and with hold repair kept off the trunks of ``ntf_ready``, ``wch*_ready`` and ``wch*_ack``.
+The tree step's log shows the builder's command line as ``clock_tree_synthesis -buf_list ... -max_skew 40
+-no_timing``, so the setting reached the builder. The flow's own routed report read -50.8 ps, and sign-off's slack
+check on T23 (run S8) read -56.0 ps at SS over 129 endpoints in full and half mode, with hold at +10.5 ps.
+
+Paths read
+----------
+
+Every failing endpoint of S8 was timed again from the run's own database, parasitics and constraints, one mode and
+corner a session, and each worst path was split into hold cells, repeaters, logic and wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst (ps)
+     - Worst path
+   * - ``wch6_ready``, ``wch5_ready`` into the channels' read selects and occupancy
+     - 57
+     - -38.4
+     - 2 to 4 hold cells (80 to 183 ps), 0 to 77 ps of repeaters, about 110 ps of logic
+   * - ``ntf_ready`` into the counters' queue rows
+     - 34
+     - -32.5
+     - no hold cell, 252 ps of logic
+   * - the line broadcast (``u_port*/ln_data``, ``ln_be``, ``ln_req_bank``, ``ln_addr``) into far slot registers
+     - 36
+     - -18.8
+     - no hold cell, 273 ps of repeaters, 79 ps of wire, 92 ps of logic
+   * - the core reset synchronizer into ``u_wch6.ack_sampled``
+     - 1
+     - -56.0
+     - 6 hold cells (162 ps) behind the AND gate that the reset shares with ``wch6_ack``, 339 ps of repeaters
+
+Every failing endpoint held 26 to 70 ps of hold slack at FF in both modes that time it (full and shift), so the hold
+cells on these paths were more than the routed design needs. They were placed at the clock tree step from placement
+parasitics. The channel inputs' capture registers sit about 60 ps before the core clock's mean arrival at SS and
+about 60 ps after it at FF (the mean being the reference of the ports' 305 ps budget), so their 0 ps hold budget
+needs delay at FF that costs about twice as much at SS. Keeping the trunks free put the cells on the first shared
+branch, which for ``ack_sampled`` is also the reset's path.
+
+Fix
+---
+
+A routed timing ECO is now the top's last stage (``flow/eco.mk``, ``flow/common/hold_recovery.tcl``). On the finished
+database, in mode all with extracted parasitics, each hold cell on a path under 0 ps of setup slack is taken out if
+every hold path through it keeps 12 ps at both corners without it, and put back otherwise. The changed nets are routed
+again and the router's own repair follows with 6 ps of setup margin. The ECO'd database replaces the finished one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Setup at SS (ps)
+     - Endpoints
+     - Hold (ps)
+   * - S8
+     - T23
+     - -56.0
+     - 129
+     - +10.5
+   * - S9
+     - T23 with the timing ECO, repair margin 2 ps
+     - -0.2
+     - 1 (``u_port1/ln_data[155]`` into ``u_wch7``)
+     - +5.5
+   * - S10
+     - T23 with the timing ECO, repair margin 6 ps
+     - +5.9
+     - 0
+     - +4.4
+
+The ECO took out 668 of the 669 hold cells on failing paths and put one back. The paths that failed in the flow's
+own session were not those of S8: the census of the removed cells (run record "Top: cells added by the layout")
+finds 578 on ``cfg_rdata`` into ``u_cfg_bus.port_rdata``, 9 on ``cfg_done``, 76 on the channel requests
+(``ln_req_bank``, ``ln_req_valid``) and 6 on ``wch5_ready``. The router's repair then added 244 cells and resized
+153 (S9), or added 290 and resized 246 (S10), 179 hold cells going back onto ``cfg_rdata``. With the configuration
+read paths out of its way, the repair's sizing met the channel inputs', ``ntf_ready``'s and the broadcast's paths,
+which it had left failing in T23's own routing step (153 endpoints under 0 ps there). So the fix worked through the
+router's repair more than through the removed cells on the S8 paths, and the ready and acknowledgment inputs still
+carry their hold cells (189, see the census). The broadcast trunk's layers and repeater spacing were not changed,
+and no register stage was added.
+
+The flow's gate report on S10's layout still reads -5.0 ps at ``u_cmpl.g_bank[2].u_bank.queue_row[9]`` (from
+``ntf_ready``), about 11 ps worse than sign-off, and stays a listed miss of the flow's gate.
+
+Not checked here
+----------------
+
+The difference between the flow's extraction and sign-off's is read only at setup: the repair ended at +2.5 ps in
+S9's ECO and sign-off read -0.2 ps. The ECO times shift-mode hold through mode all, which leaves the scan enable
+free, and not in shift mode's own session.
