@@ -110,7 +110,7 @@ TIMING_ECO_LEVELS := rsl_top
 TIMING_ECO_VARIANT := timing
 HOLD_RECOVERY_MARGIN := 12
 TIMING_ECO_FILES := odb def gds v spef sdc
-TIMING_ECO_CONFIG := flow/common/eco.tcl flow/common/timing_eco.tcl flow/common/hold_recovery.tcl tools/eco_repair.tcl
+TIMING_ECO_CONFIG := flow/eco.mk flow/common/eco.tcl flow/common/timing_eco.tcl flow/common/hold_recovery.tcl tools/eco_repair.tcl
 
 # $(call timing_eco,level)
 define timing_eco
@@ -119,6 +119,7 @@ rm -rf $(call orfs_results,$(1),$($(1)_ORFS),$(TIMING_ECO_VARIANT)) $($(1)_ORFS)
 mkdir -p $(call orfs_results,$(1),$($(1)_ORFS),$(TIMING_ECO_VARIANT))
 $(LEAN_COPY) $($(1)_RESULTS)/6_final.odb $(call orfs_results,$(1),$($(1)_ORFS),$(TIMING_ECO_VARIANT))/5_eco_input.odb
 cp $($(1)_RESULTS)/6_final.sdc $(call orfs_results,$(1),$($(1)_ORFS),$(TIMING_ECO_VARIANT))/5_eco_input.sdc
+cp $($(1)_RESULTS)/6_final.spef $(call orfs_results,$(1),$($(1)_ORFS),$(TIMING_ECO_VARIANT))/5_eco_input.spef
 $(call orfs,$(1),$($(1)_ORFS),$($(1)_NETLIST),run,$($(1)_ORFS_VARIABLES) RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
 	RUN_LOG_NAME_STEM=5_eco ECO_PATCH_TCL=$(abspath flow/common/timing_eco.tcl) ROUTE_REPAIR_TCL=$(abspath tools/eco_repair.tcl) \
 	HOLD_RECOVERY_MARGIN=$(HOLD_RECOVERY_MARGIN),$(TIMING_ECO_VARIANT)) > $($(1)_BUILD)/timing_eco.log 2>&1 || \
