@@ -476,8 +476,11 @@ runs up to M9 for the bump sources.
 Each link port reaches its partition's pin through one buffer, in a strip of six rows between the partitions and the
 north edge. The strip starts on the first row above the partitions' 1.08 um halo. A link's 521 buffers take 140.9 um
 of row under the 50.5 um span of its pins, so six rows hold them at about half density, and the die grows by
-2.688 um to 332.544 um. The strip is an exclusive region, and its buffers are fixed and kept with their nets. No rows
-stand beside the partitions, whose gaps carry wires only.
+2.688 um to 332.544 um. The strip is an exclusive region, and its buffers are fixed and kept with their nets.
+
+The rows run over the whole core and are cut at the 1.08 um halos of the partitions and the memories, so that every
+row height of the core has a row. Beside the partitions the pieces keep their taps and end caps, and hard placement
+blockages cover the rest of them, since the gaps between the partitions carry wires only.
 
 The partitions' scan clock pins are driven by a trunk of four fixed buffers of their own, because the partitions'
 timing views give the tree builder no insertion delay behind those pins. The top's own scan branch waits two buffers,

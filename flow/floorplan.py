@@ -442,7 +442,7 @@ def partition_level(args, lefs, site, tracks, ports, masters):
         lines.append(f"fence_port_registers {name} {edge} {{{pattern}}}")
     lines.append("")
     lines += place_macro_lines(slots)
-    return lines, pins, figures, []
+    return lines, pins, figures, [], []
 
 
 # top
@@ -725,6 +725,95 @@ def port_buffer_lines(pins, strip, site, lefs):
     ]
 
 
+def band_blockage_lines():
+    # The rows run over the whole core and are cut at the partitions' halos, so that every row height of the core
+    # has a row. The pieces beside the partitions take no cells: the gaps between them carry wires only, and cells
+    # there would draw their nets down the gaps. A hard blockage covers each piece between its taps and end caps,
+    # which the legality check would take for cells in a blockage.
+    return [
+        "set block [ord::get_db_block]",
+        "",
+        "# rows that the partitions' halos cut",
+        "set halo [expr {round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron])}]",
+        'set band_bottom ""',
+        'set band_top ""',
+        "foreach inst [$block getInsts] {",
+        f'  if {{[[$inst getMaster] getName] ne "{PARTITION}"}} {{',
+        "    continue",
+        "  }",
+        "  set box [$inst getBBox]",
+        "  set bottom [expr {[$box yMin] - $halo}]",
+        "  set top [expr {[$box yMax] + $halo}]",
+        '  if {$band_bottom eq "" || $bottom < $band_bottom} {',
+        "    set band_bottom $bottom",
+        "  }",
+        '  if {$band_top eq "" || $top > $band_top} {',
+        "    set band_top $top",
+        "  }",
+        "}",
+        'if {$band_bottom eq ""} {',
+        f'  error "band blockages: no {PARTITION} placed"',
+        "}",
+        "",
+        "# taps and end caps in those rows, by the row's bottom edge",
+        "set taken [dict create]",
+        "foreach inst [$block getInsts] {",
+        "  set box [$inst getBBox]",
+        "  if {[$inst isPlaced] && ![$inst isBlock] && [$box yMax] > $band_bottom && [$box yMin] < $band_top} {",
+        "    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]",
+        "  }",
+        "}",
+        "",
+        "# free stretches of each piece, as x0 x1 -> y spans",
+        "set stretches [dict create]",
+        "set pieces 0",
+        "foreach row [$block getRows] {",
+        "  set box [$row getBBox]",
+        "  if {[$box yMax] <= $band_bottom || [$box yMin] >= $band_top} {",
+        "    continue",
+        "  }",
+        "  incr pieces",
+        "  set x [$box xMin]",
+        "  set cells {}",
+        "  if {[dict exists $taken [$box yMin]]} {",
+        "    set cells [lsort -integer -index 0 [dict get $taken [$box yMin]]]",
+        "  }",
+        "  foreach cell [concat $cells [list [list [$box xMax] [$box xMax]]]] {",
+        "    lassign $cell cell_left cell_right",
+        "    if {$cell_right <= [$box xMin] || $cell_left > [$box xMax]} {",
+        "      continue",
+        "    }",
+        "    if {$cell_left > $x} {",
+        '      dict lappend stretches "$x $cell_left" [list [$box yMin] [$box yMax]]',
+        "    }",
+        "    set x [expr {max($x, $cell_right)}]",
+        "  }",
+        "}",
+        "",
+        "# one blockage for each run of stretches stacked over each other",
+        "set blockages 0",
+        "dict for {span heights} $stretches {",
+        "  lassign $span x0 x1",
+        '  set bottom ""',
+        "  foreach height [lsort -integer -index 0 $heights] {",
+        "    lassign $height y0 y1",
+        '    if {$bottom ne "" && $y0 != $top} {',
+        "      odb::dbBlockage_create $block $x0 $bottom $x1 $top",
+        "      incr blockages",
+        '      set bottom ""',
+        "    }",
+        '    if {$bottom eq ""} {',
+        "      set bottom $y0",
+        "    }",
+        "    set top $y1",
+        "  }",
+        "  odb::dbBlockage_create $block $x0 $bottom $x1 $top",
+        "  incr blockages",
+        "}",
+        'puts "band blockages: $blockages over $pieces row pieces beside the partitions"',
+    ]
+
+
 def top_level(args, lefs, site, tracks, ports, masters, instances):
     # The counters' width sets the channel slots, and with them the pins, so it is settled with the outline.
     partition_size = lefs[PARTITION]["size"]
@@ -792,18 +881,6 @@ def top_level(args, lefs, site, tracks, ports, masters, instances):
 
     lines = ["set block [ord::get_db_block]", ""]
     lines += place_macro_lines(partitions + rams)
-    lines += [
-        "# no rows beside the partitions: the gaps between them carry wires only, and are too narrow for taps",
-        f"set band_top [expr {{round({band_top} * [$block getDbUnitsPerMicron])}}]",
-        f"set strip_bottom [expr {{round({strip[0]} * [$block getDbUnitsPerMicron])}}]",
-        "foreach row [$block getRows] {",
-        "  set box [$row getBBox]",
-        "  if {[$box yMax] > $band_top && [$box yMin] < $strip_bottom} {",
-        "    odb::dbRow_destroy $row",
-        "  }",
-        "}",
-        "",
-    ]
     def box_words(box):
         return "{%s}" % " ".join(str(round(value, 3)) for value in box)
     for name, prefix, boxes, _ in regions:
@@ -829,7 +906,7 @@ def top_level(args, lefs, site, tracks, ports, masters, instances):
         ("band_utilization", round((standard + scan_extra) / region, 3)),
         ("port_strip_um", f"{strip[0]} to {strip[1]}"),
     ] + list(figures.items()))
-    return lines, pins, figures, port_buffer_lines(pins, strip, site, lefs)
+    return lines, pins, figures, port_buffer_lines(pins, strip, site, lefs), band_blockage_lines()
 
 
 def main():
@@ -849,9 +926,10 @@ def main():
     tracks = read_tracks(args.tracks)
     ports, masters, instances = read_netlist(args.netlist, args.top)
     if PARTITION in masters:
-        lines, pins, figures, pin_lines = top_level(args, lefs, site, tracks, ports, masters, instances)
+        level = top_level(args, lefs, site, tracks, ports, masters, instances)
     else:
-        lines, pins, figures, pin_lines = partition_level(args, lefs, site, tracks, ports, masters)
+        level = partition_level(args, lefs, site, tracks, ports, masters)
+    lines, pins, figures, pin_lines, blockage_lines = level
 
     report = "\n".join(f"{key:<24} {value}" for key, value in figures.items()) + "\n"
     print(report, end="")
@@ -860,6 +938,8 @@ def main():
         out.mkdir(parents=True, exist_ok=True)
         (out / "floorplan.tcl").write_text("\n".join(lines))
         write_pins_tcl(out / "pins.tcl", pins, pin_lines)
+        if blockage_lines:
+            (out / "blockages.tcl").write_text("\n".join(blockage_lines) + "\n")
         (out / "floorplan.txt").write_text(report)
 
 

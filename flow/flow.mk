@@ -269,9 +269,9 @@ $(VIEWS)/rsl_port.lef $(VIEWS)/rsl_port_all_slow.lib $(VIEWS)/rsl_port_slow.lib 
 	$(VIEWS)/rsl_port.gds: $(VIEWS)/views.done
 
 # The checker must catch, at the partition, a misplaced macro, a pin on the wrong side or layer, a cell in a
-# keep-out and a plain register, and at the top a partition out of its row or turned, a row beside the partitions,
-# a memory facing away from its logic, a link pin off its partition's pin, two channels' pins interleaved and link
-# ports wired straight to their partition. Each listed rule fails exactly once.
+# keep-out and a plain register, and at the top a partition out of its row or turned, a row beside the partitions
+# that no blockage covers, a memory facing away from its logic, a link pin off its partition's pin, two channels' pins
+# interleaved and link ports wired straight to their partition. Each listed rule fails exactly once.
 FLOORPLAN_FAULTS_rsl_port := macro edge|macro pins|keep-out cells|pin sides|layers|scan flops
 FLOORPLAN_FAULTS_rsl_top := partition row|partition R0|partition band|macro pins|link pins|channel slots|port buffers
 .PHONY: check-floorplan-faults

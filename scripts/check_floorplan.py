@@ -26,6 +26,8 @@ PARTITION_GAP = (5.0, 6.0)
 SOUTH_WEST = (0.15,)
 PORT_BUFFER_REACH = 1.0
 STRIP_CLASSES = ("CORE WELLTAP", "ENDCAP", "CORE SPACER")
+# cells that may stand in the blocked rows beside the partitions
+BAND_CLASSES = ("CORE WELLTAP", "ENDCAP")
 
 
 def read_lefs(paths):
@@ -104,7 +106,15 @@ def read_def(path):
         region = re.search(r"\+ REGION (\S+)", statement)
         members = words[2:words.index("+")] if "+" in words else words[2:]
         fences[words[1]] = (regions.get(region.group(1), []) if region else [], members)
-    return die, rows, components, pins, nets, wire_layers, fences
+
+    # hard placement blockages, without the soft and partial ones
+    blockages = []
+    for statement in section("BLOCKAGES"):
+        if statement.split()[1] != "PLACEMENT" or "SOFT" in statement or "PARTIAL" in statement:
+            continue
+        for box in re.findall(r"\( (\S+) (\S+) \) \( (\S+) (\S+) \)", statement):
+            blockages.append(tuple(float(value) / scale for value in box))
+    return die, rows, components, pins, nets, wire_layers, fences, blockages
 
 
 def read_settings(path):
@@ -155,7 +165,16 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_top_macros(check, args, lefs, die, core, rows, row_height, components, placed):
+def covered(low, high, spans):
+    # whether the spans, taken together, cover low to high
+    for start, end in sorted(spans):
+        if start > low + 1e-6:
+            break
+        low = max(low, end)
+    return low >= high - 1e-6
+
+
+def check_top_macros(check, args, lefs, die, core, rows, row_height, components, placed, blockages, halo_y):
     # partitions: R0, in a row along the north edge in the order of their names, about 5 um apart
     partitions = sorted(((name, box, orientation) for name, (master, box, orientation) in placed.items()
                          if master == args.partition), key=lambda item: item[1][0])
@@ -167,7 +186,7 @@ def check_top_macros(check, args, lefs, die, core, rows, row_height, components,
     turned = [name for name, _, orientation in partitions if orientation != "N"]
     check("partition R0", not turned, f"{len(partitions) - len(turned)} of {len(partitions)} {' '.join(turned)}")
     top = max(box[3] for _, box, _ in partitions) if partitions else die[3]
-    strip = sorted(row[1] for row in rows if row[1] >= top)
+    strip = sorted(row[1] for row in rows if row[1] >= top + halo_y)
     if strip:
         under = strip[0] - top
         edge = die[3] - strip[-1] - row_height
@@ -179,14 +198,33 @@ def check_top_macros(check, args, lefs, die, core, rows, row_height, components,
     check("partition gaps", all(PARTITION_GAP[0] <= gap <= PARTITION_GAP[1] for gap in gaps),
           f"{' '.join(f'{gap:.3f}' for gap in gaps)} um, band {PARTITION_GAP[0]} to {PARTITION_GAP[1]}")
 
-    # nothing beside the partitions: their gaps carry wires only
-    bottom = min(box[1] for _, box, _ in partitions)
-    high_rows = [row for row in rows if row[1] + row_height > bottom and row[1] < top]
-    high_cells = [name for name, master, x, y, _ in components
-                  if y is not None and not lefs.get(master, {}).get("class", "").startswith("BLOCK")
-                  and y + lefs.get(master, {"size": (0, 0)})["size"][1] > bottom and y < top]
-    check("partition band", not high_rows and not high_cells,
-          f"{len(high_rows)} rows and {len(high_cells)} cells beside the partitions {' '.join(high_cells[:3])}")
+    # Beside the partitions the rows are blocked to cells, apart from their taps and end caps, since the gaps carry
+    # wires only.
+    bottom = min(box[1] for _, box, _ in partitions) - halo_y
+    band_top = top + halo_y
+    band_rows = [row for row in rows if row[1] + row_height > bottom and row[1] < band_top]
+    taps = []
+    high_cells = []
+    for name, master, x, y, _ in components:
+        kind = lefs.get(master, {}).get("class", "")
+        if y is None or kind.startswith("BLOCK"):
+            continue
+        width, height = lefs.get(master, {"size": (0, 0)})["size"]
+        if y + height > bottom and y < band_top:
+            if kind in BAND_CLASSES:
+                taps.append((x, y, x + width))
+            else:
+                high_cells.append(name)
+    open_rows = []
+    for row in band_rows:
+        spans = [(box[0], box[2]) for box in blockages
+                 if box[1] <= row[1] + 1e-6 and box[3] >= row[1] + row_height - 1e-6]
+        spans += [(x0, x1) for x0, y, x1 in taps if abs(y - row[1]) < 1e-6]
+        if not covered(row[0], row[2], spans):
+            open_rows.append(row)
+    check("partition band", not open_rows and not high_cells,
+          f"{len(band_rows)} row pieces beside the partitions, {len(open_rows)} of them open to cells, "
+          f"{len(high_cells)} cells {' '.join(high_cells[:3])}")
 
     # memories of the top in its south-west, pins facing the logic between their columns
     memories = [(name, master, box, orientation) for name, (master, box, orientation) in placed.items()
@@ -290,7 +328,7 @@ def main():
     args = parser.parse_args()
 
     lefs = read_lefs(args.lef)
-    die, rows, components, pins, nets, wire_layers, fences = read_def(args.def_file)
+    die, rows, components, pins, nets, wire_layers, fences, blockages = read_def(args.def_file)
     settings = read_settings(args.config)
     with open(args.limits, "rb") as handle:
         top_layer = tomllib.load(handle)["routing"]["top_layer"]
@@ -339,7 +377,7 @@ def main():
     check("macro overlap", not clashes, f"{len(clashes)} overlapping pairs {' '.join(map(str, clashes[:2]))}")
 
     if args.partition:
-        check_top_macros(check, args, lefs, die, core, rows, row_height, components, placed)
+        check_top_macros(check, args, lefs, die, core, rows, row_height, components, placed, blockages, halo_y)
     else:
         # memories near an edge, pins facing the centre
         for name, (master, box, orientation) in placed.items():
