@@ -479,8 +479,10 @@ of row under the 50.5 um span of its pins, so six rows hold them at about half d
 2.688 um to 332.544 um. The strip is an exclusive region, and its buffers are fixed and kept with their nets.
 
 The rows run over the whole core and are cut at the 1.08 um halos of the partitions and the memories, so that every
-row height of the core has a row. Beside the partitions the pieces keep their taps and end caps, and hard placement
-blockages cover the rest of them, since the gaps between the partitions carry wires only.
+row height of the core has a row. Beside the partitions only the pieces at the core's west edge stay, with their
+taps and end caps, and a hard placement blockage covers the rest of them. The gaps between the partitions carry wires
+only and have no rows. With rows in the gaps, or at both edges, repair found about seven times as many long wires on
+the same placement, blocked or not, and the placement grew by about 3,800 buffers.
 
 The partitions' scan clock pins are driven by a trunk of four fixed buffers of their own, because the partitions'
 timing views give the tree builder no insertion delay behind those pins. The top's own scan branch waits two buffers,

@@ -727,9 +727,11 @@ def port_buffer_lines(pins, strip, site, lefs):
 
 def band_blockage_lines():
     # The rows run over the whole core and are cut at the partitions' halos, so that every row height of the core
-    # has a row. The pieces beside the partitions take no cells: the gaps between them carry wires only, and cells
-    # there would draw their nets down the gaps. A hard blockage covers each piece between its taps and end caps,
-    # which the legality check would take for cells in a blockage.
+    # has a row. Beside the partitions they take no cells, since the gaps carry wires only and cells there would
+    # draw their nets down the gaps. Only the pieces at the core's west edge stay, and a hard blockage covers each
+    # between its taps and end caps, which the legality check would take for cells in a blockage. The other pieces
+    # go with their end caps: with rows in the gaps, or at both edges, repair found about seven times as many long
+    # wires on the same placement, blocked or not (runs R1 and R2).
     return [
         "set block [ord::get_db_block]",
         "",
@@ -760,29 +762,40 @@ def band_blockage_lines():
         "foreach inst [$block getInsts] {",
         "  set box [$inst getBBox]",
         "  if {[$inst isPlaced] && ![$inst isBlock] && [$box yMax] > $band_bottom && [$box yMin] < $band_top} {",
-        "    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]",
+        "    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax] $inst]",
         "  }",
         "}",
         "",
-        "# free stretches of each piece, as x0 x1 -> y spans",
+        "# pieces off the west edge go, the free stretches of the others as x0 x1 -> y spans",
+        "set core [$block getCoreArea]",
         "set stretches [dict create]",
         "set pieces 0",
+        "set removed 0",
         "foreach row [$block getRows] {",
         "  set box [$row getBBox]",
         "  if {[$box yMax] <= $band_bottom || [$box yMin] >= $band_top} {",
         "    continue",
         "  }",
-        "  incr pieces",
-        "  set x [$box xMin]",
         "  set cells {}",
         "  if {[dict exists $taken [$box yMin]]} {",
-        "    set cells [lsort -integer -index 0 [dict get $taken [$box yMin]]]",
+        "    foreach cell [lsort -integer -index 0 [dict get $taken [$box yMin]]] {",
+        "      if {[lindex $cell 1] > [$box xMin] && [lindex $cell 0] < [$box xMax]} {",
+        "        lappend cells $cell",
+        "      }",
+        "    }",
         "  }",
+        "  if {[$box xMin] > [$core xMin]} {",
+        "    foreach cell $cells {",
+        "      odb::dbInst_destroy [lindex $cell 2]",
+        "    }",
+        "    odb::dbRow_destroy $row",
+        "    incr removed",
+        "    continue",
+        "  }",
+        "  incr pieces",
+        "  set x [$box xMin]",
         "  foreach cell [concat $cells [list [list [$box xMax] [$box xMax]]]] {",
         "    lassign $cell cell_left cell_right",
-        "    if {$cell_right <= [$box xMin] || $cell_left > [$box xMax]} {",
-        "      continue",
-        "    }",
         "    if {$cell_left > $x} {",
         '      dict lappend stretches "$x $cell_left" [list [$box yMin] [$box yMax]]',
         "    }",
@@ -810,7 +823,7 @@ def band_blockage_lines():
         "  odb::dbBlockage_create $block $x0 $bottom $x1 $top",
         "  incr blockages",
         "}",
-        'puts "band blockages: $blockages over $pieces row pieces beside the partitions"',
+        'puts "band blockages: $blockages over $pieces row pieces at the west edge, $removed other pieces removed"',
     ]
 
 
