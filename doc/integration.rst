@@ -855,9 +855,9 @@ setup and hold at sign-off in every mode and corner (runs S10 and S13), and thes
 - On the routed partition the steady full-rate receive clock has phases of 384 to 395 ps at SS, from the cells'
   unequal rise and fall delays, against the Interface chapter's 400 ps, with or without a rate switch (run G1). The
   specification does not say where the 400 ps is measured or whether duty distortion counts.
-- The sign-off command's placement check stops on the top's rows, which skip the partitions' band and start again in
-  the port buffers' strip (runs S6 and S11). It is listed as a fault of the tool. The router's own legality check
-  stands in and passes.
+- The sign-off command's placement check stopped on T23's rows, which skipped the partitions' band (runs S6 and
+  S11). The rows now give every row height of the core a row, and the check passes on the top of run R3 (run R7),
+  which has had no whole sign-off run.
 - The crossings check does not read the partition view's test_mode condition, so the partitions' core-clock pins
   are listed in operation as crossings taken on their reason.
 - The link clocks' arrival in the top's constraints comes from the partition of run L2 (commit 5e2e1bd) and leaves

@@ -122,7 +122,7 @@ foreach inst $macros {
 }
 puts "gate: macros [llength $macros]"
 
-# Legal placement, judged here because the sign-off command's own check stops on rows that skip the partitions.
+# legal placement
 if {[catch {check_placement -verbose} message]} {
   puts "gate: placement illegal: [string map {"\n" " "} $message]"
 } else {
