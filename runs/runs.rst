@@ -349,6 +349,36 @@ routing's last count of tracks. Cell area is the synthesized netlist's, macros i
      - not read
      - 0
      - not read
+   * - R1
+     - 90bda57 (rows beside the partitions, cut at their halos, under hard blockages), on P18
+     - rsl_top
+     - placement
+     - +1.2
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 62,211.7
+   * - R2
+     - 90bda57 with the pieces between the partitions removed, on P18
+     - rsl_top
+     - placement
+     - -13.3
+     - -53.3
+     - not read
+     - not routed
+     - not routed
+     - 62,211.7
+   * - R3
+     - 1b3a0b8 (only the west edge's pieces beside the partitions), on P18, with the timing ECO
+     - rsl_top
+     - routed
+     - -10.1
+     - not read
+     - +4.6
+     - 4,850
+     - 0
+     - 62,211.7
 
 Testbench and mutant runs:
 
@@ -539,6 +569,22 @@ Sign-off runs, each the command's whole run in every mode, on a saved copy of th
      - the root gate enable meets setup; full and half mode miss setup by 1.5 ps at one endpoint (wch7_ready into
        u_wch7.occupancy, a port budget whose path carries three hold buffers); shift-mode hold -11.2 ps (SS, scan_in[31]
        into the fabric chain) and -31.0 ps (FF, u_ahb.req into u_cfg_bus's synchronizer, 41 endpoints); clocks pass
+   * - R4
+     - the placement of e299456 on P18, placement only
+     - stops as on T23: 'vector::_M_range_check: __n (which is 1220) >= this->size() (which is 489)'
+   * - R5
+     - R1's placement, placement only
+     - passes (4 of 4); cell area 14,374 um2
+   * - R6
+     - R3's placement, placement only
+     - passes (4 of 4); cell area 14,098 um2 (14,130 at e299456)
+   * - R7
+     - R3 with the timing ECO, placement only
+     - passes (4 of 4); nearest tap within 12.42 um; the command notes that nothing fails under the pending row
+       rsl_top:placement:legal, removed since
+   * - R8
+     - e299456 with the timing ECO on P18, placement only
+     - stops as R4
 
 Flat checks of the hierarchy and runs on the routed partition (the project's scripts, one corner a session, F1 at
 8b5c4fb, F2 at 12814d8, F3 at bd53598, G1 at 082ef1b):
@@ -616,8 +662,8 @@ Records: ``partition-first-route.rst`` (P4, P5), ``top-first-route.rst`` (T3 to 
 ``mux-enable-timing.rst``, ``idle-power.rst`` (F3), ``rate-switch.rst`` (G1), ``memory-supply-vias.rst`` (P16,
 and T21, the top to its supply grid), ``functional-eco.rst`` (E1 to E6), ``top-cell-growth.rst`` (the cells
 that layout added to T23, before and with the timing ECO of run S10), ``top-setup-closure.rst`` (S8 to S10),
-``timing-audits.rst`` (A1), ``scan-lockup.rst`` (L1 to L3) and ``top-ir-drop.rst`` (S11's drop over the
-partitions, I1, I2 and IR1 to IR3). Run T2 is
+``timing-audits.rst`` (A1), ``scan-lockup.rst`` (L1 to L3), ``top-ir-drop.rst`` (S11's drop over the
+partitions, I1, I2 and IR1 to IR3) and ``top-rows.rst`` (R1 to R8). Run T2 is
 recorded in the commit that made it (a83d4c1): the acknowledgment loop became a registered credit interface, the
 grant is registered at each channel, the counter RAM output is registered before the add, and each channel's line
 slots are written by pointer.
