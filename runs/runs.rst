@@ -349,6 +349,36 @@ routing's last count of tracks. Cell area is the synthesized netlist's, macros i
      - not read
      - 0
      - not read
+   * - P18
+     - e299456 (credit outputs' shift budget, input trunks held during hold repair)
+     - rsl_port
+     - routed
+     - +3.4
+     - 0
+     - +11.0
+     - not read
+     - 0
+     - 10,254 (cell area at sign-off, S15)
+   * - T24
+     - e299456 (partitions' own M7 straps, top scan branch two buffers), on P18, with the timing ECO of e299456
+     - rsl_top
+     - routed
+     - -42.7
+     - not read
+     - -9.6 (u_port0/cfg_rdata into u_cfg_bus.port_rdata, fails the flow's gate)
+     - 685 (first route)
+     - 0
+     - not read
+   * - T25
+     - da224f0: T24's routed database with the timing ECO timed on the routed SPEF
+     - rsl_top
+     - routed
+     - -12.0
+     - not read
+     - +3.1
+     - 685 (first route)
+     - 0
+     - not read
    * - R1
      - 90bda57 (rows beside the partitions, cut at their halos, under hard blockages), on P18
      - rsl_top
@@ -553,6 +583,15 @@ Sign-off runs, each the command's whole run in every mode, on a saved copy of th
      - top T23's placement, the early run at 065359f (-j 4)
      - sdc (39 of 39), exceptions (3 of 3) and constrained (26 of 26) pass, with the bits of each bus grouped; the
        clock group that CI run C8's early run failed on is gone; 36 minutes
+   * - S15
+     - partition P18, whole run (-j 4, 54 minutes)
+     - SIGNOFF PASS, 29 checks pass, 5 not applicable; setup +2.7 ps, hold +3.6 ps; DRC clean on the 40 of 200
+       windows that the deck drew; record passes against ``signoff.csv`` (excerpt in ``excerpts/S15-rsl_port.txt``)
+   * - S16
+     - top T25, slack only (-j 3)
+     - setup -18.5 ps at SS in full and half mode, 9 endpoints (71.6 ps in all): the line broadcast from
+       ``u_port3/ln_data[506]`` into ``u_wch0``'s slot registers and ``ntf_ready`` into ``u_cmpl.g_bank[2]``'s queue
+       rows; hold +1.7 ps; the flow's gate read -12.0 ps on the same layout
    * - IR1
      - top I2 on P17, ir only, without the partition's run in the build folder
      - ir passes: VDD 1.1079% and VSS 1.3614% at clock buffers on the core's left edge; every partition at 0 W

@@ -96,3 +96,43 @@ Not checked here
 The difference between the flow's extraction and sign-off's is read only at setup: the repair ended at +2.5 ps in
 S9's ECO and sign-off read -0.2 ps. The ECO times shift-mode hold through mode all, which leaves the scan enable
 free, and not in shift mode's own session.
+
+The ECO's clocks on T24
+-----------------------
+
+Layout T24 (e299456, on partition P18) left the ECO with the flow's gate at -42.7 ps setup and -9.6 ps hold, so the
+gate failed. The worst path, ``u_wch2.order[3]`` into ``u_wch2.g_slice[4].g_slot[1].data[38]``, carried six hold
+cells (about 300 ps at SS) that the recovery had kept although the path held 114 ps of hold slack at FF. The ECO's
+session was read again with the same commands: its own extraction gave the clock nets no wire delay, so the order
+registers' clock arrived at 287 ps where the routed SPEF gives 565 ps, and the path read +60 ps of setup there. It
+was therefore never a candidate. The recovery now reads the routed SPEF (da224f0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold cells on failing paths
+     - Removed
+     - Flow's gate setup (ps)
+     - Flow's gate hold (ps)
+     - Sign-off setup (ps)
+   * - T24
+     - 524
+     - 523
+     - -42.7
+     - -9.6
+     - not run
+   * - T25
+     - 220
+     - 197 (20 put back)
+     - -12.0
+     - +3.1
+     - -18.5 (run S16)
+
+On T25 sign-off reads 6.5 ps worse than the flow's gate, where on T23 it read 11 ps better. The nine failing ends
+are the line broadcast (``u_port3/ln_data[506]`` into ``u_wch0``'s slot registers) and ``ntf_ready`` into
+``u_cmpl.g_bank[2]``'s queue rows. The broadcast's worst path has no hold cell left: 459 ps from the partition's
+clock pin to its line output, 323 ps of repeaters, the slot multiplexer, and a capture clock that reaches the slot
+registers behind their gates at 474 ps, about 90 ps before the channel's ungated registers (561 to 565 ps at SS).
+The tree builder balances the branches behind gates by its own account, so why these branches end early was not
+found, and the tree was not changed.
