@@ -27,7 +27,7 @@ export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/common/unit_regions.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_BUILD)/floorplan/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
-# rows beside the partitions are blocked to cells once the taps stand in them
+# after the taps: the west edge's rows beside the partitions blocked to cells, the others removed
 export POST_TAPCELL_TCL = $(LEVEL_BUILD)/floorplan/blockages.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 export PDN_TCL = $(FLOW_DIR)/common/pdn_top.tcl
