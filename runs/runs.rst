@@ -379,6 +379,36 @@ routing's last count of tracks. Cell area is the synthesized netlist's, macros i
      - 4,850
      - 0
      - 62,211.7
+   * - R9
+     - 1b3a0b8 with the east edge's pieces in place of the west edge's, on P18
+     - rsl_top
+     - global route
+     - -40.1
+     - not read
+     - not read
+     - 4,065
+     - not routed
+     - 62,211.7
+   * - R10
+     - e299456 again, on P18, stopped after the placement repair
+     - rsl_top
+     - placement
+     - the same global placement and repair as e299456
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 62,211.7
+   * - R11
+     - e299456 with the global placement's random seed at 2, on P18
+     - rsl_top
+     - global route
+     - -64.6
+     - not read
+     - not read
+     - 5,076
+     - not routed
+     - 62,211.7
 
 Testbench and mutant runs:
 
@@ -663,7 +693,7 @@ Records: ``partition-first-route.rst`` (P4, P5), ``top-first-route.rst`` (T3 to 
 and T21, the top to its supply grid), ``functional-eco.rst`` (E1 to E6), ``top-cell-growth.rst`` (the cells
 that layout added to T23, before and with the timing ECO of run S10), ``top-setup-closure.rst`` (S8 to S10),
 ``timing-audits.rst`` (A1), ``scan-lockup.rst`` (L1 to L3), ``top-ir-drop.rst`` (S11's drop over the
-partitions, I1, I2 and IR1 to IR3) and ``top-rows.rst`` (R1 to R8). Run T2 is
+partitions, I1, I2 and IR1 to IR3) and ``top-rows.rst`` (R1 to R11). Run T2 is
 recorded in the commit that made it (a83d4c1): the acknowledgment loop became a registered credit interface, the
 grant is registered at each channel, the counter RAM output is registered before the add, and each channel's line
 slots are written by pointer.

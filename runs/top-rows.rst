@@ -10,7 +10,7 @@ Cause
 -----
 
 The macro placement script that ``flow/floorplan.py`` writes destroyed every row between the broadcast band
-(top at 130.95 um) and the strip, so the top had rows at 487 heights below the partitions and 6 in the strip, and
+(top at 130.95 um) and the strip, so the top had rows at 481 heights below the partitions and 6 in the strip, and
 none in between. The sign-off command's placement check (OpenROAD's ``check_placement`` on the DEF) indexes its row
 table by row height when it checks the strip's region, and stopped:
 
@@ -138,10 +138,56 @@ Results
      - passes (R7)
 
 R1 and R2 were stopped at placement, since both grew the placement by about 3,800 cells. R3's overflow after the
-global route repair was 5.6 times the baseline's, spread over the broadcast band (3,729 congested edges against
-698) and not near the west edge, and detailed routing cleared it as it cleared the baseline's. Global route has
-varied by a factor of two between runs with the same settings (runs T8 to T10), and only one draw of each was made
-here.
+global route repair was 5.6 times that of e299456, spread over the broadcast band (3,729 congested edges against
+698) and not near the west edge, and detailed routing cleared it as it cleared the baseline's. The flow is
+repeatable: e299456 run again (R10) gave the same global placement and placement repair to the buffer. Two more
+draws were taken to global route, R9 with the east edge's pieces in place of the west edge's and R11 with e299456
+itself and the global placement's random seed set to 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rows beside the partitions
+     - Long wires at the placement repair
+     - Setup after placement (ps)
+     - First route overflow (tracks)
+     - Overflow after the repair (tracks)
+     - Setup after the global route repair (ps)
+   * - e299456
+     - none
+     - 877
+     - +9.8
+     - 685
+     - 870
+     - -45.8 (142 endpoints)
+   * - R11
+     - none, seed 2
+     - 965
+     - +9.9
+     - 615
+     - 5,076
+     - -64.6 (178 endpoints)
+   * - R3
+     - west edge
+     - 944
+     - -4.4 (2 endpoints)
+     - 637
+     - 4,850
+     - -48.7 (199 endpoints)
+   * - R9
+     - east edge
+     - 973
+     - -67.6 (123 endpoints)
+     - 489
+     - 4,065
+     - -40.1 (132 endpoints)
+
+The baseline's own second draw ended global route with 5,076 tracks over, so R3's overflow and its setup after the
+global route repair lie within the spread of the layout without rows beside the partitions. At placement both
+baseline draws met setup by about 10 ps, where R3 missed by 4.4 ps and R9 by 67.6 ps. Two draws of each do not
+settle whether a column of rows at an edge costs slack there. R3's routed slack after the timing ECO is better than
+that of e299456 in both setup and hold.
 
 .. code-block:: text
 
@@ -153,7 +199,8 @@ Not checked
 
 No other sign-off check ran on R3, so its supply grid, DRC and LVS at the west edge's taps, its IR drop and its
 timing at sign-off are unread. The flow's gate found every supply net on the grid and the placement legal. Neither
-R1 nor R2 was routed, the spread of placement and global route between draws was not measured, and the equivalence
-of R3's netlists was not proved. The partition was not rebuilt: its floorplan stamp changes with
+R1 nor R2 was routed, R9 and R11 stopped at global route, and the equivalence of R3's netlists was not proved. The
+spread rests on two draws of each kind. The partition was not rebuilt: its floorplan stamp changes with
 ``flow/floorplan.py``, whose partition outputs were compared and found equal, so the runs held it with ``make -o``.
-The gate report of R3 was taken the same way after a comment-only change of ``flow/floorplan.py``.
+The gate report of R3 was taken the same way after a comment-only change of ``flow/floorplan.py``. R9 to R11 ran in
+build folders of their own with the edited or earlier scripts of the floorplan stage.
