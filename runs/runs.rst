@@ -379,6 +379,16 @@ routing's last count of tracks. Cell area is the synthesized netlist's, macros i
      - 685 (first route)
      - 0
      - not read
+   * - T26
+     - 6142786 (rows over the whole core, R3's floorplan, and the timing ECO on the routed SPEF), on P18
+     - rsl_top
+     - routed
+     - -46.0 (``ntf_ready`` into the counters' queue rows; the line broadcast -34.6)
+     - not read
+     - -0.9 (``ntf_ready`` into ``u_cmpl.g_bank[3]``, listed)
+     - not read
+     - 0
+     - not read
    * - R1
      - 90bda57 (rows beside the partitions, cut at their halos, under hard blockages), on P18
      - rsl_top
@@ -622,6 +632,10 @@ Sign-off runs, each the command's whole run in every mode, on a saved copy of th
      - setup -18.5 ps at SS in full and half mode, 9 endpoints (71.6 ps in all): the line broadcast from
        ``u_port3/ln_data[506]`` into ``u_wch0``'s slot registers and ``ntf_ready`` into ``u_cmpl.g_bank[2]``'s queue
        rows; hold +1.7 ps; the flow's gate read -12.0 ps on the same layout
+   * - A3
+     - top T25, the timing audits alone (-j 6)
+     - stopped after 40 minutes to free the machine for S17: two modes' audits ran side by side, each about 3,700 of
+       the top's 7,440 port bits into its first search after 25 minutes, so about 100 minutes a mode here; no verdict
    * - IR1
      - top I2 on P17, ir only, without the partition's run in the build folder
      - ir passes: VDD 1.1079% and VSS 1.3614% at clock buffers on the core's left edge; every partition at 0 W
