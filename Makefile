@@ -114,7 +114,7 @@ model-broken:
 
 # Every level from a clean checkout to GDS, the sign-off command's whole run at each level, the partition first,
 # and the project's own checks of what the command does not measure. Outside CI.
-signoff: $(addprefix final-,$(LEVELS)) views-rsl_port
+signoff: $(addprefix final-,$(LEVELS)) views-rsl_port committed-views
 	status=0; \
 	$(SIGNOFF) run signoff/rsl_port.toml --out $(BUILD)/signoff/rsl_port || status=1; \
 	$(SIGNOFF) run signoff/rsl_top.toml --out $(BUILD)/signoff/rsl_top || status=1; \

@@ -154,3 +154,16 @@ scheme = "qualified"
 from = ["u_ingress.head_bits"]
 to = ["u_ingress.read_head"]
 reason = "the head flags of the ingress buffer are written on the receive clock and read on the core clock only at entries that the synchronized write pointer shows written, so they are stable when read"
+
+# the partition's committed views, against those that make committed-views writes from the routed partition
+[[rebuilt]]
+committed = "views/rsl_port/*.lef"
+built = "$build/committed-views/rsl_port/*.lef"
+
+[[rebuilt]]
+committed = "views/rsl_port/*.lib"
+built = "$build/committed-views/rsl_port/*.lib"
+
+[[rebuilt]]
+committed = "views/rsl_port/*.sdc"
+built = "$build/committed-views/rsl_port/*.sdc"
