@@ -136,3 +136,24 @@ clock pin to its line output, 323 ps of repeaters, the slot multiplexer, and a c
 registers behind their gates at 474 ps, about 90 ps before the channel's ungated registers (561 to 565 ps at SS).
 The tree builder balances the branches behind gates by its own account, so why these branches end early was not
 found, and the tree was not changed.
+
+T26: ``ntf_ready`` against the mean arrival
+-------------------------------------------
+
+T26 (6142786) is T24's flow with the rows over the whole core, a different placement, and the ECO on the routed SPEF.
+The ECO's own repair ended at +1.1 ps in its session, but the flow's gate read -46.0 ps setup and -0.9 ps hold,
+and the whole run S17 read -30.3 ps setup at SS (48 endpoints, 625 ps in all, in full and half mode) and -5.6 ps
+hold at FF (two endpoints, in full, half and shift mode). The worst paths of both are ``ntf_ready`` into the counter
+banks' queue rows.
+
+The port's 305 ps budget starts at the core clock's mean arrival, which the constraints take from the register
+nearest that mean. On T26 that register is a slot register of ``u_wch7`` behind two clock gates, clocked at 640.5 ps
+at SS and 345.2 ps at FF. The queue rows are clocked at about 563 ps at SS, 78 ps before the mean, and after the mean
+at FF, where hold is lost. On T24 the slot registers were clocked about 90 ps before the channels' ungated
+registers, and there the line broadcast failed instead. The tree's branches behind the channels' gates, which hold
+most of the core clock's 18,853 sinks, land at different places relative to the rest from one placement to the
+next, and the counters' branch scales less between the corners than the mean does. The tree builder's log on T24
+gave a skew of 65.9 ps with 38.2 ps for routing and called that within its 40 ps bound. No tree change was made in
+this session. The remaining ways are a tree whose gated branches are balanced against the counters at both corners,
+or a registered ``ntf_ready`` (a skid buffer, which keeps the valid and ready rule), an RTL change that needs its
+review.
