@@ -133,7 +133,7 @@ On T25 sign-off reads 6.5 ps worse than the flow's gate, where on T23 it read 11
 are the line broadcast (``u_port3/ln_data[506]`` into ``u_wch0``'s slot registers) and ``ntf_ready`` into
 ``u_cmpl.g_bank[2]``'s queue rows. The broadcast's worst path has no hold cell left: 459 ps from the partition's
 clock pin to its line output, 323 ps of repeaters, the slot multiplexer, and a capture clock that reaches the slot
-registers behind their gates at 474 ps, about 90 ps before the channel's ungated registers (561 to 565 ps at SS).
+registers behind their gates at 474 ps, about 90 ps before the channel's registers outside the slot gates (561 to 565 ps at SS).
 The tree builder balances the branches behind gates by its own account, so why these branches end early was not
 found, and the tree was not changed.
 
@@ -149,8 +149,8 @@ banks' queue rows.
 The port's 305 ps budget starts at the core clock's mean arrival, which the constraints take from the register
 nearest that mean. On T26 that register is a slot register of ``u_wch7`` behind two clock gates, clocked at 640.5 ps
 at SS and 345.2 ps at FF. The queue rows are clocked at about 563 ps at SS, 78 ps before the mean, and after the mean
-at FF, where hold is lost. On T24 the slot registers were clocked about 90 ps before the channels' ungated
-registers, and there the line broadcast failed instead. The tree's branches behind the channels' gates, which hold
+at FF, where hold is lost. On T24 the slot registers were clocked about 90 ps before the channels' registers outside
+the slot gates, and there the line broadcast failed instead. The tree's branches behind the channels' gates, which hold
 most of the core clock's 18,853 sinks, land at different places relative to the rest from one placement to the
 next, and the counters' branch scales less between the corners than the mean does. The tree builder's log on T24
 gave a skew of 65.9 ps with 38.2 ps for routing and called that within its 40 ps bound. No tree change was made in
