@@ -636,6 +636,27 @@ Sign-off runs, each the command's whole run in every mode, on a saved copy of th
      - top T25, the timing audits alone (-j 6)
      - stopped after 40 minutes to free the machine for S17: two modes' audits ran side by side, each about 3,700 of
        the top's 7,440 port bits into its first search after 25 minutes, so about 100 minutes a mode here; no verdict
+   * - S17
+     - top T26 on P18, whole run (-j 6, 173 minutes)
+     - SIGNOFF FAIL, 24 checks pass, placement (the rows over the core), IR drop (1.14% VDD, 1.35% VSS, with the
+       partitions' power from S15), DRC on 293 of 1,462 windows, LVS, equivalence, bench, coverage, mutants, gate-level
+       simulation, crossings, electrical and the four timing audits (sdc, exceptions, constrained, and clocks but for
+       port skew) among them; fails slack (setup -30.3 ps over 48 endpoints, hold -5.6 ps, at ntf_ready), port skew
+       of the core clock (38.4 ps of 33.9 at u_cmpl.ntf_group[2]), levels (the partition's GDS of this build differs
+       from S15's in its time stamps only, so no partition run judged it), IR (its pending row had nothing under it)
+       and record (figures that moved); excerpt in ``excerpts/S17-rsl_top.txt``
+   * - RB1
+     - partition P18, rebuilt only, with the committed views
+     - 7 of 7 items pass
+   * - O1
+     - P18 and T26, the project's own checks, flat timing and clock trees (``make -k own-checks flat-timing
+       clock-tree``)
+     - Vt (SLVT 4.19% partition, 26.07% top), channels (1.2 and 5.058 um), scan chains (24 and 128, longest 674 and
+       608, no crossing between trees), scan shift (91,376 bits), pin order and multiplexer enables pass; receive
+       insertion 260.9 ps and skew 5.5 ps at both rates pass; core insertion 671.8 ps fails its 640 ps (skew 116.1 ps
+       of 120); flat timing misses only at ntf_ready (-42.0 ps setup at SS, -1.6 ps hold at FF, -0.5 ps in shift
+       mode); at the partitions' boundary flat hold at FF reads +19.0/+11.7 ps (full) and +10.1/+32.7 ps (shift)
+       into and out of the partitions, the views +18.8/+10.4 and +10.1/+32.7
    * - IR1
      - top I2 on P17, ir only, without the partition's run in the build folder
      - ir passes: VDD 1.1079% and VSS 1.3614% at clock buffers on the core's left edge; every partition at 0 W
@@ -840,3 +861,6 @@ Trial L4 (not kept): the top of L3 with its scan branch waiting three buffers, o
 hold at FF read +17.8 ps into the partitions and +23.0 ps out of them, but -1.9 ps inside the top, from
 ``u_ahb.req_wdata[9]`` into ``u_cfg_bus.wdata[9]`` (see scan-lockup).
 
+CI run C9, ``.ci/run`` in a fresh clone at 97915b8 with an empty HOME, took 43.0 minutes and passed, the flow's gate
+with its two listed misses at ntf_ready. Its top equals T26 (same DEF and netlist). The project's CI on the earlier
+landing failed after 1,916 s on the flow's gate: T24's hold miss (-9.6 ps) was not listed.
