@@ -61,8 +61,10 @@ include $(FLOW_DIR)/common/backend.mk
 # the top counts from the registers' mean arrival. The tree is built without looking at the data paths: before the
 # tree, port budgets count from the clock's source, so a timing-driven tree spends skew on them, and the skew it
 # reserves for that takes up any limit under about 73 ps. The partitions' line outputs then needed hold cells on
-# the broadcast trunks.
-export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -max_skew 40 -no_timing
+# the broadcast trunks. The leaves aim at a 25 ps slew at the registers, where the libraries' pace gave 37.5 ps: on
+# T26's placement that took about 100 ps off the core clock's insertion and brought the counters' branch, 10 to 30 ps
+# late at both corners, to within 13 ps of the slot registers (record "Top clock tree: the leaves' slew").
+include $(FLOW_DIR)/../tools/clock_tree.mk
 
 # Hold from these inputs is repaired behind their input buffers, off the trunk that every path from the port shares.
 # The notification's ready reaches the counters' queue logic through six gates, and only its short branches miss
