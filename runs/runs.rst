@@ -389,6 +389,49 @@ routing's last count of tracks. Cell area is the synthesized netlist's, macros i
      - not read
      - 0
      - not read
+   * - T27
+     - cdbc374's flow (leaves at a 25 ps slew), built in a worktree, on P18, with the timing ECO of 2341da4
+     - rsl_top
+     - routed
+     - -1.9 (the line broadcast ``u_port0/ln_data[30]`` into ``u_wch7``'s slot registers)
+     - not read
+     - met in the flow's gate; flat shift-mode hold -2.2 (``lnk2_flit_data[102]`` into ``u_port2``)
+     - not read
+     - 0
+     - not read
+   * - T28
+     - 693b5b3 (T27 with the shift-mode hold pass of the timing ECO on the routed SPEF), on P18; HEAD's build gives
+       the same DEF and netlist
+     - rsl_top
+     - routed
+     - met in the flow's gate
+     - 0
+     - met in the flow's gate; flat shift-mode hold -0.8 (the same end, left alone by the pass's 150 ps setup floor)
+     - not read
+     - 0
+     - not read
+   * - T30
+     - T28 in the worktree with the timing ECO of ed747a3 and 61fbc5a (shift-mode pass with a 60 ps setup floor,
+       routed repair with 12 ps in hand)
+     - rsl_top
+     - routed
+     - met in the flow's gate
+     - 0
+     - met in the flow's gate
+     - not read
+     - 0
+     - not read
+   * - T31
+     - 9cc7ac5 (T30's flow with the scan trunk's third wait buffer), on P18; not kept, reverted in a887cb2
+     - rsl_top
+     - routed
+     - -93.2 (the line broadcast ``u_port0/ln_data[321]`` into ``u_wch7``'s slot registers, slow repeaters after
+       the routing step's repair)
+     - not read
+     - met in the flow's gate
+     - not read
+     - 0
+     - not read
    * - R1
      - 90bda57 (rows beside the partitions, cut at their halos, under hard blockages), on P18
      - rsl_top
@@ -657,6 +700,50 @@ Sign-off runs, each the command's whole run in every mode, on a saved copy of th
        of 120); flat timing misses only at ntf_ready (-42.0 ps setup at SS, -1.6 ps hold at FF, -0.5 ps in shift
        mode); at the partitions' boundary flat hold at FF reads +19.0/+11.7 ps (full) and +10.1/+32.7 ps (shift)
        into and out of the partitions, the views +18.8/+10.4 and +10.1/+32.7
+   * - S18
+     - top T27, slack and clocks (-j 6, stopped after slack)
+     - setup -5.5 ps at SS in full and half mode over 7 endpoints (16.5 ps in all), the line broadcast from
+       ``u_port3/ln_data[499]`` into ``u_wch0``'s slot registers; shift-mode hold -1.1 ps at FF at
+       ``lnk2_flit_data[102]`` into ``u_port2``; nothing at ``ntf_ready``; the flow's gate read -1.9 ps on this layout
+   * - S19
+     - partition P18 as rebuilt in HEAD's build folder (its DEF equals S15's, its GDS was written again), whole
+       run (-j 7, 31 minutes)
+     - SIGNOFF PASS, 30 checks pass, among them rebuilt (7 of 7), 4 not applicable; setup +2.7 ps, hold +3.6 ps;
+       DRC clean on the 40 of 200 windows that the deck drew (excerpt in ``excerpts/S19-rsl_port.txt``)
+   * - S20
+     - top T28, slack only (-j 4, 17 minutes)
+     - setup -2.2 ps at SS in full and half mode over 3 endpoints (4.7 ps in all), the line broadcast from
+       ``u_port3/ln_data[449]`` into ``u_wch0``'s slot registers, which the ECO's repair read at +3.6 ps; shift-mode
+       hold -0.3 ps at ``lnk2_flit_data[102]``
+   * - S21
+     - top T30, slack only (-j 6, 14 minutes)
+     - passes every mode and corner: setup +1.0 ps, hold +0.2 ps; fails only on the pending row rsl_top:slack:*,
+       under which nothing failed
+   * - S22
+     - top T30 on P18 (S19 in the same build folder), whole run (-j 10), started 19:07
+     - not ended at this commit; after 62 minutes 23 checks had passed and none had failed: lock, size, placement,
+       structure, design, grid, equivalence, bench, crossings, rtl, coverage, power, LVS, parasitics, electrical,
+       slack (63 of 63), corners, IR, mutants, routing and DRC among them
+   * - RB2
+     - the top's flow at a3d8881 from an empty top build folder, in a worktree, with P18's build
+     - the same DEF and netlist as T30; the flow's gate passes at both levels
+   * - O2
+     - T27 on P18, flat timing and clock trees
+     - core insertion 563.7 ps and skew 67.2 ps, receive 259.8 to 260.9 ps and 5.5 ps, all pass; flat setup -1.6 ps
+       at SS in full and half mode (the broadcast), flat shift-mode hold -2.2 ps at FF (``lnk2_flit_data[102]`` into
+       ``u_port2``), the views the same
+   * - O3
+     - T28 on P18, flat timing and clock trees
+     - core insertion 563.8 ps and skew 67.2 ps, receive as O2, all pass; flat timing passes in full and half mode
+       at SS (setup +0.1 ps) and FF; shift-mode hold -0.8 ps at FF at the same end, the views the same
+   * - O4
+     - P18 and T30, the project's own checks, flat timing and clock trees (in the worktree's build folder)
+     - Vt (SLVT 4.19% partition, 26.12% top), channels (1.2 and 5.058 um), scan chains (longest 674 and 608), scan
+       shift (91,376 bits), pin order and multiplexer enables pass; core insertion 566.4 ps and skew 68.8 ps, receive
+       259.8 to 260.9 ps and 5.5 ps pass; flat timing passes in full and half mode (setup +1.1 ps at SS, hold
+       +9.6 ps at FF) and misses shift-mode hold at FF by 0.9 ps at ``lnk2_flit_data[102]`` into ``u_port2`` (views
+       -0.8 ps); at the partitions' boundary flat hold at FF reads +18.8 ps or more into the partitions and +30.0 ps
+       or more out of them in full mode
    * - IR1
      - top I2 on P17, ir only, without the partition's run in the build folder
      - ir passes: VDD 1.1079% and VSS 1.3614% at clock buffers on the core's left edge; every partition at 0 W
@@ -691,7 +778,7 @@ Sign-off runs, each the command's whole run in every mode, on a saved copy of th
      - stops as R4
 
 Flat checks of the hierarchy and runs on the routed partition (the project's scripts, one corner a session, F1 at
-8b5c4fb, F2 at 12814d8, F3 at bd53598, G1 at 082ef1b):
+8b5c4fb, F2 at 12814d8, F3 at bd53598, G1 at 082ef1b, G2 at 6142786):
 
 .. list-table::
    :header-rows: 1
@@ -722,6 +809,12 @@ Flat checks of the hierarchy and runs on the routed partition (the project's scr
      - rate switch passes on the RTL (narrowest phase 0.400 ns) and on the routed partition at SS and FF (no store
        lost or repeated, no switch phase narrower than the steady ones; the steady full-rate low phase is 384 ps at
        the SS leaf); multiplexer gates' clock gating checks and the receive trees' pulse widths pass in every mode
+       and corner (see rate-switch)
+   * - G2
+     - partition P18 (DEF md5 ``85f7f039``), routed, SDF from its extracted parasitics
+     - rate switch passes on the RTL and on the routed partition at SS and FF (2,765 and 2,757 stores, none dropped,
+       no switch phase narrower than the steady ones; the steady full-rate low phase is 383 ps at the SS ungated
+       leaf); gating checks (worst hold +161.6 ps at FF) and pulse widths (worst slack +290.46 ps) pass in every mode
        and corner (see rate-switch)
 
 Functional ECOs on the partition as built at 1caebd5 (``make eco-rsl_port``; setup on the core clock at SS, hold at
@@ -763,11 +856,11 @@ FF, from the flow's gate report, +2.5 and +7.8 ps before every run):
 
 Records: ``partition-first-route.rst`` (P4, P5), ``top-first-route.rst`` (T3 to T14), ``top-second-pass.rst`` (T15 to T20), ``port-line-fence.rst`` (P1, P2), ``synthesis-crossings.rst``, ``bench-throughput.rst`` (B1 to B3),
 ``top-first-placement.rst`` (T1), ``mutants-first.rst`` (M1), ``mutants-second.rst`` (M5 to M8), ``counters-two-groups.rst`` (B4),
-``mux-enable-timing.rst``, ``idle-power.rst`` (F3), ``rate-switch.rst`` (G1), ``memory-supply-vias.rst`` (P16,
+``mux-enable-timing.rst``, ``idle-power.rst`` (F3), ``rate-switch.rst`` (G2), ``memory-supply-vias.rst`` (P16,
 and T21, the top to its supply grid), ``functional-eco.rst`` (E1 to E6), ``top-cell-growth.rst`` (the cells
 that layout added to T23, before and with the timing ECO of run S10), ``top-setup-closure.rst`` (S8 to S10),
 ``timing-audits.rst`` (A1), ``scan-lockup.rst`` (L1 to L3), ``top-ir-drop.rst`` (S11's drop over the
-partitions, I1, I2 and IR1 to IR3) and ``top-rows.rst`` (R1 to R11). Run T2 is
+partitions, I1, I2 and IR1 to IR3), ``top-rows.rst`` (R1 to R11) and ``top-clock-tree.rst`` (CT0 to CT7, T27 to T31). Run T2 is
 recorded in the commit that made it (a83d4c1): the acknowledgment loop became a registered credit interface, the
 grant is registered at each channel, the counter RAM output is registered before the add, and each channel's line
 slots are written by pointer.
@@ -853,6 +946,9 @@ equivalence check's certificate check at the top with up to 62 (26 s in all), th
 22 (one process of four threads for each state, 6 s), and, seen in C7, the top's synthesis with 14. The samples of
 27 to 34 in C8's first 140 s, while the function runs, the unit benches and the partition's placement ran together,
 were not traced to a tool (``tools/README.rst`` names the tools of each step).
+
+Trials CT0 to CT7 (not kept as layouts): the top's clock tree built on T26's placement with other slew, skew and
+clustering settings and timed on estimated parasitics; CT3's 25 ps leaves went into the flow (see top-clock-tree).
 
 Trial P15 (not kept): the partition with M4 patches over the memory supply vias' pads, drawn after the supply grid
 (3,151 patches), routed with 15,755 violations left by the router, so the flow's gate failed on it.

@@ -157,3 +157,9 @@ gave a skew of 65.9 ps with 38.2 ps for routing and called that within its 40 ps
 this session. The remaining ways are a tree whose gated branches are balanced against the counters at both corners,
 or a registered ``ntf_ready`` (a skid buffer, which keeps the valid and ready rule), an RTL change that needs its
 review.
+
+The record "Top clock tree: the leaves' slew" reads T26 again and corrects the figures above: of the 78 ps between
+the reference register and the queue rows at SS, about 60 ps are the 5% derates on both whole clock paths, for
+which an input delay on a reference pin gets no reconvergence credit. Against the slot registers' mean the
+counters' queue rows were clocked 10 ps late at SS and 15 ps late at FF, and the notification group 32 ps late at
+both.
