@@ -113,10 +113,11 @@ model-broken:
 	$(MAKE) -C model/murphi model-broken BUILD=$(abspath $(BUILD))
 
 # Every level from a clean checkout to GDS, the sign-off command's whole run at each level, the partition first,
-# and the project's own checks of what the command does not measure. Outside CI.
+# and the project's own checks of what the command does not measure. Outside CI. The whole runs take SIGNOFF_JOBS
+# cores each (the top's took about 2.5 hours at 10).
 signoff: $(addprefix final-,$(LEVELS)) views-rsl_port committed-views
 	status=0; \
-	$(SIGNOFF) run signoff/rsl_port.toml --out $(BUILD)/signoff/rsl_port || status=1; \
-	$(SIGNOFF) run signoff/rsl_top.toml --out $(BUILD)/signoff/rsl_top || status=1; \
+	$(SIGNOFF) run signoff/rsl_port.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rsl_port || status=1; \
+	$(SIGNOFF) run signoff/rsl_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rsl_top || status=1; \
 	$(MAKE) -k own-checks check-netlists flat-timing clock-tree idle-power hierarchy-faults rate-switch || status=1; \
 	exit $$status
