@@ -6,6 +6,10 @@ hold is at FF. Up to C2 the clocks are ideal and nothing is routed; from P4 on t
 built tree and the figures are the flow's own, on extracted wires after detailed routing. Overflow is global
 routing's last count of tracks. Cell area is the synthesized netlist's, macros included.
 
+Some commits that the records name are not in this history: the work of a few sessions was recovered into new
+commits after their checkouts were lost, and CI runs C6 to C8 ran on a branch of their own. Such a commit names the
+state that the run used, which can no longer be checked out.
+
 .. list-table::
    :header-rows: 1
 
@@ -390,7 +394,7 @@ routing's last count of tracks. Cell area is the synthesized netlist's, macros i
      - 0
      - not read
    * - T27
-     - cdbc374's flow (leaves at a 25 ps slew), built in a worktree, on P18, with the timing ECO of 2341da4
+     - 5b40517's flow (leaves at a 25 ps slew), built in a worktree, on P18, with the timing ECO of 2341da4
      - rsl_top
      - routed
      - -1.9 (the line broadcast ``u_port0/ln_data[30]`` into ``u_wch7``'s slot registers)
@@ -400,7 +404,7 @@ routing's last count of tracks. Cell area is the synthesized netlist's, macros i
      - 0
      - not read
    * - T28
-     - 693b5b3 (T27 with the shift-mode hold pass of the timing ECO on the routed SPEF), on P18; HEAD's build gives
+     - T27 with a first shift-mode hold pass of the timing ECO on the routed SPEF, at the earlier steps' setup floor (a trial state, not in the history), on P18; HEAD's build gives
        the same DEF and netlist
      - rsl_top
      - routed
@@ -411,7 +415,7 @@ routing's last count of tracks. Cell area is the synthesized netlist's, macros i
      - 0
      - not read
    * - T30
-     - T28 in the worktree with the timing ECO of ed747a3 and 61fbc5a (shift-mode pass with a 60 ps setup floor,
+     - T28 in the worktree with the timing ECO of 592f3d9 and 298e429 (shift-mode pass with a 60 ps setup floor,
        routed repair with 12 ps in hand)
      - rsl_top
      - routed
@@ -422,7 +426,7 @@ routing's last count of tracks. Cell area is the synthesized netlist's, macros i
      - 0
      - not read
    * - T31
-     - 9cc7ac5 (T30's flow with the scan trunk's third wait buffer), on P18; not kept, reverted in a887cb2
+     - T30's flow with the scan trunk's third wait buffer (a trial state, not in the history), on P18; not kept
      - rsl_top
      - routed
      - -93.2 (the line broadcast ``u_port0/ln_data[321]`` into ``u_wch7``'s slot registers, slow repeaters after
@@ -725,7 +729,7 @@ Sign-off runs, each the command's whole run in every mode, on a saved copy of th
        structure, design, grid, equivalence, bench, crossings, rtl, coverage, power, LVS, parasitics, electrical,
        slack (63 of 63), corners, IR, mutants, routing and DRC among them
    * - RB2
-     - the top's flow at a3d8881 from an empty top build folder, in a worktree, with P18's build
+     - the top's flow of 298e429 from an empty top build folder, in a worktree, with P18's build
      - the same DEF and netlist as T30; the flow's gate passes at both levels
    * - O2
      - T27 on P18, flat timing and clock trees

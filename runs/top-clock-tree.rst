@@ -149,7 +149,7 @@ leaves cost 1,027 more tree buffers. CT3's setting went into the flow (``-max_sl
 T27
 ---
 
-T27 (cdbc374's flow, built first in a worktree with the same content) is the top rebuilt on P18 with the 25 ps leaves.
+T27 (5b40517's flow, built first in a worktree with the same content) is the top rebuilt on P18 with the 25 ps leaves.
 The builder logged a skew of 52.5 ps with 35.3 ps for routing, as in trial CT3. The flow's gate, after the timing
 ECO, read setup -1.9 ps at a single end, the line broadcast ``u_port0/ln_data[30]`` into
 ``u_wch7.g_slice[0].g_slot[0].data[30]``, and hold met. On T26 it read -46.0 and -0.9 ps.
@@ -190,7 +190,7 @@ SPEF gives 287.8 ps and -12.0 ps. The timing ECO now makes the shift-mode pass a
 T28 to T31: shift-mode hold at the link ports and the broadcast's margin
 ------------------------------------------------------------------------
 
-T28 (693b5b3) gave sign-off setup -2.2 ps at SS over three broadcast ends (``u_port3/ln_data[449]`` into
+T28 (a trial state of the timing ECO, not in the history) gave sign-off setup -2.2 ps at SS over three broadcast ends (``u_port3/ln_data[449]`` into
 ``u_wch0``'s slot registers), which the ECO's routed repair had read at +3.6 ps, and shift-mode hold -0.3 ps at
 ``lnk2_flit_data[102]`` (run S20). The ECO's shift-mode pass left that end alone: the link ports' buffers and
 their nets are never touched, so the pass holds them, and flat timing read -0.8 ps there (run O3).
@@ -201,12 +201,12 @@ left under the slack row of the pending list.
 
 The link flit inputs' shift-mode hold belongs to the scan trunk: the top's own scan registers wait behind a
 chain of buffers for the partitions' trees, and the sharper leaves brought the top's side about 12 ps earlier
-at FF. T31 (9cc7ac5) had the top's branch wait a third buffer and carried the ECO changes of T30. Its group
+at FF. T31 (a trial state, not in the history) had the top's branch wait a third buffer and carried the ECO changes of T30. Its group
 means of clock arrival lie within 1.1 ps of T27's, but its routed broadcast came out of the routing step's repair with slow
 repeaters (BUFx2 stages at 75 to 106 ps of slew) and read -92.3 ps there and -93.2 ps after the ECO, at
 ``u_port0/ln_data[321]`` into ``u_wch7.g_slice[5].g_slot[1]``. T31 was not kept and its trunk change was reverted
-(a887cb2). Why one more buffer at the scan port moves the broadcast's repair this far was not found.
+(298e429 holds T30's flow). Why one more buffer at the scan port moves the broadcast's repair this far was not found.
 
-T30's flow is that of a887cb2: the worktree differed from it only in comments and in holding the tree options in
+T30's flow is that of 298e429: the worktree differed from it only in comments and in holding the tree options in
 the top's configuration rather than the tools' include. T30's files were copied into the main build folder for the
-whole run S22. HEAD's flow at a3d8881 rebuilt T30 to the same DEF and netlist (run RB2).
+whole run S22. The same flow, run from an empty top build folder, rebuilt T30 to the same DEF and netlist (run RB2).
