@@ -1,10 +1,11 @@
-Idle power by level, domain and class (run F3)
+Idle power by level, domain and class (run O5)
 ==============================================
 
 Idle standard-cell power is limited to 15% of full load (Plan, Power). ``make idle-power`` takes the figure on the
 routed netlists of both levels, each partition copy with the partition's own netlist and extracted parasitics, the
-built clock trees propagated, in full mode. Run F3 used the layouts rebuilt at 4ca1f41 (DEF md5 ``a00c7f16`` for the
-partition and ``46b268df`` for the top), with the scripts of bd53598. Its TT figures equal those of F2 to 10 uW.
+built clock trees propagated, in full mode. Run O5 took it on 2026-12-23 in a worktree at b80917d, on the partition
+P18 (DEF md5 ``85f7f039``) and the top T30 (DEF md5 ``244a082c``), which the release run had rebuilt from an empty
+build folder at the same commit.
 
 Method
 ------
@@ -19,10 +20,11 @@ and FF, one session a corner. The limit is judged at TT. The other corners are r
 
 Each leaf cell is grouped by level, by class and by clock domain. A cell whose every output lies on a clock network
 is clock tree (the clock gates are among these), other sequential cells are registers, memories are the SRAM
-macros, and the rest is logic. The four class sums must match the power report's own groups in each window, and did
-to 1 uW. A clock tree cell takes the domain of the clock that it carries, and any other cell the clock that launches
-the data at its outputs. The receive domain of port p holds both of its link clocks and its virtual port clocks.
-Monitors in the simulation record each flit taken at the ports and every stop and restart of the nine root gates.
+macros, and the rest is logic. The four class sums must match the power report's own groups in each window, and
+agreed with them to the five digits that the report prints at every corner. A clock tree cell takes the domain of
+the clock that it carries, and any other cell the clock that launches the data at its outputs. The receive domain
+of port p holds both of its link clocks and its virtual port clocks. Monitors in the simulation record each flit
+taken at the ports and every stop and restart of the nine root gates.
 
 Left out: glitches, because the activity comes from a simulation without delays; the SRAMs, which stand outside the
 figure and are given in the class table only; and the power of the links and pads.
@@ -31,11 +33,12 @@ Glitches
 --------
 
 Leaving glitches out does not favour the figure. Glitches are extra logic transitions while the data paths
-switch, and in the idle window logic draws 5.19 mW of 37.09 mW at TT against 146.36 mW of 303.55 mW at full load.
-For glitch power that grows with each window's logic power, the idle figure gains 3.5% of what the full-load figure
-gains, far below the 12.2% ratio, so any such glitch power lowers the ratio. The clock trees and the registers' clock
-pins, which carry most of the idle power, have no glitches. The measured 12.2% is therefore an upper bound in this
-respect.
+switch, and in the idle window logic draws 5.21 mW of 39.16 mW at TT against 144.09 mW of 305.58 mW at full load.
+For glitch power that grows with each window's logic power, the idle figure gains 3.6% of what the full-load figure
+gains, far below the 12.8% ratio, so any such glitch power lowers the ratio. The same holds at SS (7.3% against
+14.6%) and at FF (3.3% against 12.7%). The clock trees and the registers' clock pins, which carry most of the idle
+power (33.96 mW of the 39.16 mW in those two classes at TT), have no glitches. The measured 12.8% is therefore an
+upper bound in this respect.
 
 Figures
 -------
@@ -50,22 +53,22 @@ Figures
      - SRAMs, full (mW)
      - SRAMs, idle (mW)
    * - TT
-     - 303.55
-     - 37.09
-     - 12.2% (limit 15%, passes)
-     - 321.46
-     - 76.49
-   * - SS
-     - 249.44
-     - 34.73
-     - 13.9%
+     - 305.58
+     - 39.16
+     - 12.8% (limit 15%, passes)
      - 321.44
      - 76.49
+   * - SS
+     - 251.62
+     - 36.73
+     - 14.6%
+     - 321.42
+     - 76.49
    * - FF
-     - 390.34
-     - 47.27
-     - 12.1%
-     - 321.50
+     - 393.09
+     - 50.07
+     - 12.7%
+     - 321.48
      - 76.49
 
 Standard cells by level, in mW:
@@ -81,43 +84,44 @@ Standard cells by level, in mW:
      - FF full
      - FF idle
    * - top
-     - 119.69
-     - 28.97
-     - 100.92
-     - 26.15
-     - 152.48
-     - 36.90
+     - 124.35
+     - 31.11
+     - 105.14
+     - 28.32
+     - 158.95
+     - 39.78
    * - u_port0
-     - 46.08
-     - 2.04
-     - 37.22
-     - 2.15
-     - 59.61
-     - 2.61
-   * - u_port1
-     - 45.76
-     - 1.98
-     - 36.97
-     - 2.10
-     - 59.20
-     - 2.53
-   * - u_port2
-     - 46.11
-     - 2.09
-     - 37.25
-     - 2.19
-     - 59.65
-     - 2.66
-   * - u_port3
-     - 45.91
+     - 45.39
      - 2.02
-     - 37.08
-     - 2.14
-     - 59.40
+     - 36.68
+     - 2.11
+     - 58.64
      - 2.58
+   * - u_port1
+     - 45.04
+     - 1.96
+     - 36.40
+     - 2.06
+     - 58.19
+     - 2.51
+   * - u_port2
+     - 45.50
+     - 2.07
+     - 36.78
+     - 2.15
+     - 58.78
+     - 2.65
+   * - u_port3
+     - 45.30
+     - 2.00
+     - 36.61
+     - 2.09
+     - 58.53
+     - 2.56
 
 Standard cells by clock domain, in mW. Cells whose outputs carry no clocked data (ties, unused outputs) are under
-none, and cells whose outputs carry data of two domains under several:
+none, and cells whose outputs carry data of two domains under several. The four receive domains differ by at most
+6 uW at full load and 1 uW idle:
 
 .. list-table::
    :header-rows: 1
@@ -130,39 +134,39 @@ none, and cells whose outputs carry data of two domains under several:
      - FF full
      - FF idle
    * - core
-     - 281.45
-     - 35.31
-     - 231.79
-     - 33.22
-     - 362.21
-     - 44.94
+     - 284.27
+     - 37.34
+     - 234.59
+     - 35.19
+     - 365.99
+     - 47.68
    * - receive, each port
-     - 5.47
-     - 0.39
-     - 4.36
-     - 0.33
-     - 6.96
-     - 0.51
+     - 5.27 to 5.28
+     - 0.40 to 0.41
+     - 4.21
+     - 0.34
+     - 6.71
+     - 0.53
    * - fabric
-     - 0.19
-     - 0.19
-     - 0.15
-     - 0.15
-     - 0.25
-     - 0.25
+     - 0.17
+     - 0.17
+     - 0.14
+     - 0.14
+     - 0.22
+     - 0.22
    * - scan
      - 0.03
      - 0.03
-     - 0.02
-     - 0.02
      - 0.03
      - 0.03
+     - 0.04
+     - 0.04
    * - none and several
      - 0.00
      - 0.00
      - 0.02
      - 0.02
-     - 0.01
+     - 0.00
      - 0.00
 
 By class, in mW. The SRAMs are outside the figure:
@@ -178,44 +182,78 @@ By class, in mW. The SRAMs are outside the figure:
      - FF full
      - FF idle
    * - clock tree
-     - 46.19
-     - 12.08
-     - 37.07
-     - 9.98
-     - 60.82
-     - 15.87
+     - 49.69
+     - 13.98
+     - 39.90
+     - 11.60
+     - 65.57
+     - 18.50
    * - registers
-     - 111.00
-     - 19.82
-     - 88.02
-     - 15.98
-     - 142.48
-     - 25.26
+     - 111.80
+     - 19.98
+     - 88.68
+     - 16.10
+     - 143.45
+     - 25.44
    * - logic
-     - 146.36
-     - 5.19
-     - 124.34
-     - 8.77
-     - 187.03
-     - 6.14
+     - 144.09
+     - 5.21
+     - 123.05
+     - 9.03
+     - 184.07
+     - 6.13
    * - SRAMs
-     - 321.46
-     - 76.49
      - 321.44
      - 76.49
-     - 321.50
+     - 321.42
+     - 76.49
+     - 321.48
      - 76.49
 
-The top holds 28.97 mW of the 37.09 mW idle at TT. Its free core clock keeps running the synchronizers, the
+The top holds 31.11 mW of the 39.16 mW idle at TT. Its free core clock keeps running the synchronizers, the
 acknowledgment inputs, the outstanding FIFOs and the completion logic, which no root gate cuts. Each partition
-idles at about 2 mW, 4.4% of its own full load. SS has the highest ratio, 13.9%, with 1.1 points of margin.
+idles at 1.96 to 2.07 mW, 4.4% to 4.5% of its own full load. SS has the highest ratio, 14.6%, 0.4 points under
+the limit, which is judged at TT only.
+
+Against F3
+----------
+
+F3 measured the layouts rebuilt at 4ca1f41 (DEF md5 ``a00c7f16`` for the partition and ``46b268df`` for the top)
+with the scripts of bd53598. T30 has a new clock tree on the top, whose leaves aim at a 25 ps slew (Top clock tree:
+the leaves' slew, section T27).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Full load, F3 / O5 (mW)
+     - Idle, F3 / O5 (mW)
+     - Idle over full, F3 / O5
+   * - TT
+     - 303.55 / 305.58
+     - 37.09 / 39.16
+     - 12.2% / 12.8%
+   * - SS
+     - 249.44 / 251.62
+     - 34.73 / 36.73
+     - 13.9% / 14.6%
+   * - FF
+     - 390.34 / 393.09
+     - 47.27 / 50.07
+     - 12.1% / 12.7%
+
+At TT the idle figure rose by 2.07 mW, of which 1.90 mW is in the clock tree class, and the full-load figure by
+2.03 mW, where the clock tree class gained 3.50 mW and logic lost 2.27 mW. By level, the top gained 4.66 mW at full
+load and 2.14 mW idle, and each partition lost 0.61 to 0.72 mW at full load and at most 0.02 mW idle. The ratio
+rose at every corner, and the margin at SS fell from 1.1 to 0.4 points.
 
 Root gates
 ----------
 
-Every one of the nine root gates is closed at the end of the idle window and stays closed from its closing on. The
-closing time is the first edge of its free clock that the gate stops, counted from the last flit of its port (for
-the top's line gate, the last flit of any port).
+Every one of the nine root gates is closed by 2,908.15 ns, 56 ns into the idle window, and stays closed until after
+the window's end at 4,452 ns. The closing time is the first edge of its free clock that the gate stops, counted from
+the last flit of its port (for the top's line gate, the last flit of any port). The last flits and the closing times
+are those of F3.
 
 .. list-table::
    :header-rows: 1
@@ -277,10 +315,16 @@ gate closes, are in the idle figure, so a longer idle period would read somewhat
 Checks
 ------
 
-``make idle-power`` passed (``CHECK PASS idle_power typical: idle 37.090 mW over full 303.550 mW is 12.2%, at most
-15.0%`` and ``CHECK PASS power_report``). The new check that every port takes a flit in every receive cycle of the
-full-load window failed on its hand-written bad input (port 2 at 987), as ``hierarchy-faults`` expects. The other
-fault cases of ``hierarchy-faults`` were not run again to the end with these scripts: the placed netlists that they
-read had never been made by the target itself (fixed in 5244602), and the session on the doubled full-load
-activity ran for over 50 minutes of CPU in the breakdown on a loaded machine before it was stopped, after which the
-fault sessions leave the breakdown out (0eada07).
+``make idle-power`` passed in O5:
+
+.. code-block:: text
+
+   CHECK PASS idle_power typical: idle 39.160 mW over full 305.580 mW is 12.8%, at most 15.0%
+   CHECK PASS power_report: every port takes 1000 flits per 1000 receive cycles at full load, 9 of 9 root gates closed at the idle window's end
+
+The check takes its figures from the power report's groups (total less macros), which differ from the sums in the
+tables above by less than 10 uW. ``hierarchy-faults`` ran to the end, and each of its seven cases failed for its
+planted reason. The three power cases are activity of another design (0 pins annotated), an idle window that repeats
+the full-load window (100.0%) and port 2 at 987 flits per 1,000 receive cycles. In the same run flat timing failed in
+shift mode (``CHECK FAIL flat_timing shift: hold at fast misses by -0.9 ps``), so the run as a whole ended with an
+error. That check is not part of the power figure.
