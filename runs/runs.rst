@@ -436,6 +436,28 @@ state that the run used, which can no longer be checked out.
      - not read
      - 0
      - not read
+   * - T32
+     - 9dbef76 (T30's flow with the scan trunk's wait buffer swapped in the timing ECO's patch, on a branch of its
+       own), on P18; not kept
+     - rsl_top
+     - routed
+     - met in the flow's gate; flat -0.1 at SS in full mode (the line broadcast)
+     - not read
+     - met in the flow's gate; flat shift-mode hold +6.3 at FF
+     - not read
+     - 0
+     - not read
+   * - T33
+     - be0b31c (T30's flow with the wait buffer swapped after the routed repair, HB2xp67), on P18; DEF md5
+       ``4b97cb09``
+     - rsl_top
+     - routed
+     - met in the flow's gate; flat +1.1 at SS
+     - not read
+     - met in the flow's gate; flat +9.6 at FF, +7.3 at FF in shift mode
+     - not read
+     - 0
+     - not read
    * - R1
      - 90bda57 (rows beside the partitions, cut at their halos, under hard blockages), on P18
      - rsl_top
@@ -748,6 +770,43 @@ Sign-off runs, each the command's whole run in every mode, on a saved copy of th
        +9.6 ps at FF) and misses shift-mode hold at FF by 0.9 ps at ``lnk2_flit_data[102]`` into ``u_port2`` (views
        -0.8 ps); at the partitions' boundary flat hold at FF reads +18.8 ps or more into the partitions and +30.0 ps
        or more out of them in full mode
+   * - RB3
+     - the release run's flow: ``make signoff SIGNOFF_JOBS=12`` in a fresh clone at b80917d with an empty build
+       folder, started 21:11
+     - the partition's flow ended at 21:15 and the top's, timing ECO included, at 21:53; the partition's DEF equals
+       P18's (md5 ``85f7f039``) and the top's DEF and netlist equal T30's (``244a082c``, ``e35feb76``)
+   * - S23
+     - partition P18 in the release run, whole run (-j 12, 21:53 to 22:12)
+     - SIGNOFF PASS, 29 checks pass, among them rebuilt (7 of 7) and record, 5 not applicable (lock, since the clone
+       has no locked limits beside it); setup +2.7 ps, hold +3.6 ps; IR 0.870% VDD and 0.831% VSS; DRC clean on 40
+       of 200 windows (excerpt in ``excerpts/S23-rsl_port.txt``)
+   * - S24
+     - top T30 in the release run, whole run (-j 12, from 22:12), stopped at 00:09
+     - no verdict: 22 checks had passed and none had failed (slack 63 of 63, IR 1.17% VDD and 1.41% VSS in the
+       router's log, DRC on 293 of 1,462 windows, LVS, equivalence, gate-level simulation, mutants among them), and
+       the shift-mode timing audit was still running after 94 minutes; the record check could only fail, because
+       ``runs/signoff.csv`` still held the top's figures of S6 and lacked the timing audits' (excerpt in
+       ``excerpts/S24-rsl_top.txt``)
+   * - S25
+     - top T30, power and the timing audits with ``--record`` (-j 3, from 22:48), stopped at 00:09
+     - power passed; the audits ran one mode at a time, 78 minutes for full mode alone, and could not end before
+       S24; nothing was recorded
+   * - S26
+     - top T33 on P18 (S23's run copied beside it, the partition's GDS the same file), whole run with ``--record``
+       (-j 12), in the worktree of be0b31c, started 00:09
+     - running at this commit
+   * - O5
+     - P18 and T30 of the release run, the project's own checks (``make own-checks check-netlists flat-timing
+       clock-tree idle-power hierarchy-faults rate-switch`` in a worktree at b80917d on a copy of its build)
+     - as O4: every check passes but flat shift-mode hold at FF, -0.9 ps at ``lnk2_flit_data[102]`` into
+       ``u_port2`` (views -0.8 ps); idle power 12.8% at TT (39.16 of 305.58 mW), 14.6% at SS, 12.7% at FF, all nine
+       root gates closed (record idle-power); rate switch on the routed partition at SS and FF and the receive
+       clock checks pass; the hierarchy's bad inputs each fail for their planted reason
+   * - O6
+     - T33 on P18, flat timing, the flow's gate and the top's routed checks (in the worktree of be0b31c)
+     - all pass: flat setup +1.1 ps at SS, hold +9.6 ps at FF, shift-mode hold +7.3 ps at FF and +17.7 ps at SS,
+       views within 0.4 ps of flat in hold; equivalence with the RTL, four-state, Vt (SLVT 26.12%), channels, scan
+       chains, pin order and scan shift (record scan-trunk-wait)
    * - IR1
      - top I2 on P17, ir only, without the partition's run in the build folder
      - ir passes: VDD 1.1079% and VSS 1.3614% at clock buffers on the core's left edge; every partition at 0 W
@@ -860,11 +919,12 @@ FF, from the flow's gate report, +2.5 and +7.8 ps before every run):
 
 Records: ``partition-first-route.rst`` (P4, P5), ``top-first-route.rst`` (T3 to T14), ``top-second-pass.rst`` (T15 to T20), ``port-line-fence.rst`` (P1, P2), ``synthesis-crossings.rst``, ``bench-throughput.rst`` (B1 to B3),
 ``top-first-placement.rst`` (T1), ``mutants-first.rst`` (M1), ``mutants-second.rst`` (M5 to M8), ``counters-two-groups.rst`` (B4),
-``mux-enable-timing.rst``, ``idle-power.rst`` (F3), ``rate-switch.rst`` (G2), ``memory-supply-vias.rst`` (P16,
+``mux-enable-timing.rst``, ``idle-power.rst`` (O5, F3 before it), ``rate-switch.rst`` (G2), ``memory-supply-vias.rst`` (P16,
 and T21, the top to its supply grid), ``functional-eco.rst`` (E1 to E6), ``top-cell-growth.rst`` (the cells
 that layout added to T23, before and with the timing ECO of run S10), ``top-setup-closure.rst`` (S8 to S10),
 ``timing-audits.rst`` (A1), ``scan-lockup.rst`` (L1 to L3), ``top-ir-drop.rst`` (S11's drop over the
-partitions, I1, I2 and IR1 to IR3), ``top-rows.rst`` (R1 to R11) and ``top-clock-tree.rst`` (CT0 to CT7, T27 to T31). Run T2 is
+partitions, I1, I2 and IR1 to IR3), ``top-rows.rst`` (R1 to R11) and ``top-clock-tree.rst`` (CT0 to CT7, T27 to T31), ``scan-trunk-wait.rst`` (T32, T33) and
+``release-run.rst`` (the release runs). Run T2 is
 recorded in the commit that made it (a83d4c1): the acknowledgment loop became a registered credit interface, the
 grant is registered at each channel, the counter RAM output is registered before the add, and each channel's line
 slots are written by pointer.
