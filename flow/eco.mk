@@ -110,7 +110,8 @@ TIMING_ECO_LEVELS := rsl_top
 TIMING_ECO_VARIANT := timing
 HOLD_RECOVERY_MARGIN := 12
 TIMING_ECO_FILES := odb def gds v spef sdc
-TIMING_ECO_CONFIG := flow/eco.mk flow/common/eco.tcl flow/common/timing_eco.tcl flow/common/hold_recovery.tcl tools/eco_repair.tcl
+TIMING_ECO_CONFIG := flow/eco.mk flow/common/eco.tcl flow/common/timing_eco.tcl flow/common/hold_recovery.tcl tools/eco_repair.tcl \
+	flow/common/scan_wait.tcl
 
 # $(call timing_eco,level)
 define timing_eco
@@ -122,6 +123,7 @@ cp $($(1)_RESULTS)/6_final.sdc $(call orfs_results,$(1),$($(1)_ORFS),$(TIMING_EC
 cp $($(1)_RESULTS)/6_final.spef $(call orfs_results,$(1),$($(1)_ORFS),$(TIMING_ECO_VARIANT))/5_eco_input.spef
 $(call orfs,$(1),$($(1)_ORFS),$($(1)_NETLIST),run,$($(1)_ORFS_VARIABLES) RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
 	RUN_LOG_NAME_STEM=5_eco ECO_PATCH_TCL=$(abspath flow/common/timing_eco.tcl) ROUTE_REPAIR_TCL=$(abspath tools/eco_repair.tcl) \
+	ECO_LAST_TCL=$(abspath flow/common/scan_wait.tcl) \
 	HOLD_RECOVERY_MARGIN=$(HOLD_RECOVERY_MARGIN),$(TIMING_ECO_VARIANT)) > $($(1)_BUILD)/timing_eco.log 2>&1 || \
 	{ tail -n 30 $($(1)_BUILD)/timing_eco.log; exit 1; }
 cp $(call orfs_results,$(1),$($(1)_ORFS),$(TIMING_ECO_VARIANT))/5_eco_input.sdc \

@@ -130,6 +130,53 @@ foreach inst [$block getInsts] {
 puts "FIGURE eco_repair_cells_added $repair_added"
 puts "FIGURE eco_repair_cells_resized $repair_resized"
 
+# A last patch on the repaired database (ECO_LAST_TCL), for a change that the repair should not see. It may only
+# swap cells for cells no wider, which keep their places; the nets on their pins are routed again.
+if {[info exists ::env(ECO_LAST_TCL)] && $::env(ECO_LAST_TCL) ne ""} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [[$inst getMaster] getWidth]]
+  }
+  global_route -start_incremental
+  source $::env(ECO_LAST_TCL)
+  set swapped 0
+  set last_nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      error "eco: the last patch added $name"
+    }
+    lassign [dict get $masters $name] master width
+    if {$master eq [[$inst getMaster] getName]} {
+      continue
+    }
+    if {[[$inst getMaster] getWidth] > $width} {
+      error "eco: the last patch swapped $name for the wider [[$inst getMaster] getName]"
+    }
+    incr swapped
+    puts "eco: swapped $name $master for [[$inst getMaster] getName]"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && $net ni $last_nets} {
+        lappend last_nets $net
+      }
+    }
+  }
+  if {[dict size $masters] != [llength [$block getInsts]]} {
+    error "eco: the last patch removed cells"
+  }
+  foreach net $last_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "FIGURE eco_last_cells_swapped $swapped"
+  puts "FIGURE eco_last_nets_rerouted [llength $last_nets]"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_last_route_drc.rpt -or_seed $::env(OR_SEED) -droute_end_iter 64 \
+    -verbose 1
+}
+
 # fill
 filler_placement $::env(FILL_CELLS)
 global_connect
