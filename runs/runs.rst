@@ -1021,6 +1021,10 @@ Trial L4 (not kept): the top of L3 with its scan branch waiting three buffers, o
 hold at FF read +17.8 ps into the partitions and +23.0 ps out of them, but -1.9 ps inside the top, from
 ``u_ahb.req_wdata[9]`` into ``u_cfg_bus.wdata[9]`` (see scan-lockup).
 
+CI run C10, ``.ci/run`` in a fresh clone at be0b31c (T33's flow) with an empty HOME, took 2,883 s and passed; the
+flow's gate passed with no listed miss. The sign-off command's whole run S26 ran beside it at 12 jobs for all of
+its 48 minutes, so the time is not comparable with C9's.
+
 CI run C9, ``.ci/run`` in a fresh clone at 97915b8 with an empty HOME, took 43.0 minutes and passed, the flow's gate
 with its two listed misses at ntf_ready. Its top equals T26 (same DEF and netlist). The project's CI on the earlier
 landing failed after 1,916 s on the flow's gate: T24's hold miss (-9.6 ps) was not listed.
