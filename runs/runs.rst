@@ -807,6 +807,13 @@ Sign-off runs, each the command's whole run in every mode, on a saved copy of th
      - all pass: flat setup +1.1 ps at SS, hold +9.6 ps at FF, shift-mode hold +7.3 ps at FF and +17.7 ps at SS,
        views within 0.4 ps of flat in hold; equivalence with the RTL, four-state, Vt (SLVT 26.12%), channels, scan
        chains, pin order and scan shift (record scan-trunk-wait)
+   * - O7
+     - T33 on P18, the rest of the project's own checks (``make clock-tree idle-power hierarchy-faults rate-switch
+       own-checks`` in a worktree at be0b31c on a copy of its build)
+     - all pass: core insertion and skew and the receive trees as on T30 (O5); idle power 12.8% at TT (39.16 of
+       305.58 mW), 14.6% at SS and 12.7% at FF, the same as T30 to the printed digits, nine of nine root gates
+       closed; the rate switch on the routed partition and the receive clock checks; the hierarchy's bad inputs
+       each fail for their planted reason
    * - IR1
      - top I2 on P17, ir only, without the partition's run in the build folder
      - ir passes: VDD 1.1079% and VSS 1.3614% at clock buffers on the core's left edge; every partition at 0 W
