@@ -1029,7 +1029,8 @@ hold at FF read +17.8 ps into the partitions and +23.0 ps out of them, but -1.9 
 ``u_ahb.req_wdata[9]`` into ``u_cfg_bus.wdata[9]`` (see scan-lockup).
 
 CI run C10, ``.ci/run`` in a fresh clone at be0b31c (T33's flow) with an empty HOME, took 2,883 s and passed; the
-flow's gate passed with no listed miss. The sign-off command's whole run S26 ran beside it at 12 jobs for all of
+flow's gate passed with no listed miss. It rebuilt P18 and T33 from an empty build folder to the same DEFs (md5
+``85f7f039`` and ``4b97cb09``). The sign-off command's whole run S26 ran beside it at 12 jobs for all of
 its 48 minutes, so the time is not comparable with C9's.
 
 CI run C9, ``.ci/run`` in a fresh clone at 97915b8 with an empty HOME, took 43.0 minutes and passed, the flow's gate
