@@ -6,9 +6,11 @@ partitions and 44 SRAM macros, routes its signals on M2 to M7 and carries its su
 four copies, one for each link quadrant. The Interface chapter gives the behaviour at the ports, and this chapter
 gives what the chip must provide around the block and how to read the block's views.
 
-The layouts in hand are the partition P16 and the top T19, which was built on the earlier partition P14. P16 differs
-from P14 only in its memory supply vias (run record "Memory supply vias"). The top has not yet been routed on P16,
-so no figure in this chapter is measured on the final layout. Each figure names the run that gave it.
+The layouts in hand are the partition P18 and the top T33, which HEAD builds. T33 is the top T30 with one cell of the
+scan trunk swapped after the timing ECO's routed repair (run record "Shift-mode hold at the link inputs"). P18 is
+signed off (run S23). The top is not signed off, and its whole run S26 on T33 was running at this commit (see Known
+limitations). Each figure names the run that gave it, and a figure that was not measured again on these layouts
+names the older layout that it comes from.
 
 Clocks
 ------
@@ -91,7 +93,7 @@ they meet only behind the partition's multiplexer. Inside the partition the othe
 multiplexer's joining gate, and the enables stay timed in both modes. A port's receive domain meets the rest of the
 block only through synchronized crossings, so the two modes together cover ports that run at different rates. The
 switch between rates is not a timed mode. It is checked by simulation on the RTL and on the routed partition with
-its extracted delays (run G1). No mode covers capture, with ``test_mode`` at 1 and ``scan_en`` at 0.
+its extracted delays (run G2, on P18). No mode covers capture, with ``test_mode`` at 1 and ``scan_en`` at 0.
 
 Link clock arrival
 ~~~~~~~~~~~~~~~~~~
@@ -119,15 +121,16 @@ measures it at each corner, and ``make clock-arrival`` writes it into the top's 
      - 119.1 ps
 
 A sign-off session takes the figure of the corner that it times. The layout flow times both corners in one session
-with one latency, and takes the FF figure, on which hold at the link ports depends. Their setup has hundreds of
-picoseconds to spare (+298 ps on the flits and +169 ps on the credits at full rate and SS, run T19).
+with one latency, and takes the FF figure, on which hold at the link ports depends. On T19 their setup had hundreds
+of picoseconds to spare (+298 ps on the flits and +169 ps on the credits at full rate and SS, the flow's routed
+report), and it was not read apart on a later layout. On T30 the link ports meet slack at sign-off in every mode and
+corner (run S24).
 
-These figures were written from the timing views of the partition of run L2 (commit 562c3df). The top T23 was laid
-out and signed off with the earlier figures (211.8, 156.0 and 124.8 ps at full rate), written at commit ee93590. The
-latency also leaves out the top's own stretch from its
-link clock pins to the partition's, one clock buffer and a few microns of wire. At the block's pins the link budgets
-therefore count from an edge that much earlier than the registers' mean arrival. That stretch has not been measured
-on its own.
+These figures were written from the timing views of the partition of run L2 (commit 562c3df) and were not measured
+again on P18. The tops T30 and T33 were laid out and timed with them. The latency also leaves out the top's own
+stretch from its link clock pins to the partition's, one clock buffer and a few microns of wire. At the block's pins
+the link budgets therefore count from an edge that much earlier than the registers' mean arrival. That stretch has
+not been measured on its own.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -148,23 +151,24 @@ through them needs no separate figure.
    * - ``core_clk``
      - 640 ps
      - 120 ps
-     - 630.2 ps
-     - 104.9 ps over 80,821 registers
-     - F2
+     - 566.4 ps
+     - 68.8 ps over 80,821 registers
+     - O5, O7
    * - ``lnk{p}_clk_full``
      - 380 ps
      - 60 ps
-     - 275.7 ps
-     - 10.9 ps
-     - F2
+     - 259.8 to 260.1 ps
+     - 5.5 ps
+     - O5, O7
    * - ``lnk{p}_clk_half``
      - 380 ps
      - 60 ps
-     - 277.0 ps
-     - 10.9 ps
-     - F2
+     - 260.8 to 260.9 ps
+     - 5.5 ps
+     - O5, O7
 
-F2 times the hierarchy flat on T19 with P14, with each partition copy's own extracted wires.
+The project's clock tree check times the hierarchy flat at SS, with each partition copy's own extracted wires. O5
+measured T30 with P18, and O7 read the same figures on T33.
 
 Resets
 ------
@@ -322,18 +326,22 @@ clock, and ``test_mode`` and ``scan_en`` are held constant in every mode.
      - Worst setup slack
      - Run
    * - link flits, full rate, SS
-     - +298 ps
+     - +298 ps on T19, not read apart since
      - T19
    * - credits, full rate, SS
-     - +169 ps
+     - +169 ps on T19, not read apart since
      - T19
-   * - ``ntf_ready`` into the counters' queue logic, SS
-     - -42.7 ps
-     - T19
+   * - every port, every mode and corner
+     - met at sign-off on T30
+     - S21, S24
 
-These are the flow's routed reports. The other ports' slacks, and the link ports' at half rate, were not recorded
-apart. Hold passed at every port in every mode in the top's sign-off run S6. Timed flat, the credit outputs miss
-hold in shift mode (see Known limitations).
+The T19 figures are the flow's routed reports. The other ports' slacks, and the link ports' at half rate, were not
+recorded apart. On T30 sign-off's slack check passed in every mode and corner, with setup +1.0 ps and hold +0.2 ps
+over the whole top (run S21), and passed again in run S24, so setup and hold are met at every port there. They
+include ``ntf_ready``, which missed setup by 42.7 ps on T19. Timed flat, T30 misses shift-mode hold at FF by
+0.9 ps at ``lnk2_flit_data[102]`` into ``u_port2`` (run O5). T33 holds there by 7.3 ps and meets setup and hold in
+every mode and corner (run O6), and its flat shift-mode hold at FF out of the partitions reads +19.9 ps (run record
+"Shift-mode hold at the link inputs").
 
 Pins and layers
 ---------------
@@ -496,20 +504,20 @@ Chains
      - the top's own, 32 chains
      - 700 registers
      - 608 registers
-     - C4 (T19)
+     - O5, O6 (T30, T33)
    * - 32 + 24p to 55 + 24p
      - partition p's, 24 chains
      - 700 registers
      - 674 registers
-     - C4 (P14)
+     - O5, O6 (P18)
 
 The chains are stitched by location after global placement. The stitch gives each chain the registers of one clock
 domain of its level, the core and fabric domains at the top and the core and receive domains in a partition. Each
 domain gets at least one chain, and every further chain goes to the domain with the most registers a chain. The split as first
 stitched is given in the Plan chapter under Test. The stitch writes each chain's domain, length and end registers to
 the level's chain report among the flow's reports, and ``make check-scan-rsl_top`` and ``make check-scan-rsl_port``
-trace every chain in the routed layout and give the chains and the longest chain of each domain in their logs. In run
-C4 the simulated shift passed 91,376 bits through all 128 chains.
+trace every chain in the routed layout and give the chains and the longest chain of each domain in their logs. In runs
+O5 and O6 the simulated shift passed 91,376 bits through all 128 chains.
 
 ASAP7's scan flop has only an inverting output, and each link runs from one flop's inverting output to the next
 flop's scan input, so a chain inverts its data once for each register. The order and polarity of every chain are read
@@ -520,7 +528,7 @@ stage of a synchronizer. No test patterns are delivered.
 The block has no lockup latch, because no chain crosses between clock domains or between levels. Each of the top's
 32 chains stays in one domain (31 on the core clock, one on the fabric clock), and chains 32 to 127 run from the
 top's ``scan_in`` ports straight through a partition to ``scan_out``, with no register of the top between. The scan
-chain check found no crossing on the routed tops of runs L1 and L3.
+chain check below passes on the routed tops T30 and T33 (runs O5 and O6).
 
 The project's scan chain check fails any link that crosses between clock domains, or between a level and a
 partition's scan pins, without a latch that is transparent while its clock is low and clocked by the launching
@@ -564,7 +572,12 @@ Each strap layer carries pairs of a ``VDD`` and a ``VSS`` strap at the pitch giv
      - M7
      - 0.544 um
      - 10.8 um
-     - also over the partitions, joining their M6 supply pins
+     - outside the partitions
+   * - top
+     - M7
+     - 0.544 um
+     - 2.16 um
+     - over the partitions, joining their M6 supply pins
    * - top
      - M8
      - 1.6 um
@@ -611,24 +624,18 @@ bump points to the partitions' pins and the partition from its M6 supply pins (P
      - ``VSS``
      - Run
    * - partition
-     - P16
-     - 0.870% (6.09 mV)
-     - 0.831% (5.82 mV)
-     - P16
+     - P18
+     - 0.870%
+     - 0.831%
+     - S23
    * - top
-     - T16
-     - 1.12%
-     - 1.44%
-     - T16
-   * - top
-     - T19 on P14
-     - passes 1.5%, figure not kept
-     - passes 1.5%, figure not kept
-     - S6
+     - T30 on P18
+     - 1.17%
+     - 1.41%
+     - S24
 
-The partition's figures are the sign-off command's ir check on P16 (run record "Memory supply vias"), and T16's are
-given in the run record "Top: second pass on the sign-off misses". The top's drop has not been measured on the final
-layout.
+The partition's figures are the sign-off command's ir check in run S23. The top's are read from the router's IR log
+of the same check in run S24, which passed. T33 has the supply grid of T30, and the check on it is part of run S26.
 
 Memories
 ~~~~~~~~
@@ -659,11 +666,11 @@ The specification counts the memories at these figures, which the sign-off limit
      - 44
      - 52.8 mW
 
-The kit's abstract memories give more. Their Liberty reads 321.46 mW for the 44 at full load and 76.49 mW in the idle
-window at TT (run F3), and the run record "Top: second pass on the sign-off misses" gives 12.7 mA for each counter
-memory (run T16). Which figure the sign-off command's IR check takes for a memory is not recorded in the project.
-None of these is a figure of the chip's own memories. A chip memory that draws more than the figure that the IR
-check used takes more of its level's 1.5%.
+The kit's abstract memories give more. Their Liberty reads 321.44 mW for the 44 at full load and 76.49 mW in the idle
+window at TT (run O5), and the run record "Top: second pass on the sign-off misses" gives 12.7 mA for each counter
+memory (run T16, not read again since). Which figure the sign-off command's IR check takes for a memory is not
+recorded in the project. None of these is a figure of the chip's own memories. A chip memory that draws more than
+the figure that the IR check used takes more of its level's 1.5%.
 
 Standard cells
 ~~~~~~~~~~~~~~
@@ -681,32 +688,33 @@ idle figure is limited to 15% of the full-load figure at TT (Plan, Power).
      - Idle over full load
      - Run
    * - TT
-     - 303.55 mW
-     - 37.09 mW
-     - 12.2%
-     - F3
+     - 305.58 mW
+     - 39.16 mW
+     - 12.8%
+     - O5, O7
    * - SS
-     - 249.44 mW
-     - 34.73 mW
-     - 13.9%
-     - F3
+     - 251.62 mW
+     - 36.73 mW
+     - 14.6%
+     - O5, O7
    * - FF
-     - 390.34 mW
-     - 47.27 mW
-     - 12.1%
-     - F3
+     - 393.09 mW
+     - 50.07 mW
+     - 12.7%
+     - O5, O7
 
-These figures leave out glitches, the SRAMs, and the links and pads. The top holds 28.97 mW of the idle figure at
+These figures leave out glitches, the SRAMs, and the links and pads. The top holds 31.11 mW of the idle figure at
 TT, mostly its free core clock, which keeps running the synchronizers, the acknowledgment inputs, the outstanding
-FIFOs and the completion logic (run record "Idle power by level, domain and class"). F3 was taken on layouts rebuilt
-at commit 4ca1f41, not on the final layout.
+FIFOs and the completion logic (run record "Idle power by level, domain and class"). O5 was taken on P18 and T30 of
+the release run, and O7 read the same figures on T33 to the printed digits.
 
 Hand-off views
 --------------
 
 ``make views`` writes each level's views from its finished database into ``build/views/rsl_top`` and
 ``build/views/rsl_port``, building the levels and the partition's own views first where they are missing. It ends
-with a listing of every file and what it holds. It has not been run on the final layout.
+with a listing of every file and what it holds. It was last run on P17 and T23 (run V1), not on P18, T30 or T33.
+The partition's committed views match the ones rebuilt from P18 (run S23).
 
 .. list-table::
    :header-rows: 1
@@ -767,7 +775,7 @@ one set of extraction rules, and it serves SS, TT and FF alike.
 To time the block flat, each partition copy takes the partition's SPEF and the partition's own exceptions beside the
 top's constraints, which hold none of them. These are the partition's crossings, the stop of the other rate at each
 multiplexer's joining gate and the 10% derate of its memories. The project's flat timing does this, one corner a
-session (run F2).
+session (runs O5 and O6).
 
 Constraints
 ~~~~~~~~~~~
@@ -836,30 +844,40 @@ routed again, and the new netlist is proved equal to the changed RTL. The outlin
 are, so the partition's LEF does not change, but its GDS, netlists, parasitics and Liberty views must be taken again.
 A change that adds or removes registers needs a new layout of the partition. The top has no functional ECO procedure
 yet. Both levels end with a routed repair on extracted wires, and the top's flow ends with a timing ECO that takes
-out hold cells which setup paths cannot afford and repairs again (Plan chapter, Changes after routing).
+out hold cells which setup paths cannot afford and repairs again (Plan chapter, Changes after routing). Its last
+patch swaps the scan trunk's wait buffer for a hold buffer and routes the buffer's two nets again (run record
+"Shift-mode hold at the link inputs").
 
 Known limitations
 -----------------
 
-The block is not signed off. The partition P17 passed the sign-off command's whole run (run S7). The top T23 meets
-setup and hold at sign-off in every mode and corner (runs S10 and S13), and these misses bear on its integration.
+The block is not signed off. The partition P18 passed the sign-off command's whole run (run S23, SIGNOFF PASS, setup
++2.7 ps, hold +3.6 ps), and these items bear on the integration of the top.
 
-- Static IR drop at the top reads 1.81% (VDD) and 2.00% (VSS) against the level's 1.5% share, worst where a
-  partition's current enters the top's grid (run S11). The cause is not found.
-- The top's timing audits behind the sdc, exceptions, clocks and constrained checks ran on T23 before its timing
-  ECO (run A1), not on the final layout.
-- Timed flat, shift mode missed hold by 46.3 ps at SS and 39.6 ps at FF at the partitions' credit outputs (run F2,
-  on T19). The fixes of runs L1 to L3 reach +29.9 and +2.7 ps but are not yet in a signed-off layout. Through the
-  partition's views, the reset inputs' latency-free bound reads the partition's inner clock insertion as slack, so
-  only flat timing shows its real margin.
-- On the routed partition the steady full-rate receive clock has phases of 384 to 395 ps at SS, from the cells'
-  unequal rise and fall delays, against the Interface chapter's 400 ps, with or without a rate switch (run G1). The
-  specification does not say where the 400 ps is measured or whether duty distortion counts.
-- The sign-off command's placement check stopped on T23's rows, which skipped the partitions' band (runs S6 and
-  S11). The rows now give every row height of the core a row, and the check passes on the top of run R3 (run R7),
-  which has had no whole sign-off run.
+- The top has no sign-off verdict, and release 1.0 waits for it. Its whole run S26 on T33 was running at this
+  commit. On T30 the whole run S24 passed 22 checks and failed none, among them slack in every mode and corner,
+  placement, IR drop, LVS, DRC on 293 of 1,462 sampled windows, equivalence and gate-level simulation, and was
+  stopped without a verdict while the shift-mode timing audit still ran (run record "Release runs").
+- The timing audits behind the sdc, exceptions, clocks and constrained checks take long at the top and have no
+  verdict on the routed T30 or T33. In S24 the full and half mode audits took about 78 minutes each, and the
+  shift-mode audit had not ended after 94 minutes. The clocks check last ended on the routed T26, where it failed
+  the core clock's port skew (38.4 ps against 33.9 ps at ``u_cmpl.ntf_group[2]``, run S17), before the top's clock
+  tree was rebuilt with 25 ps leaves (run record "Top clock tree: the leaves' slew").
+- The line broadcast into the channels' slot registers is the top's critical path, with +1.0 ps of setup at
+  sign-off on T30 (run S21) and +1.1 ps timed flat on T30 and T33 (runs O5 and O6). Its repeaters come from the
+  routing step's repair and change from one layout to the next (-93.2 ps on the trial T31).
+- On the routed partition P18 the steady full-rate receive clock falls below the Interface chapter's 400 ps at
+  every point but the FF multiplexer output, to a low phase of 383 ps at the SS ungated leaf, from the cells'
+  unequal rise and fall delays, with or without a rate switch (run G2). No phase during a switch is narrower than
+  the steady ones, and the pulse width checks pass against the cells' own limits. The specification does not say
+  where the 400 ps is measured or whether duty distortion counts.
 - The crossings check does not read the partition view's test_mode condition, so the partitions' core-clock pins
-  are listed in operation as crossings taken on their reason.
-- The link clocks' arrival in the top's constraints comes from the partition of run L2 (commit 5e2e1bd) and leaves
-  out the top's stretch from its link clock pins to the partition's (see Link clock arrival).
+  are listed in full and half mode as crossings taken on their reason.
+- The link clocks' arrival in the top's constraints comes from the partition of run L2 (commit 562c3df), was not
+  measured again on P18, and leaves out the top's stretch from its link clock pins to the partition's (see Link
+  clock arrival).
+- Through the partition's views, the reset inputs' latency-free bound reads the partition's inner clock insertion
+  as slack, so only flat timing shows its real margin (run record "Shift-mode hold at the partitions' boundary").
+  Flat timing passes on T33 (run O6).
+- The top's views have not been written from T30 or T33 (see Hand-off views).
 - The memories are the kit's abstract ones, so every timing and power figure through them is an estimate.
