@@ -713,7 +713,7 @@ Hand-off views
 
 ``make views`` writes each level's views from its finished database into ``build/views/rsl_top`` and
 ``build/views/rsl_port``, building the levels and the partition's own views first where they are missing. It ends
-with a listing of every file and what it holds. It was last run on P17 and T23 (run V1), not on P18, T30 or T33.
+with a listing of every file and what it holds. It was last run on P18 and T33 (run V2).
 The partition's committed views match the ones rebuilt from P18 (run S23).
 
 .. list-table::
@@ -879,5 +879,5 @@ The block is not signed off. The partition P18 passed the sign-off command's who
 - Through the partition's views, the reset inputs' latency-free bound reads the partition's inner clock insertion
   as slack, so only flat timing shows its real margin (run record "Shift-mode hold at the partitions' boundary").
   Flat timing passes on T33 (run O6).
-- The top's views have not been written from T30 or T33 (see Hand-off views).
+- The top's small views are built by ``make views`` (run V2 on T33) and not committed, so no committed copy is checked against a rebuilt one at the top.
 - The memories are the kit's abstract ones, so every timing and power figure through them is an estimate.

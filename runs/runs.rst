@@ -685,6 +685,12 @@ Sign-off runs, each the command's whole run in every mode, on a saved copy of th
      - partition P17 and top T23 with the timing ECO, ``make views`` at 431f05b
      - every view written and listed: GDS, LEF, routed netlists with and without physical cells, SPEF, Liberty of
        each mode at SS, TT and FF for both levels, plain constraints of each mode (the top's a corner)
+   * - V2
+     - partition P18 and top T33, ``make views`` in a worktree at be0b31c on a copy of T33's build (2 minutes at
+       -j 4)
+     - every view written and listed, as V1: the partition's GDS (81.0 MB), LEF, netlists, SPEF and Liberty of each
+       mode at SS, TT and FF, the top's the same (GDS 334.2 MB, SPEF 356.2 MB) with constraints of each mode and
+       corner
    * - A1
      - top T23 before the timing ECO, the timing audits alone (sdc, exceptions, clocks, constrained, -j 2)
      - the full mode's audit ran 81 minutes and the half mode's 83; the shift mode's was still running at this commit; no verdict yet
