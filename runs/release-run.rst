@@ -43,7 +43,15 @@ shift-mode hold at FF.
 Second run, T33 (be0b31c)
 -------------------------
 
-The top's whole run S26 on T33 runs with ``--record`` in the worktree of be0b31c, with the partition's run S23 copied
-beside it (the partition's GDS is the same file). It is not a release run: the partition and the top's flow up to
+The top's whole run S26 on T33 ran with ``--record`` in the worktree of be0b31c from 00:09, with the partition's run
+S23 copied beside it (the partition's GDS is the same file). It had no verdict when the session ended: 22 checks had
+passed and none had failed, and the shift-mode timing audit was still in its per-port phase. It was not a release
+run either: the partition and the top's flow up to
 routing were built in the first release run's clone at b80917d, whose flow equals be0b31c's for both levels but
 for the top's timing ECO. A release needs ``make signoff`` again from a clean checkout at the commit to be released.
+
+The timing audits set the length of a whole top run. The full and half mode audits took about 75 minutes each in
+both S24 and S26. The shift-mode audit is slower: in S26 its per-port phase wrote about 127 lines a minute, each link
+flit input taking two lines (one against the scan clock, one bounded against the link clock), where full mode has
+one. Its end was not reached in either run, so a whole top run takes more than three hours and has to start early
+in a session.

@@ -800,7 +800,11 @@ Sign-off runs, each the command's whole run in every mode, on a saved copy of th
    * - S26
      - top T33 on P18 (S23's run copied beside it, the partition's GDS the same file), whole run with ``--record``
        (-j 12), in the worktree of be0b31c, started 00:09
-     - running at this commit
+     - no verdict: 22 checks had passed and none had failed when the session ended (slack 63 of 63, IR 1.17% VDD and
+       1.41% VSS in the router's log, DRC on 293 of 1,462 windows, LVS, equivalence, gate-level simulation, mutants
+       among them); the full and half mode timing audits had ended after about 75 minutes each, and the shift-mode
+       audit, after 83 minutes, was in its per-port phase at about 127 lines a minute, with 5,115 of that phase's
+       lines written against full mode's 14,532 (excerpt in ``excerpts/S26-rsl_top.txt``)
    * - O5
      - P18 and T30 of the release run, the project's own checks (``make own-checks check-netlists flat-timing
        clock-tree idle-power hierarchy-faults rate-switch`` in a worktree at b80917d on a copy of its build)
