@@ -121,7 +121,7 @@ reason = "each domain's reset is released through a two-stage reset synchronizer
 scheme = "other"
 from = ["lnk_rst_n"]
 to = ["u_rx_clk.u_gf.*"]
-reason = "the glitch-free multiplexer's control registers are cleared asynchronously by the raw link reset, so that both enables fall and no receive clock passes while the link is in reset; each restarts on its own input clock behind the multiplexer's two-stage select chains"
+reason = "the raw link reset clears the glitch-free multiplexer's control registers asynchronously and selects the full-rate clock, which clocks the receive side's synchronous resets; the release is safe because at that point every register of the multiplexer already has its reset value on its D input, except the first stage of each select chain, and those two are the first stages of two-stage synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -136,7 +136,7 @@ reason = "the ingress buffer's pointers cross in Gray code, one bit changing at 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress.core_ready"]
-reason = "the ingress buffer's ready flag changes only with the core reset, and enters the receive domain through a two-stage synchronizer"
+reason = "the ingress buffer's ready flag is a register of the core domain, low from the core reset, at every receive-reset flush and while the tables clear; it enters the receive domain as one level through a two-stage synchronizer, and the receive side reads it only to raise or lower lnk_credit_ready"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -34,7 +34,7 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partitions -layers {M7 M8}
 
 # counter memories
-# Each memory draws about 12.7 mA. Straps of their own on M5, M6 and M7 carry it from the M4 supply bars to
+# Each memory draws about 1.27 mA (0.8 mW at 0.63 V). Straps of their own on M5, M6 and M7 carry it from the M4 supply bars to
 # the core grid's M8, since the core grid's straps are cut at the halo.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
