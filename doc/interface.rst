@@ -246,12 +246,12 @@ Credits
 ~~~~~~~
 
 The adapter may send a flit only while ``lnk{p}_credit_ready`` is 1 and it holds a credit, and every flit takes one
-credit. When ``lnk{p}_credit_ready`` rises, the adapter holds no credits, and the port then returns 64 credits, one in
-each cycle in which ``lnk{p}_credit`` is 1. From then on, each flit that leaves the 64-flit ingress buffer returns one
-credit. A flit is taken at a receive edge at which ``lnk{p}_flit_valid`` and ``lnk{p}_credit_ready`` are both 1, and a
-flit sent while ``lnk{p}_credit_ready`` is 0 is ignored. A credit is returned in a receive cycle in which
-``lnk{p}_credit`` is 1, counted on the clock that ``lnk{p}_credit_half`` reports in that cycle. When ``lnk{p}_credit_ready`` falls, the adapter
-drops its credits.
+credit. When ``lnk{p}_credit_ready`` rises, the adapter holds no credits, and the port then returns 64 credits, starting
+in the cycle after the rise, one in each cycle in which ``lnk{p}_credit`` is 1. From then on, each flit that leaves the
+64-flit ingress buffer returns one credit. A flit is taken at a receive edge at which ``lnk{p}_flit_valid`` and
+``lnk{p}_credit_ready`` are both 1, and a flit sent while ``lnk{p}_credit_ready`` is 0 is ignored. A credit is returned
+in a receive cycle in which ``lnk{p}_credit`` is 1, counted on the clock that ``lnk{p}_credit_half`` reports in that
+cycle. When ``lnk{p}_credit_ready`` falls, the adapter drops its credits.
 
 Rate switch
 ~~~~~~~~~~~
@@ -322,20 +322,24 @@ already followed. A line write is closed by the first of these rules:
    * - Idle
      - after 16 core cycles without a merge into it
    * - Room
-     - while fewer than three of the port's 14 write-combining entries are free, when it is the oldest open line write
-       of the port and no piece merges into it in that cycle
+     - while fewer than three of the port's ``WCB_ENTRIES`` (14) write-combining entries are free, when it is the
+       oldest open line write of the port and no piece merges into it in that cycle
+
+Under the idle rule, counted between the receive edges that take the pieces' last flits and with a free entry for
+every piece, pieces up to 16 core cycles apart merge and pieces 18 or more apart do not.
 
 Each line write holds one entry from its first piece until it has been transferred. The room rule closes at most one
 line write of a port in each core cycle, always the one opened first, starting two core cycles after the one in which
-the port's twelfth entry is taken. Line writes are therefore closed for room in the order in which they were opened.
-When the twelfth entry is taken with n line writes open, the one opened last stays open for at least n core cycles
-more, so a piece of its line and group whose last flit is taken within n - 3 core cycles after the last flit of the
-piece that opened it merges into it. The margin allows for the crossing from the receive clock.
+the port's entry ``WCB_ENTRIES`` - 2 (the twelfth) is taken. Line writes are therefore closed for room in the order in
+which they were opened. When that entry is taken with n line writes open, the one opened last stays open for at least n
+core cycles more, so a piece of its line and group whose last flit is taken within n - 3 core cycles after the last flit
+of the piece that opened it merges into it. The margin allows for the crossing from the receive clock.
 
-A complete line write is offered on its channel within 24 core cycles after the last flit of the piece that completed
-it is taken, when its channel is ready and no other line write of the port waits for a channel. A piece therefore
-reaches its channel within 40 core cycles after the last flit of its store is taken, when the channels are ready and
-the link is then idle. This also holds for the last line of a store that ends in the middle of a line.
+A complete line write is offered on its channel within 24 core cycles after the last flit of the piece that completed it
+is taken, counted to the edge that launches ``wch{c}_valid``, when its channel is ready, no other line write of the port
+waits for a channel and no other port's line is due on that channel. A piece therefore reaches its channel within 40
+core cycles after the last flit of its store is taken, when the channels are ready, no other port's line is due on its
+channel and the link is then idle. This also holds for the last line of a store that ends in the middle of a line.
 
 Write channels
 ~~~~~~~~~~~~~~
@@ -363,10 +367,11 @@ count to its group's count, modulo 2^22. When a group is armed and its count is 
 the group and offers one notification for it. A notification is offered on ``ntf_valid`` with ``ntf_group`` and stays
 unchanged until a rising edge at which ``ntf_ready`` is 1. Notifications of different groups leave in any order.
 
-Without contention, ``ntf_valid`` rises at most 6 core cycles after the rising edge s that samples the acknowledgment
-that brings the count to its target. The groups form 8 banks by group bits 2 to 0. A bank reads its rows once a core
-cycle, so it counts the acknowledgments of one group in each cycle, and the counters take the acknowledgments of each
-channel in the order of that channel. Contention is any of the following:
+Without contention, ``ntf_valid`` is launched at one of the 6 rising edges after the edge s that samples the
+acknowledgment that brings the count to its target, so it is sampled high at s + 7 at the latest. The groups form 8
+banks by group bits 2 to 0. A bank reads its rows once a core cycle, so it counts the acknowledgments of one group in
+each cycle, and the counters take the acknowledgments of each channel in the order of that channel. Contention is any of
+the following:
 
 * another acknowledgment of the same bank sampled at s or at one of the 6 edges after it,
 * an acknowledgment sampled before s, of the same bank or of any bank on the same channel, that is not yet counted at
@@ -374,8 +379,9 @@ channel in the order of that channel. Contention is any of the following:
 * another notification offered, or ``ntf_ready`` low, in any cycle from s - 4 to s + 6,
 * an AHB access to the group rows in progress in any cycle from s - 4 to s + 6.
 
-The last two reach back before s because acknowledgments that arrive while a bank's memory is busy with an access or
-its notifications are held wait in a table and are counted a few cycles later, ahead of newer ones.
+Cycle k is the cycle that begins at edge k. The last two reach back before s because acknowledgments that arrive while a
+bank's memory is busy with an access or its notifications are held wait in a table and are counted a few cycles later,
+ahead of newer ones.
 
 An acknowledgment sampled before s is still waiting at s + 2 only if it met contention itself. When none is held
 back on its channel, an acknowledgment of the bank can be waiting only if, for some k of 1 or more, the k edges before
@@ -394,8 +400,9 @@ Registers
 The block decodes ``ahb_haddr[13:0]``. Only 32-bit accesses (``ahb_hsize`` = 2) at word addresses are allowed.
 ``ahb_hburst`` and ``ahb_hprot`` are ignored, and each transfer of a burst is handled as a single transfer. Every access
 to a register inserts wait states while it is carried to the core clock and back, at most 32 ``fab_clk`` cycles. A
-write of GROUP_COUNT or GROUP_TARGET also waits while a notification is held at ``ntf_valid`` with ``ntf_ready`` 0, so
-its wait is unbounded while the notification sink stalls.
+write of GROUP_COUNT or GROUP_TARGET also waits while its bank's notification queue is full, that is, while three
+notifications of groups with the same bits 2 to 0 wait behind ``ntf_valid``, counting those that the bank's operations
+in flight may add. Its wait is therefore unbounded while the notification sink stalls.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +439,8 @@ writes the whole entry s of port p from the written word and the staging registe
 SEG_HI of the same entry. A read of SEG_LO or SEG_HI returns that half of the entry as stored.
 
 A write to GROUP_TARGET sets the target and the armed bit, and a write to GROUP_COUNT sets the count. A write of either
-that leaves an armed group with its count at or above its target is followed at once by the group's notification. The drop counters stop at 2^32 - 1.
+that leaves an armed group with its count at or above its target is followed by the group's notification, which is
+offered before the write's response unless other notifications are offered or held. The drop counters stop at 2^32 - 1.
 
 An access ends with an ERROR response and has no effect if its address is not in the table, its size is not 32 bits,
 its address is not a word address, or the core is in reset or still clearing its tables (see below). ERROR takes the
@@ -450,9 +458,11 @@ Requests that meet
      - The piece starts a new line write, which leaves after the earlier one.
    * - A piece for a line address whose latest line write has another group
      - The piece starts a new line write, which leaves after every earlier one of that address.
-   * - An acknowledgment and an AHB write of GROUP_COUNT or GROUP_TARGET of the same group in one cycle
-     - The AHB write takes effect first, and the increment is added to the written count. A later increment is never
-       lost.
+   * - An acknowledgment and an AHB write of GROUP_COUNT of the same group
+     - An acknowledgment sampled after the write's response is added to the written count. One sampled before the
+       write's address phase is overwritten, unless it waited for its bank. Between the two, either can happen.
+   * - An acknowledgment and an AHB write of GROUP_TARGET of the same group
+     - The acknowledgment is counted, whether it is sampled before, during or after the write.
    * - An AHB read of a group while its acknowledgments arrive
      - The read returns the row as it stood at one core cycle during the access.
    * - Acknowledgments of one group on several channels in one cycle
@@ -481,8 +491,8 @@ No port accepts a transfer while the logic behind it is in reset.
      - Clears every line in the block and every outstanding count, holds ``wch{c}_valid`` and ``ntf_valid`` at 0, and
        holds every receive port in reset (``lnk{p}_credit_ready`` 0). After the release, the block clears all four
        segment tables (every field of every entry 0) and all group rows (count 0, target 0, disarmed) in at most 300
-       core cycles. Until then AHB accesses end with ERROR, and ``lnk{p}_credit_ready`` stays 0 until at most 64
-       receive cycles after that. The drop counters are cleared. Lines
+       core cycles, and ``lnk{p}_credit_ready`` stays 0 until at most 64 receive cycles after that. AHB accesses end
+       with ERROR until at most 310 core cycles after ``core_rst_n`` rises. The drop counters are cleared. Lines
        transferred before the reset are forgotten, so the banks' side of every channel must be reset with
        ``core_rst_n`` and must not acknowledge them afterwards.
    * - ``fab_rst_n``
@@ -493,10 +503,12 @@ No port accepts a transfer while the logic behind it is in reset.
      - Holds port p in reset: ``lnk{p}_credit_ready`` is 0 and flits are ignored. The flits in the port's ingress buffer
        and the rest of any store in progress are discarded. Lines that the port had already formed are written and
        counted, so a store cut by the reset may be written in part, with correct data and a count that reaches only its
-       written pieces. Only the pieces of the last 96 flits taken before the reset can be discarded, and a head among
-       them that would have been dropped may go uncounted. The segment table and drop counter keep their contents. The other ports, the channels and the
-       counters are not affected. ``lnk{p}_credit_ready`` rises again within 64 receive cycles after the release.
-       A flit in the cycle in which the reset is asserted is lost.
+       written pieces. The pieces that are written are the port's earliest, in store order, and each is written whole.
+       Only the pieces of the last 96 flits taken before the reset can be discarded, and a head among them that would
+       have been dropped may go uncounted. The segment table and drop counter keep their contents. The other ports, the
+       channels and the counters are not affected. ``lnk{p}_credit_ready`` rises again within 64 receive cycles after
+       ``lnk{p}_rst_n`` rises. A flit in the cycle in which the reset is asserted is lost. When a core reset and a
+       receive reset overlap, the later of their two bounds holds.
 
 After any reset, the first flit in the first cycle in which ``lnk{p}_credit_ready`` is 1 and the adapter holds a credit,
 and the first AHB access after the release, are handled normally.

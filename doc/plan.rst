@@ -126,8 +126,7 @@ its gating cells are timed in both modes. The switch between rates is not a time
 At the top, the receive registers of the link ports lie inside the partitions, which the top sees only through the
 partition's timing view. The top's constraints therefore time the link ports against a virtual clock for each port and
 rate (``lnk{p}_clk_full_io``, ``lnk{p}_clk_half_io``). Its source latency is the mean receive-clock arrival in the
-routed partition, which a script writes to a file from the partition's run. Flat timing of the whole hierarchy
-confirms it.
+routed partition, which a script writes to a file from the partition's run.
 
 The partition's timing views are written for each mode and corner, each in a session of its own. The top reads one
 view a corner in every mode, because its sign-off configuration takes a single Liberty a corner for a block. That
@@ -332,6 +331,9 @@ The partition-top interface
 All of these are on the core clock and registered on both sides, and no combinational path crosses the boundary.
 Every output comes from a register bank at the partition's south edge, and ``ln_slot`` and ``ln_grant`` come from
 registers at the top.
+
+``cfg_wdata`` and ``cfg_rdata`` carry SEG_HI in bits 63:32 and SEG_LO in bits 31:0. With ``cfg_drop``,
+``cfg_rdata[31:0]`` holds the drop counter, and a write clears it whatever ``cfg_wdata`` holds.
 
 Each channel registers the four requests for its bank at the end of cycle n, arbitrates in n+1 from that local
 register and captures the winner's line at the end of n+1 if its queue has a free slot. Each channel registers its
