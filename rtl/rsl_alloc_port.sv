@@ -53,6 +53,10 @@ module rsl_alloc_port
   logic [WCB_ENTRIES-1:0]            oldest;
   logic [WCB_ENTRIES-1:0]            behind;
   logic [BANKS-1:0][BANKS-1:0]       nearer;
+  logic                              slot_odd;
+  logic [BANKS-1:0]                  allowed;
+  logic                              one_bank;
+  logic [BANKS-1:0]                  candidate;
   logic [BANKS-1:0]                  winner;
   logic [2:0]                        winner_bank;
   logic [WCB_ENTRIES-1:0]            select;
@@ -108,6 +112,20 @@ module rsl_alloc_port
     end
   end
 
+  // A partition whose eligible entries are all in one bank requests that bank only while it is open to it: its own
+  // slot, or a bank at an odd distance from it, which is no other partition's slot. With two banks or more it
+  // chooses from its slot on.
+  assign slot_odd = |(slot_q & BANKS'(8'b1010_1010));
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      allowed[b] = slot_q[b] || (b % 2 == 1) != slot_odd;
+    end
+  end
+
+  assign one_bank = available != '0 && (available & (available - 1'b1)) == '0;
+  assign candidate = one_bank ? available & allowed : available;
+
   // bank c is nearer than bank b when it comes first from the slot on
   always_comb begin
     for (int c = 0; c < BANKS; c++) begin
@@ -124,9 +142,9 @@ module rsl_alloc_port
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      winner[b] = available[b];
+      winner[b] = candidate[b];
       for (int c = 0; c < BANKS; c++) begin
-        if (available[c] && nearer[c][b]) begin
+        if (candidate[c] && nearer[c][b]) begin
           winner[b] = 1'b0;
         end
       end
@@ -168,7 +186,7 @@ module rsl_alloc_port
       slot_q <= BANKS'(1) << next_slot;
       // a bank stays available unless its only eligible entry is requested now
       available <= bank_any & ~(winner & ~bank_many);
-      request_valid_q <= |available;
+      request_valid_q <= |candidate;
       request_bank_q <= winner_bank;
       requested_q <= select;
       line_pick_q <= {(BYTE_GROUPS + 1){select}};
