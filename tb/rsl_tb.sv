@@ -127,8 +127,22 @@ module rsl_tb;
 
   // clocks
   initial begin
+    realtime origin;
+    longint half;
     core_clk = 0;
     #0.211;
+
+    // Each edge is placed from the first one, so that the mean period stays exact on the picosecond grid rather
+    // than rounding every half period (678 ps for 677.97).
+    if (test_name == "sustained") begin
+      origin = $realtime;
+      half = 0;
+      forever begin
+        core_clk = !core_clk;
+        half++;
+        #(origin + half * core_period / 2.0 - $realtime);
+      end
+    end
     forever begin
       core_clk = 1;
       #(core_period / 2.0);
@@ -303,7 +317,11 @@ module rsl_tb;
       lnk_clk_full[p] = 0;
       lnk_clk_half[p] = 0;
       #0.001;
-      #(0.033 + 0.181 * p + 0.003 * (seed % 37));
+      if (test_name == "sustained") begin
+        #(link_phase(p));
+      end else begin
+        #(0.033 + 0.181 * p + 0.003 * (seed % 37));
+      end
       forever begin
         lnk_clk_full[p] = 1;
         lnk_clk_half[p] = !lnk_clk_half[p];
@@ -414,6 +432,14 @@ module rsl_tb;
     end
   end
 
+  // A phase of its own for each port and seed, in even picoseconds, so that every link edge falls on an odd
+  // picosecond and a window that starts on an even one counts whole receive cycles.
+  function automatic real link_phase(int port);
+    bit [63:0] state;
+    state = seed_state(seed, 500 + port);
+    return 0.002 * real'(state[63:32] % 400);
+  endfunction
+
   // access to the adapters and banks
   function automatic longint link_status(int port, int item);
     case (port)
@@ -421,6 +447,15 @@ module rsl_tb;
       1: return g_port[1].u_link.status(item);
       2: return g_port[2].u_link.status(item);
       default: return g_port[3].u_link.status(item);
+    endcase
+  endfunction
+
+  function automatic store_t adapter_store(int port);
+    case (port)
+      0: return g_port[0].u_link.generate_store();
+      1: return g_port[1].u_link.generate_store();
+      2: return g_port[2].u_link.generate_store();
+      default: return g_port[3].u_link.generate_store();
     endcase
   endfunction
 
@@ -502,7 +537,7 @@ module rsl_tb;
     setting.length = 13'(length);
     setting.align = 7'(align);
     setting.group_base = 8'(group_base);
-    setting.group_count = 8'(group_count);
+    setting.group_count = 9'(group_count);
     setting.group_stride = 8'(group_stride);
     setting.junk = 1;
     return setting;
@@ -883,7 +918,7 @@ module rsl_tb;
   endtask
 
   // lowest accepted flits per 1000 receive cycles over the ports that carry traffic
-  task automatic measure(string name, real window_ns, output int result);
+  task automatic measure(string name, real window_ns, output int result, input bit each_port = 0);
     longint cycles [4];
     longint flits [4];
     longint starved [4];
@@ -905,9 +940,15 @@ module rsl_tb;
     end
     $display("[%0.3f ns] %s: flits per 1000 receive cycles %0d %0d %0d %0d over %0d cycles", $realtime, name,
              rate[0], rate[1], rate[2], rate[3], cycles[0]);
+    if (each_port) begin
+      for (int p = 0; p < 4; p++) begin
+        $display("    port %0d: %0d flits in %0d receive cycles, %0d without a credit", p, flits[p], cycles[p],
+                 link_status(p, LINK_NO_CREDIT) - starved[p]);
+      end
+    end
     if (result < 1000) begin
       fail($sformatf("%s: a port took only %0d flits per 1000 receive cycles", name, result));
-      for (int p = 0; p < 4; p++) begin
+      for (int p = 0; p < 4 && !each_port; p++) begin
         $display("    port %0d: %0d receive cycles without a credit", p, link_status(p, LINK_NO_CREDIT) - starved[p]);
       end
     end
@@ -2309,11 +2350,117 @@ module rsl_tb;
     #1500;
   endtask
 
+  // four ports of 4 KB stores at random lines of eight segments, in random groups, for 30,000 receive cycles
+  localparam int SUSTAINED_CYCLES = 30000;
+  localparam int SUSTAINED_LEAD = 400;
+  localparam int SUSTAINED_STORES = 500;
+
+  task automatic test_sustained();
+    store_t stores [4][$];
+    longint pieces [256];
+    longint unsent [4];
+    int segment_stores [256];
+    int base_line;
+    bit group_seen [256];
+    int groups;
+    bit [39:0] lowest;
+    bit [39:0] highest;
+    realtime first_flit;
+    int rate;
+
+    set_banks(bank_setting(READY_ALWAYS, 100, 0, 1, 16));
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 8; s++) begin
+        base_line = 64 * (p + 1) + s;
+        program_segment(p, s, 34'(base_line) << 22, 28'hfff_ffff, 1, 1);
+      end
+    end
+
+    // The stores are drawn ahead from each adapter's profile, so that every group is armed with all its pieces
+    // before the first flit and no access falls in the window. The 500 stores of a port outlast the window.
+    for (int p = 0; p < 4; p++) begin
+      traffic[p] = profile(PROFILE_LINES, 0, 32'h800_0000, 4096, 64, 0, 256, 1);
+      traffic[p].segments = 8;
+      traffic[p].enable = 0;
+    end
+
+    // the adapters see the profile through their ports a step later
+    #1;
+    for (int g = 0; g < 256; g++) begin
+      pieces[g] = 0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < SUSTAINED_STORES; k++) begin
+        stores[p].push_back(adapter_store(p));
+        pieces[stores[p][k].group] += longint'(pieces_of(stores[p][k].offset, int'(stores[p][k].length)));
+      end
+    end
+    for (int g = 0; g < 256; g++) begin
+      if (pieces[g] > 0) begin
+        arm(g, 22'(pieces[g]));
+      end
+    end
+
+    // what the adapters will send
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 256; k++) begin
+        segment_stores[k] = 0;
+        group_seen[k] = 0;
+      end
+      groups = 0;
+      lowest = '1;
+      highest = 0;
+      foreach (stores[p][k]) begin
+        segment_stores[stores[p][k].segment]++;
+        groups += group_seen[stores[p][k].group] ? 0 : 1;
+        group_seen[stores[p][k].group] = 1;
+        lowest = stores[p][k].offset < lowest ? stores[p][k].offset : lowest;
+        highest = stores[p][k].offset > highest ? stores[p][k].offset : highest;
+      end
+      $display("port %0d: %0d stores, by segment %0d %0d %0d %0d %0d %0d %0d %0d, %0d groups, lines 0x%0h to 0x%0h", p,
+               stores[p].size(), segment_stores[0], segment_stores[1], segment_stores[2], segment_stores[3],
+               segment_stores[4], segment_stores[5], segment_stores[6], segment_stores[7], groups, lowest >> 6,
+               highest >> 6);
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      foreach (stores[p][k]) begin
+        push_store(p, stores[p][k]);
+      end
+      traffic[p].enable = 1;
+    end
+
+    // window from 400 receive cycles after the first flit, starting on an even picosecond
+    while (link_status(0, LINK_ACCEPTED) + link_status(1, LINK_ACCEPTED) + link_status(2, LINK_ACCEPTED) +
+           link_status(3, LINK_ACCEPTED) == 0) begin
+      #0.1;
+    end
+    first_flit = $realtime;
+    #(SUSTAINED_LEAD * 0.8);
+    @(posedge lnk_clk_full[0]);
+    #0.101;
+    $display("[%0.3f ns] first flit at %0.3f ns, link phases %0.3f %0.3f %0.3f %0.3f ns", $realtime, first_flit,
+             link_phase(0), link_phase(1), link_phase(2), link_phase(3));
+    for (int p = 0; p < 4; p++) begin
+      unsent[p] = link_status(p, LINK_NO_STORE);
+    end
+    measure("sustained, four ports, 4 KB stores at random lines", SUSTAINED_CYCLES * 0.8, rate, 1);
+    $display("FIGURE sustained_rx_flits_per_kcycle %0d", rate);
+    for (int p = 0; p < 4; p++) begin
+      if (link_status(p, LINK_NO_STORE) != unsent[p]) begin
+        fail($sformatf("bench: port %0d held a credit and sent nothing in %0d receive cycles of the window", p,
+                       link_status(p, LINK_NO_STORE) - unsent[p]));
+      end
+    end
+    stop_traffic();
+  endtask
+
   // run selection
   initial begin : main
     #0.002;
     case (test_name)
       "workload", "scattered", "counters": watchdog_ns = 40000;
+      "sustained": watchdog_ns = 80000;
       default: watchdog_ns = 30000;
     endcase
     start_up();
@@ -2332,6 +2479,7 @@ module rsl_tb;
       "gating": test_gating();
       "scattered": test_scattered();
       "backpressure": test_backpressure();
+      "sustained": test_sustained();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks();

@@ -154,6 +154,11 @@ module rsl_tb_link
         chosen = draw(span) / align * align;
         store.offset = 40'(chosen);
       end
+      PROFILE_LINES: begin
+        store.segment = traffic.segment + 8'(draw(int'(traffic.segments)));
+        store.length = traffic.length;
+        store.offset = 40'(draw(region / align)) * 40'(align);
+      end
       default: begin
         store.length = traffic.length;
         span = region - int'(store.length) + 1;

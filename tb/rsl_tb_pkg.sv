@@ -6,6 +6,7 @@ package rsl_tb_pkg;
   localparam int PROFILE_SEQUENTIAL = 0;
   localparam int PROFILE_RANDOM = 1;
   localparam int PROFILE_SCATTER = 2;
+  localparam int PROFILE_LINES = 3;
 
   // ready patterns of banks and the notification sink
   localparam int READY_ALWAYS = 0;
@@ -47,11 +48,12 @@ package rsl_tb_pkg;
     logic        enable;
     logic [1:0]  profile;
     logic [7:0]  segment;
+    logic [7:0]  segments;
     logic [27:0] region;
     logic [12:0] length;
     logic [6:0]  align;
     logic [7:0]  group_base;
-    logic [7:0]  group_count;
+    logic [8:0]  group_count;
     logic [7:0]  group_stride;
     logic        lane_lock;
     logic [2:0]  lane;
