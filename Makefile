@@ -7,10 +7,13 @@ include scripts/checks.mk
 include flow/views.mk
 include flow/eco.mk
 
+# sustained rate of the testbench on several seeds (sustained, SUSTAINED_SEEDS)
+include tools/sustained.mk
+
 .PHONY: test pytest unit function early check-floorplan own-checks check-mux-enables model model-broken signoff
 
-# The checks that run on every landing, those of pytest, unit, function, xcheck-rtl, flow-ci, check-netlists, early,
-# check-floorplan and own-checks, grouped for make -j 4 (.ci/run). The flow of both levels is the longest path. It
+# The checks that run on every landing, those of pytest, unit, function, xcheck-rtl, sustained, flow-ci,
+# check-netlists, early, check-floorplan and own-checks, grouped for make -j 4 (.ci/run). The flow of both levels is the longest path. It
 # runs in makes of its own with -j1, and three lanes run beside it, each one job at a time (.WAIT, and makes with
 # -j1), so that the next make of the flow always finds a job slot free. A make that reads the jobserver would take
 # that slot as soon as the flow gave it back. The top's routed checks come last and take every slot.
@@ -21,7 +24,7 @@ SHARED_INPUTS = $(SCAN_CELLS) $(CELL_MODEL_COPIES)
 
 .PHONY: ci-lane-1 ci-lane-2 ci-lane-3
 ci-lane-1: function-rsl_port .WAIT ci-rsl_top-placed
-ci-lane-2: function-rsl_top .WAIT ci-rtl
+ci-lane-2: function-rsl_top .WAIT ci-rtl .WAIT sustained
 ci-lane-3: $(SHARED_INPUTS) .WAIT ci-unit .WAIT ci-rsl_port
 
 # the parts of the flow that the checks wait for
