@@ -36,6 +36,7 @@ module rsl_alloc_port
   // registers
   logic [BANKS-1:0]                  slot_q;
   logic [BANKS-1:0]                  available;
+  logic                              many_q;
   logic                              request_valid_q;
   logic [2:0]                        request_bank_q;
   logic [WCB_ENTRIES-1:0]            requested_q;
@@ -55,7 +56,7 @@ module rsl_alloc_port
   logic [BANKS-1:0][BANKS-1:0]       nearer;
   logic                              slot_odd;
   logic [BANKS-1:0]                  allowed;
-  logic                              one_bank;
+  logic                              one_entry;
   logic [BANKS-1:0]                  candidate;
   logic [BANKS-1:0]                  winner;
   logic [2:0]                        winner_bank;
@@ -112,9 +113,9 @@ module rsl_alloc_port
     end
   end
 
-  // A partition whose eligible entries are all in one bank requests that bank only while it is open to it: its own
-  // slot, or a bank at an odd distance from it, which is no other partition's slot. With two banks or more it
-  // chooses from its slot on.
+  // A partition with one eligible entry left requests its bank only while the bank is open to it: its own slot, or a
+  // bank at an odd distance from it, which is no other partition's slot. With two entries or more it chooses from
+  // its slot on.
   assign slot_odd = |(slot_q & BANKS'(8'b1010_1010));
 
   always_comb begin
@@ -123,8 +124,8 @@ module rsl_alloc_port
     end
   end
 
-  assign one_bank = available != '0 && (available & (available - 1'b1)) == '0;
-  assign candidate = one_bank ? available & allowed : available;
+  assign one_entry = available != '0 && (available & (available - 1'b1)) == '0 && !many_q;
+  assign candidate = one_entry ? available & allowed : available;
 
   // bank c is nearer than bank b when it comes first from the slot on
   always_comb begin
@@ -173,6 +174,7 @@ module rsl_alloc_port
     if (!rst_n) begin
       slot_q <= '0;
       available <= '0;
+      many_q <= 1'b0;
       request_valid_q <= 1'b0;
       request_bank_q <= '0;
       requested_q <= '0;
@@ -186,6 +188,7 @@ module rsl_alloc_port
       slot_q <= BANKS'(1) << next_slot;
       // a bank stays available unless its only eligible entry is requested now
       available <= bank_any & ~(winner & ~bank_many);
+      many_q <= |bank_many;
       request_valid_q <= |candidate;
       request_bank_q <= winner_bank;
       requested_q <= select;
