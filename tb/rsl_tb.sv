@@ -58,6 +58,7 @@ module rsl_tb;
 
   // run settings
   string       test_name;
+  string       sustained_mix;
   int unsigned seed;
   real         core_period;
   real         watchdog_ns;
@@ -119,6 +120,9 @@ module rsl_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if (!$value$plusargs("mix=%s", sustained_mix)) begin
+      sustained_mix = "lines";
     end
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 0.67797;
@@ -478,6 +482,19 @@ module rsl_tb;
       5: return g_channel[5].u_bank.outstanding();
       6: return g_channel[6].u_bank.outstanding();
       default: return g_channel[7].u_bank.outstanding();
+    endcase
+  endfunction
+
+  function automatic longint bank_transfers(int channel);
+    case (channel)
+      0: return g_channel[0].u_bank.transfers;
+      1: return g_channel[1].u_bank.transfers;
+      2: return g_channel[2].u_bank.transfers;
+      3: return g_channel[3].u_bank.transfers;
+      4: return g_channel[4].u_bank.transfers;
+      5: return g_channel[5].u_bank.transfers;
+      6: return g_channel[6].u_bank.transfers;
+      default: return g_channel[7].u_bank.transfers;
     endcase
   endfunction
 
@@ -2350,23 +2367,50 @@ module rsl_tb;
     #1500;
   endtask
 
-  // four ports of 4 KB stores at random lines of eight segments, in random groups, for 30,000 receive cycles
+  // Stores at random lines of eight segments, in random groups, for 30,000 receive cycles. The mix "lines" has four
+  // ports of line-aligned 4 KB stores, "unaligned" the same stores from a random 8-byte offset in their first line
+  // (65 pieces each), and "one_bank" ports 0 and 1 alone, each store a whole line or 8 bytes of one line of channel 0.
   localparam int SUSTAINED_CYCLES = 30000;
   localparam int SUSTAINED_LEAD = 400;
   localparam int SUSTAINED_STORES = 500;
+  localparam int ONE_BANK_STORES = 16500;
 
   task automatic test_sustained();
     store_t stores [4][$];
     longint pieces [256];
     longint unsent [4];
+    longint lines [8];
     int segment_stores [256];
     int base_line;
     bit group_seen [256];
     int groups;
     bit [39:0] lowest;
     bit [39:0] highest;
+    bit [63:0] state;
+    int count;
+    string load;
+    string figure;
     realtime first_flit;
     int rate;
+
+    case (sustained_mix)
+      "lines": begin
+        load = "sustained, four ports, 4 KB stores at random lines";
+        figure = "sustained_rx_flits_per_kcycle";
+      end
+      "unaligned": begin
+        load = "sustained, four ports, 4 KB stores from unaligned offsets";
+        figure = "sustained_unaligned_rx_flits_per_kcycle";
+      end
+      "one_bank": begin
+        load = "sustained, ports 0 and 1, 64-byte and 8-byte stores on channel 0";
+        figure = "sustained_one_bank_rx_flits_per_kcycle";
+      end
+      default: begin
+        fail($sformatf("unknown sustained mix %s", sustained_mix));
+        return;
+      end
+    endcase
 
     set_banks(bank_setting(READY_ALWAYS, 100, 0, 1, 16));
     for (int p = 0; p < 4; p++) begin
@@ -2377,9 +2421,13 @@ module rsl_tb;
     end
 
     // The stores are drawn ahead from each adapter's profile, so that every group is armed with all its pieces
-    // before the first flit and no access falls in the window. The 500 stores of a port outlast the window.
+    // before the first flit and no access falls in the window. The stores of a port outlast the window.
     for (int p = 0; p < 4; p++) begin
-      traffic[p] = profile(PROFILE_LINES, 0, 32'h800_0000, 4096, 64, 0, 256, 1);
+      if (sustained_mix == "one_bank") begin
+        traffic[p] = profile(PROFILE_LINES, 0, 32'h800_0000, 64, 64, 0, 256, 1);
+      end else begin
+        traffic[p] = profile(PROFILE_LINES, 0, 32'h800_0000, 4096, 64, 0, 256, 1);
+      end
       traffic[p].segments = 8;
       traffic[p].enable = 0;
     end
@@ -2390,8 +2438,23 @@ module rsl_tb;
       pieces[g] = 0;
     end
     for (int p = 0; p < 4; p++) begin
-      for (int k = 0; k < SUSTAINED_STORES; k++) begin
+      count = sustained_mix == "one_bank" ? (p < 2 ? ONE_BANK_STORES : 0) : SUSTAINED_STORES;
+      state = seed_state(seed, 600 + p);
+      for (int k = 0; k < count; k++) begin
         stores[p].push_back(adapter_store(p));
+        state = next_state(state);
+        if (sustained_mix == "unaligned") begin
+          stores[p][k].offset += 40'(8 * (1 + state[63:32] % 7));
+        end
+
+        // segment bases have line address bits 2 to 0 at zero, so offset bits 8 to 6 at zero select channel 0
+        if (sustained_mix == "one_bank") begin
+          stores[p][k].offset[8:6] = 3'd0;
+          if (state[0]) begin
+            stores[p][k].length = 13'd8;
+            stores[p][k].offset += 40'(8 * (state[63:32] % 8));
+          end
+        end
         pieces[stores[p][k].group] += longint'(pieces_of(stores[p][k].offset, int'(stores[p][k].length)));
       end
     end
@@ -2403,6 +2466,9 @@ module rsl_tb;
 
     // what the adapters will send
     for (int p = 0; p < 4; p++) begin
+      if (stores[p].size() == 0) begin
+        continue;
+      end
       for (int k = 0; k < 256; k++) begin
         segment_stores[k] = 0;
         group_seen[k] = 0;
@@ -2424,6 +2490,9 @@ module rsl_tb;
     end
 
     for (int p = 0; p < 4; p++) begin
+      if (stores[p].size() == 0) begin
+        continue;
+      end
       foreach (stores[p][k]) begin
         push_store(p, stores[p][k]);
       end
@@ -2444,12 +2513,27 @@ module rsl_tb;
     for (int p = 0; p < 4; p++) begin
       unsent[p] = link_status(p, LINK_NO_STORE);
     end
-    measure("sustained, four ports, 4 KB stores at random lines", SUSTAINED_CYCLES * 0.8, rate, 1);
-    $display("FIGURE sustained_rx_flits_per_kcycle %0d", rate);
+    for (int c = 0; c < 8; c++) begin
+      lines[c] = bank_transfers(c);
+    end
+    measure(load, SUSTAINED_CYCLES * 0.8, rate, 1);
+    $display("FIGURE %s %0d", figure, rate);
     for (int p = 0; p < 4; p++) begin
-      if (link_status(p, LINK_NO_STORE) != unsent[p]) begin
+      if (traffic[p].enable && link_status(p, LINK_NO_STORE) != unsent[p]) begin
         fail($sformatf("bench: port %0d held a credit and sent nothing in %0d receive cycles of the window", p,
                        link_status(p, LINK_NO_STORE) - unsent[p]));
+      end
+    end
+
+    // every line of the window on channel 0
+    if (sustained_mix == "one_bank") begin
+      for (int c = 0; c < 8; c++) begin
+        lines[c] = bank_transfers(c) - lines[c];
+      end
+      $display("lines by channel in the window %0d %0d %0d %0d %0d %0d %0d %0d", lines[0], lines[1], lines[2],
+               lines[3], lines[4], lines[5], lines[6], lines[7]);
+      if (lines[0] == 0 || lines[0] != lines.sum()) begin
+        fail("bench: the window's lines are not all on channel 0");
       end
     end
     stop_traffic();
