@@ -5,7 +5,9 @@ Before any design work the plan was read against the requirements in three indep
 of failure: ordinary operation, limits and errors with mode changes, and the budgets. Each pass worked concrete cases
 through the plan, recomputed its budgets and kept only faults that it could show. The findings DR-1 to DR-12 came from
 that reading. A second reading of the corrected plan found R2-1 to R2-3, which also failed for the plan as written.
-Every fix below is part of the plan and the Interface chapter.
+A third reading, of a change to the partitions' choice of bank (the plan's partition-top interface and Throughput
+sections), given only the requirements, the plan and the Interface chapter, found R3-1 to R3-7. Every fix below is
+part of the plan and the Interface chapter.
 
 The test names are the testbench's runs. The reference-model tests are the Python tests in ``model/``.
 
@@ -133,3 +135,55 @@ The test names are the testbench's runs. The reference-model tests are the Pytho
      - ``make check-mux-enables`` (both modes time all four enable paths on the placed partition, and the check
        fails with the held enables), rate_switch with the pulse checker; the enables' place in the clock tree is read
        once the tree is built
+   * - R3-1
+     - serious
+     - Ports 0 and 1 write lines of one bank at a 512-byte stride, ports 2 and 3 idle. Under the rule as first
+       proposed, a partition whose eligible entries all lay in one bank requested it only at its own slot or at an
+       odd distance, so the bank was open to the two ports together in six cycles of eight and each got three lines
+       in eight cycles against 0.42 a cycle brought.
+     - The rule applies only to a single eligible entry. A partition with two entries or more, in any banks, chooses
+       from its slot on.
+     - sustained, mix of two ports on one bank
+   * - R3-2
+     - minor
+     - The plan did not say on which clock the slot counters run. Were they on the top's gated line clock, a single
+       entry at another partition's slot would wait for a slot that never moves.
+     - The plan states that the top's slot counters run on the free core clock from the core reset, their value after
+       it, and that a partition's gated clock runs while it holds an entry.
+     - gating (tails written after the clock gates have closed)
+   * - R3-3
+     - serious
+     - An open 8-byte line write of group A holds line X when a complete 64-byte store of group B to X arrives. The
+       complete line waits for the older one, which closes only by the idle rule, so it is offered about 33 core
+       cycles after its last flit, against the 24-cycle bound that claimed to hold whenever no line write of the port
+       waited for a channel. A chain of line writes to one address broke the 40-cycle bound of a piece the same way.
+     - Both bounds hold when no older line write of the line's address is held.
+     - none: a change of the bounds' condition (the merge run's complete lines, which have no such older line write,
+       meet 24 cycles, and the gating run's tail meets 40)
+   * - R3-4
+     - minor
+     - The rule's text let the partition choose the entry that it had just chosen again, from the state of the cycle
+       before, and left open which cycle's slot it follows.
+     - The plan names the choosing cycle, the state it reads, the slot copy, and excludes the entry chosen a cycle
+       earlier.
+     - the partition unit tests
+   * - R3-5
+     - minor
+     - The rationale claimed that the rule never holds a port below its link's rate from one line a bank for every two
+       flits and five open cycles of eight; both parts failed for R3-1's case.
+     - The rationale rests on the single entry: it waits one cycle at most, and a partition that falls behind holds
+       two entries and chooses freely.
+     - sustained
+   * - R3-6
+     - note
+     - Unaligned 4 KB stores bring 65 pieces for 65 flits, the Throughput section's worst case, which the 4 KB runs
+       with line-aligned offsets do not cover. The plan said that unaligned 128-byte stores never fill a line, but
+       the middle one of their three lines is complete.
+     - The plan's sentence is corrected.
+     - sustained, mix of unaligned 4 KB stores
+   * - R3-7
+     - note
+     - The Interface uses "due" for lines of several ports on one channel without defining it, so the longest-ago
+       order cannot be checked at the pins as written.
+     - Open.
+     - none

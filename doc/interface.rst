@@ -337,9 +337,10 @@ of the piece that opened it merges into it. The margin allows for the crossing f
 
 A complete line write is offered on its channel within 24 core cycles after the last flit of the piece that completed it
 is taken, counted to the edge that launches ``wch{c}_valid``, when its channel is ready, no other line write of the port
-waits for a channel and no other port's line is due on that channel. A piece therefore reaches its channel within 40
-core cycles after the last flit of its store is taken, when the channels are ready, no other port's line is due on its
-channel and the link is then idle. This also holds for the last line of a store that ends in the middle of a line.
+waits for a channel, no older line write of its line address is held and no other port's line is due on that channel.
+A piece therefore reaches its channel within 40 core cycles after the last flit of its store is taken, when the
+channels are ready, no older line write of its line address is held, no other port's line is due on its channel and
+the link is then idle. This also holds for the last line of a store that ends in the middle of a line.
 
 Write channels
 ~~~~~~~~~~~~~~

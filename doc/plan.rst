@@ -318,7 +318,7 @@ The partition-top interface
    * - ``ln_slot``
      - in
      - 3
-     - preferred bank, (n + 2p) mod 8 in cycle n
+     - the partition's slot, (n + 2p) mod 8 in cycle n
    * - ``cfg_valid``, ``cfg_write``, ``cfg_drop``, ``cfg_index``, ``cfg_wdata``
      - in
      - 1, 1, 1, 8, 64
@@ -338,9 +338,18 @@ registers at the top.
 Each channel registers the four requests for its bank at the end of cycle n, arbitrates in n+1 from that local
 register and captures the winner's line at the end of n+1 if its queue has a free slot. Each channel registers its
 own grant bits at the end of n+1, the top ORs the eight channels' registered bits on the way to each partition, and the
-partition registers the result again, so the outcome of request n is known at the start of n+3. The partition goes on requesting other entries meanwhile. It never requests an entry whose
-outcome is pending, frees an entry only on its grant, and requests it again after a lost arbitration. An entry may be
-requested only when no older entry of the same line address is still held.
+partition registers the result again, so the outcome of request n is known at the start of n+3. The partition goes on
+requesting other entries meanwhile. It never requests an entry whose outcome is pending, frees an entry only on its
+grant, and requests a lost entry again in cycle n+5 at the earliest. An entry may be requested only when no older entry
+of the same line address is still held.
+
+The partition chooses the request of cycle n in cycle n-1, by that cycle's slot k, among the entries that were eligible
+in cycle n-2, less the entry it chose then. It requests the bank nearest k upwards (k, k+1 and so on, modulo 8) that
+holds one of them, and within that bank its oldest eligible entry. When they are one entry, and no bank held two
+eligible entries in cycle n-2, it requests that entry's bank only if the bank is k or lies at an odd distance from k;
+k+2, k+4 and k+6 are the other partitions' slots. The top's slot counters run on the free core clock from the core
+reset, at 2p in the first cycle after it, and each partition keeps a copy loaded with ``ln_slot`` plus one, so that the
+copy equals ``ln_slot`` in every cycle. The partition's gated core clock runs while it holds an entry.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -415,10 +424,20 @@ pieces, so a port never needs more than 1.25 / 1.475 = 0.847 lines a core cycle.
 
 Lost arbitrations eat into the headroom. If four ports each present one line a cycle to uniformly spread banks, a
 channel sees no request with probability (7/8)^4 = 0.586, so 8 x 0.414 = 3.31 channels take a line a cycle, 0.83 a
-port, which is less than 0.847. Each partition therefore prefers, in the cycle whose ``ln_slot`` is k, the bank
-nearest k upwards (k, k+1 and so on, modulo 8) among the banks with an eligible entry, and the oldest eligible entry
-within that bank. The four partitions' first choices differ in every cycle, so ports with lines queued for several
-banks do not collide.
+port, which is less than 0.847. Each partition therefore prefers the bank nearest its slot upwards (see The
+partition-top interface). The four partitions' first choices differ in every cycle, so ports with lines queued for
+several banks do not collide.
+
+A partition that keeps up with its link often holds a single eligible entry and has no choice. If it requested that
+entry's bank whatever the slot, it would take the slot's bank from a partition that has fallen behind and has a
+choice, just when that partition needs every line. With four ports of 4 KB stores at random line-aligned offsets the
+grants then only just match the lines that the ports bring, and a stretch of extra losses fills a port's 14 entries
+and stops its credits (run B7). A single entry therefore keeps off the other partitions' slots (see The
+partition-top interface). The distance's parity changes every cycle, so such a line waits one cycle at most, and a
+partition that falls behind holds two entries or more and chooses freely again. Applying it to every entry of one bank instead held two ports that write to one bank to three lines in
+eight cycles each, below the 0.42 a cycle that such a port brings (design review R3-1), and reserving the slots
+against every request, choices included, crowded the choosing partitions onto the four banks at odd distances, so
+that unaligned 128-byte stores lost rate (runs B8 and B9).
 
 The lost contests that remain must also fall evenly on the ports, because a port that loses more than its share runs
 its ingress buffer dry. A channel therefore takes the line of the port whose last line it took longest ago, so two
@@ -431,9 +450,9 @@ cycle. An entry is held about 20 cycles, 16 without a merge before it closes and
 8.5 entries are in use. With 7 or fewer the port loses rate (Design review, DR-11), so ``WCB_ENTRIES`` is never set
 below 8.
 
-Unaligned scattered 128-byte stores open almost one entry a core cycle and never fill a line. If an entry closed only
-when a piece already waited for room, each would then spend about six cycles in its request and grant while the port
-stalled. The buffer therefore closes its oldest open entry, one a cycle, whenever fewer than three entries are free.
+Unaligned scattered 128-byte stores open almost one entry a core cycle, and of the three lines that each touches,
+two are never filled. If an entry closed only when a piece already waited for room, each would then spend about six
+cycles in its request and grant while the port stalled. The buffer therefore closes its oldest open entry, one a cycle, whenever fewer than three entries are free.
 
 Floorplan
 ---------

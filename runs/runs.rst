@@ -598,6 +598,23 @@ Testbench and mutant runs:
      - 24b2d5d
      - mutants at the top
      - 29 of 30 and 20 of 20; survivor 19
+   * - B7
+     - 66129ca's RTL, e88fdd3's bench
+     - sustained run, 4 KB stores at random line-aligned offsets
+     - fails on seeds 1 to 3 of 4 and on 69 of 96 (a port short of credits; see sustained-rate)
+   * - B8, B9
+     - trials, not committed
+     - sign-off bench with the slots reserved against every request
+     - scattered fails, 954 to 976 on the lowest port at seeds 1 to 6
+   * - B10
+     - 7729fa8
+     - sign-off bench and sustained run, single-bank rule
+     - 12 pass; sustained no port short at seeds 1 to 96; one_bank mix 885 (design review R3-1)
+   * - B11
+     - 58c4c12
+     - sign-off bench and sustained run, single-entry rule
+     - 12 pass; sustained no port short at seeds 1 to 96; every mix 1,000 at seeds 1 to 8; the scoreboard's
+       notification check misjudges contention on some seeds (see sustained-rate)
 
 CI run C4, ``make test`` in a fresh clone at ff95981 with an empty HOME, took 64 minutes and passed: the flow's
 gate with its one listed miss, equivalence of both routed netlists (6.1 s and 11.9 s), the Vt, channel, scan chain
@@ -749,7 +766,7 @@ Sign-off runs, each the command's whole run in every mode, on a saved copy of th
        hold -0.3 ps at ``lnk2_flit_data[102]``
    * - S21
      - top T30, slack only (-j 6, 14 minutes)
-     - passes every mode and corner: setup +1.0 ps, hold +0.2 ps; fails only on the pending row rsl_top:slack:*,
+     - passes every mode and corner: setup +1.0 ps, hold +0.2 ps; fails only on the pending row ``rsl_top:slack:*``,
        under which nothing failed
    * - S22
      - top T30 on P18 (S19 in the same build folder), whole run (-j 10), started 19:07
@@ -940,8 +957,8 @@ Records: ``partition-first-route.rst`` (P4, P5), ``top-first-route.rst`` (T3 to 
 and T21, the top to its supply grid), ``functional-eco.rst`` (E1 to E6), ``top-cell-growth.rst`` (the cells
 that layout added to T23, before and with the timing ECO of run S10), ``top-setup-closure.rst`` (S8 to S10),
 ``timing-audits.rst`` (A1), ``scan-lockup.rst`` (L1 to L3), ``top-ir-drop.rst`` (S11's drop over the
-partitions, I1, I2 and IR1 to IR3), ``top-rows.rst`` (R1 to R11) and ``top-clock-tree.rst`` (CT0 to CT7, T27 to T31), ``scan-trunk-wait.rst`` (T32, T33) and
-``release-run.rst`` (the release runs). Run T2 is
+partitions, I1, I2 and IR1 to IR3), ``top-rows.rst`` (R1 to R11) and ``top-clock-tree.rst`` (CT0 to CT7, T27 to T31), ``scan-trunk-wait.rst`` (T32, T33),
+``release-run.rst`` (the release runs) and ``sustained-rate.rst`` (B7 to B11). Run T2 is
 recorded in the commit that made it (a83d4c1): the acknowledgment loop became a registered credit interface, the
 grant is registered at each channel, the counter RAM output is registered before the add, and each channel's line
 slots are written by pointer.
