@@ -133,7 +133,7 @@ module rsl_alloc_port
       for (int b = 0; b < BANKS; b++) begin
         nearer[c][b] = 1'b0;
         for (int k = 0; k < BANKS; k++) begin
-          if (3'(c - k) < 3'(b - k)) begin
+          if (((c - k) & (BANKS - 1)) < ((b - k) & (BANKS - 1))) begin
             nearer[c][b] = nearer[c][b] | slot_q[k];
           end
         end
