@@ -145,9 +145,9 @@ reason = "the glitch-free multiplexer's select and each input's enable cross to 
 
 [[crossing]]
 scheme = "other"
-from = ["u_ingress.*"]
+from = ["u_rx_capture.*"]
 to = ["scan_out"]
-reason = "a scan output carries the last flop of its chain, which may be a receive register; it is read only in shift mode, where every chain runs on the scan clock, and is unused in operation"
+reason = "a scan output carries the last flop of its chain, which on a chain of the receive domain is a receive register (the stitch by location picks which: on the present layout a register of the capture band); it is read only in shift mode, where every chain runs on the scan clock, and is unused in operation"
 
 [[crossing]]
 scheme = "qualified"
