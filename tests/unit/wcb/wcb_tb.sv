@@ -18,7 +18,7 @@ module wcb_tb;
     int                        gap;
   } piece_t;
 
-  typedef enum int {GRANT_ALWAYS, GRANT_RANDOM, GRANT_DENY_FIRST} grant_mode_t;
+  typedef enum int {GRANT_ALWAYS, GRANT_NONE, GRANT_RANDOM, GRANT_DENY_FIRST} grant_mode_t;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -107,6 +107,7 @@ module wcb_tb;
 
   // bench state
   int          errors = 0;
+  int          shown = 0;
   longint      cycle = 0;
   string       test;
   int          seed = 1;
@@ -146,6 +147,19 @@ module wcb_tb;
   longint      window_end = -1;
   int          window_lines = 0;
 
+  // request monitor
+  logic [2:0]  slot_before = '0;
+  logic [2:0]  slot_seen[longint];
+  logic [7:0]  watch_banks = '0;
+  bit          watch_alone = 1'b0;
+  longint      watch_start = -1;
+  longint      watch_end = -1;
+  int          watch_cycles = 0;
+  int          watch_requests = 0;
+  int          watch_foreign = 0;
+  longint      request_cycle[$];
+  logic [2:0]  request_bank[$];
+
   function automatic longint byte_addr(logic [LINE_ADDR_BITS-1:0] line, int b);
     return (longint'(line) << 6) + longint'(b);
   endfunction
@@ -156,7 +170,8 @@ module wcb_tb;
 
   function automatic void fail(string what);
     errors++;
-    if (errors <= 10) begin
+    shown++;
+    if (shown <= 10) begin
       $display("BENCH FAIL cycle %0d: %s", cycle, what);
     end
   endfunction
@@ -262,10 +277,37 @@ module wcb_tb;
     end
   endfunction
 
+  // a bank is open to the partition at its own slot and at an odd distance from it
+  function automatic bit bank_open(int bank, int slot);
+    int distance;
+    distance = (bank - slot + 8) % 8;
+    return distance == 0 || distance % 2 == 1;
+  endfunction
+
+  function automatic int nearest_bank(logic [7:0] banks, int slot);
+    for (int step = 0; step < 8; step++) begin
+      if (banks[(slot + step) % 8]) begin
+        return (slot + step) % 8;
+      end
+    end
+    return -1;
+  endfunction
+
+  // only a lone entry, with no bank holding two before the choice, keeps off the other partitions' slots
+  function automatic bit request_due(logic [7:0] banks, int slot, bit alone);
+    if (alone) begin
+      return bank_open(nearest_bank(banks, slot), slot);
+    end
+    return banks != '0;
+  endfunction
+
   function automatic bit decide(logic [LINE_ADDR_BITS-1:0] line);
     case (grant_mode)
       GRANT_ALWAYS: begin
         return 1'b1;
+      end
+      GRANT_NONE: begin
+        return 1'b0;
       end
       GRANT_DENY_FIRST: begin
         if (!denied.exists(longint'(line))) begin
@@ -338,6 +380,7 @@ module wcb_tb;
     if (!rst_n) begin
       req_seen <= 1'b0;
       ln_grant <= 1'b0;
+      slot_before <= '0;
     end else begin
       grant_now = 1'b0;
       if (ln_valid !== req_seen) begin
@@ -360,9 +403,31 @@ module wcb_tb;
       if (ln_req_valid && first_request < 0) begin
         first_request = cycle;
       end
+      if (ln_req_valid) begin
+        request_cycle.push_back(cycle);
+        request_bank.push_back(ln_req_bank);
+      end
       ln_grant <= grant_now;
       req_seen <= ln_req_valid;
       req_bank_seen <= ln_req_bank;
+
+      // the request of this cycle was chosen by the slot of the one before, from the watched banks only
+      if (cycle >= watch_start && cycle < watch_end) begin
+        watch_cycles++;
+        if (ln_req_valid !== request_due(watch_banks, int'(slot_before), watch_alone)) begin
+          fail($sformatf("request valid %0b after slot %0d, banks %b", ln_req_valid, slot_before, watch_banks));
+        end else if (ln_req_valid && int'(ln_req_bank) != nearest_bank(watch_banks, int'(slot_before))) begin
+          fail($sformatf("bank %0d requested after slot %0d, banks %b", ln_req_bank, slot_before, watch_banks));
+        end
+        if (ln_req_valid) begin
+          watch_requests++;
+          if (!bank_open(int'(ln_req_bank), int'(slot_before))) begin
+            watch_foreign++;
+          end
+        end
+      end
+      slot_seen[cycle] = ln_slot;
+      slot_before <= ln_slot;
     end
   end
 
@@ -480,29 +545,50 @@ module wcb_tb;
   // an entry closes after 16 cycles without a merge, and not before
   task automatic run_idle();
     logic [LINE_ADDR_BITS-1:0] line;
+    longint choice;
+    int slot;
+    int expected;
+    logic [7:0] distances;
     int mark;
     int refreshed;
     line = 34'h0_0000_0040;
-    for (int n = 0; n < 5; n++) begin
-      add_piece(line, 2, byte_range(4 * n, 4), n == 0 ? 0 : 15);
+    distances = '0;
+
+    // The line is alone, so its request waits a cycle when its bank is at another partition's slot. Each bank starts
+    // at the same slot phase, so the eight banks meet the eight distances.
+    for (int bank = 0; bank < 8; bank++) begin
+      while (ln_slot != 3'd0) begin
+        @(posedge clk);
+      end
+      for (int n = 0; n < 5; n++) begin
+        add_piece(line + 34'(bank), 2, byte_range(4 * n, 4), n == 0 ? 0 : 15);
+      end
+      wait_fed();
+      first_request = -1;
+      wait_cycles(IDLE_LATENCY + 4);
+      choice = last_accept + IDLE_LATENCY - 1;
+      slot = int'(slot_seen[choice]);
+      expected = bank_open(bank, slot) ? IDLE_LATENCY : IDLE_LATENCY + 1;
+      distances[(bank - slot + 8) % 8] = 1'b1;
+      if (first_request != last_accept + expected) begin
+        fail($sformatf("bank %0d line requested %0d cycles after its last piece, %0d expected at slot %0d",
+                       bank, first_request - last_accept, expected, slot));
+      end
+      drain();
+      if (lines_out != bank + 1 || max_pieces != 5) begin
+        fail($sformatf("pieces 16 cycles apart gave %0d lines, %0d of 5 pieces expected", lines_out, bank + 1));
+      end
     end
-    wait_fed();
-    first_request = -1;
-    wait_cycles(IDLE_LATENCY + 4);
-    if (first_request != last_accept + IDLE_LATENCY) begin
-      fail($sformatf("line requested %0d cycles after its last piece, %0d expected", first_request - last_accept,
-                     IDLE_LATENCY));
+    if (distances != 8'hff) begin
+      fail($sformatf("idle lines met the distances %b from the slot, all eight expected", distances));
     end
-    drain();
-    if (lines_out != 1 || max_pieces != 5) begin
-      fail($sformatf("pieces 16 cycles apart gave %0d lines, one of 5 pieces expected", lines_out));
-    end
+
     for (int n = 0; n < 4; n++) begin
-      add_piece(line + 1, 2, byte_range(4 * n, 4), n == 0 ? 0 : 16);
+      add_piece(line + 34'd9, 2, byte_range(4 * n, 4), n == 0 ? 0 : 16);
     end
     drain();
-    if (lines_out != 5) begin
-      fail($sformatf("pieces 17 cycles apart gave %0d lines, 4 more expected", lines_out - 1));
+    if (lines_out != 12) begin
+      fail($sformatf("pieces 17 cycles apart gave %0d lines, 4 more expected", lines_out - 8));
     end
 
     // with every entry open, a piece for another line closes the oldest at once
@@ -526,6 +612,16 @@ module wcb_tb;
 
   // full lines one a cycle, over all banks and then over one bank
   task automatic run_throughput();
+    logic [LINE_ADDR_BITS-1:0] first;
+    int slot;
+    int retry_slot;
+    int expected;
+    logic [7:0] free_slots;
+    longint refused[8];
+    int retry[8];
+    int retry_min;
+    int held_back;
+    int mark;
     for (int phase = 0; phase < 2; phase++) begin
       for (int n = 0; n < 400; n++) begin
         add_piece(34'h1_0000_0000 + 34'(phase == 0 ? n : 8 * n) + 34'(1024 * phase), 6, FULL, 0);
@@ -534,14 +630,128 @@ module wcb_tb;
       window_start = cycle + 50;
       window_end = window_start + 300;
       window_lines = 0;
+
+      // many entries of bank 0 leave the choice free, so bank 0 is requested in every cycle
+      if (phase == 1) begin
+        watch_cycles = 0;
+        watch_requests = 0;
+        watch_banks = 8'b0000_0001;
+        watch_alone = 1'b0;
+        watch_start = window_start - 1;
+        watch_end = window_end - 1;
+      end
       drain();
+      watch_banks = '0;
       if (stalls != 0) begin
         fail($sformatf("phase %0d: pieces waited %0d cycles", phase, stalls));
       end
       if (window_lines != 300) begin
         fail($sformatf("phase %0d: %0d lines in 300 cycles", phase, window_lines));
       end
+      if (phase == 1 && (watch_cycles != 300 || watch_requests != 300)) begin
+        fail($sformatf("one bank: %0d requests in %0d cycles, 300 expected", watch_requests, watch_cycles));
+      end
       $display("FIGURE lines_per_kcycle_%0d %0d", phase, window_lines * 1000 / 300);
+    end
+
+    // Two banks stay eligible while every grant is refused, so a request is due every cycle, at the other
+    // partitions' slots too. Banks 0 and 4 are nearest in four slots each and are requested at even distance in two.
+    shown = 0;
+    grant_mode = GRANT_NONE;
+    for (int n = 0; n < ENTRIES; n++) begin
+      add_piece(34'h1_0000_4000 + 34'(8 * n + 4 * (n % 2)), 6, FULL, 0);
+    end
+    wait_fed();
+    wait_cycles(10);
+    watch_cycles = 0;
+    watch_requests = 0;
+    watch_foreign = 0;
+    watch_banks = 8'b0001_0001;
+    watch_start = cycle + 2;
+    watch_end = watch_start + 64;
+    wait_cycles(70);
+    watch_banks = '0;
+    grant_mode = GRANT_ALWAYS;
+    drain();
+    if (watch_cycles != 64 || watch_requests != 64 || watch_foreign != 16) begin
+      fail($sformatf("two banks: %0d requests in %0d cycles, %0d at other partitions' slots, 64 and 16 expected",
+                     watch_requests, watch_cycles, watch_foreign));
+    end
+
+    // Two full lines of bank 0 close a cycle apart and the first is granted. Once the first is chosen the second is
+    // alone, but bank 0 held both in the cycle before, so it is requested in the next cycle at any slot. Its first
+    // request is refused, and when it comes back it is alone and keeps off the other partitions' slots.
+    shown = 0;
+    grant_mode = GRANT_DENY_FIRST;
+    free_slots = '0;
+    retry_min = 1000;
+    for (int phase = 0; phase < 8; phase++) begin
+      first = 34'h1_0000_8000 + 34'(16 * phase);
+      denied[longint'(first)] = 1'b1;
+      while (ln_slot != 3'(phase)) begin
+        @(posedge clk);
+      end
+      request_cycle.delete();
+      request_bank.delete();
+      mark = capture_line.size();
+      add_piece(first, 6, FULL, 0);
+      add_piece(first + 34'd8, 6, FULL, 0);
+      drain();
+      refused[phase] = -1;
+      if (accept_cycle[accepted - 1] != accept_cycle[accepted - 2] + 1) begin
+        fail($sformatf("phase %0d: the two lines were taken %0d cycles apart", phase,
+                       accept_cycle[accepted - 1] - accept_cycle[accepted - 2]));
+      end
+      if (request_cycle.size() != 3 || (request_bank[0] | request_bank[1] | request_bank[2]) != 3'd0) begin
+        fail($sformatf("phase %0d: %0d requests, three to bank 0 expected", phase, request_cycle.size()));
+        continue;
+      end
+      if (capture_line.size() != mark + 2 || capture_line[mark] != first ||
+          capture_line[mark + 1] != first + 34'd8) begin
+        fail($sformatf("phase %0d: lines taken out of order", phase));
+      end
+
+      // the second line is chosen in the cycle of the first one's request
+      slot = int'(slot_seen[request_cycle[0]]);
+      free_slots[slot] = 1'b1;
+      if (request_cycle[1] != request_cycle[0] + 1) begin
+        fail($sformatf("phase %0d: second line requested %0d cycles after the first, chosen at slot %0d, 1 expected",
+                       phase, request_cycle[1] - request_cycle[0], slot));
+      end
+      refused[phase] = request_cycle[1];
+      retry[phase] = int'(request_cycle[2] - request_cycle[1]);
+      if (retry[phase] < retry_min) begin
+        retry_min = retry[phase];
+      end
+    end
+    grant_mode = GRANT_ALWAYS;
+    if ((free_slots & 8'b0101_0100) == '0) begin
+      fail($sformatf("second lines chosen at slots %b, none at another partition's slot", free_slots));
+    end
+
+    // A refused line comes back five cycles after its request at the earliest, and the delay is not fixed. The
+    // shortest retry seen is taken as one chosen at an open slot, and a retry chosen at another partition's slot must
+    // take one cycle more.
+    held_back = 0;
+    if (retry_min < 5) begin
+      fail($sformatf("refused line requested again after %0d cycles, 5 at the earliest", retry_min));
+    end
+    for (int phase = 0; phase < 8; phase++) begin
+      if (refused[phase] < 0) begin
+        continue;
+      end
+      retry_slot = int'(slot_seen[refused[phase] + longint'(retry_min) - 1]);
+      expected = bank_open(0, retry_slot) ? retry_min : retry_min + 1;
+      held_back += int'(!bank_open(0, retry_slot));
+      $display("INFO phase %0d: second line chosen at slot %0d, retried after %0d cycles, first choice at slot %0d",
+               phase, int'(slot_seen[refused[phase] - 1]), retry[phase], retry_slot);
+      if (retry[phase] != expected) begin
+        fail($sformatf("phase %0d: refused line requested again after %0d cycles, %0d expected at slot %0d", phase,
+                       retry[phase], expected, retry_slot));
+      end
+    end
+    if (held_back == 0) begin
+      fail("no refused line met another partition's slot when it came back");
     end
   endtask
 
