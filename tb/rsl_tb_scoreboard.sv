@@ -81,13 +81,23 @@ module rsl_tb_scoreboard
   longint latency_worst;
   longint latency_dropped [CONTENTION_REASONS];
 
-  // Counter model for the waiting acknowledgments. Each channel's acknowledgments are counted in order, and a bank
-  // counts one group an edge, from two edges after the sample. The order among a bank's waiting groups is left
-  // open, so every acknowledgment of a busy bank is taken as counted at the edge that empties the bank.
-  counted_ack_t uncounted [8][$];
-  longint       channel_counted [8];
-  int           bank_slots [8];
-  int           bank_served [8];
+  // acknowledgments as sampled in the last LOAD_EDGES edges, kept in rings: groups of each bank by edge (a group
+  // once an edge), and each channel's acknowledgments in order with the running count of its group's samples
+  localparam int LOAD_EDGES = 1024;
+  localparam int OTHER_GROUPS = 31;
+  int       bank_groups [8][2 * LOAD_EDGES];
+  longint   bank_edge [8][2 * LOAD_EDGES];
+  longint   channel_edge [8][LOAD_EDGES];
+  bit [7:0] channel_group [8][LOAD_EDGES];
+  longint   channel_units [8][LOAD_EDGES];
+  longint   channel_acks [8];
+  longint   group_units [256];
+  longint   group_edge [256];
+
+  // load of each bank over the window before a watched acknowledgment, by edge from its start
+  int load_excess [8][LOAD_EDGES + 1];
+  int load_lowest [8][LOAD_EDGES + 1];
+  int load_highest [8][LOAD_EDGES + 1];
 
   // line writes of the lines that a directed test counts, and the bound on a complete line's delay from its last
   // flit while that test has every channel ready
@@ -167,7 +177,6 @@ module rsl_tb_scoreboard
 
   always @(posedge core_clk) begin
     #0.2;
-    count_step(cycle);
     check_watches();
   end
 
@@ -637,7 +646,7 @@ module rsl_tb_scoreboard
       return;
     end
     write = outstanding[channel].pop_front();
-    uncounted[channel].push_back('{sampled: edge_cycle, group: write.group, joined: 0});
+    log_sample(channel, write.group, edge_cycle);
     add_count(int'(write.group), write.pieces, edge_cycle, channel);
   endfunction
 
@@ -692,6 +701,7 @@ module rsl_tb_scoreboard
     // a write of the group's row that is still on its way may arm the group after this acknowledgment, and the
     // notification then follows the write
     watch.contention[CONTENTION_WRITE] = group_write[group];
+    watch.contention[CONTENTION_WAITING] = channel >= 0 && waiting_before(watch);
     watches.push_back(watch);
   endfunction
 
@@ -704,72 +714,135 @@ module rsl_tb_scoreboard
 
   function automatic void clear_count_model();
     for (int c = 0; c < 8; c++) begin
-      uncounted[c].delete();
-      channel_counted[c] = -100;
-      bank_slots[c] = 0;
-      bank_served[c] = 0;
+      channel_acks[c] = 0;
+      for (int k = 0; k < 2 * LOAD_EDGES; k++) begin
+        bank_edge[c][k] = -1;
+      end
       bank_ack_cycle[c] = -100;
     end
+    for (int g = 0; g < 256; g++) begin
+      group_units[g] = 0;
+      group_edge[g] = -1;
+    end
   endfunction
 
-  // one edge of the counter model
-  function automatic void count_step(longint edge_cycle);
-    bit [7:0] arriving [8][$];
-    bit known;
+  function automatic void log_sample(int channel, bit [7:0] group, longint edge_cycle);
     int bank;
-
-    // the head of each channel joins its bank once it is two edges old and the one before it is counted
-    for (int c = 0; c < 8; c++) begin
-      if (uncounted[c].size() == 0 || uncounted[c][0].joined || uncounted[c][0].sampled + 2 > edge_cycle ||
-          channel_counted[c] >= edge_cycle) begin
-        continue;
+    int slot;
+    bank = int'(group[2:0]);
+    if (group_edge[group] != edge_cycle) begin
+      group_edge[group] = edge_cycle;
+      group_units[group]++;
+      slot = int'(edge_cycle % (2 * LOAD_EDGES));
+      if (bank_edge[bank][slot] != edge_cycle) begin
+        bank_edge[bank][slot] = edge_cycle;
+        bank_groups[bank][slot] = 0;
       end
-      uncounted[c][0].joined = 1;
-      bank = int'(uncounted[c][0].group[2:0]);
-      known = 0;
-      foreach (arriving[bank][k]) begin
-        if (arriving[bank][k] == uncounted[c][0].group) begin
-          known = 1;
-        end
-      end
-      if (!known) begin
-        arriving[bank].push_back(uncounted[c][0].group);
-      end
+      bank_groups[bank][slot]++;
     end
-
-    // each bank counts one group; the edge that counts its last waiting group counts all it holds
-    for (int b = 0; b < 8; b++) begin
-      bank_slots[b] += arriving[b].size();
-      if (bank_slots[b] == 0) begin
-        continue;
-      end
-      bank_served[b]++;
-      if (bank_served[b] < bank_slots[b]) begin
-        continue;
-      end
-      for (int c = 0; c < 8; c++) begin
-        if (uncounted[c].size() > 0 && uncounted[c][0].joined && int'(uncounted[c][0].group[2:0]) == b) begin
-          void'(uncounted[c].pop_front());
-          channel_counted[c] = edge_cycle;
-        end
-      end
-      bank_slots[b] = 0;
-      bank_served[b] = 0;
-    end
-
-    // an earlier acknowledgment of the bank or of the channel still uncounted two edges after the sample
-    foreach (watches[w]) begin
-      if (!watches[w].done && watches[w].start + 1 == edge_cycle && waiting_before(watches[w])) begin
-        watches[w].contention[CONTENTION_WAITING] = 1;
-      end
-    end
+    slot = int'(channel_acks[channel] % LOAD_EDGES);
+    channel_edge[channel][slot] = edge_cycle;
+    channel_group[channel][slot] = group;
+    channel_units[channel][slot] = group_units[group];
+    channel_acks[channel]++;
   endfunction
 
+  // An earlier acknowledgment counts as waiting if it may be counted at s + 2 or later, because the shortest case
+  // needs that edge: two groups of a bank sampled at s - 1, the second counted at s + 2 and one of the bank sampled at
+  // s counted at s + 3. One of bank b sampled at e may wait for its bank until an edge end + 2 (end at most s) if the
+  // k edges before end sampled more than k groups of b for some k of end - e or more, counting a group once an
+  // edge. Each edge in between must count another group, and a count takes every acknowledgment of its group, so the
+  // bank's 31 other groups and the groups sampled after e must also cover end - e edges. An acknowledgment held back
+  // on its channel is counted at least an edge after the one before it.
   function automatic bit waiting_before(watch_t watch);
+    longint first;
+    longint sampled;
+    longint index;
+    int slot;
+    int offset;
+    int bank;
+    bit [7:0] group;
+    int threshold;
+    int low;
+    int high;
+    int middle;
+    longint others;
+    longint bank_latest;
+    longint latest;
+
+    // excess of each bank's samples over the edges, with its lowest value up to and highest value from each edge
+    first = watch.start - LOAD_EDGES;
+    for (int b = 0; b < 8; b++) begin
+      load_excess[b][0] = 0;
+      for (int k = 1; k <= LOAD_EDGES; k++) begin
+        sampled = first + longint'(k) - 1;
+        load_excess[b][k] = load_excess[b][k - 1] - 1;
+        if (sampled >= 0) begin
+          slot = int'(sampled % (2 * LOAD_EDGES));
+          if (bank_edge[b][slot] == sampled) begin
+            load_excess[b][k] += bank_groups[b][slot];
+          end
+        end
+      end
+      load_lowest[b][0] = load_excess[b][0];
+      for (int k = 1; k <= LOAD_EDGES; k++) begin
+        load_lowest[b][k] = load_excess[b][k] < load_lowest[b][k - 1] ? load_excess[b][k] : load_lowest[b][k - 1];
+      end
+      load_highest[b][LOAD_EDGES] = load_excess[b][LOAD_EDGES];
+      for (int k = LOAD_EDGES - 1; k >= 0; k--) begin
+        load_highest[b][k] = load_excess[b][k] > load_highest[b][k + 1] ? load_excess[b][k] : load_highest[b][k + 1];
+      end
+    end
+
+    // latest sampled at which each acknowledgment may be counted, in the order of its channel
     for (int c = 0; c < 8; c++) begin
-      foreach (uncounted[c][k]) begin
-        if (uncounted[c][k].sampled < watch.start &&
-            (c == watch.channel || uncounted[c][k].group[2:0] == watch.group[2:0])) begin
+      latest = first;
+      index = channel_acks[c] > longint'(LOAD_EDGES) ? channel_acks[c] - longint'(LOAD_EDGES) : 0;
+      for (; index < channel_acks[c]; index++) begin
+        slot = int'(index % LOAD_EDGES);
+        sampled = channel_edge[c][slot];
+        if (sampled < first) begin
+          continue;
+        end
+        if (sampled >= watch.start) begin
+          break;
+        end
+        offset = int'(sampled - first);
+        group = channel_group[c][slot];
+        bank = int'(group[2:0]);
+
+        // samples of the bank's other groups after this one
+        others = longint'(load_excess[bank][LOAD_EDGES] - load_excess[bank][offset + 1] + LOAD_EDGES - offset - 1) -
+                 (group_units[group] - channel_units[c][slot]);
+        if (group_edge[group] >= watch.start) begin
+          others++;
+        end
+
+        threshold = load_lowest[bank][offset] + 1;
+        if (load_excess[bank][offset + 1] - OTHER_GROUPS + 1 > threshold) begin
+          threshold = load_excess[bank][offset + 1] - OTHER_GROUPS + 1;
+        end
+        bank_latest = sampled + 2;
+        if (load_highest[bank][0] >= threshold) begin
+          low = 0;
+          high = LOAD_EDGES;
+          while (low < high) begin
+            middle = (low + high + 1) / 2;
+            if (load_highest[bank][middle] >= threshold) begin
+              low = middle;
+            end else begin
+              high = middle - 1;
+            end
+          end
+          if (low > offset) begin
+            bank_latest = first + longint'(low) + 2;
+          end
+        end
+        if (bank_latest > sampled + longint'(OTHER_GROUPS) + others + 2) begin
+          bank_latest = sampled + longint'(OTHER_GROUPS) + others + 2;
+        end
+        latest = latest + 1 > bank_latest ? latest + 1 : bank_latest;
+        if (latest >= watch.start + 2 && (c == watch.channel || bank == int'(watch.group[2:0]))) begin
           return 1;
         end
       end
