@@ -518,6 +518,49 @@ state that the run used, which can no longer be checked out.
      - 5,076
      - not routed
      - 62,211.7
+   * - P19
+     - 58c4c12 (the single-entry rule of the bank choice, nearest bank still counted from the slot plus four)
+     - rsl_port
+     - routed
+     - +4.7 (routing step)
+     - 0
+     - +6.6 (routing step)
+     - not read
+     - 0
+     - not read; superseded by P20 before any sign-off run
+   * - P20
+     - 5da7817 (the bank choice counted from the slot), DEF md5 ``e12c85b8``
+     - rsl_port
+     - routed
+     - +6.9 (routing step); +7.4 at sign-off (S28)
+     - 0
+     - +0.5 (routing step); +4.3 at sign-off (S28)
+     - not read
+     - 0
+     - 10,298.5 (cell area at sign-off, S28)
+   * - T34
+     - 5da7817 on P20, with the timing ECO, DEF md5 ``624dc8e6``
+     - rsl_top
+     - routed
+     - -19.0 in the flow's gate; -19.2 at sign-off (S29), 15 endpoints, all ``ntf_ready`` into the counters' queue
+       rows
+     - -139.4 at sign-off (S29)
+     - +2.1 at sign-off (S29)
+     - not read
+     - 0
+     - not read
+   * - T35
+     - trial, not in the design: T34's flow with the counters' queue choosing the pop last
+       (``trials/T35-notify-queue-pop-last.diff``), on P20, with the timing ECO, DEF md5 ``86ab98cb``
+     - rsl_top
+     - routed
+     - +2.5 (routing step); -237.3 at sign-off (S31), 110 endpoints into u_wch3's slot registers behind four hold
+       cells of the timing ECO's shift-mode pass
+     - not read
+     - -3.5 in shift mode at SS at sign-off (S31)
+     - not read
+     - not read
+     - not read
 
 Testbench and mutant runs:
 
@@ -615,6 +658,11 @@ Testbench and mutant runs:
      - sign-off bench and sustained run, single-entry rule
      - 12 pass; sustained no port short at seeds 1 to 96; every mix 1,000 at seeds 1 to 8; the scoreboard's
        notification check misjudges contention on some seeds (see sustained-rate)
+   * - B12
+     - 4d30440 (the scoreboard's contention rule)
+     - ``make sustained``: mixes lines, one_bank and unaligned at seeds 1 to 4
+     - 12 of 12 pass, every carrying port 30,000 flits in 30,000 receive cycles, sustained figures 1,000 (lines at
+       seeds 1 to 40 also pass, with 6 to 26 latencies judged a seed)
 
 CI run C4, ``make test`` in a fresh clone at ff95981 with an empty HOME, took 64 minutes and passed: the flow's
 gate with its one listed miss, equivalence of both routed netlists (6.1 s and 11.9 s), the Vt, channel, scan chain
@@ -873,6 +921,46 @@ Sign-off runs, each the command's whole run in every mode, on a saved copy of th
    * - R8
      - e299456 with the timing ECO on P18, placement only
      - stops as R4
+   * - S27
+     - partition P20 (5da7817), whole run with ``--record`` (-j 8), in the working checkout
+     - fails on crossings alone: the receive chain 0 of P20 ends in a capture-band register, which the entry for a
+       receive register at ``scan_out`` did not name (aa9f4f0 names it); 28 checks pass, setup +7.4 ps, hold +4.3 ps
+   * - S28
+     - partition P20 with aa9f4f0's configuration, whole run with ``--record`` (-j 8), 16:46 to 17:15
+     - SIGNOFF PASS, 29 checks pass; setup +7.4 ps, hold +4.3 ps, IR 0.870% VDD and 0.829% VSS, DRC clean on 40 of
+       200 windows, mutants 27 of 30 and 20 of 20 (excerpt in ``excerpts/S28-rsl_port.txt``); its bench was that of
+       7a423d9
+   * - S28b
+     - partition P20, design, bench, coverage, mutants and gate-level simulation with the bench of 4d30440 (-j 3)
+     - all five pass
+   * - S29
+     - top T34 on P20, slack only (-j 6)
+     - setup -19.2 ps at SS in full and half mode over 15 endpoints, all ``ntf_ready`` into the counters' queue rows;
+       hold +2.1 ps (record top-notify-queue)
+   * - S30
+     - top T34 on P20, whole run with ``--record`` (-j 8), started 17:18 beside S28b, the idle-power run and T35's
+       flow
+     - no verdict: stopped by the out-of-memory killer after about 9 minutes, with lock, size, design, structure,
+       placement, grid, crossings and equiv passed
+   * - S31
+     - trial T35 on P20, slack only (-j 6)
+     - setup -237.3 ps at SS over 110 endpoints (``u_wch3.order`` into its slot registers behind four hold cells);
+       shift-mode hold -3.5 ps at SS and -2.1 ps at FF (record top-notify-queue)
+   * - O8
+     - T34 on P20, flat timing of the hierarchy in every mode and corner (``make flat-timing`` in a worktree at
+       3b0ded1 on a copy of the build)
+     - setup -21.0 ps at SS in full and half mode (``ntf_ready`` into the queue rows), +134.4 ps at FF; hold +4.3 ps at
+       FF; shift-mode hold +3.4 ps at FF and +11.5 ps at SS; into the partitions +27.0 ps and out of them +7.4 ps at
+       SS, the views within 2 ps of flat
+   * - O9
+     - T34 on P20, the rest of the project's own checks (``make -k clock-tree idle-power hierarchy-faults rate-switch
+       rx-clock-checks own-checks check-netlists flow-ci`` in the same worktree)
+     - all pass but the flow's gate (-19.0 ps at the queue rows, listed in the pending file since 26bfc1d): core
+       insertion 573.5 ps and skew 54.1 ps over 80,825 registers; receive 276.4 to 277.1 ps and 8.8 ps; idle power
+       13.5% at TT (41.593 of 307.710 mW), 15.4% at SS, 13.5% at FF, nine of nine root gates closed; rate switch on
+       the RTL and on the routed partition at SS and FF; receive clock checks in every mode and corner; SLVT 4.39% and
+       25.98%; channels 1.2 and 5.058 um; scan chains (longest 674 and 608), pin order, scan shift, equivalence,
+       four-state; every planted fault fails for its reason
 
 Flat checks of the hierarchy and runs on the routed partition (the project's scripts, one corner a session, F1 at
 8b5c4fb, F2 at 12814d8, F3 at bd53598, G1 at 082ef1b, G2 at 6142786):
@@ -958,7 +1046,7 @@ and T21, the top to its supply grid), ``functional-eco.rst`` (E1 to E6), ``top-c
 that layout added to T23, before and with the timing ECO of run S10), ``top-setup-closure.rst`` (S8 to S10),
 ``timing-audits.rst`` (A1), ``scan-lockup.rst`` (L1 to L3), ``top-ir-drop.rst`` (S11's drop over the
 partitions, I1, I2 and IR1 to IR3), ``top-rows.rst`` (R1 to R11) and ``top-clock-tree.rst`` (CT0 to CT7, T27 to T31), ``scan-trunk-wait.rst`` (T32, T33),
-``release-run.rst`` (the release runs) and ``sustained-rate.rst`` (B7 to B11). Run T2 is
+``release-run.rst`` (the release runs), ``sustained-rate.rst`` (B7 to B11) and ``top-notify-queue.rst`` (T34, T35, S29 to S31). Run T2 is
 recorded in the commit that made it (a83d4c1): the acknowledgment loop became a registered credit interface, the
 grant is registered at each channel, the counter RAM output is registered before the add, and each channel's line
 slots are written by pointer.

@@ -67,5 +67,6 @@ The sustained run also reported "no notification of group G within 6 core cycles
 acknowledgment, counter issue and notification) showed in every case an earlier acknowledgment on the same channel, of
 a bank with a backlog, counted at s + 2 or later: the Interface's second kind of contention, which the scoreboard's
 model of the counters missed because it served a bank's backlog in arrival order where the design picks among the
-channels' heads. The design met the bound in every case examined. The scoreboard's contention judgement is the open
-item of this record until it follows the Interface's own rule.
+channels' heads. The design met the bound in every case examined. Since 4d30440 the scoreboard judges contention by
+the Interface's own waiting rule; on it the sustained run passes at seeds 1 to 40 (lines) and every mix at seeds 1 to
+4 (run B12).
