@@ -6,11 +6,11 @@ partitions and 44 SRAM macros, routes its signals on M2 to M7 and carries its su
 four copies, one for each link quadrant. The Interface chapter gives the behaviour at the ports, and this chapter
 gives what the chip must provide around the block and how to read the block's views.
 
-The layouts in hand are the partition P18 and the top T33, which HEAD builds. T33 is the top T30 with one cell of the
-scan trunk swapped after the timing ECO's routed repair (run record "Shift-mode hold at the link inputs"). P18 is
-signed off (run S23). The top is not signed off, and its whole run S26 on T33 had no verdict when the session ended (see Known
-limitations). Each figure names the run that gave it, and a figure that was not measured again on these layouts
-names the older layout that it comes from.
+The layouts in hand are the partition P20 and the top T34, which HEAD builds. T34 is the top laid out on P20 and
+finished with the timing ECO. P20 is signed off (run S28). The top is not signed off, because ``ntf_ready`` misses its
+setup budget on T34 and several of its sign-off checks were not measured on it (see Known limitations). Each figure
+names the run that gave it, and a figure that was not measured on these layouts names the layout or run that it
+comes from.
 
 Clocks
 ------
@@ -93,7 +93,7 @@ they meet only behind the partition's multiplexer. Inside the partition the othe
 multiplexer's joining gate, and the enables stay timed in both modes. A port's receive domain meets the rest of the
 block only through synchronized crossings, so the two modes together cover ports that run at different rates. The
 switch between rates is not a timed mode. It is checked by simulation on the RTL and on the routed partition with
-its extracted delays (run G2, on P18). No mode covers capture, with ``test_mode`` at 1 and ``scan_en`` at 0.
+its extracted delays (run O9, on P20). No mode covers capture, with ``test_mode`` at 1 and ``scan_en`` at 0.
 
 Link clock arrival
 ~~~~~~~~~~~~~~~~~~
@@ -121,16 +121,13 @@ measures it at each corner, and ``make clock-arrival`` writes it into the top's 
      - 119.1 ps
 
 A sign-off session takes the figure of the corner that it times. The layout flow times both corners in one session
-with one latency, and takes the FF figure, on which hold at the link ports depends. On T19 their setup had hundreds
-of picoseconds to spare (+298 ps on the flits and +169 ps on the credits at full rate and SS, the flow's routed
-report), and it was not read apart on a later layout. On T30 the link ports meet slack at sign-off in every mode and
-corner (run S24).
+with one latency, and takes the FF figure, on which hold at the link ports depends. On T34 the link ports meet setup
+and hold in every mode and corner at sign-off's slack check (run S29). Their slacks were not read apart.
 
-These figures were written from the timing views of the partition of run L2 (commit 562c3df) and were not measured
-again on P18. The tops T30 and T33 were laid out and timed with them. The latency also leaves out the top's own
-stretch from its link clock pins to the partition's, one clock buffer and a few microns of wire. At the block's pins
-the link budgets therefore count from an edge that much earlier than the registers' mean arrival. That stretch has
-not been measured on its own.
+These figures were written from the timing views of the partition of run L2 (commit 562c3df) and were not measured on
+P20. T34 was laid out and timed with them. The latency also leaves out the top's own stretch from its link clock pins
+to the partition's, one clock buffer and a few microns of wire. At the block's pins the link budgets therefore count
+from an edge that much earlier than the registers' mean arrival. That stretch has not been measured on its own.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -151,24 +148,24 @@ through them needs no separate figure.
    * - ``core_clk``
      - 640 ps
      - 120 ps
-     - 566.4 ps
-     - 68.8 ps over 80,821 registers
-     - O5, O7
+     - 573.5 ps
+     - 54.1 ps over 80,825 registers
+     - O9
    * - ``lnk{p}_clk_full``
      - 380 ps
      - 60 ps
-     - 259.8 to 260.1 ps
-     - 5.5 ps
-     - O5, O7
+     - 276.4 to 276.6 ps
+     - 8.8 ps
+     - O9
    * - ``lnk{p}_clk_half``
      - 380 ps
      - 60 ps
-     - 260.8 to 260.9 ps
-     - 5.5 ps
-     - O5, O7
+     - 277.0 to 277.1 ps
+     - 8.8 ps
+     - O9
 
-The project's clock tree check times the hierarchy flat at SS, with each partition copy's own extracted wires. O5
-measured T30 with P18, and O7 read the same figures on T33.
+The project's clock tree check times the hierarchy flat at SS, with each partition copy's own extracted wires. O9
+measured T34 with P20.
 
 Resets
 ------
@@ -325,32 +322,30 @@ clock, and ``test_mode`` and ``scan_en`` are held constant in every mode.
    * - Ports
      - Worst setup slack
      - Run
-   * - link flits, full rate, SS
-     - +298 ps on T19, not read apart since
-     - T19
-   * - credits, full rate, SS
-     - +169 ps on T19, not read apart since
-     - T19
-   * - every port, every mode and corner
-     - met at sign-off on T30
-     - S21, S24
+   * - ``ntf_ready``, full and half, SS
+     - -19.2 ps
+     - S29
+   * - every other port, every mode and corner
+     - met
+     - S29
 
-The T19 figures are the flow's routed reports. The other ports' slacks, and the link ports' at half rate, were not
-recorded apart. On T30 sign-off's slack check passed in every mode and corner, with setup +1.0 ps and hold +0.2 ps
-over the whole top (run S21), and passed again in run S24, so setup and hold are met at every port there. They
-include ``ntf_ready``, which missed setup by 42.7 ps on T19. Timed flat, T30 misses shift-mode hold at FF by
-0.9 ps at ``lnk2_flit_data[102]`` into ``u_port2`` (run O5). T33 holds there by 7.3 ps and meets setup and hold in
-every mode and corner (run O6), and its flat shift-mode hold at FF out of the partitions reads +19.9 ps (run record
-"Shift-mode hold at the link inputs").
+On T34 sign-off's slack check misses setup by 19.2 ps at SS in full and half mode. Its 15 failing endpoints all lie
+on paths from ``ntf_ready`` into the counters' queue rows (``u_cmpl.g_bank[*].u_bank.queue_row``), so the 305 ps
+budget of ``ntf_ready`` is not met on T34. Every other path meets setup, and hold is met over the whole top with
++2.1 ps (run S29). The slacks of single ports were not read apart.
+
+Timed flat (run O8), T34 misses setup by 21.0 ps at SS in full and half mode on the same ``ntf_ready`` paths and
+has +134.4 ps at FF. Hold reads +4.3 ps at FF and +26.6 ps at SS. In shift mode setup is met, and hold reads
++3.4 ps at FF and +11.5 ps at SS.
 
 Pins and layers
 ---------------
 
-Each level's pin order is committed with the design. The floorplan script writes it once, with the outline, and
-places every pin from it in each build. ``make check-pin-order-rsl_top`` and ``make check-pin-order-rsl_port``, which
-run in ``make test``, read the routed DEF and fail any pin that lies off its ordered point, edge or layer, and any pin
-that the order lacks. The top orders 7,438 pins and the partition 1,348. Positions are in um from the lower left
-corner, and the LEF gives each pin's shape.
+Each level's pin order is committed with the design. The floorplan script writes it once, with the outline, and places
+every pin from it in each build. ``make check-pin-order-rsl_top`` and ``make check-pin-order-rsl_port``, which run in
+``make test``, read the routed DEF and fail any pin that lies off its ordered point, edge or layer, and any pin that
+the order lacks. Both pass on P20 and T34 (run O9). The top orders 7,438 pins and the partition 1,348. Positions are
+in um from the lower left corner, and the LEF gives each pin's shape.
 
 The top
 ~~~~~~~
@@ -504,20 +499,21 @@ Chains
      - the top's own, 32 chains
      - 700 registers
      - 608 registers
-     - O5, O6 (T30, T33)
+     - O9 (T34)
    * - 32 + 24p to 55 + 24p
      - partition p's, 24 chains
      - 700 registers
      - 674 registers
-     - O5, O6 (P18)
+     - O9 (P20)
 
 The chains are stitched by location after global placement. The stitch gives each chain the registers of one clock
 domain of its level, the core and fabric domains at the top and the core and receive domains in a partition. Each
-domain gets at least one chain, and every further chain goes to the domain with the most registers a chain. The split as first
-stitched is given in the Plan chapter under Test. The stitch writes each chain's domain, length and end registers to
-the level's chain report among the flow's reports, and ``make check-scan-rsl_top`` and ``make check-scan-rsl_port``
-trace every chain in the routed layout and give the chains and the longest chain of each domain in their logs. In runs
-O5 and O6 the simulated shift passed 91,376 bits through all 128 chains.
+domain gets at least one chain, and every further chain goes to the domain with the most registers a chain. The split
+as first stitched is given in the Plan chapter under Test. The stitch writes each chain's domain, length and end
+registers to the level's chain report among the flow's reports, and ``make check-scan-rsl_top`` and
+``make check-scan-rsl_port`` trace every chain in the routed layout and give the chains and the longest chain of each
+domain in their logs. On T34 the top's fabric chain holds 89 registers. In run O9 the simulated shift passed at both
+levels.
 
 ASAP7's scan flop has only an inverting output, and each link runs from one flop's inverting output to the next
 flop's scan input, so a chain inverts its data once for each register. The order and polarity of every chain are read
@@ -528,7 +524,7 @@ stage of a synchronizer. No test patterns are delivered.
 The block has no lockup latch, because no chain crosses between clock domains or between levels. Each of the top's
 32 chains stays in one domain (31 on the core clock, one on the fabric clock), and chains 32 to 127 run from the
 top's ``scan_in`` ports straight through a partition to ``scan_out``, with no register of the top between. The scan
-chain check below passes on the routed tops T30 and T33 (runs O5 and O6).
+chain check below passes on the routed P20 and T34 (run O9).
 
 The project's scan chain check fails any link that crosses between clock domains, or between a level and a
 partition's scan pins, without a latch that is transparent while its clock is low and clocked by the launching
@@ -624,18 +620,19 @@ bump points to the partitions' pins and the partition from its M6 supply pins (P
      - ``VSS``
      - Run
    * - partition
-     - P18
+     - P20
      - 0.870%
-     - 0.831%
-     - S23
+     - 0.829%
+     - S28
    * - top
-     - T30 on P18
-     - 1.17%
-     - 1.41%
-     - S24
+     - T34 on P20
+     - not measured
+     - not measured
+     -
 
-The partition's figures are the sign-off command's ir check in run S23. The top's are read from the router's IR log
-of the same check in run S24, which passed. T33 has the supply grid of T30, and the same check in run S26 read the same drops (1.17% and 1.41%) and passed.
+The partition's figures are the sign-off command's ir check in run S28. The top's drop was not measured on T34,
+because its whole run S30 stopped before the ir check (see Known limitations). T34 has the supply grid that the flow
+draws for the top, as the table under Supply grid gives it.
 
 Memories
 ~~~~~~~~
@@ -667,10 +664,10 @@ The specification counts the memories at these figures, which the sign-off limit
      - 52.8 mW
 
 The kit's abstract memories give more. Their Liberty reads 321.44 mW for the 44 at full load and 76.49 mW in the idle
-window at TT (run O5), and the run record "Top: second pass on the sign-off misses" gives 12.7 mA for each counter
-memory (run T16, not read again since). Which figure the sign-off command's IR check takes for a memory is not
-recorded in the project. None of these is a figure of the chip's own memories. A chip memory that draws more than
-the figure that the IR check used takes more of its level's 1.5%.
+window at TT with the activity of P18 and T30 (run O5), and the run record "Top: second pass on the sign-off misses"
+gives 12.7 mA for each counter memory (run T16). Neither was read on P20 or T34. Which figure the sign-off command's
+IR check takes for a memory is not recorded in the project. None of these is a figure of the chip's own memories. A
+chip memory that draws more than the figure that the IR check used takes more of its level's 1.5%.
 
 Standard cells
 ~~~~~~~~~~~~~~
@@ -688,33 +685,36 @@ idle figure is limited to 15% of the full-load figure at TT (Plan, Power).
      - Idle over full load
      - Run
    * - TT
-     - 305.58 mW
-     - 39.16 mW
-     - 12.8%
-     - O5, O7
+     - 307.71 mW
+     - 41.59 mW
+     - 13.5%
+     - O9
    * - SS
-     - 251.62 mW
-     - 36.73 mW
-     - 14.6%
-     - O5, O7
+     - not recorded
+     - not recorded
+     - 15.4%
+     - O9
    * - FF
-     - 393.09 mW
-     - 50.07 mW
-     - 12.7%
-     - O5, O7
+     - not recorded
+     - not recorded
+     - 13.5%
+     - O9
 
-These figures leave out glitches, the SRAMs, and the links and pads. The top holds 31.11 mW of the idle figure at
-TT, mostly its free core clock, which keeps running the synchronizers, the acknowledgment inputs, the outstanding
-FIFOs and the completion logic (run record "Idle power by level, domain and class"). O5 was taken on P18 and T30 of
-the release run, and O7 read the same figures on T33 to the printed digits.
+O9 was taken on P20 and T34. These figures leave out glitches, the SRAMs, and the links and pads. In the idle window
+all nine root gates are closed, the core root gates 18.6 to 21.5 ns after the last flit and the receive ones 1.6 ns
+after it. The free core clock of the top keeps running the synchronizers, the acknowledgment inputs, the outstanding
+FIFOs and the completion logic. The split of the idle figure by level was not taken on T34, and the run record "Idle
+power by level, domain and class" gives it for P18 and T30. The sign-off command reads 73.1 mW for the partition
+with the workload's activity at TT (run S28).
 
 Hand-off views
 --------------
 
 ``make views`` writes each level's views from its finished database into ``build/views/rsl_top`` and
 ``build/views/rsl_port``, building the levels and the partition's own views first where they are missing. It ends
-with a listing of every file and what it holds. It was last run on P18 and T33 (run V2).
-The partition's committed views match the ones rebuilt from P18 (run S23).
+with a listing of every file and what it holds. It has not been run on T34, so no top views of T34 exist. The
+partition's committed views are P20's, written by ``make committed-views``, and match the ones rebuilt from P20
+(run S28).
 
 .. list-table::
    :header-rows: 1
@@ -775,7 +775,9 @@ one set of extraction rules, and it serves SS, TT and FF alike.
 To time the block flat, each partition copy takes the partition's SPEF and the partition's own exceptions beside the
 top's constraints, which hold none of them. These are the partition's crossings, the stop of the other rate at each
 multiplexer's joining gate and the 10% derate of its memories. The project's flat timing does this, one corner a
-session (runs O5 and O6).
+session (run O8). On T34 flat setup at SS reads +27.0 ps into the partitions and +7.4 ps out of them, on the
+line broadcast into the channels' slot registers. Through the partition's timing views the same paths read 26.9 ps
+and 9.2 ps, within about 2 ps of flat.
 
 Constraints
 ~~~~~~~~~~~
@@ -851,33 +853,33 @@ patch swaps the scan trunk's wait buffer for a hold buffer and routes the buffer
 Known limitations
 -----------------
 
-The block is not signed off. The partition P18 passed the sign-off command's whole run (run S23, SIGNOFF PASS, setup
-+2.7 ps, hold +3.6 ps), and these items bear on the integration of the top.
+The block is not signed off. The partition P20 passed the sign-off command's whole run (run S28, SIGNOFF PASS over
+29 checks, setup +7.4 ps, hold +4.3 ps), and these items bear on the integration of the top.
 
-- The top has no sign-off verdict, and release 1.0 waits for it. Its whole run S26 on T33 passed 22 checks and
-  failed none before the session ended, without a verdict. On T30 the whole run S24 passed 22 checks and failed none, among them slack in every mode and corner,
-  placement, IR drop, LVS, DRC on 293 of 1,462 sampled windows, equivalence and gate-level simulation, and was
-  stopped without a verdict while the shift-mode timing audit still ran (run record "Release runs").
-- The timing audits behind the sdc, exceptions, clocks and constrained checks take long at the top and have no
-  verdict on the routed T30 or T33. In S24 the full and half mode audits took about 78 minutes each, and the
-  shift-mode audit had not ended after 94 minutes. The clocks check last ended on the routed T26, where it failed
-  the core clock's port skew (38.4 ps against 33.9 ps at ``u_cmpl.ntf_group[2]``, run S17), before the top's clock
-  tree was rebuilt with 25 ps leaves (run record "Top clock tree: the leaves' slew").
-- The line broadcast into the channels' slot registers is the top's critical path, with +1.0 ps of setup at
-  sign-off on T30 (run S21) and +1.1 ps timed flat on T30 and T33 (runs O5 and O6). Its repeaters come from the
-  routing step's repair and change from one layout to the next (-93.2 ps on the trial T31).
-- On the routed partition P18 the steady full-rate receive clock falls below the Interface chapter's 400 ps at
-  every point but the FF multiplexer output, to a low phase of 383 ps at the SS ungated leaf, from the cells'
-  unequal rise and fall delays, with or without a rate switch (run G2). No phase during a switch is narrower than
-  the steady ones, and the pulse width checks pass against the cells' own limits. The specification does not say
-  where the 400 ps is measured or whether duty distortion counts.
+- The top is not signed off, and release 1.0 waits for it. On T34 sign-off's slack check misses setup by 19.2 ps at
+  SS in full and half mode over 15 endpoints, all from ``ntf_ready`` into the counters' queue rows, so the 305 ps
+  input budget of ``ntf_ready`` is not met (run S29, see Port timing).
+- The top's whole run S30 on T34 stopped after 9 minutes, when the machine ran out of memory. Of its checks, lock,
+  size, design, structure, placement, grid, crossings and equivalence passed. DRC, LVS, the electrical checks, the
+  timing audits and the sign-off command's other checks were not measured on T34.
+- The top's IR drop was not measured on T34 (see IR drop), so the top's share of the block's 3% has no figure on the
+  layout in hand.
+- The partition's routing step makes its shift-mode hold pass on a fresh extraction that the timer does not read,
+  so that pass times the scan clock's tree without wires. Only the top's timing ECO makes the pass again on the
+  routed SPEF. Shift-mode hold on P20 is met at sign-off (run S28) and flat (run O8).
+- Timed flat on T34, shift-mode hold has +3.4 ps of margin at FF and +11.5 ps at SS (run O8).
+- The receive clock checks pass in every mode and corner on P20, and no phase during a rate switch is narrower than
+  the steady phases or 400 ps at any of the 16 points at SS and FF (run O9). The steady phases' width against the
+  Interface chapter's 400 ps was not read apart on P20, and the specification does not say where the 400 ps is
+  measured or whether duty distortion counts.
 - The crossings check does not read the partition view's test_mode condition, so the partitions' core-clock pins
   are listed in full and half mode as crossings taken on their reason.
 - The link clocks' arrival in the top's constraints comes from the partition of run L2 (commit 562c3df), was not
-  measured again on P18, and leaves out the top's stretch from its link clock pins to the partition's (see Link
-  clock arrival).
+  measured on P20, and leaves out the top's stretch from its link clock pins to the partition's (see Link clock
+  arrival).
 - Through the partition's views, the reset inputs' latency-free bound reads the partition's inner clock insertion
   as slack, so only flat timing shows its real margin (run record "Shift-mode hold at the partitions' boundary").
-  Flat timing passes on T33 (run O6).
-- The top's small views are built by ``make views`` (run V2 on T33) and not committed, so no committed copy is checked against a rebuilt one at the top.
+  That margin was not read apart on T34.
+- ``make views`` was not run on T34, and the top's views are not committed, so no top views of T34 exist and none is
+  checked against a rebuilt copy.
 - The memories are the kit's abstract ones, so every timing and power figure through them is an estimate.
