@@ -626,13 +626,14 @@ bump points to the partitions' pins and the partition from its M6 supply pins (P
      - S28
    * - top
      - T34 on P20
-     - not measured
-     - not measured
-     -
+     - 1.28%
+     - 1.5306%
+     - S32
 
-The partition's figures are the sign-off command's ir check in run S28. The top's drop was not measured on T34,
-because its whole run S30 stopped before the ir check (see Known limitations). T34 has the supply grid that the flow
-draws for the top, as the table under Supply grid gives it.
+The figures are the sign-off command's ir check, in run S28 for the partition and in run S32 for the top. The top's
+VSS drop is over its 1.5% share, 10.7 mV at a clock buffer of the core clock's tree on the core's west edge
+(``clkbuf_leaf_84__03173_``); the block's 3% then holds only with the partition's 0.829% beside it. T34 has the
+supply grid that the flow draws for the top, as the table under Supply grid gives it.
 
 Memories
 ~~~~~~~~
@@ -860,10 +861,10 @@ The block is not signed off. The partition P20 passed the sign-off command's who
   SS in full and half mode over 15 endpoints, all from ``ntf_ready`` into the counters' queue rows, so the 305 ps
   input budget of ``ntf_ready`` is not met (run S29, see Port timing).
 - The top's whole run S30 on T34 stopped after 9 minutes, when the machine ran out of memory. Of its checks, lock,
-  size, design, structure, placement, grid, crossings and equivalence passed. DRC, LVS, the electrical checks, the
-  timing audits and the sign-off command's other checks were not measured on T34.
-- The top's IR drop was not measured on T34 (see IR drop), so the top's share of the block's 3% has no figure on the
-  layout in hand.
+  size, design, structure, placement, grid, crossings and equivalence passed. Run S32 then passed LVS, routing,
+  macros, parasitics, corners and power, and failed the IR drop (see IR drop) and the slew limit at one pin
+  (``load_slew49350/A``, 329.2 ps against 320 ps at SS in every mode). Gate-level simulation, the clocks check and
+  the timing audits were not run on T34.
 - The partition's routing step makes its shift-mode hold pass on a fresh extraction that the timer does not read,
   so that pass times the scan clock's tree without wires. Only the top's timing ECO makes the pass again on the
   routed SPEF. Shift-mode hold on P20 is met at sign-off (run S28) and flat (run O8).
