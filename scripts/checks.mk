@@ -114,6 +114,45 @@ bench-faults:
 		$(BENCH_FAULTS)/notify_bound_5/sim.log
 	@echo "the bench failed the counters run with a notification bound of 5 core cycles"
 
+# The partition unit bench's retry checks must fail the throughput run on allocators whose lone refused line comes
+# back at another partition's slot, two cycles early from the unregistered grant, or a cycle late, so that no retry
+# meets a closed slot. The bench must pass the allocator as it stands. Each case is a patch on one file of rtl/,
+# applied to a copy in the build folder.
+UNIT_FAULTS := $(CHECKS)/unit_faults
+UNIT_CASES := tests/cases/wcb_retry
+UNIT_SOURCES := rtl/rsl_pkg.sv tests/models/ICGx2_ASAP7_75t_L.sv rtl/rsl_clkgate.sv rtl/rsl_wcb.sv rtl/rsl_alloc_port.sv \
+	tests/unit/wcb/wcb_tb.sv
+UNIT_RUN := +test=throughput +seed=1
+UNIT_TIMEOUT := 300
+
+unit_source = $(shell sed -n 's/^+++ \([^[:space:]]*\).*/\1/p' $(1))
+unit_copy = $(UNIT_FAULTS)/$(1)/$(notdir $(call unit_source,$(2)))
+unit_files = $(if $(2),$(patsubst $(call unit_source,$(2)),$(call unit_copy,$(1),$(2)),$(UNIT_SOURCES)),$(UNIT_SOURCES))
+unit_verdict = grep -E '^BENCH (PASS|FAIL)' $(UNIT_FAULTS)/$(1)/sim.log | tail -n 1
+
+# $(call unit_run,run name,patch or nothing): the run's verdict, and a failure when the copy or the run fails
+unit_run = rm -rf $(UNIT_FAULTS)/$(1) && mkdir -p $(UNIT_FAULTS)/$(1) && \
+	$(if $(2),[ "$$(grep -c '^+++ ' $(2))" = 1 ] && [ -n "$(filter $(call unit_source,$(2)),$(UNIT_SOURCES))" ] && \
+		patch --quiet -p0 -r - -o - < $(2) > $(call unit_copy,$(1),$(2)) && \
+		! cmp -s $(call unit_source,$(2)) $(call unit_copy,$(1),$(2)) &&) \
+	printf '%s\n' $(call unit_files,$(1),$(2)) > $(UNIT_FAULTS)/$(1)/files.f && \
+	{ timeout $(UNIT_TIMEOUT) $(call simulate_bench,$(UNIT_FAULTS)/$(1)/files.f,wcb_tb,1ns/1ps,$(UNIT_FAULTS)/$(1)/sim.log,$(UNIT_RUN)); \
+	status=$$?; verdict="$$($(call unit_verdict,$(1)))"; echo "$(1): $${verdict:-no verdict}, status $$status"; \
+	[ $$status -eq 0 ]; }
+
+# $(call unit_fault,case,message pattern): the bench must count its errors and give the message
+unit_fault = $(call unit_run,$(1),$(UNIT_CASES)/$(1).diff) && \
+	$(call unit_verdict,$(1)) | grep -qE '^BENCH FAIL [0-9]+ errors$$' && \
+	grep -E '^BENCH FAIL cycle [0-9]+: $(strip $(2))$$' $(UNIT_FAULTS)/$(1)/sim.log
+
+.PHONY: unit-faults
+unit-faults:
+	@$(call unit_run,wcb_retry_good,) && $(call unit_verdict,wcb_retry_good) | grep -qx 'BENCH PASS'
+	@$(call unit_fault,any_slot,phase [0-7]: refused line requested again after [0-9]+ cycles. [0-9]+ expected at slot [246])
+	@$(call unit_fault,early,refused line requested again after [0-4] cycles. 5 at the earliest)
+	@$(call unit_fault,late,no refused line met another partition.s slot when it came back)
+	@echo "the unit bench's retry checks failed on each broken allocator"
+
 # Every check must fail on its own bad input, for the planted reason, and the scan check must pass the same
 # small netlists once they are stitched correctly, the one that crosses into a partition with its lockup latches. The RTL copy may differ from its original by removed lines alone.
 FAULTS := $(CHECKS)/faults
@@ -123,7 +162,7 @@ XCHECK_FAULT := rsl_rx_capture.sv
 expect_fail = ( $(2) ) > $(FAULTS)/$(1).txt; status=$$?; verdict="$$(tail -n 1 $(FAULTS)/$(1).txt)"; \
 	echo "$(1): $$verdict"; [ $$status -ne 0 ] && echo "$$verdict" | grep -qE '^CHECK FAIL $(strip $(3))'
 
-check-faults: bench-faults
+check-faults: bench-faults unit-faults
 	@mkdir -p $(FAULTS)
 	@$(call expect_fail,vt,python3 scripts/check_vt.py $(CASES)/vt_slvt.v,vt: slvt share 50.00% )
 	@$(call expect_fail,channels,python3 scripts/check_channels.py $(CASES)/channels_wide.def \
