@@ -490,31 +490,44 @@ module rsl_cmpl_bank
 
   // notification queue, packed from slot 0: a row goes into the first free slot every cycle and the late notify
   // only sets that slot's valid bit
-  logic [QUEUE-1:0] kept_valid;
-  logic [QUEUE-1:0][4:0] kept_row;
+  // ntf_ready comes late through the pop, so the queue's next state is made for both outcomes, [0] without a pop and
+  // [1] with one, and the pop chooses last
+  logic [1:0][QUEUE-1:0] kept_valid;
+  logic [1:0][QUEUE-1:0][4:0] kept_row;
+  logic [1:0][QUEUE-1:0] next_valid;
+  logic [1:0][QUEUE-1:0][4:0] next_row;
 
-  assign kept_valid = notify_pop ? {1'b0, queue_valid[QUEUE-1:1]} : queue_valid;
-  assign kept_row = notify_pop ? {5'd0, queue_row[QUEUE-1:1]} : queue_row;
+  assign kept_valid[0] = queue_valid;
+  assign kept_row[0] = queue_row;
+  assign kept_valid[1] = {1'b0, queue_valid[QUEUE-1:1]};
+  assign kept_row[1] = {5'd0, queue_row[QUEUE-1:1]};
+
+  always_comb begin
+    for (int pop = 0; pop < 2; pop++) begin
+      for (int slot = 0; slot < QUEUE; slot++) begin
+        next_row[pop][slot] = kept_row[pop][slot];
+        if (slot == 0) begin
+          if (!kept_valid[pop][slot]) begin
+            next_row[pop][slot] = c_row;
+          end
+          next_valid[pop][slot] = kept_valid[pop][slot] || notify;
+        end else begin
+          if (kept_valid[pop][slot-1] && !kept_valid[pop][slot]) begin
+            next_row[pop][slot] = c_row;
+          end
+          next_valid[pop][slot] = kept_valid[pop][slot] || (kept_valid[pop][slot-1] && notify);
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_valid <= '0;
       queue_row <= '0;
     end else begin
-      for (int slot = 0; slot < QUEUE; slot++) begin
-        queue_row[slot] <= kept_row[slot];
-        if (slot == 0) begin
-          if (!kept_valid[slot]) begin
-            queue_row[slot] <= c_row;
-          end
-          queue_valid[slot] <= kept_valid[slot] || notify;
-        end else begin
-          if (kept_valid[slot-1] && !kept_valid[slot]) begin
-            queue_row[slot] <= c_row;
-          end
-          queue_valid[slot] <= kept_valid[slot] || (kept_valid[slot-1] && notify);
-        end
-      end
+      queue_valid <= notify_pop ? next_valid[1] : next_valid[0];
+      queue_row <= notify_pop ? next_row[1] : next_row[0];
     end
   end
 
