@@ -110,7 +110,7 @@ TIMING_ECO_LEVELS := rsl_top
 TIMING_ECO_VARIANT := timing
 HOLD_RECOVERY_MARGIN := 12
 TIMING_ECO_FILES := odb def gds v spef sdc
-TIMING_ECO_CONFIG := flow/eco.mk flow/common/eco.tcl flow/common/timing_eco.tcl flow/common/hold_recovery.tcl tools/eco_repair.tcl \
+TIMING_ECO_CONFIG := flow/eco.mk flow/common/eco.tcl flow/common/timing_eco.tcl flow/common/timing_mode.tcl flow/common/hold_recovery.tcl tools/eco_repair.tcl \
 	flow/common/scan_wait.tcl
 
 # $(call timing_eco,level)

@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
-if {[repair_shift_hold 6 $::env(SHIFT_HOLD_SETUP_FLOOR) $extraction]} {
+if {[repair_shift_hold 6 $::env(SHIFT_HOLD_SETUP_FLOOR) $extraction {}]} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

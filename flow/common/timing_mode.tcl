@@ -15,9 +15,14 @@ proc read_timing_mode {mode} {
 # untouched, so that a hold cell goes on a branch that only shift mode times tightly, such as a crossing or a scan
 # link. A hold cell sized at the fast corner costs about twice its delay at the slow one. An end whose net and
 # every data input of that net's driver are held is left out, because the repair would else insert buffers
-# elsewhere in vain. Hold cells are never SLVT. The session is left in mode all, and the caller estimates or
-# extracts the parasitics again. The result tells whether any end was repaired.
-proc repair_shift_hold {margin setup_floor parasitics} {
+# elsewhere in vain. Hold cells are never SLVT. The repair checks setup in shift mode alone and may put several
+# cells in a row on one net, so where the level sets SHIFT_HOLD_SETUP_KEEP, the new cells on paths that are left
+# with less setup slack than that in mode all are taken out again (withdraw_hold_cells). The session is left in
+# mode all, and the caller estimates or extracts the parasitics again. The cells are judged on the parasitics
+# that withdraw_parasitics reads, by default the same as the repair's; on a routed design whose new cells are not
+# yet routed, extraction fails, and an empty command keeps the timing that the repair left. The result tells
+# whether any end was repaired.
+proc repair_shift_hold {margin setup_floor parasitics {withdraw_parasitics same}} {
   read_timing_mode shift
   {*}$parasitics
   set hold [sta::worst_slack -min]
@@ -83,6 +88,7 @@ proc repair_shift_hold {margin setup_floor parasitics} {
   if {[llength $kept]} {
     set_false_path -hold -to $kept
   }
+  set hold_cells_before [hold_cell_names]
   set_dont_use *_ASAP7_75t_SL
   repair_timing -hold -hold_margin $margin -verbose
   unset_dont_use *_ASAP7_75t_SL
@@ -94,7 +100,67 @@ proc repair_shift_hold {margin setup_floor parasitics} {
   unset_dont_touch $nets
   unset_dont_touch $cells
   read_timing_mode all
+  if {[info exists ::env(SHIFT_HOLD_SETUP_KEEP)]} {
+    if {$withdraw_parasitics eq "same"} {
+      set withdraw_parasitics $parasitics
+    }
+    {*}$withdraw_parasitics
+    withdraw_hold_cells $hold_cells_before $::env(SHIFT_HOLD_SETUP_KEEP)
+    read_timing_mode shift
+    {*}$withdraw_parasitics
+    report_worst_slack -min -digits 1
+    read_timing_mode all
+  }
   return 1
+}
+
+# The names of the hold cells in the design.
+proc hold_cell_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {^hold[0-9]+$} $name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# The hold cells that are not in the list before and stand on paths with less setup slack than setup_keep in the
+# session's mode are taken out, worst first, each judged on the timing that the earlier removals left. The
+# caller has read the mode and the parasitics, and routes the nets that changed. The result is the count taken
+# out.
+proc withdraw_hold_cells {before setup_keep} {
+  foreach name $before {
+    set old($name) 1
+  }
+  set new {}
+  foreach name [hold_cell_names] {
+    if {![info exists old($name)]} {
+      set slack [get_property [get_pins $name/Y] slack_max]
+      if {$slack ne "INF"} {
+        lappend new [list $name $slack]
+      }
+    }
+  }
+  set removed 0
+  foreach entry [lsort -real -index 1 $new] {
+    set name [lindex $entry 0]
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+      continue
+    }
+    set slack [get_property [get_pins $name/Y] slack_max]
+    if {$slack eq "INF" || $slack >= $setup_keep} {
+      continue
+    }
+    remove_buffers $cell
+    if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  puts "hold withdrawal: $removed of [llength $new] new hold cells on paths under $setup_keep ps of setup slack taken out"
+  return $removed
 }
 
 # A hold cell on a data input's trunk delays every path behind it, where often only one short branch needs it.

@@ -52,6 +52,11 @@ export HOLD_SLACK_MARGIN = 10
 # The top's shift-mode misses lie on crossings and scan links, whose other paths are tight in operation, where
 # a hold cell sized at the fast corner took 30 to 70 ps of setup.
 export SHIFT_HOLD_SETUP_FLOOR = 150
+# The shift-mode passes check setup in shift mode alone. On T34 the timing ECO's pass put 159 cells on paths of
+# mode all (setup -7.4 ps before it, -22.2 ps after) and left the three ends it aimed at as it found them; on T35 it
+# put four cells, about 360 ps at SS, on one slot register's data path. Their new cells on paths left with less
+# than this setup slack in mode all are taken out again.
+export SHIFT_HOLD_SETUP_KEEP = 15
 # the routed top gives SLVT cells with slack back to LVT down to this share, 2 points under the limit
 export SLVT_SHARE = 26
 export SKIP_REPORT_METRICS = 1
