@@ -23,3 +23,33 @@ repair_shift_hold 6 60 [list read_spef $::env(RESULTS_DIR)/5_eco_input.spef]
 read_spef $::env(RESULTS_DIR)/5_eco_input.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+
+# test signals' long branches
+# Sign-off's extraction gave net5741, test_mode's branch from a BUFx2 past u_port1 to a buffer 80 um from it,
+# about twice the resistance of the routed SPEF, and read 326.5 ps of slew at that far buffer where the SPEF gives
+# 156 ps (T36, run S36), against 320 ps. T34 missed the same way on test_mode's branch to u_port2 (329.2 ps, S32).
+# On the trees of the test and scan enables every load over 70 um from its driver gets a buffer half way. Sign-off
+# holds these nets constant in every mode, so the buffers take no path's slack.
+set dbu [[ord::get_db_block] getDefUnits]
+set added 0
+foreach name [input_trunk_nets {test_mode scan_en}] {
+  set drivers [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $drivers] getAvgXY] found dx dy
+  foreach load [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found lx ly
+    set distance [expr {(abs($dx - $lx) + abs($dy - $ly)) / double($dbu)}]
+    if {$distance <= 70} {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [list [get_full_name $load]] \
+      -location [list [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}]] \
+      -buffer_name test_branch_$added -net_name test_branch_${added}_net
+    puts "test branch: [get_full_name $load], $distance um from its driver, given test_branch_$added"
+    incr added
+  }
+}
+puts "test branch: $added buffers"
