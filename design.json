@@ -140,6 +140,7 @@
       "+test=table",
       "+test=merge",
       "+test=counters",
+      "+test=notify_queue",
       "+test=gating",
       "+test=scattered",
       "+test=backpressure",

@@ -2248,6 +2248,53 @@ module rsl_tb;
     full_channel();
   endtask
 
+  // CMPL-2: with ntf_ready low, five groups of one bank reach their targets one after another. One notification
+  // waits at ntf_valid, three fill the bank's queue and the last waits for room. Each bank in turn.
+  task automatic test_notify_queue();
+    int groups [$];
+    int channels [$];
+    longint taken;
+
+    set_banks(bank_setting(READY_ALWAYS, 100, 0, 1, 1));
+    for (int bank = 0; bank < 8; bank++) begin
+      groups.delete();
+      channels.delete();
+      for (int k = 1; k <= 5; k++) begin
+        groups.push_back(bank + 8 * k);
+        channels.push_back((bank + 3 * k) % 8);
+      end
+      stage_lines(groups, channels);
+      foreach (groups[k]) begin
+        arm(groups[k], u_scoreboard.count[groups[k]] + 22'd1);
+      end
+
+      hold_sink(1);
+      taken = u_scoreboard.notifications;
+      foreach (channels[k]) begin
+        permit_at_edge(channels[k]);
+        repeat (k % 3) @(posedge core_clk);
+      end
+      repeat (30) @(posedge core_clk);
+      #0.1;
+      foreach (groups[k]) begin
+        if (u_scoreboard.armed[groups[k]] || u_scoreboard.notify_due[groups[k]] != 1) begin
+          fail($sformatf("bench: group %0d of bank %0d is not waiting for its notification with ntf_ready low",
+                         groups[k], bank));
+        end
+      end
+
+      // each of the five exactly once, checked by the scoreboard as it is offered
+      hold_sink(0);
+      expect_notified(groups, 100, $sformatf("after ntf_ready rose with bank %0d's queue full", bank));
+      repeat (20) @(posedge core_clk);
+      #0.1;
+      if (u_scoreboard.notifications - taken != 5 || ntf_valid) begin
+        fail($sformatf("bank %0d: %0d notifications taken for 5 groups, ntf_valid %0d after they were all taken", bank,
+                       u_scoreboard.notifications - taken, ntf_valid));
+      end
+    end
+  endtask
+
   // tails and first flits after the clock gates have closed
   task automatic test_gating();
     longint writes;
@@ -2560,6 +2607,7 @@ module rsl_tb;
         test_combine();
       end
       "counters": test_counters();
+      "notify_queue": test_notify_queue();
       "gating": test_gating();
       "scattered": test_scattered();
       "backpressure": test_backpressure();
