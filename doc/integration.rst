@@ -6,11 +6,11 @@ partitions and 44 SRAM macros, routes its signals on M2 to M7 and carries its su
 four copies, one for each link quadrant. The Interface chapter gives the behaviour at the ports, and this chapter
 gives what the chip must provide around the block and how to read the block's views.
 
-The layouts in hand are the partition P20 and the top T34, which HEAD builds. T34 is the top laid out on P20 and
-finished with the timing ECO. P20 is signed off (run S28). The top is not signed off, because ``ntf_ready`` misses its
-setup budget on T34 and several of its sign-off checks were not measured on it (see Known limitations). Each figure
-names the run that gave it, and a figure that was not measured on these layouts names the layout or run that it
-comes from.
+The layouts in hand are the partition P20 and the top T36, which HEAD builds. T36 is the top laid out on P20 and
+finished with the timing ECO. P20 is signed off (run S28). The top passed every check of the sign-off command's whole
+run but the check of its levels (run S37, see Known limitations), and is not signed off. Each figure names the run
+that gave it, and a figure that was not measured on these layouts names the layout or run that it comes from, most
+often the earlier top T34.
 
 Clocks
 ------
@@ -121,11 +121,11 @@ measures it at each corner, and ``make clock-arrival`` writes it into the top's 
      - 119.1 ps
 
 A sign-off session takes the figure of the corner that it times. The layout flow times both corners in one session
-with one latency, and takes the FF figure, on which hold at the link ports depends. On T34 the link ports meet setup
-and hold in every mode and corner at sign-off's slack check (run S29). Their slacks were not read apart.
+with one latency, and takes the FF figure, on which hold at the link ports depends. On T36 the link ports meet setup
+and hold in every mode and corner at sign-off (run S37). Their slacks were not read apart.
 
 These figures were written from the timing views of the partition of run L2 (commit 562c3df) and were not measured on
-P20. T34 was laid out and timed with them. The latency also leaves out the top's own stretch from its link clock pins
+P20. T36 was laid out and timed with them. The latency also leaves out the top's own stretch from its link clock pins
 to the partition's, one clock buffer and a few microns of wire. At the block's pins the link budgets therefore count
 from an edge that much earlier than the registers' mean arrival. That stretch has not been measured on its own.
 
@@ -165,7 +165,8 @@ through them needs no separate figure.
      - O9
 
 The project's clock tree check times the hierarchy flat at SS, with each partition copy's own extracted wires. O9
-measured T34 with P20.
+measured T34 with P20, and O10 measured T36 with P20 (core clock insertion 589.1 ps and skew 73.5 ps; the receive
+clocks as in the table).
 
 Resets
 ------
@@ -323,20 +324,20 @@ clock, and ``test_mode`` and ``scan_en`` are held constant in every mode.
      - Worst setup slack
      - Run
    * - ``ntf_ready``, full and half, SS
-     - -19.2 ps
-     - S29
+     - +6.0 ps
+     - S37
    * - every other port, every mode and corner
      - met
-     - S29
+     - S37
 
-On T34 sign-off's slack check misses setup by 19.2 ps at SS in full and half mode. Its 15 failing endpoints all lie
-on paths from ``ntf_ready`` into the counters' queue rows (``u_cmpl.g_bank[*].u_bank.queue_row``), so the 305 ps
-budget of ``ntf_ready`` is not met on T34. Every other path meets setup, and hold is met over the whole top with
-+2.1 ps (run S29). The slacks of single ports were not read apart.
+On T36 the worst setup path of the top is ``ntf_ready`` into the counters' queue rows
+(``u_cmpl.g_bank[5].u_bank.queue_row[6]``), +6.0 ps at SS in full and half mode, so the 305 ps budget of
+``ntf_ready`` holds with that margin. Hold is met over the whole top, by 1.8 ps at the least, in shift mode at SS
+(run S37). The slacks of single ports were not read apart.
 
-Timed flat (run O8), T34 misses setup by 21.0 ps at SS in full and half mode on the same ``ntf_ready`` paths and
-has +134.4 ps at FF. Hold reads +4.3 ps at FF and +26.6 ps at SS. In shift mode setup is met, and hold reads
-+3.4 ps at FF and +11.5 ps at SS.
+Timed flat (run O10), T36 meets setup by 5.4 ps at SS in full and half mode and has +140.8 ps at FF. Hold reads
++9.2 ps at FF and +31.1 ps at SS in full and half mode. In shift mode setup is met, and hold reads +2.6 ps at FF and
+-1.9 ps at SS, on the line broadcast from ``u_port3`` into ``u_wch7``'s slot registers (see Known limitations).
 
 Pins and layers
 ---------------
@@ -625,15 +626,16 @@ bump points to the partitions' pins and the partition from its M6 supply pins (P
      - 0.829%
      - S28
    * - top
-     - T34 on P20
-     - 1.28%
-     - 1.5306%
-     - S32
+     - T36 on P20
+     - 1.1441%
+     - 1.3816%
+     - S37
 
-The figures are the sign-off command's ir check, in run S28 for the partition and in run S32 for the top. The top's
-VSS drop is over its 1.5% share, 10.7 mV at a clock buffer of the core clock's tree on the core's west edge
-(``clkbuf_leaf_84__03173_``); the block's 3% then holds only with the partition's 0.829% beside it. T34 has the
-supply grid that the flow draws for the top, as the table under Supply grid gives it.
+The figures are the sign-off command's ir check, in run S28 for the partition and in run S37 for the top. The top's
+worst drop on both rails is at the cluster of clock buffers at the top of the counters' west memory column, 9.67 mV
+on VSS at ``clkbuf_leaf_220__03173_``. In S37 the partitions drew only their Liberty power, since no partition run
+had judged their GDS (see Known limitations). T36 has the supply grid that the flow draws for the top, as the table
+under Supply grid gives it.
 
 Memories
 ~~~~~~~~
@@ -713,7 +715,7 @@ Hand-off views
 
 ``make views`` writes each level's views from its finished database into ``build/views/rsl_top`` and
 ``build/views/rsl_port``, building the levels and the partition's own views first where they are missing. It ends
-with a listing of every file and what it holds. It has not been run on T34, so no top views of T34 exist. The
+with a listing of every file and what it holds. It has not been run on T36, so no top views of T36 exist. The
 partition's committed views are P20's, written by ``make committed-views``, and match the ones rebuilt from P20
 (run S28).
 
@@ -776,9 +778,9 @@ one set of extraction rules, and it serves SS, TT and FF alike.
 To time the block flat, each partition copy takes the partition's SPEF and the partition's own exceptions beside the
 top's constraints, which hold none of them. These are the partition's crossings, the stop of the other rate at each
 multiplexer's joining gate and the 10% derate of its memories. The project's flat timing does this, one corner a
-session (run O8). On T34 flat setup at SS reads +27.0 ps into the partitions and +7.4 ps out of them, on the
-line broadcast into the channels' slot registers. Through the partition's timing views the same paths read 26.9 ps
-and 9.2 ps, within about 2 ps of flat.
+session (run O10). On T36 flat setup at SS reads +24.1 ps into the partitions and +9.0 ps out of them, on the
+line broadcast into the channels' slot registers, the same through the partition's timing views. Hold in shift mode
+at FF reads +2.6 ps flat and +1.2 ps through the views.
 
 Constraints
 ~~~~~~~~~~~
@@ -847,8 +849,9 @@ routed again, and the new netlist is proved equal to the changed RTL. The outlin
 are, so the partition's LEF does not change, but its GDS, netlists, parasitics and Liberty views must be taken again.
 A change that adds or removes registers needs a new layout of the partition. The top has no functional ECO procedure
 yet. Both levels end with a routed repair on extracted wires, and the top's flow ends with a timing ECO that takes
-out hold cells which setup paths cannot afford and repairs again (Plan chapter, Changes after routing). Its last
-patch swaps the scan trunk's wait buffer for a hold buffer and routes the buffer's two nets again (run record
+out hold cells which setup paths cannot afford, makes the shift-mode hold pass again on the routed SPEF, puts a
+buffer half way on each branch of the test and scan enables longer than 70 um, and repairs again (Plan chapter,
+Changes after routing). Its last patch swaps the scan trunk's wait buffer for a hold buffer and routes the buffer's two nets again (run record
 "Shift-mode hold at the link inputs").
 
 Known limitations
@@ -857,18 +860,18 @@ Known limitations
 The block is not signed off. The partition P20 passed the sign-off command's whole run (run S28, SIGNOFF PASS over
 29 checks, setup +7.4 ps, hold +4.3 ps), and these items bear on the integration of the top.
 
-- The top is not signed off, and release 1.0 waits for it. On T34 sign-off's slack check misses setup by 19.2 ps at
-  SS in full and half mode over 15 endpoints, all from ``ntf_ready`` into the counters' queue rows, so the 305 ps
-  input budget of ``ntf_ready`` is not met (run S29, see Port timing).
-- The top's whole run S30 on T34 stopped after 9 minutes, when the machine ran out of memory. Of its checks, lock,
-  size, design, structure, placement, grid, crossings and equivalence passed. Run S32 then passed LVS, routing,
-  macros, parasitics, corners and power, and failed the IR drop (see IR drop) and the slew limit at one pin
-  (``load_slew49350/A``, 329.2 ps against 320 ps at SS in every mode). Gate-level simulation, the clocks check and
-  the timing audits were not run on T34.
+- The top is not signed off, and release 1.0 waits for it. Its whole run S37 on T36 passed 28 checks and failed the
+  check of its levels alone: the partition's finish step ran again when the flow change of fa379df made P20's stages
+  run again, and wrote P20's GDS with new time stamps (its DEF is unchanged), which no partition run had judged. The
+  partitions' power in that run is therefore their Liberty power.
+- Timed flat on T36, shift-mode hold misses by 1.9 ps at SS on the line broadcast from ``u_port3`` into ``u_wch7``'s
+  slot registers, where the scan clock reaches the channel's registers about 260 ps after the partitions' scan pins
+  (run O10, on the flow's SPEF). Sign-off, on its own extraction, reads +1.8 ps there (run S37).
+- The project's own checks of scan chains, pin order, channels, Vt, idle power and netlists were not run on T36;
+  their figures here are T34's (run O9).
 - The partition's routing step makes its shift-mode hold pass on a fresh extraction that the timer does not read,
   so that pass times the scan clock's tree without wires. Only the top's timing ECO makes the pass again on the
   routed SPEF. Shift-mode hold on P20 is met at sign-off (run S28) and flat (run O8).
-- Timed flat on T34, shift-mode hold has +3.4 ps of margin at FF and +11.5 ps at SS (run O8).
 - The receive clock checks pass in every mode and corner on P20, and no phase during a rate switch is narrower than
   the steady phases or 400 ps at any of the 16 points at SS and FF (run O9). The steady phases' width against the
   Interface chapter's 400 ps was not read apart on P20, and the specification does not say where the 400 ps is
@@ -880,7 +883,7 @@ The block is not signed off. The partition P20 passed the sign-off command's who
   arrival).
 - Through the partition's views, the reset inputs' latency-free bound reads the partition's inner clock insertion
   as slack, so only flat timing shows its real margin (run record "Shift-mode hold at the partitions' boundary").
-  That margin was not read apart on T34.
-- ``make views`` was not run on T34, and the top's views are not committed, so no top views of T34 exist and none is
+  That margin was not read apart on T36.
+- ``make views`` was not run on T36, and the top's views are not committed, so no top views of T36 exist and none is
   checked against a rebuilt copy.
 - The memories are the kit's abstract ones, so every timing and power figure through them is an estimate.

@@ -583,7 +583,8 @@ Changes after routing
 Each level's detailed routing ends with the routed repair, a scripted stage of the flow that works on the routed
 database. It repairs the setup and hold misses that remain on extracted wires, in operation with 2 ps in hand, and
 routes its own changes incrementally. Hold in shift mode is then repaired with 6 ps in hand, on nets with enough
-setup slack in operation. Cells that were placed before stay locked while the new ones are legalized, and only the
+setup slack in operation. That repair checks setup only in shift mode, so at the top its new cells on paths left with
+under 15 ps of setup slack in operation are taken out again, at this and at every earlier shift-mode pass. Cells that were placed before stay locked while the new ones are legalized, and only the
 nets of new, moved or resized cells are routed again. Last, where a level sets an SLVT share, SLVT cells with setup
 slack to spare take their LVT twins, which changes no wire. The repair runs whenever the level is routed
 (``make route-LEVEL``).
