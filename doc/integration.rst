@@ -863,7 +863,8 @@ The block is not signed off. The partition P20 passed the sign-off command's who
 - The top is not signed off, and release 1.0 waits for it. Its whole run S37 on T36 passed 28 checks and failed the
   check of its levels alone: the partition's finish step ran again when the flow change of fa379df made P20's stages
   run again, and wrote P20's GDS with new time stamps (its DEF is unchanged), which no partition run had judged. The
-  partitions' power in that run is therefore their Liberty power.
+  partitions' power in that run is therefore their Liberty power. The partition's whole run S38 on that GDS passed,
+  and the levels check passes after it (S39); the whole top run after S38 has not been made.
 - Timed flat on T36, shift-mode hold misses by 1.9 ps at SS on the line broadcast from ``u_port3`` into ``u_wch7``'s
   slot registers, where the scan clock reaches the channel's registers about 260 ps after the partitions' scan pins
   (run O10, on the flow's SPEF). Sign-off, on its own extraction, reads +1.8 ps there (run S37).

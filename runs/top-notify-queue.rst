@@ -114,8 +114,9 @@ S37, the whole run on T36, passed every check but levels. Setup is met by 6.0 ps
 and hold by 1.8 ps in shift mode at SS, at the line broadcast's ends of T36a; the slew, IR, DRC, LVS, bench,
 coverage, mutants, gate-level simulation and the timing audits pass. levels fails because the partition's finish
 step ran again when fa379df changed the routing step's script, and wrote P20's GDS with new time stamps, which no
-partition run has judged; P20's DEF is unchanged (``e12c85b8``). A whole partition run on that GDS and a whole top
-run after it were not made in this session.
+partition run has judged; P20's DEF is unchanged (``e12c85b8``). The partition's whole run S38 on that GDS then ended with SIGNOFF PASS,
+its figures within 2% of S28's, and the top's levels check passes after it (S39, ``--only levels``). A whole top
+run after S38, which would count each partition with its own run's power and so needs ``--record``, was not made.
 
 The mutants check passed with survivor 104 in the control set: ``queue_valid[1]`` stuck at 0 in the counters' new
 queue logic, which only a bank with three or more queued notifications shows. The sign-off bench has a directed
