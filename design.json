@@ -140,7 +140,6 @@
       "+test=table",
       "+test=merge",
       "+test=counters",
-      "+test=notify_queue",
       "+test=gating",
       "+test=scattered",
       "+test=backpressure",

@@ -2606,7 +2606,10 @@ module rsl_tb;
         test_merge();
         test_combine();
       end
-      "counters": test_counters();
+      "counters": begin
+        test_counters();
+        test_notify_queue();
+      end
       "notify_queue": test_notify_queue();
       "gating": test_gating();
       "scattered": test_scattered();
