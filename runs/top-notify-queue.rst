@@ -119,6 +119,7 @@ its figures within 2% of S28's, and the top's levels check passes after it (S39,
 run after S38, which would count each partition with its own run's power and so needs ``--record``, was not made.
 
 The mutants check passed with survivor 104 in the control set: ``queue_valid[1]`` stuck at 0 in the counters' new
-queue logic, which only a bank with three or more queued notifications shows. The sign-off bench has a directed
-run for it since that run (``+test=notify_queue``, every bank in turn), which fails on a copy of the RTL with that
-fault and passes on the RTL; no mutants run has been made with it.
+queue logic, which only a bank with three or more queued notifications shows. The sign-off bench's counters run now
+ends with a directed test that fills each bank's queue in turn (``+test=notify_queue`` alone; d508464, since the
+configuration allows 12 runs). It fails on a copy of the RTL with that fault in bank 6 and passes on the RTL; no
+mutants run has been made with it.
