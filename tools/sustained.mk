@@ -38,3 +38,45 @@ sustained:
 	done; \
 	if [ -z "$$failed" ]; then echo "CHECK PASS sustained"; \
 	else echo "CHECK FAIL sustained:$$failed did not pass, see $(SUSTAINED)/MIX/seedN/sim.log"; exit 1; fi
+
+# Receive rate of one partition alone, with every line request granted, for each WCB_ENTRIES, mix and seed. The mixes
+# are unaligned 128-byte stores (unaligned128), 4 KB stores at random lines (lines) and scattered 8-byte stores
+# (scattered8). Poppy builds and runs one in about a second on one thread, PORT_RATE_JOBS at once. The bench's
+# watchdog ends a run that hangs, and timeout a build that does.
+PORT_RATE := $(BUILD)/port_rate
+PORT_RATE_ENTRIES ?= 8 9 10 11 12 13 14
+PORT_RATE_MIXES ?= unaligned128 lines scattered8
+PORT_RATE_SEEDS ?= 1 2 3 4
+PORT_RATE_JOBS ?= 8
+PORT_RATE_BENCH := tb/rsl_tb_pkg.sv tb/rsl_tb_port.sv
+PORT_RATE_RUN := +period_ns=$(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+.PHONY: port-rate
+port-rate:
+	@mkdir -p $(PORT_RATE)
+	@printf '%s\n' $(XCHECK_RTL) $(PORT_RATE_BENCH) > $(PORT_RATE)/files.f
+	@for entries in $(PORT_RATE_ENTRIES); do \
+		for mix in $(PORT_RATE_MIXES); do \
+			for seed in $(PORT_RATE_SEEDS); do echo $$entries $$mix $$seed; done; \
+		done; \
+	done | xargs -P $(PORT_RATE_JOBS) -L 1 sh -c 'run=$(PORT_RATE)/entries$$0/$$1/seed$$2; mkdir -p $$run; \
+		rm -f $$run/sim.log $$run/status $$run/seconds; start=$$(date +%s); \
+		timeout 300 poppy sim -f $(PORT_RATE)/files.f --top rsl_tb_port --timescale 1ns/1ps --threads 1 \
+			--build-threads 1 -G WCB_ENTRIES=$$0 $(PORT_RATE_RUN) +mix=$$1 +seed=$$2 > $$run/sim.log 2>&1; \
+		echo $$? > $$run/status; echo $$(($$(date +%s) - start)) > $$run/seconds'
+	@failed=""; \
+	for entries in $(PORT_RATE_ENTRIES); do \
+		for mix in $(PORT_RATE_MIXES); do \
+			for seed in $(PORT_RATE_SEEDS); do \
+				run=$(PORT_RATE)/entries$$entries/$$mix/seed$$seed; status=$$(cat $$run/status 2>/dev/null); \
+				verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$run/sim.log 2>/dev/null | tail -n 1); \
+				rate=$$(sed -n 's/^port rate: \([0-9]*\) flits in \([0-9]*\) receive cycles, \([0-9]*\) without a credit.*/\1 flits in \2 receive cycles, \3 without a credit/p' \
+					$$run/sim.log 2>/dev/null); \
+				echo "entries $$entries $$mix seed $$seed: $${rate:-no rate}; $${verdict:-no verdict}, exit status $${status:-none}, $$(cat $$run/seconds 2>/dev/null) s"; \
+				grep -m 3 ' ERROR ' $$run/sim.log 2>/dev/null | sed 's/^/    /'; \
+				[ "$$status" = 0 ] && [ "$$verdict" = "BENCH PASS" ] || failed="$$failed entries$$entries/$$mix/seed$$seed"; \
+			done; \
+		done; \
+	done; \
+	if [ -z "$$failed" ]; then echo "CHECK PASS port-rate"; \
+	else echo "CHECK FAIL port-rate:$$failed did not pass, see $(PORT_RATE)/entriesN/MIX/seedN/sim.log"; exit 1; fi
