@@ -7,12 +7,12 @@ include scripts/checks.mk
 include flow/views.mk
 include flow/eco.mk
 
-# sustained rate of the testbench on several seeds (sustained, SUSTAINED_SEEDS)
+# sustained rate of the testbench on several seeds (sustained, SUSTAINED_SEEDS), and of one partition alone (port-rate)
 include tools/sustained.mk
 
 .PHONY: test pytest unit function early check-floorplan own-checks check-mux-enables model model-broken signoff
 
-# The checks that run on every landing, those of pytest, unit, function, xcheck-rtl, sustained, flow-ci,
+# The checks that run on every landing, those of pytest, unit, function, xcheck-rtl, sustained, port-rate, flow-ci,
 # check-netlists, early, check-floorplan and own-checks, grouped for make -j 4 (.ci/run). The flow of both levels is the longest path. It
 # runs in makes of its own with -j1, and three lanes run beside it, each one job at a time (.WAIT, and makes with
 # -j1), so that the next make of the flow always finds a job slot free. A make that reads the jobserver would take
@@ -24,7 +24,7 @@ SHARED_INPUTS = $(SCAN_CELLS) $(CELL_MODEL_COPIES)
 
 .PHONY: ci-lane-1 ci-lane-2 ci-lane-3
 ci-lane-1: function-rsl_port .WAIT ci-rsl_top-placed
-ci-lane-2: function-rsl_top .WAIT ci-rtl .WAIT sustained
+ci-lane-2: function-rsl_top .WAIT ci-rtl .WAIT sustained .WAIT port-rate
 ci-lane-3: $(SHARED_INPUTS) .WAIT ci-unit .WAIT ci-rsl_port
 
 # the parts of the flow that the checks wait for
