@@ -37,6 +37,7 @@ module rsl_alloc_port
   logic [BANKS-1:0]                  slot_q;
   logic [BANKS-1:0]                  available;
   logic                              many_q;
+  logic [4:0]                        contention_q;
   logic                              request_valid_q;
   logic [2:0]                        request_bank_q;
   logic [WCB_ENTRIES-1:0]            requested_q;
@@ -114,8 +115,9 @@ module rsl_alloc_port
   end
 
   // A partition with one eligible entry left requests its bank only while the bank is open to it: its own slot, or a
-  // bank at an odd distance from it, which is no other partition's slot. With two entries or more it chooses from
-  // its slot on.
+  // bank at an odd distance from it, which is no other partition's slot. It does so only in the 31 cycles after a
+  // refused request, since without other partitions at its banks the wait only costs it requests. With two entries
+  // or more it chooses from its slot on.
   assign slot_odd = |(slot_q & BANKS'(8'b1010_1010));
 
   always_comb begin
@@ -124,7 +126,7 @@ module rsl_alloc_port
     end
   end
 
-  assign one_entry = available != '0 && (available & (available - 1'b1)) == '0 && !many_q;
+  assign one_entry = contention_q != '0 && available != '0 && (available & (available - 1'b1)) == '0 && !many_q;
   assign candidate = one_entry ? available & allowed : available;
 
   // bank c is nearer than bank b when it comes first from the slot on
@@ -175,6 +177,7 @@ module rsl_alloc_port
       slot_q <= '0;
       available <= '0;
       many_q <= 1'b0;
+      contention_q <= '0;
       request_valid_q <= 1'b0;
       request_bank_q <= '0;
       requested_q <= '0;
@@ -189,6 +192,11 @@ module rsl_alloc_port
       // a bank stays available unless its only eligible entry is requested now
       available <= bank_any & ~(winner & ~bank_many);
       many_q <= |bank_many;
+      if (|decided_q && !grant_q) begin
+        contention_q <= '1;
+      end else if (contention_q != '0) begin
+        contention_q <= contention_q - 5'd1;
+      end
       request_valid_q <= |candidate;
       request_bank_q <= winner_bank;
       requested_q <= select;
