@@ -16,6 +16,7 @@ module rsl_alloc_port
   input  logic [WCB_ENTRIES-1:0][LINE_BYTES-1:0]     entry_be,
   input  logic [WCB_ENTRIES-1:0][PIECE_BITS-1:0]     entry_pieces,
   output logic [WCB_ENTRIES-1:0]                     entry_free,
+  input  logic                                       short_of_room,
 
   // lines to the write channels
   input  logic [2:0]                                 ln_slot,
@@ -37,7 +38,6 @@ module rsl_alloc_port
   logic [BANKS-1:0]                  slot_q;
   logic [BANKS-1:0]                  available;
   logic                              many_q;
-  logic [4:0]                        contention_q;
   logic                              request_valid_q;
   logic [2:0]                        request_bank_q;
   logic [WCB_ENTRIES-1:0]            requested_q;
@@ -115,9 +115,8 @@ module rsl_alloc_port
   end
 
   // A partition with one eligible entry left requests its bank only while the bank is open to it: its own slot, or a
-  // bank at an odd distance from it, which is no other partition's slot. It does so only in the 31 cycles after a
-  // refused request, since without other partitions at its banks the wait only costs it requests. With two entries
-  // or more it chooses from its slot on.
+  // bank at an odd distance from it, which is no other partition's slot. A buffer short of room waits for no slot,
+  // since then each cycle of waiting stalls the port. With two entries or more it chooses from its slot on.
   assign slot_odd = |(slot_q & BANKS'(8'b1010_1010));
 
   always_comb begin
@@ -126,7 +125,7 @@ module rsl_alloc_port
     end
   end
 
-  assign one_entry = contention_q != '0 && available != '0 && (available & (available - 1'b1)) == '0 && !many_q;
+  assign one_entry = !short_of_room && available != '0 && (available & (available - 1'b1)) == '0 && !many_q;
   assign candidate = one_entry ? available & allowed : available;
 
   // bank c is nearer than bank b when it comes first from the slot on
@@ -177,7 +176,6 @@ module rsl_alloc_port
       slot_q <= '0;
       available <= '0;
       many_q <= 1'b0;
-      contention_q <= '0;
       request_valid_q <= 1'b0;
       request_bank_q <= '0;
       requested_q <= '0;
@@ -192,11 +190,6 @@ module rsl_alloc_port
       // a bank stays available unless its only eligible entry is requested now
       available <= bank_any & ~(winner & ~bank_many);
       many_q <= |bank_many;
-      if (|decided_q && !grant_q) begin
-        contention_q <= '1;
-      end else if (contention_q != '0) begin
-        contention_q <= contention_q - 5'd1;
-      end
       request_valid_q <= |candidate;
       request_bank_q <= winner_bank;
       requested_q <= select;

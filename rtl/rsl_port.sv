@@ -121,6 +121,7 @@ module rsl_port
   logic [WCB_ENTRIES-1:0][LINE_BYTES-1:0]     entry_be;
   logic [WCB_ENTRIES-1:0][PIECE_BITS-1:0]     entry_pieces;
   logic [WCB_ENTRIES-1:0]                     entry_free;
+  logic                                       short_of_room;
   logic                                       wcb_busy;
 
   // receive clock
@@ -338,6 +339,7 @@ module rsl_port
     .entry_be     (entry_be),
     .entry_pieces (entry_pieces),
     .entry_free   (entry_free),
+    .short_of_room (short_of_room),
     .busy         (wcb_busy)
   );
 
@@ -356,6 +358,7 @@ module rsl_port
     .entry_be     (entry_be),
     .entry_pieces (entry_pieces),
     .entry_free   (entry_free),
+    .short_of_room (short_of_room),
     .ln_slot      (ln_slot),
     .ln_req_valid (ln_req_valid),
     .ln_req_bank  (ln_req_bank),

@@ -24,6 +24,7 @@ module rsl_wcb
   output logic [WCB_ENTRIES-1:0][LINE_BYTES-1:0]     entry_be,
   output logic [WCB_ENTRIES-1:0][PIECE_BITS-1:0]     entry_pieces,
   input  logic [WCB_ENTRIES-1:0]                     entry_free,
+  output logic                                       short_of_room,
 
   output logic                                       busy
 );
@@ -84,7 +85,6 @@ module rsl_wcb
   logic [WCB_ENTRIES-1:0]                     oldest_open;
   logic [WCB_ENTRIES-1:0]                     make_room;
   logic [$clog2(WCB_ENTRIES+1)-1:0]           free_count;
-  logic                                       short_of_room;
   logic [WCB_ENTRIES-1:0]                     closing;
   logic [WCB_ENTRIES-1:0][LINE_BYTES-1:0]     be_merged;
   logic [WCB_ENTRIES-1:0]                     merge_completes;
