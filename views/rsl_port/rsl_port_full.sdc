@@ -86,26 +86,26 @@ set_max_delay -ignore_clock_latency -from [get_ports {lnk_rst_n core_rst_n lnk_r
 set_false_path -hold -from [get_ports {lnk_rst_n core_rst_n lnk_rate_half}]
 
 # link ports
-set_input_delay -clock lnk_clk_full -reference_pin [get_pins {u_rx_capture.g_slice\[7\].slice_data\[6\]$_DFF_P_/CLK}] -max 400 [get_ports {lnk_flit_valid lnk_flit_head lnk_flit_data[*]}]
-set_input_delay -clock lnk_clk_full -reference_pin [get_pins {u_rx_capture.g_slice\[7\].slice_data\[6\]$_DFF_P_/CLK}] -min 0 [get_ports {lnk_flit_valid lnk_flit_head lnk_flit_data[*]}]
-set_output_delay -clock lnk_clk_full -reference_pin [get_pins {u_rx_capture.g_slice\[7\].slice_data\[6\]$_DFF_P_/CLK}] -max 360 [get_ports {lnk_credit lnk_credit_ready lnk_credit_half}]
-set_output_delay -clock lnk_clk_full -reference_pin [get_pins {u_rx_capture.g_slice\[7\].slice_data\[6\]$_DFF_P_/CLK}] -min 0 [get_ports {lnk_credit lnk_credit_ready lnk_credit_half}]
+set_input_delay -clock lnk_clk_full -reference_pin [get_pins {u_rx_capture.g_slice\[1\].slice_data\[57\]$_DFF_P_/CLK}] -max 400 [get_ports {lnk_flit_valid lnk_flit_head lnk_flit_data[*]}]
+set_input_delay -clock lnk_clk_full -reference_pin [get_pins {u_rx_capture.g_slice\[1\].slice_data\[57\]$_DFF_P_/CLK}] -min 0 [get_ports {lnk_flit_valid lnk_flit_head lnk_flit_data[*]}]
+set_output_delay -clock lnk_clk_full -reference_pin [get_pins {u_rx_capture.g_slice\[1\].slice_data\[57\]$_DFF_P_/CLK}] -max 360 [get_ports {lnk_credit lnk_credit_ready lnk_credit_half}]
+set_output_delay -clock lnk_clk_full -reference_pin [get_pins {u_rx_capture.g_slice\[1\].slice_data\[57\]$_DFF_P_/CLK}] -min 0 [get_ports {lnk_credit lnk_credit_ready lnk_credit_half}]
 
 # lines, grants and configuration to the top
-set_input_delay -clock core_clk -reference_pin [get_pins {u_wcb.g_entry\[7\].g_group\[6\].word\[5\]$_DFFE_PP_/CLK}] -max 480 [get_ports {ln_grant ln_slot[*] cfg_valid cfg_write cfg_drop cfg_index[*] cfg_wdata[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_wcb.g_entry\[4\].g_group\[3\].word\[39\]$_DFFE_PP_/CLK}] -max 480 [get_ports {ln_grant ln_slot[*] cfg_valid cfg_write cfg_drop cfg_index[*] cfg_wdata[*]}]
 
 # every one of these inputs leaves a register of the top, whose clock-to-output delay alone is 34 ps at FF
-set_input_delay -clock core_clk -reference_pin [get_pins {u_wcb.g_entry\[7\].g_group\[6\].word\[5\]$_DFFE_PP_/CLK}] -min 25 [get_ports {ln_grant ln_slot[*] cfg_valid cfg_write cfg_drop cfg_index[*] cfg_wdata[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_wcb.g_entry\[7\].g_group\[6\].word\[5\]$_DFFE_PP_/CLK}] -max 500 [get_ports {ln_req_valid ln_req_bank[*] ln_valid ln_addr[*] ln_group[*] ln_data[*] ln_be[*] ln_pieces[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_wcb.g_entry\[7\].g_group\[6\].word\[5\]$_DFFE_PP_/CLK}] -min 0 [get_ports {ln_req_valid ln_req_bank[*] ln_valid ln_addr[*] ln_group[*] ln_data[*] ln_be[*] ln_pieces[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_wcb.g_entry\[7\].g_group\[6\].word\[5\]$_DFFE_PP_/CLK}] -max 400 [get_ports {cfg_done cfg_rdata[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_wcb.g_entry\[7\].g_group\[6\].word\[5\]$_DFFE_PP_/CLK}] -min 0 [get_ports {cfg_done cfg_rdata[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_wcb.g_entry\[4\].g_group\[3\].word\[39\]$_DFFE_PP_/CLK}] -min 25 [get_ports {ln_grant ln_slot[*] cfg_valid cfg_write cfg_drop cfg_index[*] cfg_wdata[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_wcb.g_entry\[4\].g_group\[3\].word\[39\]$_DFFE_PP_/CLK}] -max 500 [get_ports {ln_req_valid ln_req_bank[*] ln_valid ln_addr[*] ln_group[*] ln_data[*] ln_be[*] ln_pieces[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_wcb.g_entry\[4\].g_group\[3\].word\[39\]$_DFFE_PP_/CLK}] -min 0 [get_ports {ln_req_valid ln_req_bank[*] ln_valid ln_addr[*] ln_group[*] ln_data[*] ln_be[*] ln_pieces[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_wcb.g_entry\[4\].g_group\[3\].word\[39\]$_DFFE_PP_/CLK}] -max 400 [get_ports {cfg_done cfg_rdata[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_wcb.g_entry\[4\].g_group\[3\].word\[39\]$_DFFE_PP_/CLK}] -min 0 [get_ports {cfg_done cfg_rdata[*]}]
 
 # scan
-set_input_delay -clock core_clk -reference_pin [get_pins {u_wcb.g_entry\[7\].g_group\[6\].word\[5\]$_DFFE_PP_/CLK}] -max 300 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_wcb.g_entry\[7\].g_group\[6\].word\[5\]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_wcb.g_entry\[7\].g_group\[6\].word\[5\]$_DFFE_PP_/CLK}] -max 400 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_wcb.g_entry\[7\].g_group\[6\].word\[5\]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_wcb.g_entry\[4\].g_group\[3\].word\[39\]$_DFFE_PP_/CLK}] -max 300 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_wcb.g_entry\[4\].g_group\[3\].word\[39\]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_wcb.g_entry\[4\].g_group\[3\].word\[39\]$_DFFE_PP_/CLK}] -max 400 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_wcb.g_entry\[4\].g_group\[3\].word\[39\]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[*]}]
 
 # In operation scan_en is held at 0, so a scan input reaches only the scan flops' SI pins, which the scan
 # enable leaves unselected, and a scan output carries nothing that is used. Shift mode times these paths, and

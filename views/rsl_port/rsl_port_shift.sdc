@@ -92,14 +92,14 @@ set_max_delay -ignore_clock_latency -from [get_ports {lnk_rst_n core_rst_n lnk_r
 
 # asynchronous inputs have no hold relation to any clock
 set_false_path -hold -from [get_ports {lnk_rst_n core_rst_n lnk_rate_half}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_parse.g_r1\[5\].bits\[4\]$_DFF_P_/CLK}] -max 3000 -add_delay [concat [get_ports {scan_in[*]}] [get_ports {lnk_flit_valid lnk_flit_head lnk_flit_data[*]}] [get_ports {ln_grant ln_slot[*] cfg_valid cfg_write cfg_drop cfg_index[*] cfg_wdata[*]}]]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_parse.g_r1\[5\].bits\[4\]$_DFF_P_/CLK}] -min 0 -add_delay [concat [get_ports {scan_in[*]}] [get_ports {lnk_flit_valid lnk_flit_head lnk_flit_data[*]}]]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_rotate.s1_group\[0\]$_DFFE_PP_/CLK}] -max 3000 -add_delay [concat [get_ports {scan_in[*]}] [get_ports {lnk_flit_valid lnk_flit_head lnk_flit_data[*]}] [get_ports {ln_grant ln_slot[*] cfg_valid cfg_write cfg_drop cfg_index[*] cfg_wdata[*]}]]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_rotate.s1_group\[0\]$_DFFE_PP_/CLK}] -min 0 -add_delay [concat [get_ports {scan_in[*]}] [get_ports {lnk_flit_valid lnk_flit_head lnk_flit_data[*]}]]
 
 # these inputs leave registers of the top, as in operation
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_parse.g_r1\[5\].bits\[4\]$_DFF_P_/CLK}] -min 25 -add_delay [get_ports {ln_grant ln_slot[*] cfg_valid cfg_write cfg_drop cfg_index[*] cfg_wdata[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_parse.g_r1\[5\].bits\[4\]$_DFF_P_/CLK}] -max 3000 -add_delay [concat [get_ports {scan_out[*]}] [get_ports {lnk_credit lnk_credit_ready lnk_credit_half}] [get_ports {ln_req_valid ln_req_bank[*] ln_valid ln_addr[*] ln_group[*] ln_data[*] ln_be[*] ln_pieces[*]}] [get_ports {cfg_done cfg_rdata[*]}]]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_parse.g_r1\[5\].bits\[4\]$_DFF_P_/CLK}] -min 0 -add_delay [concat [get_ports {scan_out[*]}] [get_ports {ln_req_valid ln_req_bank[*] ln_valid ln_addr[*] ln_group[*] ln_data[*] ln_be[*] ln_pieces[*]}] [get_ports {cfg_done cfg_rdata[*]}]]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_rotate.s1_group\[0\]$_DFFE_PP_/CLK}] -min 25 -add_delay [get_ports {ln_grant ln_slot[*] cfg_valid cfg_write cfg_drop cfg_index[*] cfg_wdata[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_rotate.s1_group\[0\]$_DFFE_PP_/CLK}] -max 3000 -add_delay [concat [get_ports {scan_out[*]}] [get_ports {lnk_credit lnk_credit_ready lnk_credit_half}] [get_ports {ln_req_valid ln_req_bank[*] ln_valid ln_addr[*] ln_group[*] ln_data[*] ln_be[*] ln_pieces[*]}] [get_ports {cfg_done cfg_rdata[*]}]]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_rotate.s1_group\[0\]$_DFFE_PP_/CLK}] -min 0 -add_delay [concat [get_ports {scan_out[*]}] [get_ports {ln_req_valid ln_req_bank[*] ln_valid ln_addr[*] ln_group[*] ln_data[*] ln_be[*] ln_pieces[*]}] [get_ports {cfg_done cfg_rdata[*]}]]
 
 # The receive registers take the scan clock through the short receive tree, ahead of this mean, and the top
 # times the credit outputs against its own registers, which come later still (19 ps at SS in run L1).
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_parse.g_r1\[5\].bits\[4\]$_DFF_P_/CLK}] -min -20 -add_delay [get_ports {lnk_credit lnk_credit_ready lnk_credit_half}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_rotate.s1_group\[0\]$_DFFE_PP_/CLK}] -min -20 -add_delay [get_ports {lnk_credit lnk_credit_ready lnk_credit_half}]
