@@ -345,9 +345,10 @@ of the same line address is still held.
 
 The partition chooses the request of cycle n in cycle n-1, by that cycle's slot k, among the entries that were eligible
 in cycle n-2, less the entry it chose then. It requests the bank nearest k upwards (k, k+1 and so on, modulo 8) that
-holds one of them, and within that bank its oldest eligible entry. When they are one entry, and no bank held two
-eligible entries in cycle n-2, it requests that entry's bank only if the bank is k or lies at an odd distance from k;
-k+2, k+4 and k+6 are the other partitions' slots. The top's slot counters run on the free core clock from the core
+holds one of them, and within that bank its oldest eligible entry. When they are one entry, no bank held two
+eligible entries in cycle n-2 and at least three entries of the buffer were free in cycle n-2, it requests that
+entry's bank only if the bank is k or lies at an odd distance from k; k+2, k+4 and k+6 are the other partitions'
+slots. The top's slot counters run on the free core clock from the core
 reset, at 2p in the first cycle after it, and each partition keeps a copy loaded with ``ln_slot`` plus one, so that the
 copy equals ``ln_slot`` in every cycle. The partition's gated core clock runs while it holds an entry.
 
@@ -434,7 +435,10 @@ choice, just when that partition needs every line. With four ports of 4 KB store
 grants then only just match the lines that the ports bring, and a stretch of extra losses fills a port's 14 entries
 and stops its credits (run B7). A single entry therefore keeps off the other partitions' slots (see The
 partition-top interface). The distance's parity changes every cycle, so such a line waits one cycle at most, and a
-partition that falls behind holds two entries or more and chooses freely again. Applying it to every entry of one bank instead held two ports that write to one bank to three lines in
+partition that falls behind holds two entries or more and chooses freely again. A buffer with fewer than three
+entries free has fallen behind as well, and there the rule is lifted. Unaligned 128-byte stores bring 0.847 lines a
+core cycle and keep few entries eligible, so with 8 entries the waits alone filled the buffer, and the port missed
+the rate even with every request granted (run B13). Applying it to every entry of one bank instead held two ports that write to one bank to three lines in
 eight cycles each, below the 0.42 a cycle that such a port brings (design review R3-1), and reserving the slots
 against every request, choices included, crowded the choosing partitions onto the four banks at odd distances, so
 that unaligned 128-byte stores lost rate (runs B8 and B9).
@@ -448,7 +452,9 @@ cycles (run B4).
 With scattered 8-byte stores, each a head and one payload flit, a port opens 0.625 / 1.475 = 0.42 entries a core
 cycle. An entry is held about 20 cycles, 16 without a merge before it closes and then its request and grant, so about
 8.5 entries are in use. With 7 or fewer the port loses rate (Design review, DR-11), so ``WCB_ENTRIES`` is never set
-below 8.
+below 8. With four ports at once, fewer than 11 entries miss the rate with
+unaligned scattered 128-byte stores and with 4 KB stores from unaligned offsets (Design review, R4-2), so the design
+is built with 14.
 
 Unaligned scattered 128-byte stores open almost one entry a core cycle, and of the three lines that each touches,
 two are never filled. If an entry closed only when a piece already waited for room, each would then spend about six
