@@ -103,15 +103,26 @@ endef
 
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
 
-# Timing ECO, the last stage of a level's flow: hold cells on paths that miss setup are taken out where hold keeps
-# its margin without them, the changed nets are routed again and the routed repair follows, in a variant of its own.
-# The result then stands in for the finished layout, whose own copy is kept as 6_final_routed.
-TIMING_ECO_LEVELS := rsl_top
+# Timing ECO, the last stage of a level's flow, in a variant of its own: at the top, hold cells on paths that miss
+# setup are taken out where hold keeps its margin without them, and in the partition the ends that miss the hold
+# margin get a buffer. The changed nets are routed again and the routed repair follows. The result then stands in
+# for the finished layout, whose own copy is kept as 6_final_routed.
+TIMING_ECO_LEVELS := rsl_top rsl_port
 TIMING_ECO_VARIANT := timing
 HOLD_RECOVERY_MARGIN := 12
 TIMING_ECO_FILES := odb def gds v spef sdc
 TIMING_ECO_CONFIG := flow/eco.mk flow/common/eco.tcl flow/common/timing_eco.tcl flow/common/timing_mode.tcl flow/common/hold_recovery.tcl tools/eco_repair.tcl \
-	flow/common/scan_wait.tcl
+	flow/common/scan_wait.tcl flow/common/port_hold_eco.tcl tools/route_repair.tcl
+
+# the top's patch, its routed repair with room for sign-off's extraction, and the scan trunk's wait buffer
+rsl_top_TIMING_ECO := ECO_PATCH_TCL=$(abspath flow/common/timing_eco.tcl) ROUTE_REPAIR_TCL=$(abspath tools/eco_repair.tcl) \
+	ECO_LAST_TCL=$(abspath flow/common/scan_wait.tcl) HOLD_RECOVERY_MARGIN=$(HOLD_RECOVERY_MARGIN)
+
+# the partition's hold buffers, in front of ends under 5 ps with at least 20 ps of setup, and the flow's routed repair
+PORT_HOLD_MARGIN := 5
+PORT_HOLD_SETUP_FLOOR := 20
+rsl_port_TIMING_ECO := ECO_PATCH_TCL=$(abspath flow/common/port_hold_eco.tcl) ROUTE_REPAIR_TCL=$(abspath tools/route_repair.tcl) \
+	ECO_LAST_TCL= PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) PORT_HOLD_SETUP_FLOOR=$(PORT_HOLD_SETUP_FLOOR)
 
 # $(call timing_eco,level)
 define timing_eco
@@ -122,9 +133,7 @@ $(LEAN_COPY) $($(1)_RESULTS)/6_final.odb $(call orfs_results,$(1),$($(1)_ORFS),$
 cp $($(1)_RESULTS)/6_final.sdc $(call orfs_results,$(1),$($(1)_ORFS),$(TIMING_ECO_VARIANT))/5_eco_input.sdc
 cp $($(1)_RESULTS)/6_final.spef $(call orfs_results,$(1),$($(1)_ORFS),$(TIMING_ECO_VARIANT))/5_eco_input.spef
 $(call orfs,$(1),$($(1)_ORFS),$($(1)_NETLIST),run,$($(1)_ORFS_VARIABLES) RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
-	RUN_LOG_NAME_STEM=5_eco ECO_PATCH_TCL=$(abspath flow/common/timing_eco.tcl) ROUTE_REPAIR_TCL=$(abspath tools/eco_repair.tcl) \
-	ECO_LAST_TCL=$(abspath flow/common/scan_wait.tcl) \
-	HOLD_RECOVERY_MARGIN=$(HOLD_RECOVERY_MARGIN),$(TIMING_ECO_VARIANT)) > $($(1)_BUILD)/timing_eco.log 2>&1 || \
+	RUN_LOG_NAME_STEM=5_eco $($(1)_TIMING_ECO),$(TIMING_ECO_VARIANT)) > $($(1)_BUILD)/timing_eco.log 2>&1 || \
 	{ tail -n 30 $($(1)_BUILD)/timing_eco.log; exit 1; }
 cp $(call orfs_results,$(1),$($(1)_ORFS),$(TIMING_ECO_VARIANT))/5_eco_input.sdc \
 	$(call orfs_results,$(1),$($(1)_ORFS),$(TIMING_ECO_VARIANT))/5_route.sdc
@@ -134,10 +143,10 @@ $(foreach kind,$(TIMING_ECO_FILES),mv $($(1)_RESULTS)/6_final.$(kind) $($(1)_RES
 	mv $(call orfs_results,$(1),$($(1)_ORFS),$(TIMING_ECO_VARIANT))/6_final.$(kind) $($(1)_RESULTS)/6_final.$(kind) &&) true
 cp $($(1)_ORFS)/reports/asap7/$(1)/$(TIMING_ECO_VARIANT)/5_route_drc.rpt $($(1)_ORFS)/reports/asap7/$(1)/base/5_route_drc.rpt
 rm -rf $(call orfs_results,$(1),$($(1)_ORFS),$(TIMING_ECO_VARIANT))
-@grep -E '^(FIGURE|hold recovery:|worst slack)' $($(1)_BUILD)/timing_eco.log
+@grep -E '^(FIGURE|hold recovery:|hold eco:|worst slack)' $($(1)_BUILD)/timing_eco.log
 endef
 
 $(foreach level,$(TIMING_ECO_LEVELS),$(eval $(BUILD)/$(level)/final.done: $(BUILD)/$(level)/timing_eco.inputs))
 
 $(BUILD)/%/timing_eco.inputs: FORCE
-	$(call stamp,$(TIMING_ECO_CONFIG),$(HOLD_RECOVERY_MARGIN))
+	$(call stamp,$(TIMING_ECO_CONFIG),$(HOLD_RECOVERY_MARGIN) $(PORT_HOLD_MARGIN) $(PORT_HOLD_SETUP_FLOOR))
