@@ -1,12 +1,13 @@
-# Sustained rate of the ports, one run of the testbench for each mix and seed, all side by side. The mixes are
+# Sustained rate of the ports, one run of the testbench for each mix and seed, SUSTAINED_JOBS side by side. The mixes are
 # line-aligned 4 KB stores at random lines on four ports (lines), the same stores from unaligned offsets (unaligned),
-# and ports 0 and 1 alone with every store on one write channel (one_bank). Poppy builds and runs one in 10 to 30 s on
-# one thread, twelve at once. Verilator took 6 minutes to build the bench on four threads and then 25 s to run a seed
-# (1.6 us a second), so the runs are in Poppy. The bench's watchdog ends a run that hangs, and timeout a build that
-# does.
+# ports 0 and 1 alone with every store on one write channel (one_bank), and scattered stores on four ports, 128 bytes
+# from unaligned offsets (scattered128) or 8 bytes (scattered8). Poppy builds and runs one in 5 to 30 s on one thread.
+# Verilator took 6 minutes to build the bench on four threads and then 25 s to run a seed (1.6 us a second), so the
+# runs are in Poppy. The bench's watchdog ends a run that hangs, and timeout a build that does.
 SUSTAINED := $(BUILD)/sustained
-SUSTAINED_MIXES ?= lines one_bank unaligned
+SUSTAINED_MIXES ?= lines one_bank unaligned scattered128 scattered8
 SUSTAINED_SEEDS ?= 1 2 3 4
+SUSTAINED_JOBS ?= 10
 SUSTAINED_RUN := +test=sustained +period_ns=$(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 .PHONY: sustained
@@ -14,16 +15,13 @@ sustained:
 	@mkdir -p $(SUSTAINED)
 	@printf '%s\n' $(XCHECK_RTL) $(BENCH_FILES) > $(SUSTAINED)/files.f
 	@for mix in $(SUSTAINED_MIXES); do \
-		for seed in $(SUSTAINED_SEEDS); do \
-			run=$(SUSTAINED)/$$mix/seed$$seed; mkdir -p $$run; rm -f $$run/sim.log $$run/status $$run/seconds; \
-			{ start=$$(date +%s); \
-			timeout 1200 poppy sim -f $(SUSTAINED)/files.f --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) \
-				--threads 1 --build-threads 1 $(SUSTAINED_RUN) +mix=$$mix +seed=$$seed > $$run/sim.log 2>&1; \
-			echo $$? > $$run/status; echo $$(($$(date +%s) - start)) > $$run/seconds; } & \
-		done; \
-	done; \
-	wait; \
-	failed=""; \
+		for seed in $(SUSTAINED_SEEDS); do echo $$mix $$seed; done; \
+	done | xargs -P $(SUSTAINED_JOBS) -L 1 sh -c 'run=$(SUSTAINED)/$$0/seed$$1; mkdir -p $$run; \
+		rm -f $$run/sim.log $$run/status $$run/seconds; start=$$(date +%s); \
+		timeout 1200 poppy sim -f $(SUSTAINED)/files.f --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) \
+			--threads 1 --build-threads 1 $(SUSTAINED_RUN) +mix=$$0 +seed=$$1 > $$run/sim.log 2>&1; \
+		echo $$? > $$run/status; echo $$(($$(date +%s) - start)) > $$run/seconds'
+	@failed=""; \
 	for mix in $(SUSTAINED_MIXES); do \
 		for seed in $(SUSTAINED_SEEDS); do \
 			run=$(SUSTAINED)/$$mix/seed$$seed; status=$$(cat $$run/status 2>/dev/null); \
