@@ -2417,10 +2417,15 @@ module rsl_tb;
   // Stores at random lines of eight segments, in random groups, for 30,000 receive cycles. The mix "lines" has four
   // ports of line-aligned 4 KB stores, "unaligned" the same stores from a random 8-byte offset in their first line
   // (65 pieces each), and "one_bank" ports 0 and 1 alone, each store a whole line or 8 bytes of one line of channel 0.
+  // "scattered128" has four ports of 128-byte stores from a random byte offset 1 to 63 in their first line (three
+  // pieces and three flits each), and "scattered8" four ports of 8-byte stores at random 8-byte offsets (one piece and
+  // two flits each). Every mix draws about 33,000 flits a port, so that the stores outlast the lead and the window.
   localparam int SUSTAINED_CYCLES = 30000;
   localparam int SUSTAINED_LEAD = 400;
   localparam int SUSTAINED_STORES = 500;
   localparam int ONE_BANK_STORES = 16500;
+  localparam int SCATTERED128_STORES = 11000;
+  localparam int SCATTERED8_STORES = 16500;
 
   task automatic test_sustained();
     store_t stores [4][$];
@@ -2453,6 +2458,14 @@ module rsl_tb;
         load = "sustained, ports 0 and 1, 64-byte and 8-byte stores on channel 0";
         figure = "sustained_one_bank_rx_flits_per_kcycle";
       end
+      "scattered128": begin
+        load = "sustained, four ports, 128-byte stores from unaligned offsets at random lines";
+        figure = "sustained_scattered128_rx_flits_per_kcycle";
+      end
+      "scattered8": begin
+        load = "sustained, four ports, 8-byte stores at random offsets";
+        figure = "sustained_scattered8_rx_flits_per_kcycle";
+      end
       default: begin
         fail($sformatf("unknown sustained mix %s", sustained_mix));
         return;
@@ -2470,11 +2483,12 @@ module rsl_tb;
     // The stores are drawn ahead from each adapter's profile, so that every group is armed with all its pieces
     // before the first flit and no access falls in the window. The stores of a port outlast the window.
     for (int p = 0; p < 4; p++) begin
-      if (sustained_mix == "one_bank") begin
-        traffic[p] = profile(PROFILE_LINES, 0, 32'h800_0000, 64, 64, 0, 256, 1);
-      end else begin
-        traffic[p] = profile(PROFILE_LINES, 0, 32'h800_0000, 4096, 64, 0, 256, 1);
-      end
+      case (sustained_mix)
+        "one_bank": traffic[p] = profile(PROFILE_LINES, 0, 32'h800_0000, 64, 64, 0, 256, 1);
+        "scattered128": traffic[p] = profile(PROFILE_LINES, 0, 32'h800_0000, 128, 64, 0, 256, 1);
+        "scattered8": traffic[p] = profile(PROFILE_LINES, 0, 32'h800_0000, 8, 8, 0, 256, 1);
+        default: traffic[p] = profile(PROFILE_LINES, 0, 32'h800_0000, 4096, 64, 0, 256, 1);
+      endcase
       traffic[p].segments = 8;
       traffic[p].enable = 0;
     end
@@ -2485,13 +2499,21 @@ module rsl_tb;
       pieces[g] = 0;
     end
     for (int p = 0; p < 4; p++) begin
-      count = sustained_mix == "one_bank" ? (p < 2 ? ONE_BANK_STORES : 0) : SUSTAINED_STORES;
+      case (sustained_mix)
+        "one_bank": count = p < 2 ? ONE_BANK_STORES : 0;
+        "scattered128": count = SCATTERED128_STORES;
+        "scattered8": count = SCATTERED8_STORES;
+        default: count = SUSTAINED_STORES;
+      endcase
       state = seed_state(seed, 600 + p);
       for (int k = 0; k < count; k++) begin
         stores[p].push_back(adapter_store(p));
         state = next_state(state);
         if (sustained_mix == "unaligned") begin
           stores[p][k].offset += 40'(8 * (1 + state[63:32] % 7));
+        end
+        if (sustained_mix == "scattered128") begin
+          stores[p][k].offset += 40'(1 + state[63:32] % 63);
         end
 
         // segment bases have line address bits 2 to 0 at zero, so offset bits 8 to 6 at zero select channel 0
