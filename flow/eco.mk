@@ -112,17 +112,22 @@ TIMING_ECO_VARIANT := timing
 HOLD_RECOVERY_MARGIN := 12
 TIMING_ECO_FILES := odb def gds v spef sdc
 TIMING_ECO_CONFIG := flow/eco.mk flow/common/eco.tcl flow/common/timing_eco.tcl flow/common/timing_mode.tcl flow/common/hold_recovery.tcl tools/eco_repair.tcl \
-	flow/common/scan_wait.tcl flow/common/port_hold_eco.tcl tools/route_repair.tcl
+	flow/common/scan_wait.tcl flow/common/port_hold_eco.tcl
 
 # the top's patch, its routed repair with room for sign-off's extraction, and the scan trunk's wait buffer
 rsl_top_TIMING_ECO := ECO_PATCH_TCL=$(abspath flow/common/timing_eco.tcl) ROUTE_REPAIR_TCL=$(abspath tools/eco_repair.tcl) \
 	ECO_LAST_TCL=$(abspath flow/common/scan_wait.tcl) HOLD_RECOVERY_MARGIN=$(HOLD_RECOVERY_MARGIN)
 
-# the partition's hold buffers, in front of ends under 5 ps with at least 20 ps of setup, and the flow's routed repair
+# The partition's hold buffers, in front of ends under 5 ps with at least 20 ps of setup, and no routed repair after
+# them. On P22 that repair swapped ln_grant's input buffer for a hold buffer against a hold miss that sign-off did not
+# see, and sign-off then read -1.7 ps of setup at u_alloc_port.grant_q, which had +21.3 ps before.
+# The buffer is a low-threshold BUFx2: at u_alloc_port.slot_q[0] the regular one left sign-off -0.4 ps of setup and
+# over 10 ps of hold (P22).
 PORT_HOLD_MARGIN := 5
 PORT_HOLD_SETUP_FLOOR := 20
-rsl_port_TIMING_ECO := ECO_PATCH_TCL=$(abspath flow/common/port_hold_eco.tcl) ROUTE_REPAIR_TCL=$(abspath tools/route_repair.tcl) \
-	ECO_LAST_TCL= PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) PORT_HOLD_SETUP_FLOOR=$(PORT_HOLD_SETUP_FLOOR)
+PORT_HOLD_CELL := BUFx2_ASAP7_75t_L
+rsl_port_TIMING_ECO := ECO_PATCH_TCL=$(abspath flow/common/port_hold_eco.tcl) ROUTE_REPAIR_TCL= ECO_LAST_TCL= \
+	PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) PORT_HOLD_SETUP_FLOOR=$(PORT_HOLD_SETUP_FLOOR) PORT_HOLD_CELL=$(PORT_HOLD_CELL)
 
 # $(call timing_eco,level)
 define timing_eco
@@ -149,4 +154,4 @@ endef
 $(foreach level,$(TIMING_ECO_LEVELS),$(eval $(BUILD)/$(level)/final.done: $(BUILD)/$(level)/timing_eco.inputs))
 
 $(BUILD)/%/timing_eco.inputs: FORCE
-	$(call stamp,$(TIMING_ECO_CONFIG),$(HOLD_RECOVERY_MARGIN) $(PORT_HOLD_MARGIN) $(PORT_HOLD_SETUP_FLOOR))
+	$(call stamp,$(TIMING_ECO_CONFIG),$(HOLD_RECOVERY_MARGIN) $(PORT_HOLD_MARGIN) $(PORT_HOLD_SETUP_FLOOR) $(PORT_HOLD_CELL))

@@ -111,24 +111,26 @@ puts "FIGURE eco_nets_rerouted $touched"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1
 
-# The flow's routed repair mends what the patch has slowed, and routes its own changes.
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-source $::env(ROUTE_REPAIR_TCL)
-set repair_added 0
-set repair_resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    incr repair_added
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr repair_resized
+# The flow's routed repair (ROUTE_REPAIR_TCL, if set) mends what the patch has slowed, and routes its own changes.
+if {$::env(ROUTE_REPAIR_TCL) ne ""} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  source $::env(ROUTE_REPAIR_TCL)
+  set repair_added 0
+  set repair_resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      incr repair_added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr repair_resized
+    }
+  }
+  puts "FIGURE eco_repair_cells_added $repair_added"
+  puts "FIGURE eco_repair_cells_resized $repair_resized"
 }
-puts "FIGURE eco_repair_cells_added $repair_added"
-puts "FIGURE eco_repair_cells_resized $repair_resized"
 
 # A last patch on the repaired database (ECO_LAST_TCL), for a change that the repair should not see. It may only
 # swap cells for cells no wider, which keep their places; the nets on their pins are routed again.

@@ -26,7 +26,7 @@ foreach end [lsort -real -index 1 $ends] {
     continue
   }
   lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $name] \
+  insert_buffer -buffer_cell $::env(PORT_HOLD_CELL) -load_pins [list $name] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name hold_eco_$added -net_name hold_eco_${added}_net
   puts "hold eco: $name hold $hold ps, setup $setup ps, given hold_eco_$added"
