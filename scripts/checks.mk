@@ -114,15 +114,16 @@ bench-faults:
 		$(BENCH_FAULTS)/notify_bound_5/sim.log
 	@echo "the bench failed the counters run with a notification bound of 5 core cycles"
 
-# The partition unit bench's retry checks must fail the throughput run on allocators whose lone refused line comes
-# back at another partition's slot, two cycles early from the unregistered grant, or a cycle late, so that no retry
-# meets a closed slot. The bench must pass the allocator as it stands. Each case is a patch on one file of rtl/,
-# applied to a copy in the build folder.
+# The partition unit bench must fail on allocators whose lone refused line comes back at another partition's slot,
+# two cycles early from the unregistered grant, or a cycle late, so that no retry meets a closed slot (the throughput
+# run, tests/cases/wcb_retry). It must also fail where the lone line's wait ignores the buffer's room, where it never
+# waits, and where the buffer counts itself short of room with three entries free (the room run, tests/cases/wcb_room).
+# The bench must pass the RTL as it stands in both runs. Each case is a patch on one file of rtl/, applied to a copy
+# in the build folder.
 UNIT_FAULTS := $(CHECKS)/unit_faults
-UNIT_CASES := tests/cases/wcb_retry
 UNIT_SOURCES := rtl/rsl_pkg.sv tests/models/ICGx2_ASAP7_75t_L.sv rtl/rsl_clkgate.sv rtl/rsl_wcb.sv rtl/rsl_alloc_port.sv \
 	tests/unit/wcb/wcb_tb.sv
-UNIT_RUN := +test=throughput +seed=1
+UNIT_SEED := 1
 UNIT_TIMEOUT := 300
 
 unit_source = $(shell sed -n 's/^+++ \([^[:space:]]*\).*/\1/p' $(1))
@@ -130,28 +131,35 @@ unit_copy = $(UNIT_FAULTS)/$(1)/$(notdir $(call unit_source,$(2)))
 unit_files = $(if $(2),$(patsubst $(call unit_source,$(2)),$(call unit_copy,$(1),$(2)),$(UNIT_SOURCES)),$(UNIT_SOURCES))
 unit_verdict = grep -E '^BENCH (PASS|FAIL)' $(UNIT_FAULTS)/$(1)/sim.log | tail -n 1
 
-# $(call unit_run,run name,patch or nothing): the run's verdict, and a failure when the copy or the run fails
+# $(call unit_run,run name,test,patch or nothing): the run's verdict, and a failure when the copy or the run fails
 unit_run = rm -rf $(UNIT_FAULTS)/$(1) && mkdir -p $(UNIT_FAULTS)/$(1) && \
-	$(if $(2),[ "$$(grep -c '^+++ ' $(2))" = 1 ] && [ -n "$(filter $(call unit_source,$(2)),$(UNIT_SOURCES))" ] && \
-		patch --quiet -p0 -r - -o - < $(2) > $(call unit_copy,$(1),$(2)) && \
-		! cmp -s $(call unit_source,$(2)) $(call unit_copy,$(1),$(2)) &&) \
-	printf '%s\n' $(call unit_files,$(1),$(2)) > $(UNIT_FAULTS)/$(1)/files.f && \
-	{ timeout $(UNIT_TIMEOUT) $(call simulate_bench,$(UNIT_FAULTS)/$(1)/files.f,wcb_tb,1ns/1ps,$(UNIT_FAULTS)/$(1)/sim.log,$(UNIT_RUN)); \
+	$(if $(3),[ "$$(grep -c '^+++ ' $(3))" = 1 ] && [ -n "$(filter $(call unit_source,$(3)),$(UNIT_SOURCES))" ] && \
+		patch --quiet -p0 -r - -o - < $(3) > $(call unit_copy,$(1),$(3)) && \
+		! cmp -s $(call unit_source,$(3)) $(call unit_copy,$(1),$(3)) &&) \
+	printf '%s\n' $(call unit_files,$(1),$(3)) > $(UNIT_FAULTS)/$(1)/files.f && \
+	{ timeout $(UNIT_TIMEOUT) $(call simulate_bench,$(UNIT_FAULTS)/$(1)/files.f,wcb_tb,1ns/1ps,$(UNIT_FAULTS)/$(1)/sim.log,+test=$(2) +seed=$(UNIT_SEED)); \
 	status=$$?; verdict="$$($(call unit_verdict,$(1)))"; echo "$(1): $${verdict:-no verdict}, status $$status"; \
 	[ $$status -eq 0 ]; }
 
-# $(call unit_fault,case,message pattern): the bench must count its errors and give the message
-unit_fault = $(call unit_run,$(1),$(UNIT_CASES)/$(1).diff) && \
-	$(call unit_verdict,$(1)) | grep -qE '^BENCH FAIL [0-9]+ errors$$' && \
-	grep -E '^BENCH FAIL cycle [0-9]+: $(strip $(2))$$' $(UNIT_FAULTS)/$(1)/sim.log
+# $(call unit_good,run name,test): the bench must pass the RTL as it stands
+unit_good = $(call unit_run,$(1),$(2),) && $(call unit_verdict,$(1)) | grep -qx 'BENCH PASS'
+
+# $(call unit_fault,case folder,case,test,message pattern): the bench must count its errors and give the message
+unit_fault = $(call unit_run,$(2),$(3),$(1)/$(2).diff) && \
+	$(call unit_verdict,$(2)) | grep -qE '^BENCH FAIL [0-9]+ errors$$' && \
+	grep -E '^BENCH FAIL cycle [0-9]+: $(strip $(4))$$' $(UNIT_FAULTS)/$(2)/sim.log
 
 .PHONY: unit-faults
 unit-faults:
-	@$(call unit_run,wcb_retry_good,) && $(call unit_verdict,wcb_retry_good) | grep -qx 'BENCH PASS'
-	@$(call unit_fault,any_slot,phase [0-7]: refused line requested again after [0-9]+ cycles. [0-9]+ expected at slot [246])
-	@$(call unit_fault,early,refused line requested again after [0-4] cycles. 5 at the earliest)
-	@$(call unit_fault,late,no refused line met another partition.s slot when it came back)
-	@echo "the unit bench's retry checks failed on each broken allocator"
+	@$(call unit_good,wcb_retry_good,throughput)
+	@$(call unit_fault,tests/cases/wcb_retry,any_slot,throughput,phase [0-7]: refused line requested again after [0-9]+ cycles. [0-9]+ expected at slot [246])
+	@$(call unit_fault,tests/cases/wcb_retry,early,throughput,refused line requested again after [0-4] cycles. 5 at the earliest)
+	@$(call unit_fault,tests/cases/wcb_retry,late,throughput,no refused line met another partition.s slot when it came back)
+	@$(call unit_good,wcb_room_good,room)
+	@$(call unit_fault,tests/cases/wcb_room,always_wait,room,lone line retried after [0-9]+ cycles. [0-9]+ expected at distance [246] with [0-2] entries free)
+	@$(call unit_fault,tests/cases/wcb_room,never_wait,room,lone line (retried|followed) after [0-9]+ cycles. [0-9]+ expected at distance [246] with ([3-9]|1[0-4]) entries free)
+	@$(call unit_fault,tests/cases/wcb_room,room_off_by_one,room,lone line (retried|followed) after [0-9]+ cycles. [0-9]+ expected at distance [246] with 3 entries free)
+	@echo "the unit bench's retry and room checks failed on each broken allocator and buffer"
 
 # Every check must fail on its own bad input, for the planted reason, and the scan check must pass the same
 # small netlists once they are stitched correctly, the one that crosses into a partition with its lockup latches. The RTL copy may differ from its original by removed lines alone.

@@ -2,7 +2,7 @@ ROOT := $(abspath ../../..)
 OUT ?= $(ROOT)/build/unit/wcb
 SEED ?= 1
 ENTRIES ?= 12
-TESTS ?= order shared rewrites idle throughput random
+TESTS ?= order shared rewrites idle throughput room random
 
 UNITS := rsl_wcb rsl_alloc_port
 SOURCES := $(ROOT)/rtl/rsl_pkg.sv $(ROOT)/tests/models/ICGx2_ASAP7_75t_L.sv $(ROOT)/rtl/rsl_clkgate.sv \

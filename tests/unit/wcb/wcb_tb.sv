@@ -16,6 +16,7 @@ module wcb_tb;
     logic [LINE_BYTES-1:0]     be;
     logic [FLIT_BITS-1:0]      data;
     int                        gap;
+    bit                        merges;
   } piece_t;
 
   typedef enum int {GRANT_ALWAYS, GRANT_NONE, GRANT_RANDOM, GRANT_DENY_FIRST} grant_mode_t;
@@ -30,6 +31,7 @@ module wcb_tb;
   logic [GROUP_BITS-1:0]     rot_group = '0;
   logic [FLIT_BITS-1:0]      rot_data = '0;
   logic [LINE_BYTES-1:0]     rot_be = '0;
+  bit                        rot_merges = 1'b0;
 
   // entries between the two units
   logic [ENTRIES-1:0]                     entry_ready;
@@ -40,6 +42,7 @@ module wcb_tb;
   logic [ENTRIES-1:0][LINE_BYTES-1:0]     entry_be;
   logic [ENTRIES-1:0][PIECE_BITS-1:0]     entry_pieces;
   logic [ENTRIES-1:0]                     entry_free;
+  logic                                   short_of_room;
   logic                                   busy;
 
   // channel side
@@ -76,6 +79,7 @@ module wcb_tb;
     .entry_be     (entry_be),
     .entry_pieces (entry_pieces),
     .entry_free   (entry_free),
+    .short_of_room (short_of_room),
     .busy       (busy)
   );
 
@@ -93,6 +97,7 @@ module wcb_tb;
     .entry_be       (entry_be),
     .entry_pieces   (entry_pieces),
     .entry_free     (entry_free),
+    .short_of_room  (short_of_room),
     .ln_slot      (ln_slot),
     .ln_req_valid (ln_req_valid),
     .ln_req_bank  (ln_req_bank),
@@ -160,6 +165,17 @@ module wcb_tb;
   longint      request_cycle[$];
   logic [2:0]  request_bank[$];
 
+  // Entries held, counted from the pieces taken and the grants given. The count is exact only while every piece
+  // that takes an entry of its own is known to the bench, so only the tests that set room_exact compare it with
+  // the buffer's flag.
+  int          held_model = 0;
+  bit          stage_waiting = 1'b0;
+  bit          stage_merges = 1'b0;
+  int          free_seen[longint];
+  bit          granted_at[longint];
+  bit          room_exact = 1'b0;
+  bit          flag_reported = 1'b0;
+
   function automatic longint byte_addr(logic [LINE_ADDR_BITS-1:0] line, int b);
     return (longint'(line) << 6) + longint'(b);
   endfunction
@@ -177,7 +193,8 @@ module wcb_tb;
   endfunction
 
   // queue a piece and record which store writes each of its bytes
-  function automatic void add_piece(logic [LINE_ADDR_BITS-1:0] line, int group, logic [LINE_BYTES-1:0] be, int gap);
+  function automatic void add_piece(logic [LINE_ADDR_BITS-1:0] line, int group, logic [LINE_BYTES-1:0] be, int gap,
+                                    bit merges = 1'b0);
     piece_t p;
     int k;
     longint addr;
@@ -185,6 +202,7 @@ module wcb_tb;
     p.group = GROUP_BITS'(group);
     p.be = be;
     p.gap = gap;
+    p.merges = merges;
     for (int b = 0; b < LINE_BYTES; b++) begin
       p.data[8*b +: 8] = 8'($urandom);
       if (be[b]) begin
@@ -293,12 +311,17 @@ module wcb_tb;
     return -1;
   endfunction
 
-  // only a lone entry, with no bank holding two before the choice, keeps off the other partitions' slots
-  function automatic bit request_due(logic [7:0] banks, int slot, bit alone);
-    if (alone) begin
+  // Only a lone entry, with no bank holding two and at least three entries free before the choice, keeps off the
+  // other partitions' slots.
+  function automatic bit request_due(logic [7:0] banks, int slot, bit alone, int free);
+    if (alone && free >= 3) begin
       return bank_open(nearest_bank(banks, slot), slot);
     end
     return banks != '0;
+  endfunction
+
+  function automatic int free_at(longint at);
+    return free_seen.exists(at) ? free_seen[at] : ENTRIES;
   endfunction
 
   function automatic bit decide(logic [LINE_ADDR_BITS-1:0] line);
@@ -364,6 +387,7 @@ module wcb_tb;
           rot_group <= p.group;
           rot_be <= p.be;
           rot_data <= p.data;
+          rot_merges <= p.merges;
           presenting = 1'b1;
           idle_left = -1;
         end else begin
@@ -371,6 +395,32 @@ module wcb_tb;
         end
       end
       rot_valid <= presenting;
+    end
+  end
+
+  // A piece taken in n waits in stage 2 from n+1 and takes its entry in the first cycle that the buffer is ready,
+  // held from the next. A line granted in the cycle after its request leaves the buffer three cycles later.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      held_model = 0;
+      stage_waiting = 1'b0;
+    end else begin
+      free_seen[cycle] = ENTRIES - held_model;
+      if (room_exact && cycle > 0 && short_of_room !== (free_at(cycle - 1) < 3) && !flag_reported) begin
+        flag_reported = 1'b1;
+        fail($sformatf("buffer short of room %0b after %0d entries free", short_of_room, free_at(cycle - 1)));
+      end
+      if (stage_waiting && rot_ready) begin
+        held_model += int'(!stage_merges);
+        stage_waiting = 1'b0;
+      end
+      if (granted_at.exists(cycle - 2)) begin
+        held_model--;
+      end
+      if (rot_valid && rot_ready) begin
+        stage_waiting = 1'b1;
+        stage_merges = rot_merges;
+      end
     end
   end
 
@@ -392,6 +442,7 @@ module wcb_tb;
         end
         grant_now = decide(ln_addr);
         if (grant_now) begin
+          granted_at[cycle] = 1'b1;
           bank_write(ln_addr, ln_group, ln_data, ln_be, ln_pieces);
           capture_cycle.push_back(cycle);
           capture_line.push_back(ln_addr);
@@ -414,8 +465,9 @@ module wcb_tb;
       // the request of this cycle was chosen by the slot of the one before, from the watched banks only
       if (cycle >= watch_start && cycle < watch_end) begin
         watch_cycles++;
-        if (ln_req_valid !== request_due(watch_banks, int'(slot_before), watch_alone)) begin
-          fail($sformatf("request valid %0b after slot %0d, banks %b", ln_req_valid, slot_before, watch_banks));
+        if (ln_req_valid !== request_due(watch_banks, int'(slot_before), watch_alone, free_at(cycle - 2))) begin
+          fail($sformatf("request valid %0b after slot %0d, banks %b, %0d entries free", ln_req_valid, slot_before,
+                         watch_banks, free_at(cycle - 2)));
         end else if (ln_req_valid && int'(ln_req_bank) != nearest_bank(watch_banks, int'(slot_before))) begin
           fail($sformatf("bank %0d requested after slot %0d, banks %b", ln_req_bank, slot_before, watch_banks));
         end
@@ -465,6 +517,10 @@ module wcb_tb;
     if (total_out != total_in) begin
       fail($sformatf("%0d pieces in, %0d counted out", total_in, total_out));
     end
+    if (room_exact && held_model != 0) begin
+      fail($sformatf("%0d entries counted as held after the drain", held_model));
+    end
+    held_model = 0;
   endtask
 
   task automatic reset_dut();
@@ -554,21 +610,26 @@ module wcb_tb;
     line = 34'h0_0000_0040;
     distances = '0;
 
-    // The line is alone, so its request waits a cycle when its bank is at another partition's slot. Each bank starts
-    // at the same slot phase, so the eight banks meet the eight distances.
+    // The line is alone and the buffer nearly empty, so its request waits a cycle when its bank is at another
+    // partition's slot. Each bank starts at the same slot phase, so the eight banks meet the eight distances.
+    room_exact = 1'b1;
     for (int bank = 0; bank < 8; bank++) begin
       while (ln_slot != 3'd0) begin
         @(posedge clk);
       end
       for (int n = 0; n < 5; n++) begin
-        add_piece(line + 34'(bank), 2, byte_range(4 * n, 4), n == 0 ? 0 : 15);
+        add_piece(line + 34'(bank), 2, byte_range(4 * n, 4), n == 0 ? 0 : 15, n > 0);
       end
       wait_fed();
       first_request = -1;
       wait_cycles(IDLE_LATENCY + 4);
       choice = last_accept + IDLE_LATENCY - 1;
       slot = int'(slot_seen[choice]);
-      expected = bank_open(bank, slot) ? IDLE_LATENCY : IDLE_LATENCY + 1;
+      if (free_at(choice - 1) != ENTRIES - 1) begin
+        fail($sformatf("bank %0d line: %0d entries free before its choice, %0d expected", bank, free_at(choice - 1),
+                       ENTRIES - 1));
+      end
+      expected = bank_open(bank, slot) || free_at(choice - 1) < 3 ? IDLE_LATENCY : IDLE_LATENCY + 1;
       distances[(bank - slot + 8) % 8] = 1'b1;
       if (first_request != last_accept + expected) begin
         fail($sformatf("bank %0d line requested %0d cycles after its last piece, %0d expected at slot %0d",
@@ -582,6 +643,7 @@ module wcb_tb;
     if (distances != 8'hff) begin
       fail($sformatf("idle lines met the distances %b from the slot, all eight expected", distances));
     end
+    room_exact = 1'b0;
 
     for (int n = 0; n < 4; n++) begin
       add_piece(line + 34'd9, 2, byte_range(4 * n, 4), n == 0 ? 0 : 16);
@@ -622,6 +684,7 @@ module wcb_tb;
     int retry_min;
     int held_back;
     int mark;
+    room_exact = 1'b1;
     for (int phase = 0; phase < 2; phase++) begin
       for (int n = 0; n < 400; n++) begin
         add_piece(34'h1_0000_0000 + 34'(phase == 0 ? n : 8 * n) + 34'(1024 * phase), 6, FULL, 0);
@@ -731,7 +794,7 @@ module wcb_tb;
 
     // A refused line comes back five cycles after its request at the earliest, and the delay is not fixed. The
     // shortest retry seen is taken as one chosen at an open slot, and a retry chosen at another partition's slot must
-    // take one cycle more.
+    // take one cycle more. The first line has left by then, so the buffer has room and the rule holds.
     held_back = 0;
     if (retry_min < 5) begin
       fail($sformatf("refused line requested again after %0d cycles, 5 at the earliest", retry_min));
@@ -741,6 +804,10 @@ module wcb_tb;
         continue;
       end
       retry_slot = int'(slot_seen[refused[phase] + longint'(retry_min) - 1]);
+      if (free_at(refused[phase] + longint'(retry_min) - 2) < 3) begin
+        fail($sformatf("phase %0d: %0d entries free before the retry", phase,
+                       free_at(refused[phase] + longint'(retry_min) - 2)));
+      end
       expected = bank_open(0, retry_slot) ? retry_min : retry_min + 1;
       held_back += int'(!bank_open(0, retry_slot));
       $display("INFO phase %0d: second line chosen at slot %0d, retried after %0d cycles, first choice at slot %0d",
@@ -753,6 +820,115 @@ module wcb_tb;
     if (held_back == 0) begin
       fail("no refused line met another partition's slot when it came back");
     end
+  endtask
+
+  // A chain of lines of one address in bank 0 leaves one eligible entry at a time, its oldest, while the rest wait
+  // behind it and keep the buffer's room fixed. Every grant is refused for a while, then the chain drains.
+  task automatic run_room();
+    logic [LINE_ADDR_BITS-1:0] line;
+    longint chain_cycle[8][$];
+    int base[2];
+    int gap;
+    int kind;
+    longint choice;
+    int distance;
+    int free;
+    int expected;
+    logic [7:0] short_met;
+    logic [7:0] room_met;
+    int two_met;
+    int three_met;
+    room_exact = 1'b1;
+    short_met = '0;
+    room_met = '0;
+    two_met = 0;
+    three_met = 0;
+
+    // two and then three entries free at the start of each chain, from each slot phase
+    for (int spare = 2; spare <= 3; spare++) begin
+      for (int phase = 0; phase < 8; phase++) begin
+        line = 34'h1_0002_0000 + 34'(8 * (8 * spare + phase));
+        grant_mode = GRANT_NONE;
+        while (ln_slot != 3'(phase)) begin
+          @(posedge clk);
+        end
+        request_cycle.delete();
+        request_bank.delete();
+        // The oldest line stays open until the rest are in, so that its first choice already sees the final room.
+        // A short buffer closes it at once, otherwise the idle rule does.
+        add_piece(line, 7, byte_range(0, 8), 0);
+        for (int n = 1; n < ENTRIES - spare; n++) begin
+          add_piece(line, 8, FULL, 0);
+        end
+        wait_fed();
+        wait_cycles(40);
+        grant_mode = GRANT_ALWAYS;
+        drain();
+        if (request_bank.size() < ENTRIES - spare + 4 || request_bank.or() != 3'd0) begin
+          fail($sformatf("chain of %0d lines: %0d requests, bank 0 and a few refusals expected", ENTRIES - spare,
+                         request_bank.size()));
+          continue;
+        end
+        chain_cycle[phase] = request_cycle;
+      end
+
+      // A refused request is retried after base[0] cycles at the earliest, and a granted one is followed by the
+      // next line of the chain after base[1]. The shortest of each is taken as a choice at an open slot.
+      base = '{1000, 1000};
+      for (int phase = 0; phase < 8; phase++) begin
+        for (int n = 1; n < chain_cycle[phase].size(); n++) begin
+          kind = int'(granted_at.exists(chain_cycle[phase][n - 1] + 1));
+          gap = int'(chain_cycle[phase][n] - chain_cycle[phase][n - 1]);
+          if (gap < base[kind]) begin
+            base[kind] = gap;
+          end
+        end
+      end
+      if (base[0] < 5) begin
+        fail($sformatf("refused line requested again after %0d cycles, 5 at the earliest", base[0]));
+      end
+
+      // The choice at the earliest cycle falls at another partition's slot or not, and the buffer had three
+      // entries free in the cycle before it or not. Only both together hold the line back a cycle.
+      for (int phase = 0; phase < 8; phase++) begin
+        for (int n = 1; n < chain_cycle[phase].size(); n++) begin
+          kind = int'(granted_at.exists(chain_cycle[phase][n - 1] + 1));
+          gap = int'(chain_cycle[phase][n] - chain_cycle[phase][n - 1]);
+          choice = chain_cycle[phase][n - 1] + longint'(base[kind]) - 1;
+          distance = (8 - int'(slot_seen[choice])) % 8;
+          free = free_at(choice - 1);
+          expected = bank_open(0, int'(slot_seen[choice])) || free < 3 ? base[kind] : base[kind] + 1;
+          if (!bank_open(0, int'(slot_seen[choice]))) begin
+            if (free < 3) begin
+              short_met[distance] = 1'b1;
+            end else begin
+              room_met[distance] = 1'b1;
+            end
+            two_met += int'(free == 2);
+            three_met += int'(free == 3);
+          end
+          if (gap != expected) begin
+            fail($sformatf("lone line %s after %0d cycles, %0d expected at distance %0d with %0d entries free",
+                           kind == 1 ? "followed" : "retried", gap, expected, distance, free));
+          end
+        end
+        chain_cycle[phase].delete();
+      end
+      $display("INFO %0d entries free at the start: earliest retry %0d, next line %0d cycles", spare, base[0],
+               base[1]);
+    end
+
+    $display("INFO closed slots met at distances %b with room and %b short, %0d times at two free, %0d at three",
+             room_met, short_met, two_met, three_met);
+    if ((short_met & 8'b0101_0100) != 8'b0101_0100 || (room_met & 8'b0101_0100) != 8'b0101_0100) begin
+      fail($sformatf("lone lines met other partitions' slots at distances %b short of room and %b with room, %s",
+                     short_met, room_met, "2, 4 and 6 expected in each"));
+    end
+    if (two_met == 0 || three_met == 0) begin
+      fail($sformatf("%0d choices at another partition's slot with two entries free and %0d with three, %s",
+                     two_met, three_met, "some of each expected"));
+    end
+    room_exact = 1'b0;
   endtask
 
   // random pieces over few lines, banks and groups, grants at random
@@ -798,6 +974,7 @@ module wcb_tb;
       "rewrites": run_rewrites();
       "idle": run_idle();
       "throughput": run_throughput();
+      "room": run_room();
       "random": run_random();
       default: fail($sformatf("unknown test %s", test));
     endcase
