@@ -384,13 +384,20 @@ Cycle k is the cycle that begins at edge k. The last two reach back before s bec
 bank's memory is busy with an access or its notifications are held wait in a table and are counted a few cycles later,
 ahead of newer ones.
 
-An acknowledgment sampled before s is still waiting at s + 2 only if it met contention itself. When none is held
-back on its channel, an acknowledgment of the bank can be waiting only if, for some k of 1 or more, the k edges before
-s sampled more than k acknowledgments of that bank, where the acknowledgments of one group at one edge count once. The shortest case
-is two acknowledgments of the bank with different groups sampled at s - 1. The second of them is counted at s + 2, so
-an acknowledgment of that bank sampled at s, or one that follows it on its channel, is counted a cycle late. An
-acknowledgment that waits for its bank also holds back the later acknowledgments on its channel, whatever their
-bank.
+An acknowledgment sampled before s is still waiting at s + 2 only if it met contention itself. An acknowledgment is
+offered to its bank at the second edge after the edge that samples it, or at the edge after the one that counts the
+acknowledgment before it on its channel, if that is later. While its table is empty and it has no access and no held
+notification, a bank counts one group at every edge at which it has an offered acknowledgment not yet counted, and takes
+every offered acknowledgment of that group. An acknowledgment of the bank can therefore be waiting at s + 2 only if, for
+some k of 1 or more, the k edges before s + 2 offered more than k acknowledgments of that bank, where the
+acknowledgments of one group offered at one edge count once. The shortest case is two acknowledgments of the bank with
+different groups sampled at s - 1. The second of them is counted at s + 2, so an acknowledgment of that bank sampled at
+s, or one that follows it on its channel, is counted a cycle late.
+
+An acknowledgment that waits for its bank also holds back the later acknowledgments on its channel, whatever their
+bank, and so moves their offers later. A wait in one bank can therefore make another bank wait although no k edges
+sampled more than k of its acknowledgments, because the moved offers leave an edge without one and crowd the edges
+after it, or split the acknowledgments of one group sampled at one edge over two edges.
 
 Acknowledgments of one group that arrive in one cycle on several channels are summed into one increment, so counts
 stay exact at any rate.
