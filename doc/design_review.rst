@@ -6,8 +6,10 @@ of failure: ordinary operation, limits and errors with mode changes, and the bud
 through the plan, recomputed its budgets and kept only faults that it could show. The findings DR-1 to DR-12 came from
 that reading. A second reading of the corrected plan found R2-1 to R2-3, which also failed for the plan as written.
 A third reading, of a change to the partitions' choice of bank (the plan's partition-top interface and Throughput
-sections), given only the requirements, the plan and the Interface chapter, found R3-1 to R3-7. Every fix below is
-part of the plan and the Interface chapter.
+sections), given only the requirements, the plan and the Interface chapter, found R3-1 to R3-7. A fourth reading, of
+a change that lifted the single-entry rule of that choice unless a refusal had come in the last 31 cycles, found
+R4-1 to R4-5 in the same way, with runs of a copy of the testbench, and a fifth, of the rule that replaced the
+window, found R5-1 to R5-4. Every fix below is part of the plan and the Interface chapter.
 
 The test names are the testbench's runs. The reference-model tests are the Python tests in ``model/``.
 
@@ -186,4 +188,78 @@ The test names are the testbench's runs. The reference-model tests are the Pytho
      - The Interface uses "due" for lines of several ports on one channel without defining it, so the longest-ago
        order cannot be checked at the pins as written.
      - Open.
+     - none
+   * - R4-1
+     - serious
+     - A partition learns of a meeting at a channel only when it loses one. Four ports of 4 KB stores: a partition
+       that has fallen behind requests its own slot's bank every cycle, and the channel takes the line of the port
+       that it served longest ago, which is the partition that keeps up. That partition is not refused, stays
+       outside the window and goes on taking the other partitions' slot banks. At 14 entries the adapters' fewest
+       credits fell from 35 to 4, and at 10 to 13 entries 4 KB stores missed the rate (998 and 999 flits per 1,000
+       receive cycles) where the single-entry rule had kept it.
+     - The window is dropped. The rule is lifted instead while fewer than three entries of the buffer are free.
+     - port-rate; sustained, lines and unaligned (fewest credits 41 and 38 at 14 entries)
+   * - R4-2
+     - serious
+     - With four ports at once, 8 to 10 entries miss the rate with unaligned scattered 128-byte stores (860 to 866
+       flits per 1,000 receive cycles at 8, 995 to 998 at 10) and with 4 KB stores from unaligned offsets, under
+       the single-entry rule and the window alike. The plan's floor of 8 rests on one port's scattered 8-byte
+       stores.
+     - The plan states that four ports need 14 entries, the value that the design is built with (R5-2).
+     - sustained, mixes scattered128 and scattered8 (at 14 entries)
+   * - R4-3
+     - serious
+     - Unaligned 4 KB stores, seed 38: an acknowledgment of group 108 on channel 6, with no other acknowledgment of
+       its bank within 40 edges, no other notification and no AHB access, is notified 7 cycles after it. Channel
+       6's acknowledgment before it, of bank 0 at s - 1, came after a stretch of one bank-0 acknowledgment an edge
+       with two at s - 6 and none at s - 5, which the Interface's "more than k in k edges" test does not count as
+       contention. Seen under the single-entry rule and the window alike, so not caused by the change. Probes on
+       seeds 35 and 38 showed an acknowledgment held one cycle on its channel behind another bank's wait, which
+       moved the later offers on that channel and crowded bank 0 at s and s + 1, with the counters' pending tables
+       empty.
+     - The Interface's paragraph on when an acknowledgment can wait is restated by the edges at which the
+       acknowledgments are offered to their banks; the design is unchanged. The testbench still judges waiting by
+       sample edges and fails these two seeds; a model by offer edges was tried and not kept, since the Interface
+       leaves a bank's choice among offered groups open and the model's uncertainty grew without bound.
+     - sustained, unaligned seeds 35 and 38 (listed misses)
+   * - R4-4
+     - minor
+     - The sustained run covered four ports only with 4 KB stores and two ports on one channel. Four ports of
+       scattered 128-byte and 8-byte stores ran only for 1,600 ns in the scattered test.
+     - Two four-port mixes of 30,000 receive cycles, scattered 128-byte and scattered 8-byte stores.
+     - sustained
+   * - R4-5
+     - minor
+     - The window was stated twice, from two different starting cycles, and a refusal was not defined.
+     - Withdrawn with the window. The rule is stated once, in the partition-top interface.
+     - none
+   * - R5-1
+     - serious
+     - Ports that carry different kinds of store at 14 entries: ports 0 and 1 unaligned scattered 128-byte stores,
+       ports 2 and 3 4 KB stores from unaligned offsets, seed 50. Port 0 takes 29,977 flits in 30,000 receive cycles,
+       23 cycles without a credit. Its own slot's bank is lost mostly to partitions that choose freely at distances
+       2, 4 and 6 (1,448 of 1,615 losses), not to lone entries. 1 of 83 such runs misses, and 1 of 68 under the
+       single-entry rule before c4ef2cf, so the change neither causes nor cures it.
+     - Open.
+     - none in the project's runs; the review's copy of the testbench sets the kind of store port by port
+   * - R5-2
+     - minor
+     - The plan said that fewer than 11 entries miss the rate with four ports, and gave the floor of 8 twice. With
+       ports of mixed kinds 11 entries missed in 8 of 8 runs (979 to 988 flits per 1,000 receive cycles), 12 in 8 of 8
+       and 13 in 4 of 16.
+     - The floor is given once, in the Throughput section: four ports need 14.
+     - none in the project's runs
+   * - R5-3
+     - serious
+     - Ports of mixed kinds at 14 entries: six notifications were launched at s + 7 and one at s + 9 where the
+       scoreboard, by the Interface's sample-edge rule, found no contention (about 5 of 288 runs). An earlier
+       acknowledgment on the same channel was still uncounted at s + 2.
+     - Open. The traces match R4-3's mechanism in outline but were not probed inside the design.
+     - none in the project's runs
+   * - R5-4
+     - note
+     - The plan said that a buffer with fewer than three entries free has fallen behind. A port of unaligned
+       scattered 128-byte stores that takes every flit is short of room in most cycles (32,602 of 35,400), so for it
+       the rule is lifted almost always, at no measured cost to the other ports.
+     - The plan says so.
      - none

@@ -37,9 +37,9 @@ multiplexers and synchronizers only through ``rsl_clkgate``, ``rsl_clkmux_gf``, 
 segment table's clock-to-output is 218 ps, an estimate from a typical-only model.
 
 The partition parameter ``WCB_ENTRIES`` sets the number of write-combining entries and with them most of the
-partition's size. It accepts 3 to 14, never below 8 (see Throughput), and the top never overrides it. The first
-synthesis at 12 entries gave 48,240 cells, well under the planned 70,000, so it is set to 14, the largest accepted
-value, which gives 52,964 cells. The top's own logic came to 65,394 cells against a plan of 35,000: each channel's two
+partition's size. It accepts 3 to 14, and the top never overrides it. The first synthesis at 12 entries gave 48,240
+cells, well under the planned 70,000, and it is set to 14, the largest accepted value and the one that the rate of
+four ports needs (see Throughput), which gives 52,964 cells. The top's own logic came to 65,394 cells against a plan of 35,000: each channel's two
 625-bit line slots with their gates, its 4:1 select and its 32-entry outstanding FIFO, which is built from flip-flops
 because memories come only from the three wrappers, take about 5,700 cells a channel, and about 9,700 cells of the
 top are inverters beside the only scan flip-flop, whose output is inverted. These figures replace the planned sizes;
@@ -435,10 +435,11 @@ choice, just when that partition needs every line. With four ports of 4 KB store
 grants then only just match the lines that the ports bring, and a stretch of extra losses fills a port's 14 entries
 and stops its credits (run B7). A single entry therefore keeps off the other partitions' slots (see The
 partition-top interface). The distance's parity changes every cycle, so such a line waits one cycle at most, and a
-partition that falls behind holds two entries or more and chooses freely again. A buffer with fewer than three
-entries free has fallen behind as well, and there the rule is lifted. Unaligned 128-byte stores bring 0.847 lines a
-core cycle and keep few entries eligible, so with 8 entries the waits alone filled the buffer, and the port missed
-the rate even with every request granted (run B13). Applying it to every entry of one bank instead held two ports that write to one bank to three lines in
+partition that falls behind holds two entries or more and chooses freely again. The rule is lifted while fewer than
+three entries of the buffer are free, where a cycle of waiting would stall the port. Unaligned scattered 128-byte
+stores, which bring 0.847 lines a core cycle and keep few entries eligible, hold the buffer at that threshold most of
+the time, so for them a lone entry is mostly requested at once. With 8 entries the waits alone filled the buffer, and
+one port missed the rate even with every request granted (run B13). Applying it to every entry of one bank instead held two ports that write to one bank to three lines in
 eight cycles each, below the 0.42 a cycle that such a port brings (design review R3-1), and reserving the slots
 against every request, choices included, crowded the choosing partitions onto the four banks at odd distances, so
 that unaligned 128-byte stores lost rate (runs B8 and B9).
@@ -451,10 +452,9 @@ cycles (run B4).
 
 With scattered 8-byte stores, each a head and one payload flit, a port opens 0.625 / 1.475 = 0.42 entries a core
 cycle. An entry is held about 20 cycles, 16 without a merge before it closes and then its request and grant, so about
-8.5 entries are in use. With 7 or fewer the port loses rate (Design review, DR-11), so ``WCB_ENTRIES`` is never set
-below 8. With four ports at once, fewer than 11 entries miss the rate with
-unaligned scattered 128-byte stores and with 4 KB stores from unaligned offsets (Design review, R4-2), so the design
-is built with 14.
+8.5 entries are in use. With 7 or fewer one port alone loses rate (Design review, DR-11). Four ports at once need
+14: with fewer, four ports of unaligned scattered 128-byte stores or of 4 KB stores from unaligned offsets, or ports
+that mix these with line-aligned 4 KB stores, miss the rate (Design review, R4-2 and R5-2).
 
 Unaligned scattered 128-byte stores open almost one entry a core cycle, and of the three lines that each touches,
 two are never filled. If an entry closed only when a piece already waited for room, each would then spend about six
