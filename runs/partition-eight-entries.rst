@@ -135,3 +135,52 @@ Unmet and unchecked
   against the 6-cycle bound, with the allocation of 750a0b0 and of c4ef2cf alike (design review R4-3).
 - Neither window length nor room threshold was tuned: 31 cycles and the buffer's existing three-entry flag were the
   first values run.
+
+Layout
+------
+
+P22 is the partition's layout of c4ef2cf. The routing step read +4.5 ps of setup and +0.6 ps of hold, but sign-off
+read hold -2.7 ps at SS from ``ln_slot[0]`` into ``u_alloc_port.slot_q[0]`` (S41):
+
+.. code-block:: text
+
+   u_wcb.g_entry[8].g_group[1].word[21]$_DFFE_PP_/CLK   0.2809   input delay's reference register
+   input external delay                                  0.3059
+   u_alloc_port.slot_q[0]$_SDFF_PP0_/D                   0.3497   data arrival time
+   u_alloc_port.slot_q[0]$_SDFF_PP0_/CLK                 0.3346
+                                                         0.3524   data required time
+                                                        -0.0027   slack (VIOLATED)
+
+The register's clock leaf comes 54 ps after the reference register's, and the routing step's repair, which read
++1.1 ps there, added nothing. The partition now has a timing ECO of its own (ab23f63), which puts a buffer in front
+of each register input under 5 ps of hold on the routed SPEF that has at least 20 ps of setup, here
+``slot_q[0]`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO
+     - Setup at SS
+     - Hold at SS
+   * - S41
+     - none
+     - passes
+     - -2.7 ps, ``slot_q[0]``
+   * - S42
+     - regular BUFx2, then the routed repair
+     - -1.7 ps, ``ln_grant`` into ``grant_q``, whose input buffer the repair made a hold buffer
+     - +5.8 ps
+   * - S43
+     - regular BUFx2, no repair
+     - -0.4 ps, ``slot_q[0]``
+     - +1.7 ps
+   * - S44
+     - low-threshold BUFx2, no repair
+     - +5.3 ps
+     - +1.7 ps
+
+The inputs from the top (``ln_slot``, ``ln_grant``, configuration) arrive between 25 and 480 ps after the reference
+register's clock, and sign-off derates both that clock and the register's, so these ends keep only a few
+picoseconds each way: at S44 ``slot_q[5]`` has +1.7 ps of hold in shift mode and +2.7 ps in full mode, and
+``slot_q[7]`` +5.3 ps of setup.
