@@ -11,19 +11,70 @@ recover_hold_cells 0 $::env(HOLD_RECOVERY_MARGIN)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# shift-mode hold on the routed SPEF
-# The routing step's own shift-mode pass times a fresh extraction, which the timer sees only once it is written
-# and read back, so that pass saw no wire delay. On T27's routed database a fresh extraction clocks the reference
-# register of u_port2/lnk_flit_data[102] at 178.9 ps and reads hold -1.1 ps there, where the routed SPEF gives
-# 287.8 ps and -12.0 ps. The pass is made again here on the routed SPEF, with the routing step's margin. With
-# extracted wires the setup floor comes down from the earlier steps' 150 ps to 60 ps, so that ends behind nets
-# with 60 to 150 ps of setup slack are padded too. The link ports' buffers and nets are never touched, so the
-# shift-mode hold of the link flit inputs rests on the scan trunk.
-repair_shift_hold 6 60 [list read_spef $::env(RESULTS_DIR)/5_eco_input.spef]
+# shift-mode hold on the routed SPEF, padded on the branch that is early
+# A broadcast line reaches each channel from four partitions. In shift mode the near partition's branch misses hold
+# at the channel's slot registers, while in operation the far partition's branch sets the same end's setup, so a
+# cell at the end or on its select output takes the far branch's setup. Each end under the margin in shift mode gets
+# a hold buffer at the last input pin of its path that keeps the floor of setup slack in mode all, mostly the select
+# cell's input from the early branch, which the far branch does not pass. The generic shift-mode pass, which sized
+# cells on shared broadcast nets, took 103 ps of setup from u_port0's branch into u_wch7 on T37 (run S46). Pins of
+# cells and nets under dont_touch, such as the link strip's, are passed over.
+read_timing_mode shift
+read_spef $::env(RESULTS_DIR)/5_eco_input.spef
+report_worst_slack -min -digits 1
+set branch_margin $::env(BRANCH_HOLD_MARGIN)
+set branch_floor $::env(BRANCH_HOLD_SETUP_FLOOR)
+set early {}
+foreach path [find_timing_paths -path_delay min -slack_max $branch_margin -group_path_count 100000 -endpoint_path_count 1] {
+  set pins {}
+  foreach point [get_property $path points] {
+    lappend pins [get_full_name [get_property $point pin]]
+  }
+  lappend early [list [get_property $path slack] $pins]
+}
+read_timing_mode all
+read_spef $::env(RESULTS_DIR)/5_eco_input.spef
+set dbu [[ord::get_db_block] getDefUnits]
+set padded {}
+set added 0
+foreach end [lsort -real -index 0 $early] {
+  lassign $end slack pins
+  set chosen ""
+  foreach name [lreverse [lrange $pins 1 end]] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {[[$db_pin getInst] isDoNotTouch] || ([$db_pin getNet] ne "NULL" && [[$db_pin getNet] isDoNotTouch])} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup ne "INF" && $setup >= $branch_floor} {
+      set chosen $name
+      break
+    }
+  }
+  if {$chosen eq "" || $chosen in $padded} {
+    puts "branch hold: [lindex $pins end] hold $slack ps, [expr {$chosen eq "" ? "no pin with $branch_floor ps of setup" : "$chosen padded already"}]"
+    continue
+  }
+  lassign [[sta::sta_to_db_pin [get_pins $chosen]] getAvgXY] found x y
+  insert_buffer -buffer_cell $::env(BRANCH_HOLD_CELL) -load_pins [list $chosen] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name branch_hold_$added -net_name branch_hold_${added}_net
+  puts "branch hold: [lindex $pins end] hold $slack ps, given branch_hold_$added at $chosen ([get_property [get_pins $chosen] slack_max] ps of setup)"
+  lappend padded $chosen
+  incr added
+}
+puts "branch hold: $added buffers"
+read_timing_mode shift
+read_spef $::env(RESULTS_DIR)/5_eco_input.spef
+report_worst_slack -min -digits 1
+read_timing_mode all
 read_spef $::env(RESULTS_DIR)/5_eco_input.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-
 
 # test signals' long branches
 # Sign-off's extraction gave net5741, test_mode's branch from a BUFx2 past u_port1 to a buffer 80 um from it,
