@@ -6,11 +6,10 @@ partitions and 44 SRAM macros, routes its signals on M2 to M7 and carries its su
 four copies, one for each link quadrant. The Interface chapter gives the behaviour at the ports, and this chapter
 gives what the chip must provide around the block and how to read the block's views.
 
-The layouts in hand are the partition P20 and the top T36, which HEAD builds. T36 is the top laid out on P20 and
-finished with the timing ECO. P20 is signed off (run S28). The top passed every check of the sign-off command's whole
-run but the check of its levels (run S37, see Known limitations), and is not signed off. Each figure names the run
-that gave it, and a figure that was not measured on these layouts names the layout or run that it comes from, most
-often the earlier top T34.
+The layouts in hand are the partition P22 and the top T38, which HEAD builds. T38 is the top laid out on P22 and
+finished with the timing ECO. P22 is signed off (run S45). T38 fails sign-off's slack check on hold (run S47, see
+Known limitations) and is not signed off, and no whole top run has been made on it. Each figure names the run that
+gave it. Most figures of the top come from the earlier layouts T36 and T34 on the partition P20, and name them.
 
 Clocks
 ------
@@ -621,17 +620,18 @@ bump points to the partitions' pins and the partition from its M6 supply pins (P
      - ``VSS``
      - Run
    * - partition
-     - P20
+     - P22
      - 0.870%
-     - 0.829%
-     - S28
+     - 0.827%
+     - S45
    * - top
      - T36 on P20
      - 1.1441%
      - 1.3816%
      - S37
 
-The figures are the sign-off command's ir check, in run S28 for the partition and in run S37 for the top. The top's
+The figures are the sign-off command's ir check, in run S45 for the partition and in run S37 for the top. The
+ir check was not run on T38. The top's
 worst drop on both rails is at the cluster of clock buffers at the top of the counters' west memory column, 9.67 mV
 on VSS at ``clkbuf_leaf_220__03173_``. In S37 the partitions drew only their Liberty power, since no partition run
 had judged their GDS (see Known limitations). T36 has the supply grid that the flow draws for the top, as the table
@@ -715,9 +715,9 @@ Hand-off views
 
 ``make views`` writes each level's views from its finished database into ``build/views/rsl_top`` and
 ``build/views/rsl_port``, building the levels and the partition's own views first where they are missing. It ends
-with a listing of every file and what it holds. It has not been run on T36, so no top views of T36 exist. The
-partition's committed views are P20's, written by ``make committed-views``, and match the ones rebuilt from P20
-(run S28).
+with a listing of every file and what it holds. It has not been run on T38, so no top views of T38 exist. The
+partition's committed views are P22's, written by ``make committed-views``, and match the ones rebuilt from P22
+(run S45).
 
 .. list-table::
    :header-rows: 1
@@ -857,25 +857,21 @@ Changes after routing). Its last patch swaps the scan trunk's wait buffer for a 
 Known limitations
 -----------------
 
-The block is not signed off. The partition P20 passed the sign-off command's whole run (run S28, SIGNOFF PASS over
-29 checks, setup +7.4 ps, hold +4.3 ps), and these items bear on the integration of the top.
+The block is not signed off. The partition P22 passed the sign-off command's whole run (run S45, SIGNOFF PASS over
+29 checks, setup +5.3 ps, hold +1.7 ps), and these items bear on the integration of the top.
 
-- The top is not signed off, and release 1.0 waits for it. Its whole run S37 on T36 passed 28 checks and failed the
-  check of its levels alone: the partition's finish step ran again when the flow change of fa379df made P20's stages
-  run again, and wrote P20's GDS with new time stamps (its DEF is unchanged), which no partition run had judged. The
-  partitions' power in that run is therefore their Liberty power. The partition's whole run S38 on that GDS passed,
-  and the levels check passes after it (S39); the whole top run after S38 has not been made.
-- Timed flat on T36, shift-mode hold misses by 1.9 ps at SS on the line broadcast from ``u_port3`` into ``u_wch7``'s
-  slot registers, where the scan clock reaches the channel's registers about 260 ps after the partitions' scan pins
-  (run O10, on the flow's SPEF). Sign-off, on its own extraction, reads +1.8 ps there (run S37).
-- The project's own checks of scan chains, pin order, channels, Vt, idle power and netlists were not run on T36;
-  their figures here are T34's (run O9).
+- The top is not signed off, and release 1.0 waits for it. On T38 sign-off's slack check passes setup (+9.6 ps) and
+  misses hold: in shift mode by 10.4 ps at FF on the line broadcast from the near partition into the channels' slot
+  registers, and in operation by 6.1 ps at FF from ``ntf_ready`` into the counters' queue rows (run S47). The whole
+  top run and the project's own checks of the top wait for slack to pass.
+- The project's own checks of scan chains, pin order, channels, Vt, idle power, clock trees, flat timing and netlists
+  were not run on T38; the top's figures here are T36's (runs S37, O10) or T34's (run O9).
 - The partition's routing step makes its shift-mode hold pass on a fresh extraction that the timer does not read,
   so that pass times the scan clock's tree without wires. Only the top's timing ECO makes the pass again on the
-  routed SPEF. Shift-mode hold on P20 is met at sign-off (run S28) and flat (run O8).
-- The receive clock checks pass in every mode and corner on P20, and no phase during a rate switch is narrower than
-  the steady phases or 400 ps at any of the 16 points at SS and FF (run O9). The steady phases' width against the
-  Interface chapter's 400 ps was not read apart on P20, and the specification does not say where the 400 ps is
+  routed SPEF. Shift-mode hold on P22 is met at sign-off (run S45).
+- The receive clock checks pass in every mode and corner on P22, and no phase during a rate switch is narrower than
+  the steady phases or 400 ps at any of the 16 points at SS and FF (run O11). The steady phases' width against the
+  Interface chapter's 400 ps was not read apart on P22, and the specification does not say where the 400 ps is
   measured or whether duty distortion counts.
 - The crossings check does not read the partition view's test_mode condition, so the partitions' core-clock pins
   are listed in full and half mode as crossings taken on their reason.
@@ -884,7 +880,7 @@ The block is not signed off. The partition P20 passed the sign-off command's who
   arrival).
 - Through the partition's views, the reset inputs' latency-free bound reads the partition's inner clock insertion
   as slack, so only flat timing shows its real margin (run record "Shift-mode hold at the partitions' boundary").
-  That margin was not read apart on T36.
-- ``make views`` was not run on T36, and the top's views are not committed, so no top views of T36 exist and none is
+  That margin was not read apart on T38.
+- ``make views`` was not run on T38, and the top's views are not committed, so no top views of T38 exist and none is
   checked against a rebuilt copy.
 - The memories are the kit's abstract ones, so every timing and power figure through them is an estimate.
