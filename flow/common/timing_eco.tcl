@@ -11,63 +11,74 @@ recover_hold_cells 0 $::env(HOLD_RECOVERY_MARGIN)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# shift-mode hold on the routed SPEF, padded on the branch that is early
+# hold on the routed SPEF, padded on the branch that is early
 # A broadcast line reaches each channel from four partitions. In shift mode the near partition's branch misses hold
 # at the channel's slot registers, while in operation the far partition's branch sets the same end's setup, so a
-# cell at the end or on its select output takes the far branch's setup. Each end under the margin in shift mode gets
-# a hold buffer at the last input pin of its path that keeps the floor of setup slack in mode all, mostly the select
-# cell's input from the early branch, which the far branch does not pass. The generic shift-mode pass, which sized
-# cells on shared broadcast nets, took 103 ps of setup from u_port0's branch into u_wch7 on T37 (run S46). Pins of
-# cells and nets under dont_touch, such as the link strip's, are passed over.
-read_timing_mode shift
-read_spef $::env(RESULTS_DIR)/5_eco_input.spef
-report_worst_slack -min -digits 1
-set branch_margin $::env(BRANCH_HOLD_MARGIN)
-set branch_floor $::env(BRANCH_HOLD_SETUP_FLOOR)
-set early {}
-foreach path [find_timing_paths -path_delay min -slack_max $branch_margin -group_path_count 100000 -endpoint_path_count 1] {
-  set pins {}
-  foreach point [get_property $path points] {
-    lappend pins [get_full_name [get_property $point pin]]
+# cell at the end or on its select output takes the far branch's setup. Each end under the margin gets a hold buffer
+# at the last input pin of its path that keeps the floor of setup slack in mode all, mostly the select cell's input
+# from the early branch, which the far branch does not pass. The generic shift-mode pass, which sized cells on shared
+# broadcast nets, took 103 ps of setup from u_port0's branch into u_wch7 on T37 (run S46). With one buffer a pin,
+# ends that shared a padded pin and ends of operation (ntf_ready into the counters' queue rows) still missed hold on
+# T38 (run S47), so shift mode and mode all are padded in turn, up to three rounds, a pin padded again in a later
+# round. Pins of cells and nets under dont_touch, such as the link strip's, are passed over.
+proc pad_early_branches {mode margin floor cell round} {
+  read_timing_mode $mode
+  read_spef $::env(RESULTS_DIR)/5_eco_input.spef
+  set early {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    set pins {}
+    foreach point [get_property $path points] {
+      lappend pins [get_full_name [get_property $point pin]]
+    }
+    lappend early [list [get_property $path slack] $pins]
   }
-  lappend early [list [get_property $path slack] $pins]
-}
-read_timing_mode all
-read_spef $::env(RESULTS_DIR)/5_eco_input.spef
-set dbu [[ord::get_db_block] getDefUnits]
-set padded {}
-set added 0
-foreach end [lsort -real -index 0 $early] {
-  lassign $end slack pins
-  set chosen ""
-  foreach name [lreverse [lrange $pins 1 end]] {
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+  read_timing_mode all
+  read_spef $::env(RESULTS_DIR)/5_eco_input.spef
+  set dbu [[ord::get_db_block] getDefUnits]
+  set padded {}
+  foreach end [lsort -real -index 0 $early] {
+    lassign $end slack pins
+    set chosen ""
+    foreach name [lreverse [lrange $pins 1 end]] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {[[$db_pin getInst] isDoNotTouch] || ([$db_pin getNet] ne "NULL" && [[$db_pin getNet] isDoNotTouch])} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup ne "INF" && $setup >= $floor} {
+        set chosen $name
+        break
+      }
+    }
+    if {$chosen eq "" || $chosen in $padded} {
+      puts "branch hold: $mode [lindex $pins end] hold $slack ps, [expr {$chosen eq "" ? "no pin with $floor ps of setup" : "$chosen padded already"}]"
       continue
     }
-    set db_pin [sta::sta_to_db_pin $pin]
-    if {[[$db_pin getInst] isDoNotTouch] || ([$db_pin getNet] ne "NULL" && [[$db_pin getNet] isDoNotTouch])} {
-      continue
-    }
-    set setup [get_property $pin slack_max]
-    if {$setup ne "INF" && $setup >= $branch_floor} {
-      set chosen $name
-      break
-    }
+    set name branch_hold_${round}_[llength $padded]_$mode
+    lassign [[sta::sta_to_db_pin [get_pins $chosen]] getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -load_pins [list $chosen] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
+    puts "branch hold: $mode [lindex $pins end] hold $slack ps, given $name at $chosen"
+    lappend padded $chosen
   }
-  if {$chosen eq "" || $chosen in $padded} {
-    puts "branch hold: [lindex $pins end] hold $slack ps, [expr {$chosen eq "" ? "no pin with $branch_floor ps of setup" : "$chosen padded already"}]"
-    continue
-  }
-  lassign [[sta::sta_to_db_pin [get_pins $chosen]] getAvgXY] found x y
-  insert_buffer -buffer_cell $::env(BRANCH_HOLD_CELL) -load_pins [list $chosen] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name branch_hold_$added -net_name branch_hold_${added}_net
-  puts "branch hold: [lindex $pins end] hold $slack ps, given branch_hold_$added at $chosen ([get_property [get_pins $chosen] slack_max] ps of setup)"
-  lappend padded $chosen
-  incr added
+  puts "branch hold: round $round, mode $mode, [llength $padded] buffers"
+  return [llength $padded]
 }
-puts "branch hold: $added buffers"
+
+for {set round 1} {$round <= 3} {incr round} {
+  set added 0
+  foreach mode {shift all} {
+    incr added [pad_early_branches $mode $::env(BRANCH_HOLD_MARGIN) $::env(BRANCH_HOLD_SETUP_FLOOR) \
+      $::env(BRANCH_HOLD_CELL) $round]
+  }
+  if {$added == 0} {
+    break
+  }
+}
 read_timing_mode shift
 read_spef $::env(RESULTS_DIR)/5_eco_input.spef
 report_worst_slack -min -digits 1
