@@ -115,15 +115,18 @@ TIMING_ECO_FILES := odb def gds v spef sdc
 TIMING_ECO_CONFIG := flow/eco.mk flow/common/eco.tcl flow/common/timing_eco.tcl flow/common/timing_mode.tcl flow/common/hold_recovery.tcl tools/eco_repair.tcl \
 	flow/common/scan_wait.tcl flow/common/port_hold_eco.tcl
 
-# the top's shift-mode hold buffers on the early broadcast branches, at pins with 60 ps of setup in mode all
-BRANCH_HOLD_MARGIN := 6
+# the top's hold buffers on the early broadcast branches, ends under 9 ps, at pins with 60 ps of setup in mode all
+# and 30 ps more in each later round
+BRANCH_HOLD_MARGIN := 9
 BRANCH_HOLD_SETUP_FLOOR := 60
+BRANCH_HOLD_ROUND_FLOOR := 30
 BRANCH_HOLD_CELL := HB1xp67_ASAP7_75t_R
 
 # the top's patch, its routed repair with room for sign-off's extraction, and the scan trunk's wait buffer
 rsl_top_TIMING_ECO := ECO_PATCH_TCL=$(abspath flow/common/timing_eco.tcl) ROUTE_REPAIR_TCL=$(abspath tools/eco_repair.tcl) \
 	ECO_LAST_TCL=$(abspath flow/common/scan_wait.tcl) HOLD_RECOVERY_MARGIN=$(HOLD_RECOVERY_MARGIN) \
-	BRANCH_HOLD_MARGIN=$(BRANCH_HOLD_MARGIN) BRANCH_HOLD_SETUP_FLOOR=$(BRANCH_HOLD_SETUP_FLOOR) BRANCH_HOLD_CELL=$(BRANCH_HOLD_CELL)
+	BRANCH_HOLD_MARGIN=$(BRANCH_HOLD_MARGIN) BRANCH_HOLD_SETUP_FLOOR=$(BRANCH_HOLD_SETUP_FLOOR) \
+	BRANCH_HOLD_ROUND_FLOOR=$(BRANCH_HOLD_ROUND_FLOOR) BRANCH_HOLD_CELL=$(BRANCH_HOLD_CELL)
 
 # The partition's hold buffers, in front of ends under 5 ps with at least 20 ps of setup, and no routed repair after
 # them. On P22 that repair swapped ln_grant's input buffer for a hold buffer against a hold miss that sign-off did not
@@ -161,4 +164,4 @@ endef
 $(foreach level,$(TIMING_ECO_LEVELS),$(eval $(BUILD)/$(level)/final.done: $(BUILD)/$(level)/timing_eco.inputs))
 
 $(BUILD)/%/timing_eco.inputs: FORCE
-	$(call stamp,$(TIMING_ECO_CONFIG),$(HOLD_RECOVERY_MARGIN) $(PORT_HOLD_MARGIN) $(PORT_HOLD_SETUP_FLOOR) $(PORT_HOLD_CELL) $(BRANCH_HOLD_MARGIN) $(BRANCH_HOLD_SETUP_FLOOR) $(BRANCH_HOLD_CELL))
+	$(call stamp,$(TIMING_ECO_CONFIG),$(HOLD_RECOVERY_MARGIN) $(PORT_HOLD_MARGIN) $(PORT_HOLD_SETUP_FLOOR) $(PORT_HOLD_CELL) $(BRANCH_HOLD_MARGIN) $(BRANCH_HOLD_SETUP_FLOOR) $(BRANCH_HOLD_ROUND_FLOOR) $(BRANCH_HOLD_CELL))

@@ -20,7 +20,9 @@ report_worst_slack -min -digits 1
 # broadcast nets, took 103 ps of setup from u_port0's branch into u_wch7 on T37 (run S46). With one buffer a pin,
 # ends that shared a padded pin and ends of operation (ntf_ready into the counters' queue rows) still missed hold on
 # T38 (run S47), so shift mode and mode all are padded in turn, up to three rounds, a pin padded again in a later
-# round. Pins of cells and nets under dont_touch, such as the link strip's, are passed over.
+# round. The buffers of a round have no wires in the SPEF, so each later round asks 30 ps more setup of a pin. T39,
+# whose later rounds kept the first round's floor, read 17 ps less setup on the broadcast at sign-off than T38 (runs
+# S47, S48). Pins of cells and nets under dont_touch, such as the link strip's, are passed over.
 proc pad_early_branches {mode margin floor cell round} {
   read_timing_mode $mode
   read_spef $::env(RESULTS_DIR)/5_eco_input.spef
@@ -71,9 +73,9 @@ proc pad_early_branches {mode margin floor cell round} {
 
 for {set round 1} {$round <= 3} {incr round} {
   set added 0
+  set floor [expr {$::env(BRANCH_HOLD_SETUP_FLOOR) + $::env(BRANCH_HOLD_ROUND_FLOOR) * ($round - 1)}]
   foreach mode {shift all} {
-    incr added [pad_early_branches $mode $::env(BRANCH_HOLD_MARGIN) $::env(BRANCH_HOLD_SETUP_FLOOR) \
-      $::env(BRANCH_HOLD_CELL) $round]
+    incr added [pad_early_branches $mode $::env(BRANCH_HOLD_MARGIN) $floor $::env(BRANCH_HOLD_CELL) $round]
   }
   if {$added == 0} {
     break
