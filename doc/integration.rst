@@ -6,8 +6,8 @@ partitions and 44 SRAM macros, routes its signals on M2 to M7 and carries its su
 four copies, one for each link quadrant. The Interface chapter gives the behaviour at the ports, and this chapter
 gives what the chip must provide around the block and how to read the block's views.
 
-The layouts in hand are the partition P22 and the top T39, which HEAD builds. T39 is the top laid out on P22 and
-finished with the timing ECO. P22 is signed off (run S45). T39 fails sign-off's slack check by a few picoseconds (run S48, see
+The layouts in hand are the partition P22 and the top T40, which HEAD builds. T40 is the top laid out on P22 and
+finished with the timing ECO. P22 is signed off (run S45). T40 fails sign-off's slack check on hold at one input (run S49, see
 Known limitations) and is not signed off, and no whole top run has been made on it. Each figure names the run that
 gave it. Most figures of the top come from the earlier layouts T36 and T34 on the partition P20, and name them.
 
@@ -631,7 +631,7 @@ bump points to the partitions' pins and the partition from its M6 supply pins (P
      - S37
 
 The figures are the sign-off command's ir check, in run S45 for the partition and in run S37 for the top. The
-ir check was not run on T39. The top's
+ir check was not run on T40. The top's
 worst drop on both rails is at the cluster of clock buffers at the top of the counters' west memory column, 9.67 mV
 on VSS at ``clkbuf_leaf_220__03173_``. In S37 the partitions drew only their Liberty power, since no partition run
 had judged their GDS (see Known limitations). T36 has the supply grid that the flow draws for the top, as the table
@@ -715,7 +715,7 @@ Hand-off views
 
 ``make views`` writes each level's views from its finished database into ``build/views/rsl_top`` and
 ``build/views/rsl_port``, building the levels and the partition's own views first where they are missing. It ends
-with a listing of every file and what it holds. It has not been run on T39, so no top views of T39 exist. The
+with a listing of every file and what it holds. It has not been run on T40, so no top views of T40 exist. The
 partition's committed views are P22's, written by ``make committed-views``, and match the ones rebuilt from P22
 (run S45).
 
@@ -860,11 +860,11 @@ Known limitations
 The block is not signed off. The partition P22 passed the sign-off command's whole run (run S45, SIGNOFF PASS over
 29 checks, setup +5.3 ps, hold +1.7 ps), and these items bear on the integration of the top.
 
-- The top is not signed off, and release 1.0 waits for it. On T39 sign-off's slack check misses setup by 7.2 ps at
-  SS on the line broadcast from ``u_port3`` into ``u_wch2`` and hold by 2.7 ps at FF from ``ntf_ready`` into the
-  counters' queue rows (run S48). The whole top run and the project's own checks of the top wait for slack to pass.
+- The top is not signed off, and release 1.0 waits for it. On T40 sign-off's slack check passes setup (+3.3 ps) and
+  misses hold by 3.7 ps at FF in shift mode and 0.6 ps at FF in operation, from ``ntf_ready`` into the counters'
+  queue rows (run S49). The whole top run and the project's own checks of the top wait for slack to pass.
 - The project's own checks of scan chains, pin order, channels, Vt, idle power, clock trees, flat timing and netlists
-  were not run on T39; the top's figures here are T36's (runs S37, O10) or T34's (run O9).
+  were not run on T40; the top's figures here are T36's (runs S37, O10) or T34's (run O9).
 - The partition's routing step makes its shift-mode hold pass on a fresh extraction that the timer does not read,
   so that pass times the scan clock's tree without wires. Only the top's timing ECO makes the pass again on the
   routed SPEF. Shift-mode hold on P22 is met at sign-off (run S45).
@@ -879,7 +879,7 @@ The block is not signed off. The partition P22 passed the sign-off command's who
   arrival).
 - Through the partition's views, the reset inputs' latency-free bound reads the partition's inner clock insertion
   as slack, so only flat timing shows its real margin (run record "Shift-mode hold at the partitions' boundary").
-  That margin was not read apart on T39.
-- ``make views`` was not run on T39, and the top's views are not committed, so no top views of T39 exist and none is
+  That margin was not read apart on T40.
+- ``make views`` was not run on T40, and the top's views are not committed, so no top views of T40 exist and none is
   checked against a rebuilt copy.
 - The memories are the kit's abstract ones, so every timing and power figure through them is an estimate.
