@@ -106,14 +106,15 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
 # Timing ECO, the last stage of a level's flow, in a variant of its own: at the top, hold cells on paths that miss
 # setup are taken out where hold keeps its margin without them and the ends that miss shift-mode hold get a buffer
 # on their early branch, and in the partition the ends that miss the hold margin get a buffer. The changed nets are
-# routed again and the routed repair follows. The result then stands in for the finished layout, whose own copy is
+# routed again and the routed repair follows; at the top, the paths from the channel and notification inputs then
+# get hold buffers that no repair follows. The result then stands in for the finished layout, whose own copy is
 # kept as 6_final_routed.
 TIMING_ECO_LEVELS := rsl_top rsl_port
 TIMING_ECO_VARIANT := timing
 HOLD_RECOVERY_MARGIN := 12
 TIMING_ECO_FILES := odb def gds v spef sdc
 TIMING_ECO_CONFIG := flow/eco.mk flow/common/eco.tcl flow/common/timing_eco.tcl flow/common/timing_mode.tcl flow/common/hold_recovery.tcl tools/eco_repair.tcl \
-	flow/common/scan_wait.tcl flow/common/port_hold_eco.tcl
+	flow/common/scan_wait.tcl flow/common/port_hold_eco.tcl tools/input_hold.tcl
 
 # the top's hold buffers on the early broadcast branches, ends under 9 ps, at pins with 60 ps of setup in mode all
 # and 30 ps more in each later round
@@ -122,11 +123,24 @@ BRANCH_HOLD_SETUP_FLOOR := 60
 BRANCH_HOLD_ROUND_FLOOR := 30
 BRANCH_HOLD_CELL := HB1xp67_ASAP7_75t_R
 
-# the top's patch, its routed repair with room for sign-off's extraction, and the scan trunk's wait buffer
+# the top's hold buffers on the paths from the channel and notification inputs, after the repairs: ends under 8.5 ps
+# in mode all, with 0.5 ps of setup kept, which sign-off read as about 1 ps of hold in shift mode and 6 ps of setup
+# at these ends of T40 (tools/input_hold.tcl)
+INPUT_HOLD_PORTS := ntf_ready wch*_ready wch*_ack
+INPUT_HOLD_MARGIN := 8.5
+INPUT_HOLD_SETUP_FLOOR := 0.5
+INPUT_HOLD_CELLS := BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L \
+	HB1xp67_ASAP7_75t_R
+
+# the top's patch, its routed repair with room for sign-off's extraction, the scan trunk's wait buffer and the hold
+# buffers on the input paths
 rsl_top_TIMING_ECO := ECO_PATCH_TCL=$(abspath flow/common/timing_eco.tcl) ROUTE_REPAIR_TCL=$(abspath tools/eco_repair.tcl) \
 	ECO_LAST_TCL=$(abspath flow/common/scan_wait.tcl) HOLD_RECOVERY_MARGIN=$(HOLD_RECOVERY_MARGIN) \
 	BRANCH_HOLD_MARGIN=$(BRANCH_HOLD_MARGIN) BRANCH_HOLD_SETUP_FLOOR=$(BRANCH_HOLD_SETUP_FLOOR) \
-	BRANCH_HOLD_ROUND_FLOOR=$(BRANCH_HOLD_ROUND_FLOOR) BRANCH_HOLD_CELL=$(BRANCH_HOLD_CELL)
+	BRANCH_HOLD_ROUND_FLOOR=$(BRANCH_HOLD_ROUND_FLOOR) BRANCH_HOLD_CELL=$(BRANCH_HOLD_CELL) \
+	ECO_HOLD_TCL=$(abspath tools/input_hold.tcl) INPUT_HOLD_PORTS="$(INPUT_HOLD_PORTS)" \
+	INPUT_HOLD_MARGIN=$(INPUT_HOLD_MARGIN) INPUT_HOLD_SETUP_FLOOR=$(INPUT_HOLD_SETUP_FLOOR) \
+	INPUT_HOLD_CELLS="$(INPUT_HOLD_CELLS)"
 
 # The partition's hold buffers, in front of ends under 5 ps with at least 20 ps of setup, and no routed repair after
 # them. On P22 that repair swapped ln_grant's input buffer for a hold buffer against a hold miss that sign-off did not
@@ -164,4 +178,4 @@ endef
 $(foreach level,$(TIMING_ECO_LEVELS),$(eval $(BUILD)/$(level)/final.done: $(BUILD)/$(level)/timing_eco.inputs))
 
 $(BUILD)/%/timing_eco.inputs: FORCE
-	$(call stamp,$(TIMING_ECO_CONFIG),$(HOLD_RECOVERY_MARGIN) $(PORT_HOLD_MARGIN) $(PORT_HOLD_SETUP_FLOOR) $(PORT_HOLD_CELL) $(BRANCH_HOLD_MARGIN) $(BRANCH_HOLD_SETUP_FLOOR) $(BRANCH_HOLD_ROUND_FLOOR) $(BRANCH_HOLD_CELL))
+	$(call stamp,$(TIMING_ECO_CONFIG),$(HOLD_RECOVERY_MARGIN) $(PORT_HOLD_MARGIN) $(PORT_HOLD_SETUP_FLOOR) $(PORT_HOLD_CELL) $(BRANCH_HOLD_MARGIN) $(BRANCH_HOLD_SETUP_FLOOR) $(BRANCH_HOLD_ROUND_FLOOR) $(BRANCH_HOLD_CELL) $(INPUT_HOLD_PORTS) $(INPUT_HOLD_MARGIN) $(INPUT_HOLD_SETUP_FLOOR) $(INPUT_HOLD_CELLS))
