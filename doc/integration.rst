@@ -6,10 +6,10 @@ partitions and 44 SRAM macros, routes its signals on M2 to M7 and carries its su
 four copies, one for each link quadrant. The Interface chapter gives the behaviour at the ports, and this chapter
 gives what the chip must provide around the block and how to read the block's views.
 
-The layouts in hand are the partition P22 and the top T40, which HEAD builds. T40 is the top laid out on P22 and
-finished with the timing ECO. P22 is signed off (run S45). T40 fails sign-off's slack check on hold at one input (run S49, see
-Known limitations) and is not signed off, and no whole top run has been made on it. Each figure names the run that
-gave it. Most figures of the top come from the earlier layouts T36 and T34 on the partition P20, and name them.
+The layouts in hand are the partition P22 and the top T42, which HEAD builds. T42 is the top laid out on P22 and
+finished with the timing ECO. P22 is signed off (run S45). T42 passed every check of the sign-off command's whole
+run but the clocks check's port skew (run S52, see Known limitations) and is not signed off. Each figure names the
+run that gave it; figures that name T36 or T34 come from earlier layouts on the partition P20.
 
 Clocks
 ------
@@ -120,8 +120,8 @@ measures it at each corner, and ``make clock-arrival`` writes it into the top's 
      - 119.1 ps
 
 A sign-off session takes the figure of the corner that it times. The layout flow times both corners in one session
-with one latency, and takes the FF figure, on which hold at the link ports depends. On T36 the link ports meet setup
-and hold in every mode and corner at sign-off (run S37). Their slacks were not read apart.
+with one latency, and takes the FF figure, on which hold at the link ports depends. On T42 the link ports meet setup
+and hold in every mode and corner at sign-off (run S52). Their slacks were not read apart.
 
 These figures were written from the timing views of the partition of run L2 (commit 562c3df) and were not measured on
 P20. T36 was laid out and timed with them. The latency also leaves out the top's own stretch from its link clock pins
@@ -147,25 +147,25 @@ through them needs no separate figure.
    * - ``core_clk``
      - 640 ps
      - 120 ps
-     - 573.5 ps
-     - 54.1 ps over 80,825 registers
-     - O9
+     - 622.1 ps
+     - 97.6 ps over 80,825 registers
+     - O16
    * - ``lnk{p}_clk_full``
      - 380 ps
      - 60 ps
-     - 276.4 to 276.6 ps
-     - 8.8 ps
-     - O9
+     - 277.0 to 277.2 ps
+     - 4.7 ps
+     - O16
    * - ``lnk{p}_clk_half``
      - 380 ps
      - 60 ps
-     - 277.0 to 277.1 ps
-     - 8.8 ps
-     - O9
+     - 278.0 to 278.1 ps
+     - 4.7 ps
+     - O16
 
-The project's clock tree check times the hierarchy flat at SS, with each partition copy's own extracted wires. O9
-measured T34 with P20, and O10 measured T36 with P20 (core clock insertion 589.1 ps and skew 73.5 ps; the receive
-clocks as in the table).
+The project's clock tree check times the hierarchy flat at SS, with each partition copy's own extracted wires. O16
+measured T42 with P22. The sign-off command's clocks check also holds the core clock's registers on port paths
+within 33.9 ps of their mean arrival at every corner: on T42, 3 of 10,300 are not, at TT and FF (run S52).
 
 Resets
 ------
@@ -323,20 +323,24 @@ clock, and ``test_mode`` and ``scan_en`` are held constant in every mode.
      - Worst setup slack
      - Run
    * - ``ntf_ready``, full and half, SS
-     - +6.0 ps
-     - S37
+     - +4.2 ps
+     - S52
    * - every other port, every mode and corner
      - met
-     - S37
+     - S52
 
-On T36 the worst setup path of the top is ``ntf_ready`` into the counters' queue rows
-(``u_cmpl.g_bank[5].u_bank.queue_row[6]``), +6.0 ps at SS in full and half mode, so the 305 ps budget of
-``ntf_ready`` holds with that margin. Hold is met over the whole top, by 1.8 ps at the least, in shift mode at SS
-(run S37). The slacks of single ports were not read apart.
+On T42 ``ntf_ready``'s worst setup path in the sign-off report runs into the counters' queue rows
+(``u_cmpl.g_bank[1].u_bank.queue_row[8]``), +4.2 ps at SS in full and half mode, so the 305 ps budget of
+``ntf_ready`` holds with that margin. Its hold is the top's worst, +1.4 ps at FF in shift mode and +4.6 ps at FF in
+operation, at ``u_cmpl.g_bank[7].u_bank.queue_row[5]`` (run S52). These paths have a window of some 15 ps between
+hold at FF and setup at SS, since the queue rows are clocked late at FF and early at SS against the reference
+register (record "Hold at ntf_ready into the counters' queue rows"). The slacks of single ports were not read apart.
 
-Timed flat (run O10), T36 meets setup by 5.4 ps at SS in full and half mode and has +140.8 ps at FF. Hold reads
-+9.2 ps at FF and +31.1 ps at SS in full and half mode. In shift mode setup is met, and hold reads +2.6 ps at FF and
--1.9 ps at SS, on the line broadcast from ``u_port3`` into ``u_wch7``'s slot registers (see Known limitations).
+Timed flat (run O16), T42 misses setup at SS by 20.4 ps in every mode, on ``core_rst_n`` into ``u_port3``'s
+receive reset synchronizer (see Known limitations); the other paths meet setup, by 8.4 ps at the least out of the
+partitions. Hold reads +7.6 ps at FF in full and half mode. In shift mode hold reads -8.6 ps at FF at
+``lnk1_credit_ready``, against the project's own choice of the scan clock's reference register, 47 ps later than
+sign-off's, which reads +38.3 ps there.
 
 Pins and layers
 ---------------
@@ -344,7 +348,7 @@ Pins and layers
 Each level's pin order is committed with the design. The floorplan script writes it once, with the outline, and places
 every pin from it in each build. ``make check-pin-order-rsl_top`` and ``make check-pin-order-rsl_port``, which run in
 ``make test``, read the routed DEF and fail any pin that lies off its ordered point, edge or layer, and any pin that
-the order lacks. Both pass on P20 and T34 (run O9). The top orders 7,438 pins and the partition 1,348. Positions are
+the order lacks. Both pass on P22 and T42 (run O16). The top orders 7,438 pins and the partition 1,348. Positions are
 in um from the lower left corner, and the LEF gives each pin's shape.
 
 The top
@@ -499,12 +503,12 @@ Chains
      - the top's own, 32 chains
      - 700 registers
      - 608 registers
-     - O9 (T34)
+     - O16 (T42)
    * - 32 + 24p to 55 + 24p
      - partition p's, 24 chains
      - 700 registers
      - 674 registers
-     - O9 (P20)
+     - O16 (P22)
 
 The chains are stitched by location after global placement. The stitch gives each chain the registers of one clock
 domain of its level, the core and fabric domains at the top and the core and receive domains in a partition. Each
@@ -512,7 +516,7 @@ domain gets at least one chain, and every further chain goes to the domain with 
 as first stitched is given in the Plan chapter under Test. The stitch writes each chain's domain, length and end
 registers to the level's chain report among the flow's reports, and ``make check-scan-rsl_top`` and
 ``make check-scan-rsl_port`` trace every chain in the routed layout and give the chains and the longest chain of each
-domain in their logs. On T34 the top's fabric chain holds 89 registers. In run O9 the simulated shift passed at both
+domain in their logs. On T42 the top's fabric chain holds 89 registers. In run O16 the simulated shift passed at both
 levels.
 
 ASAP7's scan flop has only an inverting output, and each link runs from one flop's inverting output to the next
@@ -524,7 +528,7 @@ stage of a synchronizer. No test patterns are delivered.
 The block has no lockup latch, because no chain crosses between clock domains or between levels. Each of the top's
 32 chains stays in one domain (31 on the core clock, one on the fabric clock), and chains 32 to 127 run from the
 top's ``scan_in`` ports straight through a partition to ``scan_out``, with no register of the top between. The scan
-chain check below passes on the routed P20 and T34 (run O9).
+chain check below passes on the routed P22 and T42 (run O16).
 
 The project's scan chain check fails any link that crosses between clock domains, or between a level and a
 partition's scan pins, without a latch that is transparent while its clock is low and clocked by the launching
@@ -625,17 +629,15 @@ bump points to the partitions' pins and the partition from its M6 supply pins (P
      - 0.827%
      - S45
    * - top
-     - T36 on P20
-     - 1.1441%
-     - 1.3816%
-     - S37
+     - T42 on P22
+     - 1.2313%
+     - 1.347%
+     - S52
 
-The figures are the sign-off command's ir check, in run S45 for the partition and in run S37 for the top. The
-ir check was not run on T40. The top's
-worst drop on both rails is at the cluster of clock buffers at the top of the counters' west memory column, 9.67 mV
-on VSS at ``clkbuf_leaf_220__03173_``. In S37 the partitions drew only their Liberty power, since no partition run
-had judged their GDS (see Known limitations). T36 has the supply grid that the flow draws for the top, as the table
-under Supply grid gives it.
+The figures are the sign-off command's ir check, in run S45 for the partition and in run S52 for the top. The top's
+worst drop on both rails is at clock buffers on the west edge, 8.62 mV on VDD at ``clkbuf_leaf_1__03173_`` and
+9.43 mV on VSS at ``clkbuf_leaf_5__03173_``. In S52 each partition drew the power of its own run (72.81 mW, run
+S45). T42 has the supply grid that the flow draws for the top, as the table under Supply grid gives it.
 
 Memories
 ~~~~~~~~
@@ -688,34 +690,34 @@ idle figure is limited to 15% of the full-load figure at TT (Plan, Power).
      - Idle over full load
      - Run
    * - TT
-     - 307.71 mW
-     - 41.59 mW
-     - 13.5%
-     - O9
+     - 301.77 mW
+     - 38.86 mW
+     - 12.9%
+     - O16
    * - SS
-     - not recorded
-     - not recorded
-     - 15.4%
-     - O9
+     - 248.17 mW
+     - 36.41 mW
+     - 14.7%
+     - O16
    * - FF
-     - not recorded
-     - not recorded
-     - 13.5%
-     - O9
+     - 388.23 mW
+     - 49.66 mW
+     - 12.8%
+     - O16
 
-O9 was taken on P20 and T34. These figures leave out glitches, the SRAMs, and the links and pads. In the idle window
+O16 was taken on P22 and T42. These figures leave out glitches, the SRAMs, and the links and pads. In the idle window
 all nine root gates are closed, the core root gates 18.6 to 21.5 ns after the last flit and the receive ones 1.6 ns
 after it. The free core clock of the top keeps running the synchronizers, the acknowledgment inputs, the outstanding
-FIFOs and the completion logic. The split of the idle figure by level was not taken on T34, and the run record "Idle
-power by level, domain and class" gives it for P18 and T30. The sign-off command reads 73.1 mW for the partition
-with the workload's activity at TT (run S28).
+FIFOs and the completion logic. The split of the idle figure by level was not taken on T42, and the run record "Idle
+power by level, domain and class" gives it for P18 and T30. The sign-off command reads 72.81 mW for the partition
+with the workload's activity at TT (run S45), and 436.9 mW for the top with its four partitions (run S52).
 
 Hand-off views
 --------------
 
 ``make views`` writes each level's views from its finished database into ``build/views/rsl_top`` and
 ``build/views/rsl_port``, building the levels and the partition's own views first where they are missing. It ends
-with a listing of every file and what it holds. It has not been run on T40, so no top views of T40 exist. The
+with a listing of every file and what it holds. It has not been run on T42, so no top views of T42 exist. The
 partition's committed views are P22's, written by ``make committed-views``, and match the ones rebuilt from P22
 (run S45).
 
@@ -778,9 +780,10 @@ one set of extraction rules, and it serves SS, TT and FF alike.
 To time the block flat, each partition copy takes the partition's SPEF and the partition's own exceptions beside the
 top's constraints, which hold none of them. These are the partition's crossings, the stop of the other rate at each
 multiplexer's joining gate and the 10% derate of its memories. The project's flat timing does this, one corner a
-session (run O10). On T36 flat setup at SS reads +24.1 ps into the partitions and +9.0 ps out of them, on the
-line broadcast into the channels' slot registers, the same through the partition's timing views. Hold in shift mode
-at FF reads +2.6 ps flat and +1.2 ps through the views.
+session (run O16). On T42 flat setup at SS reads -20.4 ps into the partitions, on ``core_rst_n`` into ``u_port3``'s
+receive reset synchronizer, where the partition's view reads +46.8 ps, and +8.4 ps out of them, on the line
+broadcast into the channels' slot registers (+11.2 ps through the views). Hold in shift mode at FF reads -8.6 ps
+flat and -8.8 ps through the views, at ``lnk1_credit_ready`` (see Known limitations).
 
 Constraints
 ~~~~~~~~~~~
@@ -860,11 +863,17 @@ Known limitations
 The block is not signed off. The partition P22 passed the sign-off command's whole run (run S45, SIGNOFF PASS over
 29 checks, setup +5.3 ps, hold +1.7 ps), and these items bear on the integration of the top.
 
-- The top is not signed off, and release 1.0 waits for it. On T40 sign-off's slack check passes setup (+3.3 ps) and
-  misses hold by 3.7 ps at FF in shift mode and 0.6 ps at FF in operation, from ``ntf_ready`` into the counters'
-  queue rows (run S49). The whole top run and the project's own checks of the top wait for slack to pass.
-- The project's own checks of scan chains, pin order, channels, Vt, idle power, clock trees, flat timing and netlists
-  were not run on T40; the top's figures here are T36's (runs S37, O10) or T34's (run O9).
+- The top is not signed off, and release 1.0 waits for it. T42 fails the sign-off command's port skew on the core
+  clock at TT and FF: 3 of the 10,300 registers on port paths lie up to 41.6 ps from the mean arrival, against
+  33.9 ps, the worst ``u_cmpl.g_bank[1].u_bank.queue_row[8]`` (run S52). All other checks of the whole run pass.
+- Flat timing of T42 (run O16) misses setup at SS by 20.4 ps on ``core_rst_n`` into ``u_port3``'s receive reset
+  synchronizer, against the two core periods that the top's constraints give asynchronous inputs: 906 ps in the top
+  and 496 ps in the partition, which gives the same two periods from its own pin. Sign-off, through the partition's
+  view, times ``core_rst_n`` at the partition only against the core clock. Until the two levels' bounds are split,
+  the chip should count on up to 1.4 ns at SS from ``core_rst_n`` to the last receive reset synchronizer.
+- Flat timing of T42 reads shift-mode hold at FF of -8.6 ps at ``lnk1_credit_ready``, whose output delay counts from
+  the scan clock's mean arrival. The project's script takes a reference register 47 ps later than the one that the
+  sign-off command takes, which reads +38.3 ps (run S52).
 - The partition's routing step makes its shift-mode hold pass on a fresh extraction that the timer does not read,
   so that pass times the scan clock's tree without wires. Only the top's timing ECO makes the pass again on the
   routed SPEF. Shift-mode hold on P22 is met at sign-off (run S45).
@@ -878,8 +887,8 @@ The block is not signed off. The partition P22 passed the sign-off command's who
   measured on P20, and leaves out the top's stretch from its link clock pins to the partition's (see Link clock
   arrival).
 - Through the partition's views, the reset inputs' latency-free bound reads the partition's inner clock insertion
-  as slack, so only flat timing shows its real margin (run record "Shift-mode hold at the partitions' boundary").
-  That margin was not read apart on T40.
-- ``make views`` was not run on T40, and the top's views are not committed, so no top views of T40 exist and none is
+  as slack, so only flat timing shows its real margin (run record "Shift-mode hold at the partitions' boundary"); on
+  T42 that margin is -20.4 ps at ``u_port3`` (above).
+- ``make views`` was not run on T42, and the top's views are not committed, so no top views of T42 exist and none is
   checked against a rebuilt copy.
 - The memories are the kit's abstract ones, so every timing and power figure through them is an estimate.

@@ -20,16 +20,16 @@ rsl_top,bench_full_end_ns,2852
 rsl_top,bench_full_start_ns,1252
 rsl_top,bench_idle_end_ns,4452
 rsl_top,bench_rx_flits_per_kcycle,1000
-rsl_top,cell_area_um2,15900
+rsl_top,cell_area_um2,16111.6
 rsl_top,core_area_um2,138746
 rsl_top,die_area_um2,140445
 rsl_top,excepted_endpoints,35870
 rsl_top,exceptions,19
-rsl_top,hold_slack_ns,0.001776
+rsl_top,hold_slack_ns,0.001411
 rsl_top,max_delays_ns,15.0339
 rsl_top,period_ns,0.67797
-rsl_top,power_mw,145.455
-rsl_top,setup_slack_ns,0.005996
-rsl_top,synth_cells,64471
+rsl_top,power_mw,436.901
+rsl_top,setup_slack_ns,0.003323
+rsl_top,synth_cells,64151
 rsl_top,timed_endpoints,138039
-rsl_top,wire_length_um,2.40407e+06
+rsl_top,wire_length_um,2.39624e+06
