@@ -7,7 +7,8 @@ The timing ECO had not seen them: its branch padding, ahead of the routed repair
 margin, and its log names no ``ntf_ready`` path.
 
 H1 to H4 are router sessions on T40's final database (the level's timing constraints in one mode, both corners
-loaded), with either the flow's SPEF for both corners or sign-off's S49 parasitics, one file a corner. The
+loaded), with either the flow's SPEF for both corners or sign-off's S49 parasitics, one file a corner. Their
+scripts were scratch scripts outside the repository and were not kept. The
 constraints were read with the parasitics already in place, since the ports' reference registers are chosen by
 clock arrival.
 
