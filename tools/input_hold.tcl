@@ -1,21 +1,21 @@
-# The top's hold patch of the timing ECO (ECO_HOLD_TCL), on the database that the routed repairs and the scan
-# trunk's wait buffer left: hold buffers on the paths from the channel and notification inputs.
-# ntf_ready reaches the counters' queue rows in u_cmpl, whose clock arrives about 90 ps after the mean register's
-# at FF and about 50 ps before it at SS, so that these paths hold a window of some 15 ps between hold at FF and
-# setup at SS. The routed repair, which aims at 12 ps of setup, sped them up to 13.5 ps of setup on its own
-# extraction, and sign-off then read hold at -3.7 ps in shift mode and -0.6 ps in operation (T40, run S49).
-# On T40's ends in u_cmpl, sign-off's extraction read shift-mode hold 6.5 to 7.8 ps under this session's mode all
-# and setup 4.8 to 5.9 ps over it, mostly from the capture clock's wires (4.5 ps later at FF). Each end under the
-# margin in mode all gets one buffer, at the input pin nearest the end that keeps the floor of setup slack, of the
-# first cell in the list that brings the end to the margin; where none does, the one that gains most within the
-# floor. A capture register that was sized up is first sized down to the same threshold where that gains setup at
-# its data pin and its outputs keep the floor: on T40, u_cmpl.g_bank[1]'s queue rows gain 3.8 ps of setup and
-# 0.4 ps of hold at SDFHx1 against SDFHx3. The low-threshold BUFx2 is the first cell: inserted, it gained 8 ps of
-# hold at FF for 16 ps of setup at SS on T40, where regular and low-threshold cells of the same footprint gained
-# 1 ps of hold for 4 to 5 ps of setup. No repair follows, since the routed repair would take the cells back for
-# setup; flow/common/eco.tcl places and routes them. Each try is laypnr's begin_trial and end_trial -undo, which
-# take the buffer back with its parasitics. The extraction needs the process corner that the wait buffer's patch
-# (ECO_LAST_TCL) defines.
+# The top's hold patch of the timing ECO (ECO_HOLD_TCL), on the database that the routed repairs and the scan trunk's
+# wait buffer left: hold buffers on the paths from the channel and notification inputs. ntf_ready reaches the counters'
+# queue rows in u_cmpl, whose clock arrives about 90 ps after the input delay's reference register's at FF and about 50
+# ps before it at SS, so that these paths hold a window of some 15 ps between hold at FF and setup at SS. The routed
+# repair, which aims at 12 ps of setup, sped them up to 13.5 ps of setup on its own extraction, and sign-off then read
+# hold at -3.7 ps in shift mode and -0.6 ps in operation (T40, run S49). On T40's ends in u_cmpl, sign-off's extraction
+# read shift-mode hold 6.5 to 7.8 ps under this session's mode all and setup 4.8 to 5.9 ps over it, mostly from the
+# capture clock's wires (4.5 ps later at FF). Each end under the margin in mode all gets one buffer, at the input pin
+# nearest the end that keeps the floor of setup slack, of the first cell in the list that brings the end to the margin;
+# where none does, the one that gains most within the floor. A capture register that was sized up is first sized down
+# to the same threshold where that gains setup at its data pin and its outputs keep the floor: on T40,
+# u_cmpl.g_bank[1]'s queue rows gain 3.8 ps of setup and 0.4 ps of hold at SDFHx1 against SDFHx3. The low-threshold
+# BUFx2 is the first cell: inserted, it gained 8 ps of hold at FF for 16 ps of setup at SS on T40, where slower
+# thresholds of the path's own cells gained 0.4 to 5.8 ps of hold for 4 to 6.3 times as much setup (runs H1 to H3,
+# record "Hold at ntf_ready into the counters' queue rows"). No repair follows, since the routed repair would take the
+# cells back for setup; flow/common/eco.tcl places and routes them. Each try is laypnr's begin_trial and end_trial
+# -undo, which take the buffer back with its parasitics. The extraction needs the process corner that the wait buffer's
+# patch (ECO_LAST_TCL) defines.
 source $::env(TIMING_MODE_TCL)
 
 # hold slack of the worst path from the ports to the end
