@@ -717,7 +717,7 @@ Hand-off views
 
 ``make views`` writes each level's views from its finished database into ``build/views/rsl_top`` and
 ``build/views/rsl_port``, building the levels and the partition's own views first where they are missing. It ends
-with a listing of every file and what it holds. It has not been run on T42, so no top views of T42 exist. The
+with a listing of every file and what it holds. Run V3 wrote them for P22 and T42; the top's are not committed. The
 partition's committed views are P22's, written by ``make committed-views``, and match the ones rebuilt from P22
 (run S45).
 
@@ -889,6 +889,5 @@ The block is not signed off. The partition P22 passed the sign-off command's who
 - Through the partition's views, the reset inputs' latency-free bound reads the partition's inner clock insertion
   as slack, so only flat timing shows its real margin (run record "Shift-mode hold at the partitions' boundary"); on
   T42 that margin is -20.4 ps at ``u_port3`` (above).
-- ``make views`` was not run on T42, and the top's views are not committed, so no top views of T42 exist and none is
-  checked against a rebuilt copy.
+- The top's views of T42 (run V3) are not committed, so none is checked against a rebuilt copy.
 - The memories are the kit's abstract ones, so every timing and power figure through them is an estimate.
