@@ -131,3 +131,11 @@ port paths within 33.9 ps of their mean arrival: 3 of 10,300 are not, at TT (36.
 as on T40 (405.0 ps at FF in H1's session on S49's parasitics, on both layouts), so the patch did not move it; no
 whole run was made on T40. The same late clock at FF is what narrows ``ntf_ready``'s window at these rows (H1): a
 leaf that clocks them earlier gives hold and takes setup, and the patch's margin then needs setting again.
+
+H5, a router session on T42's final database with the flow's SPEF, tried two ways to clock the leaf's queue rows
+earlier. The leaf's driver ``clkbuf_leaf_7__03173_`` at the low threshold (BUFx12f SLVT for LVT) moved rows 7 and 8
+2.8 ps earlier at FF and 8.4 ps earlier at SS, and setup at row 8 fell by 6.9 ps: too little at FF, where the port
+skew misses by 7.7 ps, and too much at SS. Rows 7 to 9 moved to the neighbouring leaf ``clknet_leaf_10__03173_``
+(without wires to them) came about 40 ps earlier and lost some 31 ps of setup, 17 ps with the patch's buffer at
+``u_cmpl._30675_/B2`` taken out. Neither was kept; the leaf's place in the tree, ten buffers below the root, is the
+next thing to look at.
